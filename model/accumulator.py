@@ -11,16 +11,21 @@ def add_word(old, update):
     return tuple(fp32_add(a, b) for a, b in zip(old, update))
 
 
-def run_phase(updates, memory, forwarding):
-    """Apply updates [(word, bank, u)] to memory in place; return (stall cycles, distance counts)."""
+def run_phase(updates, memory, forwarding, spacing=1):
+    """Apply updates [(word, bank, u)] to memory in place; return (stall cycles, distance counts).
+
+    spacing is the issue interval in cycles: 1 at 16 lanes, 2 at 8 lanes, where an update takes
+    two cycles of the array.
+    """
     pending = []
     distances = Counter()
     stalls = 0
     cycle = 0
     position = 0
+    next_issue = 0
     while position < len(updates) or pending:
         read_bank = None
-        if position < len(updates):
+        if position < len(updates) and cycle >= next_issue:
             word, bank, update = updates[position]
             older = [entry for entry in pending if entry["word"] == word]
             if older and not forwarding:
@@ -36,6 +41,7 @@ def run_phase(updates, memory, forwarding):
                 pending.append({"word": word, "bank": bank, "read": cycle, "sum": add_word(old, update)})
                 read_bank = bank
                 position += 1
+                next_issue = cycle + spacing
 
         written_banks = set()
         for entry in [entry for entry in pending if cycle >= entry["read"] + WRITE_DELAY]:

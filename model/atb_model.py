@@ -15,6 +15,10 @@ PARTITION_KEYS = 32
 BLOCK_KEYS = PARTITIONS * PARTITION_KEYS
 QUADS = HEAD // 4
 
+# lane count of the built partition, and the accumulator's issue interval at each lane count
+LANES = 8
+ISSUE_SPACING = {16: 1, 8: 2}
+
 
 def tree_sum(values):
     while len(values) > 1:
@@ -69,6 +73,7 @@ class Partition:
         self.memory = {design: {name: dict.fromkeys(words, zero_word) for name in ("dk", "dv")}
                        for design in ("frozen", "forwarding", "sequential")}
         self.stalls = 0
+        self.stalls_by_lanes = Counter()
         self.forwarding_stalls = 0
         self.distances = Counter()
 
@@ -106,11 +111,18 @@ class Partition:
         for word, _, update in updates:
             store = self.memory["sequential"][name]
             store[word] = accumulator.add_word(store[word], update)
-        stalls, _ = accumulator.run_phase(updates, self.memory["frozen"][name], forwarding=False)
-        eco_stalls, distances = accumulator.run_phase(updates, self.memory["forwarding"][name], forwarding=True)
+        stalls, _ = accumulator.run_phase(updates, self.memory["frozen"][name], forwarding=False,
+                                          spacing=ISSUE_SPACING[LANES])
+        other = {lanes: accumulator.run_phase(updates, dict(self.memory["frozen"][name]), forwarding=False,
+                                              spacing=spacing)[0]
+                 for lanes, spacing in ISSUE_SPACING.items()}
+        eco_stalls, distances = accumulator.run_phase(updates, self.memory["forwarding"][name], forwarding=True,
+                                                      spacing=ISSUE_SPACING[LANES])
         self.stalls += stalls
+        for lanes, count in other.items():
+            self.stalls_by_lanes[lanes] += count
         self.forwarding_stalls += eco_stalls
-        self.distances += distances
+        self.distances += accumulator.revisit_distances(updates)
 
     def tile(self, workload, first_row, inv_n, queries, gradients):
         """Work of one tile; returns the partial dQ (16 x 64 FP32)."""
@@ -193,6 +205,8 @@ def run_pass(kb, seq_end, seq_count, inv_n, tile_first, tile_count, keys, values
         "dk": [row for partition in partitions for row in partition.drain("dk")],
         "dv": [row for partition in partitions for row in partition.drain("dv")],
         "stalls": [partition.stalls for partition in partitions],
+        "stalls_by_lanes": {lanes: [partition.stalls_by_lanes[lanes] for partition in partitions]
+                            for lanes in ISSUE_SPACING},
         "forwarding_stalls": [partition.forwarding_stalls for partition in partitions],
         "distances": distances,
         "active": active_sets,

@@ -1,0 +1,153 @@
+module atb_dot_array #(
+  parameter LANES = 16,
+  parameter TAG_W = 8
+) (
+  input  wire                    clk,
+  input  wire                    rst_n,
+  input  wire                    in_valid,
+  input  wire [TAG_W-1:0]        in_tag,
+  input  wire [16*LANES-1:0]     in_a,
+  input  wire [16*LANES-1:0]     in_b,
+  output wire                    mid_valid,
+  output wire [TAG_W-1:0]        mid_tag,
+  output wire [32*(LANES/4)-1:0] mid_sum,
+  output wire                    top_valid,
+  output wire [TAG_W-1:0]        top_tag,
+  output wire [31:0]             top_sum
+);
+
+localparam LEVELS = (LANES == 16) ? 4 : 3;
+localparam MID_LATENCY = 5;
+localparam TOP_LATENCY = 1 + 2 * LEVELS;
+
+// products
+// a product of two bf16 values has at most 16 significant bits, so the low
+// eight fraction bits are not stored
+reg [24*LANES-1:0] product_q;
+reg                product_valid_q;
+
+genvar l;
+generate
+  for (l = 0; l < LANES; l = l + 1) begin : lane
+    wire [31:0] product;
+
+    atb_bf16_mul u_mul (
+      .a(in_a[16*l+15:16*l]),
+      .b(in_b[16*l+15:16*l]),
+      .product(product)
+    );
+
+    always @(posedge clk) begin
+      product_q[24*l+23:24*l] <= product[31:8];
+    end
+  end
+endgenerate
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    product_valid_q <= 1'b0;
+  end else begin
+    product_valid_q <= in_valid;
+  end
+end
+
+// adder tree
+// level k holds LANES >> k sums, lane 0 first. The valid bit travels with
+// the first adder of each level, and the other valid outputs are left open.
+wire [32*LANES-1:0] level_0;
+wire [16*LANES-1:0] level_1;
+wire [8*LANES-1:0]  level_2;
+wire [4*LANES-1:0]  level_3;
+wire [3:0]          level_valid;
+
+assign level_valid[0] = product_valid_q;
+
+generate
+  for (l = 0; l < LANES; l = l + 1) begin : unpack
+    assign level_0[32*l+31:32*l] = {product_q[24*l+23:24*l], 8'd0};
+  end
+
+  for (l = 0; l < LANES / 2; l = l + 1) begin : add_1
+    wire valid;
+
+    atb_fp32_add u_add (
+      .clk(clk),
+      .rst_n(rst_n),
+      .in_valid(level_valid[0]),
+      .a(level_0[64*l+31:64*l]),
+      .b(level_0[64*l+63:64*l+32]),
+      .out_valid(valid),
+      .sum(level_1[32*l+31:32*l])
+    );
+
+    if (l == 0) begin : first
+      assign level_valid[1] = valid;
+    end
+  end
+
+  for (l = 0; l < LANES / 4; l = l + 1) begin : add_2
+    wire valid;
+
+    atb_fp32_add u_add (
+      .clk(clk),
+      .rst_n(rst_n),
+      .in_valid(level_valid[1]),
+      .a(level_1[64*l+31:64*l]),
+      .b(level_1[64*l+63:64*l+32]),
+      .out_valid(valid),
+      .sum(level_2[32*l+31:32*l])
+    );
+
+    if (l == 0) begin : first
+      assign level_valid[2] = valid;
+    end
+  end
+
+  for (l = 0; l < LANES / 8; l = l + 1) begin : add_3
+    wire valid;
+
+    atb_fp32_add u_add (
+      .clk(clk),
+      .rst_n(rst_n),
+      .in_valid(level_valid[2]),
+      .a(level_2[64*l+31:64*l]),
+      .b(level_2[64*l+63:64*l+32]),
+      .out_valid(valid),
+      .sum(level_3[32*l+31:32*l])
+    );
+
+    if (l == 0) begin : first
+      assign level_valid[3] = valid;
+    end
+  end
+
+  if (LEVELS == 4) begin : add_4
+    atb_fp32_add u_add (
+      .clk(clk),
+      .rst_n(rst_n),
+      .in_valid(level_valid[3]),
+      .a(level_3[31:0]),
+      .b(level_3[63:32]),
+      .out_valid(top_valid),
+      .sum(top_sum)
+    );
+  end else begin : top_3
+    assign top_sum = level_3[31:0];
+    assign top_valid = level_valid[3];
+  end
+endgenerate
+
+assign mid_sum = level_2;
+assign mid_valid = level_valid[2];
+
+// tags
+reg [TAG_W*TOP_LATENCY-1:0] tag_q;
+
+always @(posedge clk) begin
+  tag_q <= {tag_q[TAG_W*(TOP_LATENCY-1)-1:0], in_tag};
+end
+
+assign mid_tag = tag_q[TAG_W*MID_LATENCY-1:TAG_W*(MID_LATENCY-1)];
+assign top_tag = tag_q[TAG_W*TOP_LATENCY-1:TAG_W*(TOP_LATENCY-1)];
+
+endmodule
