@@ -1,0 +1,210 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and
+again later. Each finding was shown with a concrete case worked through the
+plan. The specification holds the corrected design. Tests named here are
+testbench runs (``+test=NAME``). Flow runs and the project's scripts are
+named as in the run records.
+
+Review of the plan
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - The late change forwarded into A1 only. A word revisited four slots
+       later (two keys shared by consecutive groups, as when a sequence
+       starts at a row 2 mod 4 or at key KB + 30) reaches A1 after the
+       earlier write, so it adds to a stale word or stalls.
+     - serious
+     - Forward H into the A1 operand at distance 2 and W into the D register
+       at distance 4, the youngest match winning.
+     - ``revisit`` on the frozen RTL (stalls counted) and on the changed RTL
+       (no stalls, same bits). ``ragged`` (``acc_stalls``) before and after
+       the change.
+   * - 2
+     - A read during a core reset raised a request that was never
+       acknowledged, so ``ahb_readyout`` stayed low. A write performed but
+       not yet acknowledged when a core reset came was performed twice.
+       After ``hresetn`` alone a stale acknowledge returned the previous
+       read's data.
+     - serious
+     - Four-phase handshake with return to zero on both sides. The core's
+       reset state is synchronized into ``hclk``, and a transfer gets ERROR
+       while the core is in reset or when a core reset overtakes it.
+     - ``core_reset``, ``ahb_reset`` and ``both_resets``, each reset in
+       every cycle of a handshake, at its minimum length, from a random
+       state, with an access in the first cycle after it ends.
+       ``protocol``.
+   * - 3
+     - dK and dV were never cleared. The first update of a second block
+       added to the first block's drained sums, and the first block after
+       power-up read uninitialized SRAM.
+     - serious
+     - The drain writes +0.0 after reading each word. After a core reset the
+       dK/dV banks are cleared in 256 cycles with ``op_tready`` low.
+     - ``twoblocks``. ``core_reset``, with a pass straight after the reset
+       from random SRAM contents.
+   * - 4
+     - The return bus did not fit on M5 over one dK/dV column, with about 274
+       free tracks for 265 wires and 265 pins on each edge.
+     - serious
+     - The bus spans both dK/dV columns, with about 550 free tracks.
+     - Partition floorplan and placement run (congestion and M5 use of the
+       corridor). ``scripts/check_floorplan``.
+   * - 5
+     - With 2.0% of the IR budget in the partition and 1.0% in the top, a
+       top mesh fed from 50 um bumps at 3.4 W/mm2 of SRAM power drops about
+       2.8%.
+     - serious
+     - The split is 1.0% in the partition and 2.0% in the top, with bump
+       feeds on M9 and both grids sized from an early IR run.
+     - Early IR run. IR check of both sign-off runs.
+   * - 6
+     - The lane channel held 81% of the partition's cells in 62% of its free
+       area (about 68% locally, 71% with the SRAM hold buffers) while the
+       accumulator channel sat at 38%.
+     - serious
+     - The last two tree levels, the accumulate adders and the SiLU unit
+       move to the accumulator channel. Both channel widths are set from the
+       first synthesis, with room for hold buffers.
+     - ``scripts/utilization`` per channel in the partition floorplan and
+       placement run.
+   * - 7
+     - A descriptor with 16 sequence starts needed 292 bits against a
+       256-bit beat, and the load took 129 beats, not 128.
+     - moderate
+     - The descriptor carries about 60 bits (first row, its sequence start,
+       start mask, valid rows, active set) and the partitions derive the
+       starts. The 129th beat is hidden under the dQ phase.
+     - ``workload`` (``tile_cycles``). ``ragged`` (several starts in a tile).
+   * - 8
+     - Padding rows and keys reached products as 0 x padding, so Inf or NaN
+       in the padding poisoned dV, dK and dQ.
+     - moderate
+     - Q and dO rows at or beyond L are stored as zero at load, and K and V
+       rows at block load.
+     - ``padding``.
+   * - 9
+     - A core reset cleared the return-bus stations and dropped beats that a
+       valid-only bus cannot resend.
+     - moderate
+     - The station flops take no reset.
+     - ``core_reset``, with return-bus traffic in every cycle through the
+       reset. Four-state reset simulation.
+   * - 10
+     - The Q/dO window was centred at 107 um, not at the pin block at 86 um.
+     - moderate
+     - Q/dO bank 0 and P/dS sit above the window and banks 1 to 3 below it,
+       which centres it at 86.6 um.
+     - ``scripts/check_floorplan``. Partition floorplan and placement run.
+   * - 11
+     - Products are not exact at the ends of the exponent range, and dS
+       (FP32 times BF16) is not exact in FP32.
+     - minor
+     - Round to nearest even with overflow to infinity and flush to zero.
+       dS is rounded once to BF16.
+     - ``extreme``.
+   * - 12
+     - The summation order at LANES = 8 was undefined.
+     - minor
+     - ((c0 + c1) + (c2 + c3)) + ((c4 + c5) + (c6 + c7)), which gives the
+       same bits as LANES = 16.
+     - Reference model at both lane counts on the ``workload`` and
+       ``extreme`` vectors.
+   * - 13
+     - The return-bus ports are not registered at their pins, unlike every
+       other partition port.
+     - minor
+     - None. The station stays at mid-height, and its budgets allow 86 um of
+       wire on each side.
+     - Partition port budgets in the partition sign-off. Flat timing run.
+   * - 14
+     - ``rso_ready`` is registered at the pin, so words already on their way
+       out would be lost when it falls.
+     - minor
+     - A skid buffer on the partition's result path.
+     - ``backpressure``.
+   * - 15
+     - Shift constraints that time ``clk_core`` and ``hclk`` apart leave the
+       lockup latches between them untimed.
+     - minor
+     - The shift constraints put one tester clock on both ports.
+     - Flat timing run in shift mode. Scan shift simulation.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - disposition and fix
+     - covered by
+   * - 1
+     - The core's reset state asserted into ``hclk`` at once and fed the
+       inputs of bridge flops that have no asynchronous reset. A core reset
+       just before an ``hclk`` edge could give a one-cycle ERROR, or leave
+       the request high with the bridge idle. Simulation, timing analysis
+       and the crossing check all miss it.
+     - serious
+     - Fixed in the specification and the RTL. Both edges of the reset state
+       pass two ``hclk`` flops before any bridge logic, and the read-data
+       register has no reset. The ``core_rst_n`` minimum covers that delay
+       and the request's return to zero.
+     - ``core_reset`` and ``both_resets``, with the reset asserted in every
+       cycle of a handshake. Crossing check of the top's sign-off.
+   * - 2
+     - An ``hresetn`` alone cleared the request payload while the core was
+       sampling it, so the core could write a corrupted value or the wrong
+       register.
+     - serious
+     - Fixed in the specification and the RTL. The payload registers take no
+       reset and load only while request and acknowledge are both low. An
+       interrupted write completes intact or has no effect, and the
+       ``hresetn`` minimum covers the return to zero.
+     - ``ahb_reset``.
+   * - 3
+     - Tiles with different active partitions could finish out of order. With
+       rows 0 to 31 in one sequence and rows 32 to 47 in sixteen one-row
+       sequences, tile 1 uses partition 0 alone and tile 2 partition 1 alone,
+       and tile 2's dQ is ready about 2,000 cycles earlier. The result stream
+       carries no tile number.
+     - serious
+     - Fixed in the specification and the RTL. The scheduler queues the
+       active set of every accepted tile, and the reduction sends dQ
+       strictly in tile order, holding later partials back with
+       ``rso_ready``.
+     - ``ragged``, which contains this tile pair. ``backpressure``.
+   * - 4
+     - A transfer sampled in the first cycle after ``hresetn`` rose, while
+       the synchronizer still held the bridge, ended with OKAY and nothing
+       was written.
+     - moderate
+     - Fixed in the specification and the RTL. The address-phase register
+       has no reset, and ``ahb_readyout`` stays low until the bridge leaves
+       reset and serves the transfer.
+     - ``ahb_reset`` and ``both_resets``, with an access in the first cycle
+       after the reset ends.
+   * - 5
+     - The return-bus budgets left out the top's clock latency. A partition
+       signed off with them would miss hold in the cluster on up to 530
+       inputs by nearly that latency, and lose it in setup at its outputs.
+     - serious
+     - Handled in the partition constraints. The top's clock latency is
+       budgeted per corner as an early and a late value, which the partition
+       carries as clock source latency, so its port paths and its hold
+       repair include it.
+     - Flat timing run. Partition port budgets in the partition sign-off.

@@ -1,0 +1,762 @@
+========================
+Vortex-ATB specification
+========================
+
+Vortex-ATB computes the backward pass of pointwise SiLU attention over jagged
+batches. Sequences of different lengths are concatenated along the row axis
+and described by a table of cumulative offsets. A query row attends only to
+keys of its own sequence at or before its own position, so tile pairs that
+cross a sequence boundary or lie above the causal diagonal are skipped and
+partial tiles are masked.
+
+The cluster ``vortex_atb`` holds four copies of one hardened partition,
+``atb_part``, on either side of a vertical spine that carries the top logic.
+A pass of the cluster keeps one block of 128 keys resident, 32 keys in each
+partition, with its K, V and FP32 dK and dV. Query tiles of 16 rows (Q and
+dO) are streamed past the block. Every partition sees every tile by
+broadcast, forms its share of the tile's work, and returns a partial dQ that
+the top sums. After the last tile the block's dK and dV are drained.
+
+Function
+========
+
+The head dimension is 64. For a query row i and a key j the pair (i, j) is
+valid when ``seqstart(i) <= j <= i`` and ``i < L``, where ``seqstart(i)`` is
+the first row of the sequence that holds row i and L is the total length of
+the batch. For the valid pairs of a tile the cluster computes
+
+.. math::
+
+   S = Q K^T, \quad P = \mathrm{SiLU}(S) / N, \quad dV \leftarrow dV + P^T dO,
+
+   dP = dO\, V^T, \quad dS = dP \odot \mathrm{SiLU}'(S) / N,
+
+   dK \leftarrow dK + dS^T Q, \quad dQ = dS\, K.
+
+Invalid pairs contribute nothing, because P, SiLU'(S)/N and dS are written as
++0.0 for them. N is a software constant that is given as its reciprocal
+``inv_n`` in FP32. dK and dV accumulate over every tile of a pass. dQ is
+returned per tile and holds the contribution of the resident key block only.
+The contributions of several key blocks to one row of dQ are summed outside
+the cluster.
+
+The offsets table ``SEQ_END[k]`` (k = 0 to 63) holds the cumulative end of
+each sequence. Sequence k covers rows ``SEQ_END[k-1]`` to ``SEQ_END[k] - 1``,
+with ``SEQ_END[-1] = 0``. ``SEQ_COUNT`` sequences are used, and
+``L = SEQ_END[SEQ_COUNT - 1]``. The table must be nondecreasing, and the
+behaviour is unspecified otherwise. Empty sequences are allowed.
+
+A pass is set up by the key block base KB (a multiple of 128), the first
+tile ``TILE_FIRST`` and the tile count ``TILE_COUNT``. Partition p holds
+keys ``KB + 32p`` to ``KB + 32p + 31``. Tile t covers rows ``16t`` to
+``16t + 15``. Rows at or beyond L are stored as zero in K, V, Q and dO
+whatever the stream carries, so padding never reaches a product. The stream
+formats and the registers are specified in the interface document
+(Vortex-ATB interface specification).
+
+Levels and instances
+====================
+
+==========  ==============  ==========================================  ==================  ========
+level       module          instances                                   cells (estimate)    SRAMs
+==========  ==============  ==========================================  ==================  ========
+partition   ``atb_part``    ``u_part_nw``, ``u_part_sw`` (R0),          27,000 each         13 each
+                            ``u_part_ne``, ``u_part_se`` (MY)
+top         ``vortex_atb``  one                                         17,000 of its own   none
+==========  ==============  ==========================================  ==================  ========
+
+The partition index p is 0 for nw, 1 for sw, 2 for ne and 3 for se. It
+reaches each copy on ``ctl_index``, so the four copies share one master. The
+partition parameter ``LANES`` takes the values 8 and 16. The built value,
+and the default, is 8 (see Size). The top instantiates the partition without parameter
+overrides.
+
+Clocks and modes
+================
+
+=============  ===========  ==========  ===============================================
+clock          port         period      domain
+=============  ===========  ==========  ===============================================
+``clk_core``   clk_core     1.111 ns    everything except the AHB-Lite bridge
+``hclk``       hclk         2.222 ns    AHB-Lite bridge, asynchronous to ``clk_core``
+=============  ===========  ==========  ===============================================
+
+The modes are ``func`` and ``shift``. In ``shift`` both clock ports carry one
+tester clock at 100 MHz (10 ns), and the shift constraints time ``clk_core``
+and ``hclk`` as one clock so that the lockup latches between them are timed.
+Setup is signed off at the slow corner (SS, 0.63 V, 100 C) and hold at the
+slow and fast corners, with a 5% on-chip variation derate, 33 ps of setup
+uncertainty and 8 ps of hold uncertainty.
+
+``core_rst_n`` and ``hresetn`` are asynchronous and active low. Each has its
+own synchronizer in the top, which asserts at once and deasserts after two
+edges of its clock. Every other flop that has a reset takes it synchronously
+from a synchronizer, because no scan flop of the kit has an asynchronous
+reset. The partition's ``core_rst_n`` input is the synchronized core reset.
+The visible behaviour of each reset is specified in the interface document.
+
+Arithmetic
+==========
+
+The arithmetic is defined bit for bit, and the reference model and the RTL
+implement exactly the rules of this section. Operands are BF16 (1 sign bit,
+8 exponent bits with a bias of 127, 7 fraction bits). Sums are IEEE single
+precision (FP32).
+
+Special values
+--------------
+
+- Subnormal inputs (exponent field 0, fraction nonzero) are read as a zero of
+  the same sign.
+- A finite nonzero result whose exact value, before rounding, has a
+  magnitude below 2^-126 is returned as a zero with the sign of that value.
+  Rounding never lifts such a value to 2^-126. The bound is the smallest
+  normal of both formats.
+- Any NaN input, inf - inf and 0 x inf give the canonical NaN, 0x7FC00000 in
+  FP32 and 0x7FC0 in BF16.
+- Rounding is to nearest, ties to even, at every rounding point. A result
+  that overflows after rounding becomes an infinity of its sign.
+- x + (-x) = +0, (-0) + (-0) = -0 and (+0) + (-0) = +0. The sign of a
+  product is the exclusive OR of the operand signs, also when the product is
+  zero or flushed to zero.
+
+Operations
+----------
+
+================================  ================================================================
+operation                         definition
+================================  ================================================================
+``bf16_mul(a, b)``                BF16 x BF16 to FP32. The 8-bit by 8-bit significand product is
+                                  exact in FP32, so only the ends of the exponent range matter. An
+                                  exponent above the FP32 range gives infinity, and an exact value
+                                  below 2^-126 gives a signed zero.
+``fp32_add(a, b)``                FP32 + FP32, rounded once.
+``bf16_of(x)``                    FP32 to BF16, rounded once.
+``mul_round_bf16(a, b)``          FP32 x FP32, the exact product rounded once to BF16.
+================================  ================================================================
+
+The significand multipliers use radix-4 Booth recoding, in which the
+multiplier is split into overlapping groups of three bits that select a
+multiple of the multiplicand (Built in Self Test (BIST) Implementation for
+Booth Multiplier, section I). The FP32 adder is pipelined in two stages.
+
+SiLU and SiLU'
+--------------
+
+The SiLU unit takes one value every four cycles. For an FP32 dot product S
+of a pair it forms P and D = SiLU'(S)/N as follows.
+
+1. A masked (invalid) pair gives P = D = +0 (0x0000) whatever S is. The
+   remaining steps apply to valid pairs.
+2. ``s = bf16_of(S)``. A NaN s gives P = D = 0x7FC0.
+3. For s < -8, including -inf, P = D = +0. For s >= 8, including +inf,
+   ``sig = 1.0`` and ``dsl = 1.0``.
+4. Otherwise ``x = floor(s * 4096)`` is a signed integer in [-32768, 32767]
+   (s in Q4.12), ``u = x + 32768``, ``idx = u >> 10`` (0 to 63) and
+   ``frac = u & 1023``. Then
+
+   .. code-block:: text
+
+      sig_fx = SIG_BASE[idx] + floor(SIG_SLOPE[idx] * frac / 1024)
+      dsl_fx = DSL_BASE[idx] + floor(DSL_SLOPE[idx] * frac / 1024)
+      sig    = sig_fx * 2^-16
+      dsl    = dsl_fx * 2^-16
+
+   The floor rounds toward minus infinity, also for a negative slope. Both
+   ``sig`` and ``dsl`` are exact in FP32.
+5. ``silu = s * sig``. The product of an 8-bit and a 16-bit significand is
+   exact in FP32, so only the zero rules apply to it (a zero ``sig_fx`` or a
+   product below 2^-126 gives a zero with the product's sign).
+6. ``P = mul_round_bf16(silu, inv_n)`` and ``D = mul_round_bf16(dsl, inv_n)``.
+
+The tables hold 64 linear segments between 65 knots at ``t_i = -8 + i/4``
+(i = 0 to 64):
+
+.. code-block:: text
+
+   SIG_BASE[i]  = round_half_even(65536 * sigmoid(t_i))
+   DSL_BASE[i]  = round_half_even(65536 * silu'(t_i)),  silu'(t) = sigmoid(t) * (1 + t * (1 - sigmoid(t)))
+   SIG_SLOPE[i] = SIG_BASE[i+1] - SIG_BASE[i]           for i = 0 to 63
+   DSL_SLOPE[i] = DSL_BASE[i+1] - DSL_BASE[i]           for i = 0 to 63
+
+The knots are evaluated in decimal arithmetic of 60 digits, so the tables do
+not depend on the host's mathematics library. ``model/gen_tables.py`` writes
+them into ``rtl/arith/atb_silu_table.v`` and the model imports the same
+generator. The table ranges set the field widths:
+
+==============  ===================  ======================
+table           range                field
+==============  ===================  ======================
+``SIG_BASE``    22 to 65,508         16 bits, unsigned
+``SIG_SLOPE``   6 to 4,075           13 bits, unsigned
+``DSL_BASE``    -6,514 to 72,050     18 bits, signed
+``DSL_SLOPE``   -602 to 8,107        15 bits, signed
+==============  ===================  ======================
+
+Over [-8, 8) the interpolation stays within 7.7e-4 of the sigmoid and within
+2.4e-3 of SiLU'. At s = 8, where ``dsl`` changes from the last segment to
+exactly 1.0, it steps by about 2.3e-3.
+
+dS
+--
+
+``dS = mul_round_bf16(dP, D)``, where dP is the FP32 dot product of the dP
+phase and D the stored BF16 value. A masked pair gives dS = +0.
+
+Summation orders
+----------------
+
+Every product is a ``bf16_mul`` and every sum an ``fp32_add``. Each sum has
+one fixed order, and LANES = 16 and LANES = 8 give the same bits. At LANES = 8 the group and key modes cover two d values per cycle
+instead of four, with the same order for each element.
+
+Dot (S and dP)
+   A balanced binary tree over the 64 products in the order of d. The first
+   level adds (d0 + d1), (d2 + d3) and so on, and the last adds
+   (sum of d0 to d31) + (sum of d32 to d63). At LANES = 16 each chunk
+   c of 16 products (d = 16c to 16c + 15) is a 16-lane tree and the chunks
+   are added as (c0 + c1) + (c2 + c3). At LANES = 8 the chunks of 8 are added
+   as ((c0 + c1) + (c2 + c3)) + ((c4 + c5) + (c6 + c7)).
+
+Group (dV += P^T dO and dK += dS^T Q)
+   For word (j, q) and row group g (rows 4g to 4g + 3 of the tile) the update
+   is ``u[e] = (p0*x0 + p1*x1) + (p2*x2 + p3*x3)`` for e = 0 to 3 and
+   d = 4q + e, with the rows in order. Here pk is P (or dS) of row 4g + k and
+   key j, and xk is dO (or Q) of row 4g + k at d. The word becomes
+   ``fp32_add(acc_old, u)`` element by element. Updates to a word apply in
+   increasing g within a tile, and tiles apply in stream order. Every word
+   starts at +0.0, after the clear that follows a core reset and after each
+   drain.
+
+Key (dQ = dS K)
+   For row i and element d, each key quad kq (keys 4kq to 4kq + 3 of the
+   partition) gives ``v = (m0 + m1) + (m2 + m3)``, where mk is dS of row i
+   and key 4kq + k times K of the same key at d. The
+   partial dQ is a left fold from +0.0 over the visited key quads in
+   increasing kq, ``((+0 + v_a) + v_b) + ...``. A key quad is visited when it
+   holds a valid key for the row. A row with no visited quad gives +0.0.
+
+Reduction (top)
+   ``dQ = (p0 + p1) + (p2 + p3)`` with p0 from nw, p1 from sw, p2 from ne and
+   p3 from se. A partition that is not active for the tile contributes +0.0.
+
+Because every accumulation starts from +0.0, a partial dQ, a dK word and a dV
+word are never -0.0. A masked pair still enters the group and key sums as a
++0.0 factor. An infinite or NaN operand of a valid row or key therefore makes
+the sum NaN even where the pair itself is masked, as 0 x inf does.
+
+Memories and word layouts
+=========================
+
+===========  =====================  =====  =====================================================
+memory       macro                  banks  contents
+===========  =====================  =====  =====================================================
+K/V          ``fakeram_256x64``     4      K then V, one word per quad (4 BF16) of one key row
+Q/dO         ``fakeram7_128x64``    4      Q then dO, one word per quad of one query row
+dK/dV        ``fakeram_256x128``    4      dK then dV, one word per quad (4 FP32) of one key row
+P/dS         ``fakeram_256x64``     1      128 column words and 128 row words, see below
+===========  =====================  =====  =====================================================
+
+Every macro is single ported and is wrapped (``atb_sram_256x64``,
+``atb_sram_128x64``, ``atb_sram_256x128``). Read data is valid in the cycle
+after the read. In ``scan_mode`` the wrappers hold chip enable and write
+enable low, so scan patterns never disturb the contents.
+
+Bank mapping
+------------
+
+========================  ===================  ===================================
+word                      bank                 why
+========================  ===================  ===================================
+K, V, Q, dO (row r, q)    ``(r + q) mod 4``    four quads of one row, and one quad
+                                               of four rows, lie in four banks
+dK, dV (key j, quad q)    ``(2j + q) mod 4``   consecutive updates never share a
+                                               bank (see the accumulator section)
+========================  ===================  ===================================
+
+Here r is the row within the partition's block (0 to 31) or within the tile
+(0 to 15), j the key within the partition (0 to 31) and q the quad (0 to 15),
+which holds d = 4q to 4q + 3 with element e at bits ``[16e+15:16e]`` (BF16)
+or ``[32e+31:32e]`` (FP32).
+
+The P/dS macro holds 128 column words (key j, row group g), each with P of
+rows 4g to 4g + 3 for key j and later dS in the same layout, and 128 row words
+(row i, key quad kq), each with D of keys 4kq to 4kq + 3 for row i and later dS
+in that layout. The dP phase writes dS in both layouts.
+
+Each macro has exactly the capacity that its contents need, so nothing is
+double buffered:
+
+=========  ==============================================  ==================
+memory     words needed                                    words available
+=========  ==============================================  ==================
+K/V        32 keys x 16 quads x 2 = 1,024                  4 x 256
+Q/dO       16 rows x 16 quads x 2 = 512                    4 x 128
+dK/dV      32 keys x 16 quads x 2 = 1,024                  4 x 256
+P/dS       32 keys x 4 groups + 16 rows x 8 quads = 256    1 x 256
+=========  ==============================================  ==================
+
+Both mappings spread each kind evenly, so every K/V bank holds 128 K words and
+128 V words, every Q/dO bank 64 Q and 64 dO words, and every dK/dV bank 128 dK
+and 128 dV words.
+
+After a core reset the partition clears the four dK/dV banks in 256 cycles,
+writing +0.0 to one address of every bank in each cycle. The drain reads each
+dK and dV word and writes +0.0 into it in the following cycle.
+
+Address map inside a bank
+-------------------------
+
+Inside a bank the first kind fills the lower half and the second the upper
+half. The four quads that one beat of a row carries (q = 4b to 4b + 3) lie
+in the four banks at the same address.
+
+=========================  =======================  ======================================
+word                       bank address             bits
+=========================  =======================  ======================================
+K or V (row r, quad q)     128s + 4r + (q >> 2)     ``{s, r[4:0], q[3:2]}``, s = 0 K, 1 V
+Q or dO (row r, quad q)    64s + 4r + (q >> 2)      ``{s, r[3:0], q[3:2]}``, s = 0 Q, 1 dO
+dK or dV (key j, quad q)   128s + 4j + (q >> 2)     ``{s, j[4:0], q[3:2]}``, s = 0 dK, 1 dV
+P/dS column (key j, g)     32g + j                  ``{0, g[1:0], j[4:0]}``
+P/dS row (row i, kq)       128 + 8i + kq            ``{1, i[3:0], kq[2:0]}``
+=========================  =======================  ======================================
+
+Schedule of a query tile
+========================
+
+The table gives one full tile (all 512 pairs valid) at LANES = 16.
+
+=======  ===========================  =========  ========================================  =======
+phase    work                         mode       reads per cycle                           cycles
+=======  ===========================  =========  ========================================  =======
+load     descriptor, then Q and dO    none       one 256-bit beat                          129
+S        S = QK^T, P and D            dot        4 Q and 4 K words                         2,048
+dV       dV += P^T dO                 group      4 dO words, one P word per 2 cycles       2,048
+dP       dP = dO V^T, dS              dot        4 dO and 4 V words                        2,048
+dK       dK += dS^T Q                 group      4 Q words, one dS word per 2 cycles       2,048
+dQ       partial dQ = dS K            key        4 K words, one dS row word per 2 cycles   2,048
+=======  ===========================  =========  ========================================  =======
+
+The dot-product array has LANES BF16 multipliers, an FP32 adder tree (16 to
+8 to 4 to 2 to 1 at LANES = 16) and four accumulate adders. The group and key
+modes tap the tree after its second level.
+
+- Dot mode forms one S (or dP) from four chunks of 16 products, one chunk per
+  cycle. Results come in 4 x 4 blocks (one row group, one key quad), so the
+  P column words and the D row words of a block complete together through a
+  4 x 4 transpose register.
+- Group mode multiplies P (or dS) of the four rows of group g by dO (or Q) of
+  the same rows at four d values, and the tree's second level yields one dV
+  (or dK) word update per cycle. The loop runs over the quad pairs (q, q + 1),
+  then the groups, then the valid keys of the group, with quad q before
+  q + 1.
+- Key mode multiplies dS of row i for the four keys of a quad by K at four d
+  values, sums over the keys, and folds over the visited key quads in the
+  accumulate adders. Outputs (i, q) and (i, q + 1) alternate, so the
+  two-cycle adder loop never waits. Each of the 256 output words takes 8
+  cycles.
+
+Throughput
+----------
+
+A full tile needs 16 x 32 pairs x 64 products = 32,768 products in each of
+its five compute phases, 163,840 in all. At LANES products per cycle that is
+163,840 / LANES cycles, or 10,240 at LANES = 16 and 20,480 at LANES = 8. The
+count per phase follows the same way: 512 dot products of four chunks, 512
+words times four groups of updates, and 256 dQ words times eight key quads.
+
+The load of the next tile overlaps the dQ phase, which reads neither Q nor
+dO, so the 129 beats of the load never add to the tile time. The seams
+between phases (pipeline fill and drain of the array, the SiLU unit and the
+accumulator) must total at most 128 cycles per full tile. The steady-state
+tile time is then at most 10,368 cycles at LANES = 16, and in general
+
+.. code-block:: text
+
+   tile_cycles <= 163,840 / LANES + 128
+
+which is the throughput target. The testbench measures ``tile_cycles`` as
+the interval between the ``res_tlast`` of consecutive dQ packets in steady
+state. The operand stream is lightly loaded during tiles (129 beats in about
+10,368 cycles). The block load (1,024 beats) and the drain (4,096 result
+beats) bound a pass from below at about 5,100 cycles plus the tiles.
+
+A tile that is not full takes fewer cycles, because group mode visits only
+the valid keys of each group and key mode only the visited key quads. A
+partition with no valid pair in a tile is not active for it and never sees
+the tile.
+
+Phase seams
+-----------
+
+A tile has four seams, after the S, dV, dP and dK phases. At each the
+partition waits until the operand reads, the array, the SiLU unit and the
+accumulator are empty, so that the next phase reads only stored values. A
+phase whose groups have no valid key is passed over. The dQ phase of a tile
+runs into the S phase of the next tile without a seam. Each seam lasts about the depth of those pipelines, a few tens of
+cycles (estimate). The four together must stay within the 128 cycles above,
+which the workload run measures.
+
+Accumulator read-modify-write
+=============================
+
+Each dK or dV update passes six stages:
+
+=====  =======  ============================================
+stage  cycle    action
+=====  =======  ============================================
+R      t        read of the word's bank
+D      t + 1    read data registered
+A1     t + 2    FP32 add, first stage
+A2     t + 3    FP32 add, second stage
+H      t + 4    sum held
+W      t + 5    write, or t + 6 when the bank is read at t + 5
+=====  =======  ============================================
+
+Reads have priority over writes. Consecutive updates alternate between an
+even and an odd quad, and the parity of the bank ``(2j + q) mod 4`` is that of
+the quad, so two consecutive updates never use one bank. Within a run of keys
+the bank advances by one per update. A write that yields to a read finds its
+bank free in the next cycle, and the bound of six cycles from read to
+write-back holds.
+
+Update order
+------------
+
+Per phase (dV, then dK), for quad pair qp = 0 to 7 (quads q = 2qp and
+2qp + 1), for group g = 0 to 3, for each valid key j of the group in
+increasing order, the partition sends (j, q) and then (j, q + 1). The valid
+keys of a group are those valid for at least one valid row of the group.
+They form one contiguous range, and a group with none sends nothing. One
+update starts per cycle at LANES = 16 and one every two cycles at LANES = 8.
+
+Hazard rule (frozen design)
+---------------------------
+
+When the next update's word has an earlier update whose write cycle is at or
+after the candidate read cycle, the lanes stall and the read is made in the
+cycle after that write. ``sts_stall`` is high in every stall cycle, and the
+top counts them per partition and pass in ``STALL0`` to ``STALL3``.
+
+Because the two quads of a pair alternate, a word comes back after an even
+number of update slots. It comes back within the write window only where the
+key ranges of two consecutive groups share one or two keys. This happens
+where a sequence starts in the last two rows of a group (rows 2 and 3 mod 4)
+or in the last two keys of the partition's range (for example KB + 30 and
+KB + 31). The stall counts follow from the rule:
+
+=================================  ===============  ==============
+revisit after                      LANES = 16       LANES = 8
+=================================  ===============  ==============
+2 update slots (one shared key)    4 stall cycles   2 stall cycles
+4 update slots (two shared keys)   2 stall cycles   none
+=================================  ===============  ==============
+
+For example, when every row of a tile lies in a sequence that starts at the
+last key of a partition, every group has that single key. In each quad pair
+the first update of groups 1 to 3 then waits four cycles, which makes 12
+stall cycles per quad pair and 96 per phase at LANES = 16. The reference
+model counts stalls with exactly this rule, and the testbench compares
+``STALL0`` to ``STALL3`` with it.
+
+Forwarding change
+-----------------
+
+The late change removes the stall. The in-flight sum is forwarded from H into
+the A1 operand for a revisit two slots later, and from W into the D register
+for a revisit four slots later. The youngest match wins, and the read of a
+forwarded update is dropped. The order of additions is unchanged, so the
+results are bit-identical to the frozen design, and the ragged workload must
+show zero stalls. The change touches the accumulator alone and keeps the
+six-cycle bound, the outline, the pins and the macro positions.
+
+Top units
+=========
+
+The AHB-Lite bridge runs on ``hclk`` and moves each transfer to the register
+file on ``clk_core`` by a four-phase request and acknowledge handshake, each
+side waiting for the other's return to zero. The core's reset state reaches
+the bridge through two ``hclk`` flops before any bridge logic, on both of its
+edges. The payload registers take no reset and load only while request and
+acknowledge are both low. The address-phase register takes no reset either,
+so a transfer sampled while the bridge is still held by its synchronizer is
+kept and served.
+
+The tile scheduler walks the offsets table with a running pointer and builds
+one descriptor per tile (first row, its sequence start, a mask of the rows
+that start a sequence, the valid-row count and the active set). It keeps a
+credit per partition and forwards a tile only when every active partition
+holds a credit. It queues the active set of every accepted tile, deep enough
+for every tile in flight, so that the reduction can combine the partials in
+tile order.
+
+The operand spine carries each beat through register stations at the south
+ports and at each partition pair, so all four partitions take it in the same
+cycle. The dQ partials return through stations to the reduction at
+mid-spine, which adds them in the order given above and holds later
+partials back with ``rso_ready`` until every earlier tile has been sent. The
+drain sends dK and then dV of partitions 0 to 3.
+
+Sizes
+=====
+
+All unit sizes are estimates until the first synthesis.
+
+=========  =====================================================  ==============  ============
+level      unit                                                   cells           channel
+=========  =====================================================  ==============  ============
+partition  multipliers and first two tree levels                  13,400          lane
+partition  last two tree levels (three FP32 adders)               2,100           accumulator
+partition  accumulator read-modify-write and accumulate adders    4,500           accumulator
+partition  SiLU/SiLU' unit and dS multiply                        2,500           accumulator
+partition  bank address and mask generation                       1,500           lane
+partition  phase sequencer, load, drain and clear                 1,500           lane
+partition  feedthrough station (265 flops, gated by valid)        600             accumulator
+partition  boundary registers                                     900             spine edge
+top        AHB-Lite bridge and register file                      3,500           spine
+top        tile scheduler and active-set queue                    2,500           spine
+top        operand spine stations                                 3,000           spine
+top        dQ reduction and result stream                         5,500           spine
+top        synchronizers, clock gates, boundary registers         2,500           spine
+=========  =====================================================  ==============  ============
+
+The split of the dot-product array (15,500 cells) assumes about 700 cells per
+pipelined FP32 adder. LANES moves the size most. The first synthesis counts
+the cells at LANES = 16 and LANES = 8, and LANES is set to the value nearest
+the partition's 27,000. That synthesis (the first-synthesis run in runs/)
+gave 53,468 logic cells at LANES = 16 and 39,212 at LANES = 8, both without
+the SiLU unit and the dS multiply, so LANES is 8. A full tile then takes at
+most 20,608 cycles. The per-unit estimates above proved low, because a
+pipelined FP32 adder maps to about 1,100 to 1,600 cells in this kit.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is four macro columns whose pins face two logic channels. The
+macro sizes are:
+
+=====================  ================  ==========
+macro                  size (um)         area (um2)
+=====================  ================  ==========
+``fakeram_256x64``     16.72 x 42.0      702.2
+``fakeram_256x128``    16.72 x 84.0      1,404.5
+``fakeram7_128x64``    16.72 x 21.6      361.2
+=====================  ================  ==========
+
+The columns, from the outer edge to the spine edge, in the R0 copy (spine
+on the east):
+
+===============  =======================================================================
+x (um)           contents
+===============  =======================================================================
+0 to 16.72       dK/dV banks 0 and 1, stacked, MY (pins east)
+16.72 to 34.42   accumulator channel: last two tree levels, accumulate adders, RMW
+                 datapath, SiLU unit, drain path, feedthrough station at mid-height
+34.42 to 51.14   dK/dV banks 2 and 3, stacked, R0 (pins west)
+51.14 to 53.14   gap between back-to-back columns (taps only)
+53.14 to 69.86   K/V banks 0 to 3, stacked, MY (pins east)
+69.86 to 96.28   lane channel: multipliers, first two tree levels, operand registers,
+                 address and mask generation, sequencer
+96.28 to 113.00  Q/dO bank 0 with P/dS above it, Q/dO banks 1 to 3 below, R0 (pins west),
+                 with a window at mid-height
+113.00 to 115.0  spine edge: boundary registers behind the mid-height pin block
+===============  =======================================================================
+
+The column heights set the outline height:
+
+===========================  ================================  ==========
+column                       stack                             height (um)
+===========================  ================================  ==========
+dK/dV                        2 x 84.0                          168.0
+K/V                          4 x 42.0                          168.0
+Q/dO, above the window       21.6 + 42.0 (bank 0 and P/dS)     63.6
+Q/dO, below the window       3 x 21.6                          64.8
+===========================  ================================  ==========
+
+A height of 172 um leaves 2 um above and below the tallest columns for the
+edge rows and macro halos. The Q/dO column leaves a window of
+172 - 63.6 - 64.8 = 43.6 um from y = 64.8 to 108.4, centred at 86.6 um, which
+is 0.6 um from mid-height. The spine-edge pins and the wires from them to the
+lane channel pass through it.
+
+The width follows from the starting utilization of 52%, defined as
+standard-cell area (taps included, fill excluded) over the core area less the
+macros. The 13 macros take 10,573.7 um2 (5,617.9 for dK/dV, 3,511.2 for K/V
+and P/dS, 1,444.6 for Q/dO). At an average of 0.177 um2 per cell (estimate,
+scan flops and taps included) the 27,000 cells take 4,787 um2, which needs
+9,206 um2 of free area at 52%. The width is therefore
+(10,573.7 + 9,206) / 172 = 115.0 um, and the first-cut outline is
+115 x 172 um. The outline is set again from the cell area of the first
+synthesis and fixed at RTL freeze.
+
+The two channels are sized so that each sits at the same local utilization.
+The gap holds no logic, so the two regions share 9,206 - 344 = 8,862 um2 at
+54%. The accumulator region (the channel plus the 134 um2 of edge rows above
+and below the dK/dV columns) holds 9,700 cells or 1,720 um2, and needs
+3,185 um2, which gives a channel of 17.7 um. The lane region (the channel,
+the 729 um2 window, the 67 um2 of K/V edge rows and the 344 um2 spine-edge
+strip) holds 17,300 cells or 3,067 um2, and needs 5,680 um2, which gives a
+channel of 26.4 um. Both widths include the room for the hold buffers that
+the SRAM inputs need (about 50 ps at every corner). They are estimates and are
+set again from the first synthesis, with utilization per channel measured by
+``scripts/utilization``.
+
+Return-bus corridor
+~~~~~~~~~~~~~~~~~~~
+
+The return bus enters on the north edge and leaves on the south edge, on M5
+over both dK/dV columns and the accumulator channel between them (x = 0 to
+51.14). The macros block M1 to M4, so M5 is the only free vertical layer over
+them. The two dK/dV columns alone offer 2 x 16.72 / 0.048 = 696 M5 tracks.
+With about a fifth taken by the partition's power straps (estimate, set by the
+early IR run) about 550 remain. Any horizontal cut of the corridor carries 265
+return-bus wires (the inputs north of the station, the outputs south of it),
+which is 48% of those tracks, and the accumulator channel keeps its own 368
+M5 tracks for local routing. The 265 pins on each edge, one per three M5
+tracks (0.144 um), span 38.2 um of the corridor. The station sits at
+mid-height in the accumulator channel, 86 um of wire from either edge.
+
+The operand reads (K/V and Q/dO into the lanes) stay in the lane channel and
+the window, so they never share M5 and M6 with the return bus.
+
+Spine-edge pins
+~~~~~~~~~~~~~~~
+
+The spine edge carries 416 pins: 260 operand, 131 result, 5 control and
+status, and 20 clock, reset and test. They sit at mid-height on M4 and M6,
+208 on each. At one pin per two tracks they span 20.0 um on M4 (pitch
+0.048 um) and 26.6 um on M6 (pitch 0.064 um), inside the 43.6 um window.
+Mirroring about the vertical axis keeps their order along the edge, so the
+MY copies connect to the spine with the same wiring as the R0 copies.
+
+Cluster
+-------
+
+The partitions are placed 2 x 2, the west copies R0 and the east copies MY,
+about a 40 um spine. Channels between partitions and between partitions and
+the die edge are plain, at most 10 um wide, and carry only wires and the port
+buffers.
+
+=========  ========================================  ==========
+axis       composition (um)                          size (um)
+=========  ========================================  ==========
+width      5 + 115 + 40 + 115 + 5                    280
+height     6 + 172 + 6 + 172 + 6                     362
+=========  ========================================  ==========
+
+The height over the width is 1.29. The spine width is set by the aspect of
+1.3 (362 / 1.3 = 278.5 um leaves 38.5 um between the partitions) rather than
+by its logic. The 17,000 top cells take about 3,000 um2 (estimate) of the
+spine's 14,480 um2, about 21%. The rest carries the operand bus to four pin
+blocks, four result buses back to the reduction, and the AHB and clock
+trunks. The cluster area is 101,360 um2.
+
+The return-bus ports sit on the north and south edges in line with the
+partition pins, so their wires cross only the plain channels. The spine's own
+ports (operand, result, AHB-Lite, clocks, resets and scan) sit on the south
+edge at the spine.
+
+Layers
+======
+
+=======  ==========================================================================
+layer    use
+=======  ==========================================================================
+M1, M2   rails and local routing
+M3, M4   partition signals
+M5, M6   partition signals, partition power straps and partition power pins (M6)
+M7       top signals and the via stubs of the top grid
+M8, M9   top power straps and top power pins (M9), no signals
+=======  ==========================================================================
+
+Partitions route M1 to M6 and the top routes up to M7.
+
+Power and IR drop
+=================
+
+The static IR budget is 3% per rail, shared between the levels because their
+drops add: 1.0% inside a partition and 2.0% in the top grid. At the typical
+corner (0.70 V) that is 7 mV and 14 mV.
+
+SRAM power is taken as 10 mW per 256x128, 6 mW per 256x64 and 4 mW per
+128x64, the specification's assumed figures. A partition draws
+4 x 10 + 5 x 6 + 4 x 4 = 86 mW in its SRAMs, or 123 mA at 0.70 V. The
+cluster draws 344 mW in SRAMs alone, 3.4 W/mm2 over its 0.101 mm2.
+
+The top grid is fed at bump points on M9 at the chip's bump pitch, taken as
+50 um until the chip's bump map is known (estimate). That gives about 35 bump
+sites over the cluster, about half of them VDD. A mesh fed from bumps at that
+pitch drops more than a partition grid that is fed over its whole area from
+the top's straps, which is why the top takes the larger share. Both grids
+are sized from the early IR run at this power with the workload's activity,
+and then checked by the IR check of both sign-off runs.
+
+Clocking
+========
+
+``clk_core`` enters at the south edge of the spine. The top's tree drives
+the four partition clock pins at mid-height of each spine edge and the top's
+own registers. The partition's tree drives its registers and its SRAM clock
+pins from that pin. The SRAM clock pins hang on the register tree. The top's
+tree is balanced to the partitions' insertion delay, so the top registers at
+the spine edge and the partition's port registers are clocked at about the
+same time. ``hclk`` has a small tree of its own in the spine.
+
+Clock latency budget between levels
+-----------------------------------
+
+The partition's clock pin is reached through the top's tree, so it is
+clocked later than the cluster's ``clk_core`` port. The partition is timed with that latency as clock source latency, an early and a
+late value per corner. Its port paths then carry the difference between the
+top's branch and its own, and its hold repair covers return-bus inputs that
+arrive as early as the cluster's clock edge while the station is clocked
+later. Port budgets of both levels count from the mean clock arrival at the
+registers. The latency window per corner, the spine and return-bus budgets
+and their derivation are given in the budget document (Partition port
+budgets). The top's tree must land inside the window, which the flat timing
+run and the measurement of skew and insertion delay across the levels check.
+
+Crossings between ``clk_core`` and ``hclk`` and the paths from the
+asynchronous reset inputs to their synchronizers are bounded by a maximum
+delay of 1.111 ns, each with its written reason.
+
+Scan and test
+=============
+
+Every ``clk_core`` register of a partition is on one of eight scan chains.
+The top stitches each chain through its own segment and the four partitions
+between ``scan_in[k]`` and ``scan_out[k]``. A lockup latch separates segments
+on different clock branches, including the ``hclk`` flops. The reset
+synchronizer flops take an asynchronous clear and are kept off the chains,
+and no chain ends on the first stage of a synchronizer. The kit's scan flop
+has only an inverted output, so the data polarity alternates along a chain.
+
+In ``scan_mode`` the reset synchronizer outputs are held deasserted and the
+SRAM enables are held low. Clock gates are ICG cells whose test enable is
+driven by ``scan_en``. After scan both resets must be applied before
+functional use.
+
+A scan shift simulation through every chain of both levels covers the
+stitching.
+
+Threshold voltages
+==================
+
+LVT is the main threshold, and flops and clock buffers are LVT. SLVT is used
+only on paths that need it, on at most 25% of the cells of each level. The
+SLVT share is counted on the final netlist of each level.
+
+Figures measured by the project
+===============================
+
+The project's own scripts and runs measure utilization per partition and per
+channel (``scripts/utilization``), the floorplan and scan targets
+(``scripts/check_floorplan``), the SLVT share, clock skew and insertion delay
+across the levels, flat timing with both levels' parasitics (flat timing
+run), the static IR drop before routing (early IR run), scan shift through
+every chain, and the four-state reset simulation. The testbench prints the
+throughput (``FIGURE tile_cycles`` with ``FIGURE lanes``) and the
+accumulator stalls on the ragged workload (``FIGURE acc_stalls``).
