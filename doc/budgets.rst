@@ -10,12 +10,12 @@ registers, and ``signoff/atb_part.toml`` holds the constraints to them in both m
 Cluster clock tree
 ------------------
 
-The partition's clock port is reached through the cluster's own tree, so the partition is timed with that tree's
-latency as source latency on its clock. The early value is the least delay from the cluster clock port to a
-partition clock port at the corner, and the late value the most. Paths inside the partition share the source
-latency, and reconvergence removes the difference. Port paths start from a register of the cluster on another
-branch, so they carry the whole difference. A partition that meets setup and hold with this window therefore keeps
-them in the cluster as long as the cluster's tree stays inside it.
+The partition's clock port is reached through the cluster's own tree. The partition is timed with one source
+latency on its clock, at the middle of the tree's window for the corner, so paths inside the partition see none of
+the window. A port path starts or ends at a register of the cluster on another branch of that tree, so it carries
+the whole window: the window's width is added to the maximum delay of every port and taken from its minimum
+delay, which is 0 in the budgets below. A partition that meets setup and hold with these delays keeps them in the
+cluster as long as the cluster's tree stays inside the window.
 
 The clock enters at the south edge of the spine and travels about 280 um to the clock pins of the north
 partitions, at mid-height of their spine edge. A trunk of BUFx12f with a stage every 70 um takes five stages.
@@ -29,30 +29,44 @@ partitions, at mid-height of their spine edge. A trunk of BUFx12f with a stage e
      - five stages (ps)
      - early (ps)
      - late (ps)
+     - source latency (ps)
+     - width (ps)
    * - SS
      - 29
      - 9
      - 190
      - 160
      - 220
+     - 190
+     - 60
    * - TT
      - 21
      - 9
      - 150
      - 125
      - 175
+     - 150
+     - 50
    * - FF
      - 16
      - 9
      - 125
      - 105
      - 145
+     - 125
+     - 40
 
 Stage delays are read from the LVT Liberty of each corner. The wire delay uses the platform's M5 resistance and
 capacitance (19.3 ohm/um and 0.17 fF/um). The window is the estimate less and plus 15%: 5% of on-chip variation
 on each of the two branches, and 10% for the cluster's balancing of the partitions against its own registers. All
 figures are estimates until the cluster's tree is built, and the measured latency must then lie inside the window.
-The constraints choose the row by the corner's role and take the slow row where no role is given.
+The constraints choose the row by the corner's role and take the slow row where no role is given. At SS a
+spine input is therefore written with a maximum delay of 0.555 + 0.060 = 0.615 ns and a minimum of -0.060 ns.
+
+An earlier form of the constraints gave the early and late ends of the window as early and late source latency.
+Before the tree is built no common path removes that difference, so every path inside the partition was charged
+the full 60 ps at SS. With one source latency the internal setup and hold slacks of the same placement rose by
+exactly 60 ps and the port slacks stayed the same, as the run record of the first-cut placement shows.
 
 Spine ports
 -----------
@@ -86,13 +100,14 @@ A spine path runs from a register at one pin to a register at the other. At SS t
      - 0
 
 After 33 ps of setup uncertainty and the 60 ps tree window at SS, the partition keeps about 460 ps for a path of
-about 40 ps between pin and register, and the cluster keeps 555 ps for a path of about 85 ps.
+about 40 ps between pin and register, and the cluster keeps 555 ps for a path of about 85 ps. The tables give the
+budgets, and the constraints add the tree window to them as described above.
 
 Return bus
 ----------
 
 The bus passes one station in each partition, so the path from the north partition's station to the south
-partition's station crosses half of each partition (86 um of M5 in a partition 172 um high) and a plain channel of
+partition's station crosses half of each partition (97 um of M5 in a partition 193 um high) and a plain channel of
 at most 10 um, within one period. The two halves get equal budgets, and their sum covers the period and the
 channel (about 9 ps).
 
@@ -112,8 +127,8 @@ channel (about 9 ps).
      - 0.560
      - 0
 
-Inside the partition each half keeps about 460 ps at SS. The 86 um of M5 take about 12 ps of wire delay (1.66 kohm
-and 15 fF), and two buffers about 60 ps.
+Inside the partition each half keeps about 460 ps at SS. The 97 um of M5 take about 15 ps of wire delay (1.87 kohm
+and 16.5 fF), and two buffers about 60 ps.
 
 The budgets also hold at the cluster's edges. Data from ``emb_w_in`` and ``emb_e_in`` arrives at 0.445 ns plus the
 channel, inside the 0.560 ns that the partition allows. A south partition's ``ft_out`` is valid at its pin
@@ -123,9 +138,9 @@ channel, inside the 0.560 ns that the partition allows. A south partition's ``ft
 Hold and minimum delays
 -----------------------
 
-Every minimum delay is 0. With the tree window, each input then carries the early to late difference of the window
-(60 ps at SS, 40 ps at FF), the 8 ps hold uncertainty and the register's hold time, and the partition's hold repair
-covers this at its pin registers. In the cluster the earliest arrival is at least the launching register's clock to
+Every minimum delay is 0 less the tree window's width. Each input then carries that width (60 ps at SS, 40 ps at
+FF), the 8 ps hold uncertainty and the register's hold time, and the partition's hold repair covers this at its pin
+registers. In the cluster the earliest arrival is at least the launching register's clock to
 output delay, so the minimum of 0 is on the safe side.
 
 Scan ports, drivers and loads
@@ -140,5 +155,5 @@ Timing views
 ------------
 
 The timing views of the partition for the cluster are written with the Tcl variable ``timing_view`` set to 1.
-The constraints then leave out the tree window and the input drivers, because the cluster adds its own tree and its
-own drivers.
+The constraints then leave out the tree's source latency, its window in the port delays and the input drivers,
+because the cluster adds its own tree and its own drivers.

@@ -5,8 +5,11 @@ Design review
 The plan was reviewed against the requirements before design work, and
 again later. Each finding was shown with a concrete case worked through the
 plan. The specification holds the corrected design. Tests named here are
-testbench runs (``+test=NAME``). Flow runs and the project's scripts are
-named as in the run records.
+testbench runs (``+test=NAME``). Every run named passed in the top's
+sign-off bench run of the current RTL, except ``workload``, which was then
+held to the 16-lane limit of 10,368 cycles and measured 20,541 against the
+20,608 allowed at LANES = 8. Flow runs are named as in the run records, and
+the checks that do not exist yet are marked "not run yet".
 
 Review of the plan
 ==================
@@ -28,9 +31,9 @@ Review of the plan
      - serious
      - Forward H into the A1 operand at distance 2 and W into the D register
        at distance 4, the youngest match winning.
-     - ``revisit`` on the frozen RTL (stalls counted) and on the changed RTL
-       (no stalls, same bits). ``ragged`` (``acc_stalls``) before and after
-       the change.
+     - ``revisit`` and ``ragged`` on the frozen RTL, with the stall counts
+       of the reference model (``ragged``: 96 stall cycles). The same runs
+       on the changed RTL are not run yet.
    * - 2
      - A read during a core reset raised a request that was never
        acknowledged, so ``ahb_readyout`` stayed low. A write performed but
@@ -41,10 +44,9 @@ Review of the plan
      - Four-phase handshake with return to zero on both sides. The core's
        reset state is synchronized into ``hclk``, and a transfer gets ERROR
        while the core is in reset or when a core reset overtakes it.
-     - ``core_reset``, ``ahb_reset`` and ``both_resets``, each reset in
-       every cycle of a handshake, at its minimum length, from a random
-       state, with an access in the first cycle after it ends.
-       ``protocol``.
+     - ``core_reset``, ``ahb_reset`` and ``both_resets``, each reset at its
+       minimum length and at a sweep of offsets across a handshake, with an
+       access in the first cycle after it ends. ``protocol``.
    * - 3
      - dK and dV were never cleared. The first update of a second block
        added to the first block's drained sums, and the first block after
@@ -52,15 +54,17 @@ Review of the plan
      - serious
      - The drain writes +0.0 after reading each word. After a core reset the
        dK/dV banks are cleared in 256 cycles with ``op_tready`` low.
-     - ``twoblocks``. ``core_reset``, with a pass straight after the reset
-       from random SRAM contents.
+     - ``twoblocks``. ``core_reset``, which cuts a pass in its block load,
+       its dQ output and its drain, and runs a pass straight after the
+       reset.
    * - 4
      - The return bus did not fit on M5 over one dK/dV column, with about 274
        free tracks for 265 wires and 265 pins on each edge.
      - serious
      - The bus spans both dK/dV columns, with about 550 free tracks.
-     - Partition floorplan and placement run (congestion and M5 use of the
-       corridor). ``scripts/check_floorplan``.
+     - Placement run of ``atb_part`` (First-cut placement at eight lanes)
+       and ``scripts/check_floorplan.tcl``. Routing of the corridor is not
+       run yet.
    * - 5
      - With 2.0% of the IR budget in the partition and 1.0% in the top, a
        top mesh fed from 50 um bumps at 3.4 W/mm2 of SRAM power drops about
@@ -68,7 +72,7 @@ Review of the plan
      - serious
      - The split is 1.0% in the partition and 2.0% in the top, with bump
        feeds on M9 and both grids sized from an early IR run.
-     - Early IR run. IR check of both sign-off runs.
+     - Not run yet: early IR run and the IR check of both sign-off runs.
    * - 6
      - The lane channel held 81% of the partition's cells in 62% of its free
        area (about 68% locally, 71% with the SRAM hold buffers) while the
@@ -77,8 +81,8 @@ Review of the plan
      - The last two tree levels, the accumulate adders and the SiLU unit
        move to the accumulator channel. Both channel widths are set from the
        first synthesis, with room for hold buffers.
-     - ``scripts/utilization`` per channel in the partition floorplan and
-       placement run.
+     - ``scripts/utilization`` per channel on the placement run of
+       ``atb_part`` (First-cut placement at eight lanes: 56.5% and 59.1%).
    * - 7
      - A descriptor with 16 sequence starts needed 292 bits against a
        256-bit beat, and the load took 129 beats, not 128.
@@ -86,7 +90,8 @@ Review of the plan
      - The descriptor carries about 60 bits (first row, its sequence start,
        start mask, valid rows, active set) and the partitions derive the
        starts. The 129th beat is hidden under the dQ phase.
-     - ``workload`` (``tile_cycles``). ``ragged`` (several starts in a tile).
+     - ``workload`` (``tile_cycles`` 20,541 at LANES = 8). ``ragged``
+       (several starts in a tile).
    * - 8
      - Padding rows and keys reached products as 0 x padding, so Inf or NaN
        in the padding poisoned dV, dK and dQ.
@@ -99,14 +104,15 @@ Review of the plan
        valid-only bus cannot resend.
      - moderate
      - The station flops take no reset.
-     - ``core_reset``, with return-bus traffic in every cycle through the
-       reset. Four-state reset simulation.
+     - ``core_reset`` and ``both_resets``, with return-bus traffic checked
+       through every reset. The four-state reset simulation is not run yet.
    * - 10
      - The Q/dO window was centred at 107 um, not at the pin block at 86 um.
      - moderate
      - Q/dO bank 0 and P/dS sit above the window and banks 1 to 3 below it,
        which centres it at 86.6 um.
-     - ``scripts/check_floorplan``. Partition floorplan and placement run.
+     - ``scripts/check_floorplan.tcl`` on the placement run of
+       ``atb_part``.
    * - 11
      - Products are not exact at the ends of the exponent range, and dS
        (FP32 times BF16) is not exact in FP32.
@@ -119,27 +125,33 @@ Review of the plan
      - minor
      - ((c0 + c1) + (c2 + c3)) + ((c4 + c5) + (c6 + c7)), which gives the
        same bits as LANES = 16.
-     - Reference model at both lane counts on the ``workload`` and
-       ``extreme`` vectors.
+     - The reference model forms every dot product at both lane counts and
+       checks that they agree, on every generated case. ``workload`` and
+       ``extreme`` at LANES = 8.
    * - 13
      - The return-bus ports are not registered at their pins, unlike every
        other partition port.
      - minor
      - None. The station stays at mid-height, and its budgets allow 86 um of
        wire on each side.
-     - Partition port budgets in the partition sign-off. Flat timing run.
+     - Port budgets of the placement run of ``atb_part``. Not run yet: the
+       partition sign-off and the flat timing run.
    * - 14
      - ``rso_ready`` is registered at the pin, so words already on their way
        out would be lost when it falls.
      - minor
-     - A skid buffer on the partition's result path.
+     - ``rso_ready`` is a grant with two cycles of latency. The partition
+       reserves a place in its result buffer for each word at issue, and
+       the top grants only while it has room for the words of the last two
+       grants.
      - ``backpressure``.
    * - 15
      - Shift constraints that time ``clk_core`` and ``hclk`` apart leave the
        lockup latches between them untimed.
      - minor
      - The shift constraints put one tester clock on both ports.
-     - Flat timing run in shift mode. Scan shift simulation.
+     - Not run yet: flat timing run in shift mode and the scan shift
+       simulation.
 
 Second review
 =============
@@ -162,20 +174,24 @@ Second review
      - serious
      - Fixed in the specification and the RTL. Both edges of the reset state
        pass two ``hclk`` flops before any bridge logic, and the read-data
-       register has no reset. The ``core_rst_n`` minimum covers that delay
-       and the request's return to zero.
-     - ``core_reset`` and ``both_resets``, with the reset asserted in every
-       cycle of a handshake. Crossing check of the top's sign-off.
+       register has no reset. An acknowledge seen together with the reset
+       gives ERROR. The ``core_rst_n`` minimum covers that delay and the
+       request's return to zero.
+     - ``core_reset`` and ``both_resets``, with the reset at a sweep of
+       offsets across a handshake. The crossing check of the top's
+       sign-off is not run yet.
    * - 2
      - An ``hresetn`` alone cleared the request payload while the core was
        sampling it, so the core could write a corrupted value or the wrong
        register.
      - serious
-     - Fixed in the specification and the RTL. The payload registers take no
-       reset and load only while request and acknowledge are both low. An
-       interrupted write completes intact or has no effect, and the
-       ``hresetn`` minimum covers the return to zero.
-     - ``ahb_reset``.
+     - Fixed in the specification and the RTL. The payload registers and
+       the handshake synchronizers take no reset, and the payload loads only
+       while request and acknowledge are both low. An interrupted write
+       completes intact or has no effect, and the ``hresetn`` minimum covers
+       the return to zero.
+     - ``ahb_reset``, with ``hresetn`` at a sweep of offsets across a
+       write's handshake.
    * - 3
      - Tiles with different active partitions could finish out of order. With
        rows 0 to 31 in one sequence and rows 32 to 47 in sixteen one-row
@@ -187,7 +203,9 @@ Second review
        active set of every accepted tile, and the reduction sends dQ
        strictly in tile order, holding later partials back with
        ``rso_ready``.
-     - ``ragged``, which contains this tile pair. ``backpressure``.
+     - ``ragged``, in which tile 1 uses partition 0 alone, tile 2
+       partitions 0 and 1, and tile 3 partition 1 alone, so partition 1's
+       partials wait for tile 1. ``backpressure``.
    * - 4
      - A transfer sampled in the first cycle after ``hresetn`` rose, while
        the synchronizer still held the bridge, ended with OKAY and nothing
@@ -195,7 +213,8 @@ Second review
      - moderate
      - Fixed in the specification and the RTL. The address-phase register
        has no reset, and ``ahb_readyout`` stays low until the bridge leaves
-       reset and serves the transfer.
+       reset and serves the transfer. In reset the capture is dropped only
+       after three edges with no transfer on the bus.
      - ``ahb_reset`` and ``both_resets``, with an access in the first cycle
        after the reset ends.
    * - 5
@@ -203,8 +222,10 @@ Second review
        signed off with them would miss hold in the cluster on up to 530
        inputs by nearly that latency, and lose it in setup at its outputs.
      - serious
-     - Handled in the partition constraints. The top's clock latency is
-       budgeted per corner as an early and a late value, which the partition
-       carries as clock source latency, so its port paths and its hold
-       repair include it.
-     - Flat timing run. Partition port budgets in the partition sign-off.
+     - Fixed in the partition constraints. The top's tree latency is given
+       per corner as one clock source latency at the middle of its window,
+       and the window's width is added to every port's maximum delay and
+       taken from its minimum delay, so the port paths and the hold repair
+       include it (budget document, Cluster clock tree).
+     - Port slacks of the placement run of ``atb_part``. Not run yet: the
+       flat timing run and the partition sign-off.

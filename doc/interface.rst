@@ -175,8 +175,8 @@ bit    name             meaning
   ready is 1. It is ignored otherwise, and a write of 0 does nothing.
 - Writes to ``KB``, ``SEQ_COUNT``, ``INV_N``, ``TILE_FIRST``, ``TILE_COUNT``
   and ``SEQ_END`` while busy is 1 are ignored and answered OKAY.
-- ``SEQ_COUNT`` reads back as written. A value of 0 behaves as 1, and values
-  above 64 are reserved (the behaviour is unspecified).
+- ``SEQ_COUNT`` reads back as written. A value of 0 behaves as 1, and a
+  value above 64 behaves as 64.
 - ``TILE_FIRST + TILE_COUNT`` must not exceed 4,096, so that every row index
   fits in 16 bits. The behaviour is unspecified otherwise.
 - ``STALLp`` counts the cycles in which partition p stalled on an
@@ -206,10 +206,10 @@ word while the core is in reset                         ERROR, no effect, see Re
 Every word transfer, to a register or to an unmapped offset, crosses to
 ``clk_core`` by a four-phase request and acknowledge handshake, and
 ``ahb_readyout`` is low in its data phase until the acknowledge has
-returned. The request and the acknowledge each pass a two-flop synchronizer,
-and a transfer that follows another also waits for the previous
-acknowledge to return to zero. The number of wait states therefore depends
-on the phase between the clocks and is not fixed.
+returned. The request and the acknowledge each pass a two-flop synchronizer
+without reset, and a transfer that follows another also waits for the
+previous acknowledge to return to zero. The number of wait states therefore
+depends on the phase between the clocks and is not fixed.
 
 A write is answered OKAY only after the core has performed it, so a later
 read sees its effect (for example ``STATUS.busy`` = 1 after an accepted
@@ -242,11 +242,12 @@ reset                                  minimum time low
 ``hresetn``                            8 ``hclk`` cycles
 =====================================  ====================================================
 
-The core minimum covers its synchronizer, the registered reset inputs of the
-partitions, and the core's reset state reaching the bridge through two
-``hclk`` flops, so that an outstanding transfer ends with ERROR and its
-request returns to zero. The ``hresetn`` minimum covers its synchronizer and
-the handshake's return to zero.
+The core minimum covers its synchronizer, the register that carries the
+reset on to the partitions, and the core's reset state reaching the bridge
+through one ``clk_core`` register and two ``hclk`` flops, so that an
+outstanding transfer ends with ERROR and its request returns to zero. The
+``hresetn`` minimum covers its synchronizer and the handshake's return to
+zero.
 
 ===========================  ============================  ============================  ===========================
 item                         ``core_rst_n`` alone          ``hresetn`` alone             both
@@ -274,11 +275,18 @@ keeps its contents.
 AHB-Lite against a core reset
 -----------------------------
 
-The slave learns of a core reset through two ``hclk`` flops, and of its end
-through the core's synchronizer and the same two flops.
+The slave learns of a core reset through a ``clk_core`` register and two
+``hclk`` flops, and of its end through the core's synchronizer and the same
+register and flops. The outcome of a transfer is decided in the ``hclk``
+cycle in which the slave sees either the core's acknowledge or the core in
+reset.
 
-- A transfer that has not completed when ``core_rst_n`` falls ends with
-  ERROR.
+- A transfer that is waiting for its acknowledge when the slave sees the
+  core in reset ends with ERROR. So does a transfer whose acknowledge is
+  seen in the same cycle as the reset, although the core has performed it.
+- A transfer whose acknowledge was seen earlier ends with OKAY, even when
+  ``core_rst_n`` has fallen in the meantime. The reset then undoes its
+  effect on a reset register.
 - A transfer whose address phase comes while the core is in reset, as seen
   through the two flops, ends with ERROR and has no effect.
 - A transfer whose address phase comes within 8 ``hclk`` cycles after
@@ -295,15 +303,23 @@ ignored until ``STATUS.ready`` is 1.
 AHB-Lite against hresetn
 ------------------------
 
-- While ``hresetn`` is low, ``ahb_readyout`` is high and ``ahb_resp`` is
-  OKAY. A read in progress is abandoned.
+- While ``hresetn`` is low, ``ahb_resp`` is OKAY and ``ahb_readyout`` is
+  high unless a transfer has been captured in the reset (see below). A read
+  in progress is abandoned. After power-up ``ahb_readyout`` can be low until
+  the third ``hclk`` edge of the reset, because the capture register starts
+  in an unknown state.
 - A write that had been handed to the core when ``hresetn`` fell either
   completes with its own address and data or has no effect. It never writes
   a mixture of old and new bits or another register.
-- A transfer whose address phase is sampled in the first ``hclk`` cycles
-  after ``hresetn`` rises, while the bridge is still held by its
-  synchronizer, is captured and served once the bridge leaves reset.
-  ``ahb_readyout`` stays low in its data phase until then.
+- A transfer whose address phase is sampled while the bridge is held in
+  reset (while ``hresetn`` is low and for two ``hclk`` edges after it rises)
+  is captured, and ``ahb_readyout`` is low in its data phase. It is served
+  once the bridge leaves reset. A transfer sampled in the first two cycles
+  after ``hresetn`` rises is therefore always served.
+- While the bridge is in reset, a captured transfer is dropped at the third
+  consecutive ``hclk`` edge at which no transfer is on the bus. Its data
+  phase then ends with OKAY and it has no effect. This can happen only to a
+  transfer sampled while ``hresetn`` is still low.
 - After ``hresetn`` the bridge raises no request until the core's
   acknowledge of an earlier request has returned to zero, which can add wait
   states to the first transfer.
@@ -317,6 +333,10 @@ case                                                 outcome
 START while busy is 1 or ready is 0                  ignored, OKAY
 write to a pass register or ``SEQ_END`` while busy   ignored, OKAY
 read of any register during a pass                   OKAY with the current value (``STALLp`` still counting)
+read of ``SEQ_END`` during a pass                    OKAY with the current value. The read takes the table's read
+                                                     port for one cycle and the scheduler waits, which delays a
+                                                     descriptor but changes no result.
+acknowledge and core reset seen in one cycle         ERROR, see Resets
 operand beats outside a pass                         not taken, ``op_tready`` low
 misplaced ``op_tlast``                               ``frame_error`` set, beats taken by count
 ``res_tready`` low during a dQ packet                the packet waits, the partitions stall, and ``op_tready``
@@ -367,11 +387,13 @@ port                dir    width  meaning
 ``sts_stall``       out    1      high in each cycle of an accumulator stall
 ==================  =====  =====  ================================================================
 
-Every spine-edge input and output is registered inside the partition next to
-its pin, which adds one cycle each way. The return bus passes one register
-station with no reset, clocked only when ``ft_in_valid`` is high for the data
-and every cycle for the valid, so ``ft_out`` repeats ``ft_in`` one cycle
-later.
+Every spine-edge input and output except ``core_rst_n`` is registered
+inside the partition next to its pin, which adds one cycle each way. The
+partition's ``core_rst_n`` comes from a register in the top, one cycle after
+the top's own core reset, and is used without a further register. The
+return bus passes one register station with no reset, clocked only when
+``ft_in_valid`` is high for the data and every cycle for the valid, so
+``ft_out`` repeats ``ft_in`` one cycle later.
 
 Operand beats
 -------------
@@ -393,8 +415,9 @@ At START the top sends one CFG beat to all four partitions, then the block
 load. Partition p receives the 128 K beats of keys ``KB + 32p`` to
 ``KB + 32p + 31`` and then the 128 V beats of the same keys, in row order
 with the beat layout of the operand stream. The partition stores rows at or
-beyond L as zero. CFG, K and V arrive only while the partition is idle (after
-the clear or after a drain has finished).
+beyond L as zero. The top sends CFG only when every partition's
+``sts_busy`` is low, so CFG, K and V arrive only while the partition is idle
+(after the clear or after a drain has finished).
 
 The beats of a tile arrive in order, DESC, 64 Q beats, 64 dO beats, possibly
 with gaps. Rows at or beyond the descriptor's valid-row count are stored as
@@ -415,14 +438,15 @@ DESC bits     field
 ============  =================================================================================
 15:0          ``first_row`` = 16t
 31:16         ``first_start`` = seqstart(16t), or 16t if 16t >= L
-47:32         ``start_mask``, bit r set when a sequence starts at row 16t + r (r = 0 to 15)
+47:32         ``start_mask``, bit r set when a sequence starts at row 16t + r < L (r = 0 to 15)
 52:48         ``valid_rows`` = L - 16t clamped to 0 to 16
 56:53         active set, bit p set when partition p is active
 255:57        0
 ============  =================================================================================
 
 A sequence starts at row x when x = 0 or x = ``SEQ_END[k]`` for some
-k < ``SEQ_COUNT - 1``. The partition derives
+k < ``SEQ_COUNT - 1``. Starts at or beyond L leave no bit in the mask, and
+bit 0 is set when a sequence starts at row 16t. The partition derives
 ``seqstart(16t + r) = 16t + max{r' in 1..r : start_mask[r']}`` when such an
 r' exists, and ``first_start`` otherwise. Partition p is active for a tile
 when some valid pair (i, j) of the tile has j in its key range.
@@ -447,11 +471,17 @@ dQ words in the order r = 0 to 15, q = 0 to 15, with ``rso_last`` on the
 256th. The words follow the key order of the specification (Vortex-ATB
 specification, Summation orders).
 
-DRAIN dK and DRAIN dV arrive after the last tile's dQ words have left the
-partition. The partition answers each with 512 words, key k = 0 to 31 and
-quad q = 0 to 15 as word 16k + q, with ``rso_last`` on the 512th, and writes
-+0.0 into each dK or dV word after reading it.
+The top sends DRAIN dK to all four partitions once every dQ word of the pass
+has left the cluster, and DRAIN dV once partition 3's last dK word has
+been taken by the reduction. The partition answers each with 512 words, key
+k = 0 to 31 and quad q = 0 to 15 as word 16k + q, with ``rso_last`` on the
+512th, and writes +0.0 into each dK or dV word after reading it. The top
+takes the drained words of partitions 0 to 3 in that order, so the others
+wait on ``rso_ready`` meanwhile.
 
-``rso_ready`` low stalls the partition without losing a word. Because
-``rso_ready`` is registered at the pin, the partition keeps a skid buffer for
-the words already on their way to the pin.
+``rso_ready`` is a grant with two cycles of latency. ``rso_valid`` is high
+in cycle t only if ``rso_ready`` was high in cycle t - 2, and every word
+presented is taken, so the top raises ``rso_ready`` only while it has room
+for the words of the last two grants. ``rso_ready`` low stalls the
+partition without losing a word, because the partition reserves a place in
+its result buffer for every word when it issues the word.

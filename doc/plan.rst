@@ -57,19 +57,22 @@ formats and the registers are specified in the interface document
 Levels and instances
 ====================
 
-==========  ==============  ==========================================  ==================  ========
-level       module          instances                                   cells (estimate)    SRAMs
-==========  ==============  ==========================================  ==================  ========
-partition   ``atb_part``    ``u_part_nw``, ``u_part_sw`` (R0),          27,000 each         13 each
+==========  ==============  ======================================  ==================  ==================  ========
+level       module          instances                               cells, planned      cells, synthesis    SRAMs
+==========  ==============  ======================================  ==================  ==================  ========
+partition   ``atb_part``    ``u_part_nw``, ``u_part_sw`` (R0),      27,000 each         51,045 each         13 each
                             ``u_part_ne``, ``u_part_se`` (MY)
-top         ``vortex_atb``  one                                         17,000 of its own   none
-==========  ==============  ==========================================  ==================  ========
+top         ``vortex_atb``  one                                     17,000 of its own   29,400 of its own   none
+==========  ==============  ======================================  ==================  ==================  ========
 
-The partition index p is 0 for nw, 1 for sw, 2 for ne and 3 for se. It
-reaches each copy on ``ctl_index``, so the four copies share one master. The
-partition parameter ``LANES`` takes the values 8 and 16. The built value,
-and the default, is 8 (see Size). The top instantiates the partition without parameter
-overrides.
+Both cell counts are estimates. The planned figures are the
+specification's. The partition's synthesis figure is that of the complete
+partition at LANES = 8 (see Floorplan), and the top's is the sum of its unit
+syntheses (see Sizes). The partition index p is 0 for nw, 1 for sw, 2 for ne and
+3 for se. It reaches each copy on ``ctl_index``, so the four copies share one
+master. The partition parameter ``LANES`` takes the values 8 and 16. The
+built value, and the default, is 8 (see Sizes). The top instantiates the
+partition without parameter overrides.
 
 Clocks and modes
 ================
@@ -207,8 +210,9 @@ Summation orders
 ----------------
 
 Every product is a ``bf16_mul`` and every sum an ``fp32_add``. Each sum has
-one fixed order, and LANES = 16 and LANES = 8 give the same bits. At LANES = 8 the group and key modes cover two d values per cycle
-instead of four, with the same order for each element.
+one fixed order, and LANES = 16 and LANES = 8 give the same bits. At
+LANES = 8 the group and key modes cover two d values per cycle instead of
+four, with the same order for each element.
 
 Dot (S and dP)
    A balanced binary tree over the 64 products in the order of d. The first
@@ -321,65 +325,113 @@ P/dS column (key j, g)     32g + j                  ``{0, g[1:0], j[4:0]}``
 P/dS row (row i, kq)       128 + 8i + kq            ``{1, i[3:0], kq[2:0]}``
 =========================  =======================  ======================================
 
+Partition units
+===============
+
+========================  ======================  ==============================================================
+unit                      module                  function
+========================  ======================  ==============================================================
+sequencer                 ``atb_part_seq``        loads, phase walk of each tile, drain and clear, credits,
+                                                  hazard check, ``sts_*`` outputs
+operand stage             ``atb_operand_banks``   K/V and Q/dO banks, read data registered, bank rotation
+                                                  undone, lanes arranged for the mode
+dot-product array         ``atb_dot_array``       LANES multipliers and the adder tree, free running, with a
+                                                  16-bit tag beside every slot
+accumulator               ``atb_acc_rmw``         dK/dV banks and four FP32 adders, used for the chunk combine
+                                                  (dot), the read-modify-write (group) and the dQ sums (key)
+SiLU unit                 ``atb_silu``            P and SiLU'(S)/N of each S
+dS multiply               ``atb_ds_mul``          dS of each dP
+P/dS store                ``atb_psds_store``      P/dS bank behind a 4 x 4 transpose register
+result buffer             ``atb_result_out``      four words towards ``rso_data``
+return-bus station        ``atb_ft_station``      265 flops without reset, data clock-gated by the valid
+========================  ======================  ==============================================================
+
+Every spine-edge port except ``core_rst_n`` has its flop next to the pin.
+The reset arrives from a register in the top (see Top units).
+
+The dot values go to the SiLU unit (S phase) or to the dS multiply (dP
+phase). Their results reach the P/dS bank through the transpose register.
+Values arrive row by row within each 4 x 4 block of one row group and one key
+quad, so a row word is complete every 16 cycles and the four column words at
+the end of the block. The single port serves, in order of priority, the
+reads, the pending row word and column words 0 to 3. A row word has four
+cycles before the next row overwrites it, and column word k has 4(k + 1).
+
+The SiLU'(S)/N row word that dS needs is read when chunk 4 of the row's
+first value leaves the array (chunk 2 at LANES = 16). It is then registered
+before the value reaches the multiply and after the previous row's last use.
+
+Words for ``rso_data`` are reserved in the result buffer when they are
+issued (one per dQ run or drained word at LANES = 8, two per dQ run at
+LANES = 16), so a low ``rso_ready`` stops issue and no word is lost.
+
 Schedule of a query tile
 ========================
 
-The table gives one full tile (all 512 pairs valid) at LANES = 16.
+The table gives one full tile (all 512 pairs valid). The reads are those of
+LANES = 16. At LANES = 8 a dot value takes eight chunk cycles, a group update
+takes two cycles (one for each half of the update vector), and a dQ word
+takes 16 cycles, with the two halves alternating.
 
-=======  ===========================  =========  ========================================  =======
-phase    work                         mode       reads per cycle                           cycles
-=======  ===========================  =========  ========================================  =======
-load     descriptor, then Q and dO    none       one 256-bit beat                          129
-S        S = QK^T, P and D            dot        4 Q and 4 K words                         2,048
-dV       dV += P^T dO                 group      4 dO words, one P word per 2 cycles       2,048
-dP       dP = dO V^T, dS              dot        4 dO and 4 V words                        2,048
-dK       dK += dS^T Q                 group      4 Q words, one dS word per 2 cycles       2,048
-dQ       partial dQ = dS K            key        4 K words, one dS row word per 2 cycles   2,048
-=======  ===========================  =========  ========================================  =======
+=======  ===========================  =====  ========================================  =========  =========
+phase    work                         mode   reads per cycle at LANES = 16             LANES = 8  LANES = 16
+=======  ===========================  =====  ========================================  =========  =========
+load     descriptor, then Q and dO    none   one 256-bit beat                          129        129
+S        S = QK^T, P and D            dot    4 Q and 4 K words                         4,096      2,048
+dV       dV += P^T dO                 group  4 dO words, one P word per 2 cycles       4,096      2,048
+dP       dP = dO V^T, dS              dot    4 dO and 4 V words                        4,096      2,048
+dK       dK += dS^T Q                 group  4 Q words, one dS word per 2 cycles       4,096      2,048
+dQ       partial dQ = dS K            key    4 K words, one dS row word per 2 cycles   4,096      2,048
+=======  ===========================  =====  ========================================  =========  =========
 
-The dot-product array has LANES BF16 multipliers, an FP32 adder tree (16 to
-8 to 4 to 2 to 1 at LANES = 16) and four accumulate adders. The group and key
-modes tap the tree after its second level.
+The dot-product array has LANES BF16 multipliers and an FP32 adder tree
+(8 to 4 to 2 to 1 at LANES = 8). Its second level is reached after
+``MID_LATENCY`` = 5 cycles and its last after ``TOP_LATENCY`` = 7 cycles at
+LANES = 8 (9 at LANES = 16). The group and key modes tap the tree after its
+second level.
 
-- Dot mode forms one S (or dP) from four chunks of 16 products, one chunk per
-  cycle. Results come in 4 x 4 blocks (one row group, one key quad), so the
-  P column words and the D row words of a block complete together through a
-  4 x 4 transpose register.
-- Group mode multiplies P (or dS) of the four rows of group g by dO (or Q) of
-  the same rows at four d values, and the tree's second level yields one dV
-  (or dK) word update per cycle. The loop runs over the quad pairs (q, q + 1),
-  then the groups, then the valid keys of the group, with quad q before
-  q + 1.
-- Key mode multiplies dS of row i for the four keys of a quad by K at four d
-  values, sums over the keys, and folds over the visited key quads in the
-  accumulate adders. Outputs (i, q) and (i, q + 1) alternate, so the
-  two-cycle adder loop never waits. Each of the 256 output words takes 8
-  cycles.
+- Dot mode forms one S (or dP) from 64 / LANES chunks, one chunk per cycle.
+  The accumulator's adders combine the chunks in the order given under
+  Summation orders. Results come in 4 x 4 blocks (one row group, one key
+  quad), so the P column words and the D row words of a block complete
+  together in the transpose register.
+- Group mode multiplies P (or dS) of the four rows of group g by dO (or Q)
+  of the same rows, and the tree's second level yields the update of one dV
+  (or dK) word. The loop runs over the quad pairs (q, q + 1), then the
+  groups, then the valid keys of the group, with quad q before q + 1.
+- Key mode multiplies dS of row i for the four keys of a quad by K, sums
+  over the keys, and folds over the visited key quads in the accumulator's
+  adders. Each adder loops on its own output every other cycle, and the two
+  words (or halves) that share it alternate, so the loop never waits.
+
+The valid key range of each row and group comes from a 16-entry table that
+is filled in 16 cycles after the DESC beat from a running sequence start.
+The dQ phase works from a copy of the key-quad ranges made on entry, because
+the next tile's DESC may overwrite the table during the dQ phase.
 
 Throughput
 ----------
 
 A full tile needs 16 x 32 pairs x 64 products = 32,768 products in each of
 its five compute phases, 163,840 in all. At LANES products per cycle that is
-163,840 / LANES cycles, or 10,240 at LANES = 16 and 20,480 at LANES = 8. The
-count per phase follows the same way: 512 dot products of four chunks, 512
-words times four groups of updates, and 256 dQ words times eight key quads.
-
-The load of the next tile overlaps the dQ phase, which reads neither Q nor
-dO, so the 129 beats of the load never add to the tile time. The seams
-between phases (pipeline fill and drain of the array, the SiLU unit and the
-accumulator) must total at most 128 cycles per full tile. The steady-state
-tile time is then at most 10,368 cycles at LANES = 16, and in general
+163,840 / LANES cycles, or 20,480 at LANES = 8 and 10,240 at LANES = 16. The
+load of the next tile overlaps the dQ phase, which reads neither Q nor dO,
+so the 129 beats of the load never add to the tile time. The seams between
+phases must total at most 128 cycles per full tile, which gives the
+throughput target
 
 .. code-block:: text
 
    tile_cycles <= 163,840 / LANES + 128
 
-which is the throughput target. The testbench measures ``tile_cycles`` as
-the interval between the ``res_tlast`` of consecutive dQ packets in steady
-state. The operand stream is lightly loaded during tiles (129 beats in about
-10,368 cycles). The block load (1,024 beats) and the drain (4,096 result
-beats) bound a pass from below at about 5,100 cycles plus the tiles.
+or 20,608 cycles at the built LANES = 8. The testbench measures
+``tile_cycles`` as the interval between the ``res_tlast`` of consecutive dQ
+packets in steady state. Its ``workload`` run measured 20,541 cycles per
+tile in the top's sign-off bench run of the current RTL.
+
+The operand stream is lightly loaded during tiles (129 beats in about 20,600
+cycles). The block load (1,024 beats) and the drain (4,096 result beats)
+bound a pass from below at about 5,100 cycles plus the tiles.
 
 A tile that is not full takes fewer cycles, because group mode visits only
 the valid keys of each group and key mode only the visited key quads. A
@@ -389,13 +441,43 @@ the tile.
 Phase seams
 -----------
 
-A tile has four seams, after the S, dV, dP and dK phases. At each the
-partition waits until the operand reads, the array, the SiLU unit and the
-accumulator are empty, so that the next phase reads only stored values. A
-phase whose groups have no valid key is passed over. The dQ phase of a tile
-runs into the S phase of the next tile without a seam. Each seam lasts about the depth of those pipelines, a few tens of
-cycles (estimate). The four together must stay within the 128 cycles above,
-which the workload run measures.
+A tile has four seams, after the S, dV, dP and dK phases. A phase whose
+groups have no valid key is passed over.
+
+===========  ====================================================================
+seam         rule
+===========  ====================================================================
+S to dV      wait until the operand stage, the array, the SiLU unit and the P/dS
+             store are empty, so that every P word is written
+dV to dP     none, because dP reads neither dK/dV nor the P words, and its first
+             add comes later than the last accumulator add of dV
+dP to dK     wait as after S, until every dS word is written
+dK to dQ     none, as dV to dP. The tile credit is pulsed on entry to dQ.
+dQ to S      none when the next tile is loaded
+===========  ====================================================================
+
+The two waits last about the depth of those pipelines (``TOP_LATENCY``, the
+chunk combine, 11 cycles of the SiLU unit or 2 of the dS multiply, and the
+transpose register). In the ``workload`` run above the seams took
+20,541 - 20,480 = 61 cycles per full tile, within the 128 allowed.
+
+Pipelines
+---------
+
+===============  ==========================================================================
+path             stages
+===============  ==========================================================================
+operand issue    I0 address into the macro input flops, I1 macro read, I2 read data out,
+                 I3 data registered, rotated and arranged into the array inputs
+dot value        array output per chunk, then chunk pairs, pairs of pairs and (at
+                 LANES = 8) the last level in the accumulator's adders, then the SiLU
+                 unit or the dS multiply
+group update     issue at I0, read request ``MID_LATENCY`` cycles later (one more at
+                 LANES = 8), then R, D, A1, A2, H and W as below
+key run          level-2 sums into the adders, a finished word into the result buffer
+drain            read, data out, data registered, result buffer. The word is written
+                 with +0.0 in the cycle after its read.
+===============  ==========================================================================
 
 Accumulator read-modify-write
 =============================
@@ -418,7 +500,10 @@ even and an odd quad, and the parity of the bank ``(2j + q) mod 4`` is that of
 the quad, so two consecutive updates never use one bank. Within a run of keys
 the bank advances by one per update. A write that yields to a read finds its
 bank free in the next cycle, and the bound of six cycles from read to
-write-back holds.
+write-back holds. The dK/dV macros take their inputs from flops, so the
+choice is made in the cycle before the macro cycle. A yielded write keeps
+its address in a register of its bank and its data in that bank's write-data
+register.
 
 Update order
 ------------
@@ -457,7 +542,19 @@ last key of a partition, every group has that single key. In each quad pair
 the first update of groups 1 to 3 then waits four cycles, which makes 12
 stall cycles per quad pair and 96 per phase at LANES = 16. The reference
 model counts stalls with exactly this rule, and the testbench compares
-``STALL0`` to ``STALL3`` with it.
+``STALL0`` to ``STALL3`` with it. The ``ragged`` run measured 96 stall
+cycles (``FIGURE acc_stalls``, the sum over the four partitions at
+LANES = 8) in the top's sign-off bench run of the current RTL.
+
+The check is made at issue, where every later stage is a fixed number of
+cycles away, so the issue cycle stands for R. A window of six entries holds
+the word, the bank and a late flag of the updates issued in the last six
+cycles. The late flag is set when an entry reaches age 5 in a cycle whose
+update reads the same bank, because its write then yields. A candidate
+stalls while an entry of age 1 to 5 holds its word, or an entry of age 6
+with the late flag. It is retried every cycle, so it issues in the cycle
+after the blocking write. ``sts_stall`` is registered and follows the stall
+cycles one cycle later.
 
 Forwarding change
 -----------------
@@ -473,61 +570,130 @@ six-cycle bound, the outline, the pins and the macro positions.
 Top units
 =========
 
-The AHB-Lite bridge runs on ``hclk`` and moves each transfer to the register
-file on ``clk_core`` by a four-phase request and acknowledge handshake, each
-side waiting for the other's return to zero. The core's reset state reaches
-the bridge through two ``hclk`` flops before any bridge logic, on both of its
-edges. The payload registers take no reset and load only while request and
+============================  ================================================================
+module                        function
+============================  ================================================================
+``atb_rst_sync`` (two)        reset synchronizers of ``core_rst_n`` and ``hresetn``
+``atb_ahb_bridge``            AHB-Lite slave on ``hclk`` and the ``hclk`` side of the handshake
+``atb_regfile``               registers, offsets table and the ``clk_core`` side of the handshake
+``atb_desc_builder``          walk of the offsets table, one descriptor per tile
+``atb_tile_scheduler``        pass sequence, credits, operand routing, drain requests
+``atb_operand_spine``         port station and the two partition-pair stations
+``atb_tile_fifo``             active sets of the accepted tiles, eight entries
+``atb_partial_fifo`` (four)   partial words of one partition, four entries
+``atb_dq_reduce``             four-way dQ reduction (12 FP32 adders) and drain order
+``atb_result_port``           result stream, four entries
+============================  ================================================================
+
+Every ``clk_core`` register of the top takes the synchronized core reset.
+The partitions take it one register later, from a flop without reset, so
+that the synchronizer output does not have to reach the partitions in the
+same cycle as the spine logic. The partitions' status outputs are
+registered once more in the top.
+
+Bridge and register file
+------------------------
+
+The AHB-Lite bridge moves each word transfer to the register file by a
+four-phase request and acknowledge handshake, each side waiting for the
+other's return to zero. The core's reset state is a ``clk_core`` register
+loaded from the synchronized core reset, and it reaches the bridge through
+two ``hclk`` flops before any bridge logic, on both of its edges. The
+synchronizers of the request, the acknowledge and the core state take no
+reset, so that after either reset they show the true state of the other
+side. When the bridge sees the acknowledge and the core's reset in the same
+cycle, the transfer ends with ERROR.
+
+The payload registers take no reset and load only while request and
 acknowledge are both low. The address-phase register takes no reset either,
 so a transfer sampled while the bridge is still held by its synchronizer is
-kept and served.
+kept and served. While the bridge is in reset the captured transfer is
+dropped at the third consecutive ``hclk`` edge without a transfer on the
+bus, which also clears a random state after power-up that would otherwise
+hold ``ahb_readyout`` low.
 
-The tile scheduler walks the offsets table with a running pointer and builds
-one descriptor per tile (first row, its sequence start, a mask of the rows
-that start a sequence, the valid-row count and the active set). It keeps a
-credit per partition and forwards a tile only when every active partition
-holds a credit. It queues the active set of every accepted tile, deep enough
-for every tile in flight, so that the reduction can combine the partials in
-tile order.
+The offsets table is 64 rows of 16 flops without reset, each row behind its
+own clock gate. Its read port is shared by AHB-Lite reads and the
+descriptor builder, and an AHB-Lite read of ``SEQ_END`` takes it for one
+cycle while the builder waits. ``SEQ_COUNT`` reads back as written, and the
+scheduler uses 1 for a value of 0 and 64 for a value above 64.
 
-The operand spine carries each beat through register stations at the south
-ports and at each partition pair, so all four partitions take it in the same
-cycle. The dQ partials return through stations to the reduction at
-mid-spine, which adds them in the order given above and holds later
-partials back with ``rso_ready`` until every earlier tile has been sent. The
-drain sends dK and then dV of partitions 0 to 3.
+Scheduler and spine
+-------------------
+
+At START the descriptor builder reads L from ``SEQ_END[SEQ_COUNT - 1]``.
+The scheduler waits for L and for every partition's ``sts_busy`` to be low,
+sends the CFG beat to all four partitions, and raises ``op_tready`` for the
+1,024 beats of the block load. K and V beats go to partition p for rows
+``KB + 32p`` to ``KB + 32p + 31``.
+
+The descriptor builder walks the offsets table with a running pointer and
+builds one descriptor per tile (first row, its sequence start, a mask of the
+rows that start a sequence, the valid-row count and the active set). A mask
+bit is set only for rows below L. The scheduler keeps a credit per
+partition and sends a tile's DESC, to the active partitions only, when every
+active partition holds a credit and the tile queue has room. It then raises
+``op_tready`` for the tile's 128 beats and lowers it after the last one. A
+tile with no active partition takes its beats, sends them nowhere and
+returns 256 words of +0.0.
+
+The operand spine carries each beat through a port station and then a
+station for each partition pair (nw and ne, sw and se), so all four
+partitions take it in the same cycle.
+
+Reduction, drain and result port
+--------------------------------
+
+The dQ partials arrive in a four-word buffer per partition. Its
+``rso_ready`` is a grant with two cycles of latency, raised only while the
+words of the last two grants still fit. The head of the tile queue gives the
+active set of the oldest tile, and a dQ word is issued when every active
+partition has its word and the result port has room. An inactive partition
+enters the sum as +0.0. The two adder levels take four cycles. dQ leaves
+strictly in tile order, and later partials wait in their buffers.
+
+The drain starts once every dQ word of the pass has left the result port.
+The DRAIN dK beat goes to all four partitions, and the reduction forwards
+their words in the order of partitions 0 to 3, while the others wait on
+``rso_ready``. The DRAIN dV beat follows once partition 3's last dK word has
+been issued. The pass ends when the reduction is idle and every partition's
+``sts_busy`` is low.
+
+The result port registers ``res_tready`` and keeps four words. It shows
+the head word and learns of a transfer one cycle later, when it moves on to
+the next word, so no output depends on ``res_tready`` in the same cycle.
 
 Sizes
 =====
 
-All unit sizes are estimates until the first synthesis.
+The plan's unit sizes were set before any synthesis. The arithmetic units
+synthesize larger, because a pipelined FP32 adder maps to 1,100 to 1,650
+cells in this kit against the 700 assumed. The figures below are estimates
+from synthesis of each unit on its own, mapped to the kit's LVT cells
+(generic cells for the top), before placement, buffering and scan.
 
-=========  =====================================================  ==============  ============
-level      unit                                                   cells           channel
-=========  =====================================================  ==============  ============
-partition  multipliers and first two tree levels                  13,400          lane
-partition  last two tree levels (three FP32 adders)               2,100           accumulator
-partition  accumulator read-modify-write and accumulate adders    4,500           accumulator
-partition  SiLU/SiLU' unit and dS multiply                        2,500           accumulator
-partition  bank address and mask generation                       1,500           lane
-partition  phase sequencer, load, drain and clear                 1,500           lane
-partition  feedthrough station (265 flops, gated by valid)        600             accumulator
-partition  boundary registers                                     900             spine edge
-top        AHB-Lite bridge and register file                      3,500           spine
-top        tile scheduler and active-set queue                    2,500           spine
-top        operand spine stations                                 3,000           spine
-top        dQ reduction and result stream                         5,500           spine
-top        synchronizers, clock gates, boundary registers         2,500           spine
-=========  =====================================================  ==============  ============
+=========  ==================================================  ===============  ===================
+level      unit                                                cells, planned   cells, synthesis
+=========  ==================================================  ===============  ===================
+partition  dot-product array (multipliers and adder tree)      15,500           15,300 at 8 lanes
+partition  SiLU/SiLU' unit                                     2,500 together   5,900
+partition  dS multiply                                                          1,500
+partition  sequencer, operand stage, accumulator with its      9,000            19,855
+           four FP32 adders, P/dS store, result buffer,
+           return-bus station and boundary registers
+partition  sum of the units                                     27,000           42,600
+top        bridge, registers, scheduler, spine, reduction      17,000           29,400
+           (12 FP32 adders), result port, synchronizers
+=========  ==================================================  ===============  ===================
 
-The split of the dot-product array (15,500 cells) assumes about 700 cells per
-pipelined FP32 adder. LANES moves the size most. The first synthesis counts
-the cells at LANES = 16 and LANES = 8, and LANES is set to the value nearest
-the partition's 27,000. That synthesis (the first-synthesis run in runs/)
-gave 53,468 logic cells at LANES = 16 and 39,212 at LANES = 8, both without
-the SiLU unit and the dS multiply, so LANES is 8. A full tile then takes at
-most 20,608 cycles. The per-unit estimates above proved low, because a
-pipelined FP32 adder maps to about 1,100 to 1,600 cells in this kit.
+The planned array of 15,500 cells was for 16 lanes. LANES moves the size
+most, and the partition's first synthesis at both lane counts gave 53,468
+logic cells at LANES = 16 and 39,212 at LANES = 8, both without the SiLU
+unit and the dS multiply. LANES is therefore 8, the value nearest the
+specification's 27,000, and a full tile takes at most 20,608 cycles. The
+accumulator's four FP32 adders take about 1,140 cells each. Synthesis of
+the complete partition at LANES = 8 gave 51,045 cells, more than the sum of
+the units (see Floorplan).
 
 Floorplan
 =========
@@ -553,16 +719,16 @@ on the east):
 x (um)           contents
 ===============  =======================================================================
 0 to 16.72       dK/dV banks 0 and 1, stacked, MY (pins east)
-16.72 to 34.42   accumulator channel: last two tree levels, accumulate adders, RMW
+16.72 to 37.24   accumulator channel: last two tree levels, accumulate adders, RMW
                  datapath, SiLU unit, drain path, feedthrough station at mid-height
-34.42 to 51.14   dK/dV banks 2 and 3, stacked, R0 (pins west)
-51.14 to 53.14   gap between back-to-back columns (taps only)
-53.14 to 69.86   K/V banks 0 to 3, stacked, MY (pins east)
-69.86 to 96.28   lane channel: multipliers, first two tree levels, operand registers,
+37.24 to 53.96   dK/dV banks 2 and 3, stacked, R0 (pins west)
+53.96 to 56.24   gap between back-to-back columns (taps only)
+56.24 to 72.96   K/V banks 0 to 3, stacked, MY (pins east)
+72.96 to 111.68  lane channel: multipliers, first two tree levels, operand registers,
                  address and mask generation, sequencer
-96.28 to 113.00  Q/dO bank 0 with P/dS above it, Q/dO banks 1 to 3 below, R0 (pins west),
+111.68 to 128.4  Q/dO bank 0 with P/dS above it, Q/dO banks 1 to 3 below, R0 (pins west),
                  with a window at mid-height
-113.00 to 115.0  spine edge: boundary registers behind the mid-height pin block
+128.4 to 130.68  spine edge: boundary registers behind the mid-height pin block
 ===============  =======================================================================
 
 The column heights set the outline height:
@@ -576,40 +742,41 @@ Q/dO, above the window       21.6 + 42.0 (bank 0 and P/dS)     63.6
 Q/dO, below the window       3 x 21.6                          64.8
 ===========================  ================================  ==========
 
-A height of 172 um leaves 2 um above and below the tallest columns for the
-edge rows and macro halos. The Q/dO column leaves a window of
-172 - 63.6 - 64.8 = 43.6 um from y = 64.8 to 108.4, centred at 86.6 um, which
-is 0.6 um from mid-height. The spine-edge pins and the wires from them to the
-lane channel pass through it.
+The columns are 168 um tall and centred on the core of a 193.32 um outline,
+from y = 12.42 to 180.42. Rows of standard cells run the full width above and
+below them, 2.16 um clear of the memories (9.18 um of rows below and 9.66 um
+above). The Q/dO column leaves a window of 168 - 63.6 - 64.8 = 39.6 um from
+y = 77.22 to 116.82, centred at 97.02 um, which is 0.36 um above mid-height.
+The spine-edge pins and the wires from them to the lane channel pass through
+it.
 
-The width follows from the starting utilization of 52%, defined as
+The outline follows from the starting utilization of 52%, defined as
 standard-cell area (taps included, fill excluded) over the core area less the
-macros. The 13 macros take 10,573.7 um2 (5,617.9 for dK/dV, 3,511.2 for K/V
-and P/dS, 1,444.6 for Q/dO). At an average of 0.177 um2 per cell (estimate,
-scan flops and taps included) the 27,000 cells take 4,787 um2, which needs
-9,206 um2 of free area at 52%. The width is therefore
-(10,573.7 + 9,206) / 172 = 115.0 um, and the first-cut outline is
-115 x 172 um. The outline is set again from the cell area of the first
-synthesis and fixed at RTL freeze.
+macros, and from the cluster's aspect. The 13 macros take 10,573.7 um2
+(5,617.9 for dK/dV, 3,511.2 for K/V and P/dS, 1,444.6 for Q/dO). The first
+synthesis of the complete RTL at LANES = 8 gave 51,045 cells and 6,158.5 um2.
+Scan flops (436.6 um2), placement repair (11.1% of the synthesized area, as
+seen on the first-cut placement) and taps (124 um2) bring the estimate at
+placement to 7,402.7 um2, which needs 14,236 um2 of free core at 52%. With the
+cluster's channels (below), an aspect of 1.3 needs a partition height of
+1.3 W + 23.5 um for a width W, and the core area then sets W. The outline is
+130.68 x 193.32 um, with a core of 130.14 x 191.16 um at 51.8% (estimate).
+These figures come from the outline record in runs/, and the outline is fixed
+at RTL freeze.
 
-The two channels are sized so that each sits at the same local utilization.
-The gap holds no logic, so the two regions share 9,206 - 344 = 8,862 um2 at
-54%. The accumulator region (the channel plus the 134 um2 of edge rows above
-and below the dK/dV columns) holds 9,700 cells or 1,720 um2, and needs
-3,185 um2, which gives a channel of 17.7 um. The lane region (the channel,
-the 729 um2 window, the 67 um2 of K/V edge rows and the 344 um2 spine-edge
-strip) holds 17,300 cells or 3,067 um2, and needs 5,680 um2, which gives a
-channel of 26.4 um. Both widths include the room for the hold buffers that
-the SRAM inputs need (about 50 ps at every corner). They are estimates and are
-set again from the first synthesis, with utilization per channel measured by
-``scripts/utilization``.
+The two channels share 59.24 um of width in the ratio of the first cut, whose
+placement put both near the partition's utilization (accumulator channel
+56.5%, lane channel 59.1% at 51.0% overall). The rows above and below the
+stacks add room beside both channels. Both widths include the room for the
+hold buffers that the SRAM inputs need (about 50 ps at every corner).
+Utilization per channel is measured by ``scripts/utilization``.
 
 Return-bus corridor
 ~~~~~~~~~~~~~~~~~~~
 
 The return bus enters on the north edge and leaves on the south edge, on M5
 over both dK/dV columns and the accumulator channel between them (x = 0 to
-51.14). The macros block M1 to M4, so M5 is the only free vertical layer over
+53.96). The macros block M1 to M4, so M5 is the only free vertical layer over
 them. The two dK/dV columns alone offer 2 x 16.72 / 0.048 = 696 M5 tracks.
 With about a fifth taken by the partition's power straps (estimate, set by the
 early IR run) about 550 remain. Any horizontal cut of the corridor carries 265
@@ -617,7 +784,7 @@ return-bus wires (the inputs north of the station, the outputs south of it),
 which is 48% of those tracks, and the accumulator channel keeps its own 368
 M5 tracks for local routing. The 265 pins on each edge, one per three M5
 tracks (0.144 um), span 38.2 um of the corridor. The station sits at
-mid-height in the accumulator channel, 86 um of wire from either edge.
+mid-height in the accumulator channel, 97 um of wire from either edge.
 
 The operand reads (K/V and Q/dO into the lanes) stay in the lane channel and
 the window, so they never share M5 and M6 with the return bus.
@@ -628,7 +795,7 @@ Spine-edge pins
 The spine edge carries 416 pins: 260 operand, 131 result, 5 control and
 status, and 20 clock, reset and test. They sit at mid-height on M4 and M6,
 208 on each. At one pin per two tracks they span 20.0 um on M4 (pitch
-0.048 um) and 26.6 um on M6 (pitch 0.064 um), inside the 43.6 um window.
+0.048 um) and 26.6 um on M6 (pitch 0.064 um), inside the 39.6 um window.
 Mirroring about the vertical axis keeps their order along the edge, so the
 MY copies connect to the spine with the same wiring as the R0 copies.
 
@@ -643,16 +810,15 @@ buffers.
 =========  ========================================  ==========
 axis       composition (um)                          size (um)
 =========  ========================================  ==========
-width      5 + 115 + 40 + 115 + 5                    280
-height     6 + 172 + 6 + 172 + 6                     362
+width      5 + 130.68 + 40 + 130.68 + 5              311.36
+height     5 + 193.32 + 8 + 193.32 + 5               404.64
 =========  ========================================  ==========
 
-The height over the width is 1.29. The spine width is set by the aspect of
-1.3 (362 / 1.3 = 278.5 um leaves 38.5 um between the partitions) rather than
-by its logic. The 17,000 top cells take about 3,000 um2 (estimate) of the
-spine's 14,480 um2, about 21%. The rest carries the operand bus to four pin
-blocks, four result buses back to the reduction, and the AHB and clock
-trunks. The cluster area is 101,360 um2.
+The height over the width is 1.30. The spine width of 40 um is set by its
+wiring rather than by its logic. The 17,000 top cells take about 3,000 um2
+(estimate) of the spine's 16,186 um2, about 19%. The rest carries the operand
+bus to four pin blocks, four result buses back to the reduction, and the AHB
+and clock trunks. The cluster area is 125,990 um2.
 
 The return-bus ports sit on the north and south edges in line with the
 partition pins, so their wires cross only the plain channels. The spine's own
@@ -684,7 +850,7 @@ corner (0.70 V) that is 7 mV and 14 mV.
 SRAM power is taken as 10 mW per 256x128, 6 mW per 256x64 and 4 mW per
 128x64, the specification's assumed figures. A partition draws
 4 x 10 + 5 x 6 + 4 x 4 = 86 mW in its SRAMs, or 123 mA at 0.70 V. The
-cluster draws 344 mW in SRAMs alone, 3.4 W/mm2 over its 0.101 mm2.
+cluster draws 344 mW in SRAMs alone, 2.7 W/mm2 over its 0.126 mm2.
 
 The top grid is fed at bump points on M9 at the chip's bump pitch, taken as
 50 um until the chip's bump map is known (estimate). That gives about 35 bump
@@ -709,15 +875,18 @@ Clock latency budget between levels
 -----------------------------------
 
 The partition's clock pin is reached through the top's tree, so it is
-clocked later than the cluster's ``clk_core`` port. The partition is timed with that latency as clock source latency, an early and a
-late value per corner. Its port paths then carry the difference between the
-top's branch and its own, and its hold repair covers return-bus inputs that
-arrive as early as the cluster's clock edge while the station is clocked
-later. Port budgets of both levels count from the mean clock arrival at the
-registers. The latency window per corner, the spine and return-bus budgets
-and their derivation are given in the budget document (Partition port
-budgets). The top's tree must land inside the window, which the flat timing
-run and the measurement of skew and insertion delay across the levels check.
+clocked later than the cluster's ``clk_core`` port. The partition is timed
+with one clock source latency per corner, at the middle of the window that
+the top's tree is expected to give. Its internal paths therefore see none of
+the window, while the width of the window is added to the maximum delay of
+every port and taken from its minimum delay, so that port paths and the hold
+repair at the pin registers cover a top branch anywhere inside it. Port
+budgets of both levels count from the mean clock arrival at the registers.
+The window per corner, the spine and return-bus budgets and their derivation
+are given in the budget document (Partition port budgets, Cluster clock
+tree). The top's tree must land inside the window, which the flat timing run
+and the measurement of skew and insertion delay across the levels are to
+check.
 
 Crossings between ``clk_core`` and ``hclk`` and the paths from the
 asynchronous reset inputs to their synchronizers are bounded by a maximum
@@ -752,11 +921,18 @@ SLVT share is counted on the final netlist of each level.
 Figures measured by the project
 ===============================
 
-The project's own scripts and runs measure utilization per partition and per
-channel (``scripts/utilization``), the floorplan and scan targets
-(``scripts/check_floorplan``), the SLVT share, clock skew and insertion delay
-across the levels, flat timing with both levels' parasitics (flat timing
-run), the static IR drop before routing (early IR run), scan shift through
-every chain, and the four-state reset simulation. The testbench prints the
-throughput (``FIGURE tile_cycles`` with ``FIGURE lanes``) and the
-accumulator stalls on the ragged workload (``FIGURE acc_stalls``).
+=============================================  ===============================================  ============
+figure                                         measured by                                      status
+=============================================  ===============================================  ============
+utilization per partition and per channel      ``scripts/utilization`` on the placed partition  in use
+floorplan and scan targets                     ``scripts/check_floorplan.tcl``                  in use
+tile cycles and lanes                          ``workload`` run (``FIGURE tile_cycles``,        in use
+                                               ``FIGURE lanes``)
+accumulator stalls on the ragged workload      ``ragged`` run (``FIGURE acc_stalls``)           in use
+SLVT share                                     final netlist of each level                      not run yet
+clock skew and insertion delay across levels   clock tree of both levels                        not run yet
+flat timing with both levels' parasitics       flat timing run                                  not run yet
+static IR drop before routing                  early IR run                                     not run yet
+scan shift through every chain                 scan shift simulation                            not run yet
+no unknown control output after reset          four-state reset simulation                      not run yet
+=============================================  ===============================================  ============

@@ -146,6 +146,7 @@ module atb_acc_rmw #(
   reg [3:0] write_hit;
   reg [3:0] zero_hit;
   integer bank;
+  integer slot;
 
   always @(*) begin
     for (bank = 0; bank < 4; bank = bank + 1) begin
@@ -168,19 +169,19 @@ module atb_acc_rmw #(
   end
 
   always @(posedge clk) begin
-    for (bank = 0; bank < 4; bank = bank + 1) begin
-      if (read_hit[bank])
-        bank_addr[8*bank +: 8] <= read_addr;
-      else if (defer_pending[bank])
-        bank_addr[8*bank +: 8] <= defer_addr[8*bank +: 8];
-      else if (write_hit[bank])
-        bank_addr[8*bank +: 8] <= h_addr;
-      else if (zero_hit[bank])
-        bank_addr[8*bank +: 8] <= r_addr;
+    for (slot = 0; slot < 4; slot = slot + 1) begin
+      if (read_hit[slot])
+        bank_addr[8*slot +: 8] <= read_addr;
+      else if (defer_pending[slot])
+        bank_addr[8*slot +: 8] <= defer_addr[8*slot +: 8];
+      else if (write_hit[slot])
+        bank_addr[8*slot +: 8] <= h_addr;
+      else if (zero_hit[slot])
+        bank_addr[8*slot +: 8] <= r_addr;
       else
-        bank_addr[8*bank +: 8] <= clear_addr;
-      if (write_hit[bank])
-        defer_addr[8*bank +: 8] <= h_addr;
+        bank_addr[8*slot +: 8] <= clear_addr;
+      if (write_hit[slot])
+        defer_addr[8*slot +: 8] <= h_addr;
     end
   end
 

@@ -57,6 +57,7 @@ module atb_operand_banks #(
   reg [7:0]   spread;
   reg [1:0]   beat_quad;
   integer     bank;
+  integer     slot;
 
   // a beat row lands rotated by the row index, quad e in bank (row + e) mod 4
   always @(*) begin
@@ -83,19 +84,19 @@ module atb_operand_banks #(
 
   always @(posedge clk) begin
     write_data <= load_zero ? 256'd0 : beat_turned;
-    for (bank = 0; bank < 4; bank = bank + 1) begin
+    for (slot = 0; slot < 4; slot = slot + 1) begin
       if (load_kv)
-        kv_addr[8*bank +: 8] <= {load_sel, load_row, load_beat};
+        kv_addr[8*slot +: 8] <= {load_sel, load_row, load_beat};
       else if (issue_mode == MODE_KEY)
-        kv_addr[8*bank +: 8] <= {issue_y_sel, issue_y_key[4:2], spread[2*bank +: 2], issue_col};
+        kv_addr[8*slot +: 8] <= {issue_y_sel, issue_y_key[4:2], spread[2*slot +: 2], issue_col};
       else
-        kv_addr[8*bank +: 8] <= {issue_y_sel, issue_y_key, issue_col};
+        kv_addr[8*slot +: 8] <= {issue_y_sel, issue_y_key, issue_col};
       if (load_qd)
-        qd_addr[7*bank +: 7] <= {load_sel, load_row[3:0], load_beat};
+        qd_addr[7*slot +: 7] <= {load_sel, load_row[3:0], load_beat};
       else if (issue_mode == MODE_GROUP)
-        qd_addr[7*bank +: 7] <= {issue_x_sel, issue_x_row[3:2], spread[2*bank +: 2], issue_col};
+        qd_addr[7*slot +: 7] <= {issue_x_sel, issue_x_row[3:2], spread[2*slot +: 2], issue_col};
       else
-        qd_addr[7*bank +: 7] <= {issue_x_sel, issue_x_row, issue_col};
+        qd_addr[7*slot +: 7] <= {issue_x_sel, issue_x_row, issue_col};
     end
   end
 

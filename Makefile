@@ -1,0 +1,173 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+export TMPDIR ?= /tmp
+
+BUILD := build/flow
+PART := $(BUILD)/atb_part
+TOP := $(BUILD)/vortex_atb
+STAGE := flow/stage.sh
+
+# sources
+PART_VERILOG ?= $(sort $(wildcard rtl/lib/*.v rtl/arith/*.v rtl/part/*.v))
+PART_SDC := constraints/atb_part/func.sdc
+PART_SDC_FILES := $(wildcard constraints/atb_part/*.sdc constraints/atb_part/*.tcl)
+PART_CONFIG := flow/atb_part/config.mk
+FLOORPLAN_SCRIPTS := flow/lib/plan.tcl flow/lib/keepouts.tcl flow/lib/tapcell.tcl \
+  flow/lib/scan_swap.tcl flow/atb_part/setup.tcl flow/atb_part/floorplan.tcl \
+  flow/atb_part/pins.tcl flow/atb_part/pdn.tcl
+PLACE_SCRIPTS := flow/lib/scan_stitch.tcl flow/lib/supplies.tcl
+
+# scan flops and clock gates go in by script; DFFHQx4 has no scan twin, and
+# synthesis maps to LVT alone so that SLVT comes only from timing repair
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+TOP_VERILOG ?= $(sort $(wildcard rtl/*/*.v))
+TOP_SDC := constraints/vortex_atb/func.sdc
+TOP_SDC_FILES := $(wildcard constraints/vortex_atb/*.sdc constraints/vortex_atb/*.tcl)
+TOP_CONFIG := flow/vortex_atb/config.mk
+
+ORFS_PART = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(PART_CONFIG) FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(CURDIR)/$(PART) RESULTS_DIR=$(CURDIR)/$(PART) \
+  LOG_DIR=$(CURDIR)/$(PART)/logs REPORTS_DIR=$(CURDIR)/$(PART)/reports \
+  OBJECTS_DIR=$(CURDIR)/$(PART)/objects NUM_CORES=$(NUM_CORES) \
+  VERILOG_FILES="$(addprefix $(CURDIR)/,$(PART_VERILOG))" \
+  SDC_FILE=$(CURDIR)/$(PART)/flow.sdc
+
+ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(CURDIR)/$(TOP) RESULTS_DIR=$(CURDIR)/$(TOP) \
+  LOG_DIR=$(CURDIR)/$(TOP)/logs REPORTS_DIR=$(CURDIR)/$(TOP)/reports \
+  OBJECTS_DIR=$(CURDIR)/$(TOP)/objects NUM_CORES=$(NUM_CORES) \
+  VERILOG_FILES="$(addprefix $(CURDIR)/,$(TOP_VERILOG))" \
+  SDC_FILE=$(CURDIR)/$(TOP)/flow.sdc
+
+.PHONY: all top-netlist top-synth top-floorplan part-views part-views-write pictures part-synth part-floorplan part-place part-flow-checks check-floorplan \
+  utilization part-timing ci ci-signoff ci-early clean-part
+
+all: part-place
+
+# atb_part
+$(PART)/flow.sdc: $(PART_SDC)
+	mkdir -p $(dir $@)
+	echo "source $(CURDIR)/$(PART_SDC)" > $@
+
+part-synth: $(PART)/flow.sdc
+	$(STAGE) $(PART)/stamps/synth.hash $(PART)/1_synth.odb \
+	  $(PART_VERILOG) $(PART_SDC_FILES) $(PART_CONFIG)@design \
+	  $(PART_CONFIG)@sources $(PART_CONFIG)@memories $(PART_CONFIG)@synthesis -- \
+	  $(ORFS_PART) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	    do-yosys-canonicalize do-yosys do-1_synth
+	cp $(PART)/1_2_yosys.v $(PART)/synth.v
+	scripts/utilization --synth $(PART) | tee $(PART)/synth_cells.txt
+
+part-floorplan: part-synth
+	$(STAGE) $(PART)/stamps/floorplan.hash $(PART)/2_floorplan.odb \
+	  $(PART)/stamps/synth.hash $(PART_CONFIG)@floorplan $(PART_CONFIG)@scan \
+	  $(FLOORPLAN_SCRIPTS) -- \
+	  $(ORFS_PART) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
+
+part-place: part-floorplan
+	$(STAGE) $(PART)/stamps/place.hash $(PART)/3_place.odb \
+	  $(PART)/stamps/floorplan.hash $(PART_CONFIG)@scan $(PART_CONFIG)@placement \
+	  $(PLACE_SCRIPTS) -- \
+	  $(ORFS_PART) DONT_USE_CELLS="$(DONT_USE)" do-place
+
+# partition views for the top: abstract and one timing view a corner
+PART_CORNERS := slow:WC typical:TC fast:BC
+part-views: part-place
+	$(STAGE) $(PART)/stamps/views.hash $(PART)/atb_part.lef \
+	  $(PART)/stamps/place.hash flow/lib/abstract.tcl flow/lib/timing_model.tcl $(PART_SDC_FILES) -- \
+	  $(MAKE) --no-print-directory part-views-write
+
+part-views-write:
+	DB=$(PART)/3_place.odb LEF=$(PART)/atb_part.lef \
+	  openroad -no_init -no_splash -exit flow/lib/abstract.tcl > $(PART)/logs/abstract.log 2>&1
+	set -e; for pair in $(PART_CORNERS); do \
+	  role=$${pair%:*}; corner=$${pair#*:}; \
+	  libs=$$($(ORFS_PART) CORNER=$$corner -s print-LIB_FILES | sed -n 's/^LIB_FILES: //p'); \
+	  DB=$(PART)/3_place.odb SDC=$(PART_SDC) LIB_FILES="$$libs" CORNER=$$role \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIB=$(PART)/atb_part_$$(echo $$corner | sed 's/WC/SS/;s/TC/TT/;s/BC/FF/').lib \
+	    openroad -no_init -no_splash -exit flow/lib/timing_model.tcl > $(PART)/logs/timing_model_$$role.log 2>&1 \
+	    || { tail -20 $(PART)/logs/timing_model_$$role.log; exit 1; }; \
+	done
+
+# vortex_atb
+$(TOP)/flow.sdc: $(TOP_SDC)
+	mkdir -p $(dir $@)
+	echo "source $(CURDIR)/$(TOP_SDC)" > $@
+
+# the netlist needs nothing of the partition but its ports; the database needs its abstract
+top-netlist: $(TOP)/flow.sdc
+	$(STAGE) $(TOP)/stamps/netlist.hash $(TOP)/1_2_yosys.v \
+	  $(TOP_VERILOG) $(TOP_SDC_FILES) $(TOP_CONFIG)@design \
+	  $(TOP_CONFIG)@sources $(TOP_CONFIG)@memories $(TOP_CONFIG)@synthesis flow/vortex_atb/canonicalize.tcl -- \
+	  $(ORFS_TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
+	cp $(TOP)/1_2_yosys.v $(TOP)/synth.v
+
+top-synth: top-netlist part-views
+	$(STAGE) $(TOP)/stamps/synth.hash $(TOP)/1_synth.odb \
+	  $(TOP)/stamps/netlist.hash $(TOP_CONFIG)@partition $(PART)/atb_part.lef -- \
+	  $(ORFS_TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-1_synth
+
+TOP_FLOORPLAN_SCRIPTS := flow/lib/plan.tcl flow/vortex_atb/setup.tcl flow/vortex_atb/floorplan.tcl \
+  flow/vortex_atb/pins.tcl flow/vortex_atb/pdn.tcl
+top-floorplan: top-synth
+	$(STAGE) $(TOP)/stamps/floorplan.hash $(TOP)/2_floorplan.odb \
+	  $(TOP)/stamps/synth.hash $(TOP_CONFIG)@floorplan $(TOP_FLOORPLAN_SCRIPTS) -- \
+	  $(ORFS_TOP) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
+
+# layout pictures
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_128x64.lef
+pictures: part-place top-floorplan
+	DB=$(PART)/3_place.odb DEF=$(PART)/3_place.def openroad -no_init -no_splash -exit scripts/write_def.tcl > /dev/null
+	DB=$(TOP)/2_floorplan.odb DEF=$(TOP)/2_floorplan.def openroad -no_init -no_splash -exit scripts/write_def.tcl > /dev/null
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(PART)/3_place.def runs/atb_part_placed.png $(PICTURE_LEFS) --width 640
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(TOP)/2_floorplan.def runs/vortex_atb_floorplan.png \
+	  $(PICTURE_LEFS) $(PART)/atb_part.lef --width 640
+
+# the placed partition: constraints in every mode, macros and supplies
+PART_LIBS = $$($(ORFS_PART) -s print-LIB_FILES | sed -n 's/^LIB_FILES: //p')
+part-flow-checks: part-place
+	set -e; for mode in func shift; do \
+	  DB=$(PART)/3_place.odb SDC=constraints/atb_part/$$mode.sdc LIB_FILES="$(PART_LIBS)" \
+	    openroad -no_init -no_splash -exit flow/lib/flow_checks.tcl \
+	    > $(PART)/logs/flow_checks_$$mode.log 2>&1 || { tail -20 $(PART)/logs/flow_checks_$$mode.log; exit 1; }; \
+	  tail -1 $(PART)/logs/flow_checks_$$mode.log; \
+	done
+
+# setup and hold at the slow corner on placement parasitics
+part-timing: part-place
+	DB=$(PART)/3_place.odb SDC=$(PART_SDC) LIB_FILES="$(PART_LIBS)" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -no_splash -exit flow/lib/report_timing.tcl \
+	  > $(PART)/reports/place_timing.rpt 2>&1
+	grep -E '^(tns|wns|worst slack|setup|hold)' $(PART)/reports/place_timing.rpt
+
+check-floorplan: part-place
+	DB=$(PART)/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  | tee $(PART)/logs/check_floorplan.log
+	grep -q '^check_floorplan: pass' $(PART)/logs/check_floorplan.log
+
+utilization: part-place
+	scripts/utilization $(PART) | tee $(PART)/utilization.txt
+
+clean-part:
+	rm -rf $(PART)
+
+# continuous integration
+SIGNOFF_LEVELS := atb_part vortex_atb
+ci-signoff:
+	set -e; for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out build/ci/$$level; \
+	done
+
+ci-early: part-place top-netlist
+	signoff run signoff/atb_part.toml --early $(PART)/3_place.odb --out build/ci/atb_part.early
+	signoff run signoff/vortex_atb.toml --early $(TOP)/synth.v --out build/ci/vortex_atb.early
+
+ci: ci-signoff part-flow-checks check-floorplan utilization part-timing ci-early

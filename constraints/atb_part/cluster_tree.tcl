@@ -1,0 +1,13 @@
+# cluster clock tree
+# the partition's clock port sits at the end of the cluster's own tree. Its latency is applied as one source
+# latency at the middle of the corner's window, so that paths inside the partition see none of the window, and
+# the window's full width (tree_spread) is added to every port's maximum delay and taken from its minimum, since
+# the register at the other end of a port path sits on another branch of the cluster's tree
+set tree_role slow
+if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) ne ""} {
+  set tree_role $::env(SIGNOFF_ROLE)
+}
+set tree_latency [dict create slow {160 220} typical {125 175} fast {105 145}]
+lassign [dict get $tree_latency $tree_role] tree_early tree_late
+set tree_spread [expr {$tree_late - $tree_early}]
+set_clock_latency -source [expr {($tree_early + $tree_late) / 2.0}] [get_clocks $tree_clock]

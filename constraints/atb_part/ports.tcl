@@ -1,0 +1,47 @@
+# drivers and loads
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+}
+set_load 15 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $port_clock]
+set port_period [get_property [get_clocks $port_clock] period]
+
+# the cluster tree's window widens every port's delays
+set early [expr {-$tree_spread}]
+
+# return bus
+set return_inputs [get_ports {ft_in_valid ft_in_data[*]}]
+set return_outputs [get_ports {ft_out_valid ft_out_data[*]}]
+set_input_delay {*}$outside -max [expr {560 + $tree_spread}] $return_inputs
+set_input_delay {*}$outside -min $early $return_inputs
+set_output_delay {*}$outside -max [expr {560 + $tree_spread}] $return_outputs
+set_output_delay {*}$outside -min $early $return_outputs
+
+# operand beats
+set operand_inputs [get_ports {opi_valid opi_kind[*] opi_data[*]}]
+set_input_delay {*}$outside -max [expr {555 + $tree_spread}] $operand_inputs
+set_input_delay {*}$outside -min $early $operand_inputs
+
+# result words
+set result_outputs [get_ports {rso_valid rso_last rso_data[*]}]
+set_input_delay {*}$outside -max [expr {555 + $tree_spread}] [get_ports rso_ready]
+set_input_delay {*}$outside -min $early [get_ports rso_ready]
+set_output_delay {*}$outside -max [expr {555 + $tree_spread}] $result_outputs
+set_output_delay {*}$outside -min $early $result_outputs
+
+# control, status and reset
+set control_inputs [get_ports {ctl_index[*] core_rst_n}]
+set status_outputs [get_ports {sts_tile_ready sts_busy sts_stall}]
+set_input_delay {*}$outside -max [expr {555 + $tree_spread}] $control_inputs
+set_input_delay {*}$outside -min $early $control_inputs
+set_output_delay {*}$outside -max [expr {555 + $tree_spread}] $status_outputs
+set_output_delay {*}$outside -min $early $status_outputs
+
+# scan
+set scan_inputs [get_ports {scan_in[*] scan_en scan_mode}]
+set_input_delay {*}$outside -max [expr {0.4 * $port_period + $tree_spread}] $scan_inputs
+set_input_delay {*}$outside -min $early $scan_inputs
+set_output_delay {*}$outside -max [expr {0.4 * $port_period + $tree_spread}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min $early [get_ports {scan_out[*]}]

@@ -1,0 +1,44 @@
+# design
+export PLATFORM         = asap7
+export DESIGN_NAME      = atb_part
+export DESIGN_NICKNAME  = atb_part
+export FLOW_DIR         := $(abspath $(dir $(DESIGN_CONFIG))..)
+export PROJECT_DIR      := $(abspath $(FLOW_DIR)/..)
+
+# sources
+export VERILOG_FILES    ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/lib/*.v $(PROJECT_DIR)/rtl/arith/*.v $(PROJECT_DIR)/rtl/part/*.v))
+export SDC_FILE         ?= $(PROJECT_DIR)/constraints/atb_part/func.sdc
+
+# memories
+MEMORIES                = fakeram_256x128 fakeram_256x64 fakeram7_128x64
+export ADDITIONAL_LEFS  = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS  = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# synthesis
+# slang reads the RTL's immediate assertions, which the built-in reader rejects, and drops them
+export SYNTH_HDL_FRONTEND = slang
+export CORNER           = WC
+export ASAP7_USE_VT     = LVT SLVT
+export ADDER_MAP_FILE   =
+export SYNTH_ARGS       = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# floorplan
+export DIE_AREA         = 0 0 130.68 193.32
+export CORE_AREA        = 0.54 1.08 130.14 192.24
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/atb_part/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/lib/keepouts.tcl
+export FOOTPRINT_TCL    = $(FLOW_DIR)/atb_part/pins.tcl
+export TAPCELL_TCL      = $(FLOW_DIR)/lib/tapcell.tcl
+export PDN_TCL          = $(FLOW_DIR)/atb_part/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# scan: flops swapped after the floorplan, chains stitched after global placement
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/lib/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/lib/scan_stitch.tcl
+export SCAN_CHAINS      = 8
+
+# placement
+export PLACE_DENSITY    = 0.62
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/lib/supplies.tcl

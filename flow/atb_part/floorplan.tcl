@@ -1,0 +1,52 @@
+source $::env(FLOW_DIR)/lib/plan.tcl
+source $::env(FLOW_DIR)/atb_part/setup.tcl
+
+set macro_width $::plan(macro_width)
+set row_height 0.27
+lassign [die_box] die_x0 die_y0 die_x1 die_y1
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+
+set acc_banks [find_memories $::plan(acc_master) $::plan(acc_path)]
+set kv_banks  [find_memories $::plan(kv_master) $::plan(kv_path)]
+set qd_banks  [find_memories $::plan(qd_master) $::plan(qd_path)]
+set ps_banks  [find_memories $::plan(ps_master) $::plan(ps_path)]
+require_count dK/dV $acc_banks 4
+require_count K/V $kv_banks 4
+require_count Q/dO $qd_banks 4
+require_count P/dS $ps_banks 1
+
+# column edges from the outer (west) edge; the Q/dO column is set from the spine edge
+set acc_west_x $die_x0
+set acc_east_x [expr {$acc_west_x + $macro_width + $::plan(acc_channel)}]
+set kv_x [expr {$acc_east_x + $macro_width + $::plan(column_gap)}]
+set qd_x [expr {$die_x1 - $::plan(spine_edge) - $macro_width}]
+
+# every column is 168 um tall, centred on the core
+set column_height 168.0
+set column_y0 [expr {$core_y0 + [snap_down [expr {($core_y1 - $core_y0 - $column_height) / 2}] $row_height]}]
+set column_y1 [expr {$column_y0 + $column_height}]
+
+# dK/dV: banks 0 and 1 mirrored with pins east, banks 2 and 3 with pins west
+set acc_height 84.0
+place_memory [lindex $acc_banks 0] $acc_west_x [expr {$column_y0 + $acc_height}] MY
+place_memory [lindex $acc_banks 1] $acc_west_x $column_y0 MY
+place_memory [lindex $acc_banks 2] $acc_east_x [expr {$column_y0 + $acc_height}] R0
+place_memory [lindex $acc_banks 3] $acc_east_x $column_y0 R0
+
+# K/V: banks 0 to 3 from the top, pins east into the lane channel
+set kv_height 42.0
+for {set bank 0} {$bank < 4} {incr bank} {
+  place_memory [lindex $kv_banks $bank] $kv_x [expr {$column_y1 - ($bank + 1) * $kv_height}] MY
+}
+
+# Q/dO: P/dS and bank 0 above the window, banks 1 to 3 below, pins west
+set qd_height 21.6
+set ps_height 42.0
+place_memory [lindex $ps_banks 0] $qd_x [expr {$column_y1 - $ps_height}] R0
+place_memory [lindex $qd_banks 0] $qd_x [expr {$column_y1 - $ps_height - $qd_height}] R0
+for {set bank 1} {$bank < 4} {incr bank} {
+  place_memory [lindex $qd_banks $bank] $qd_x [expr {$column_y0 + (3 - $bank) * $qd_height}] R0
+}
+set window_y0 [expr {$column_y0 + 3 * $qd_height}]
+set window_y1 [expr {$column_y1 - $ps_height - $qd_height}]
+utl::info FLW 2 [format "Q/dO window %.2f to %.2f um, centre %.2f" $window_y0 $window_y1 [expr {($window_y0 + $window_y1) / 2}]]

@@ -1,0 +1,81 @@
+# chains by location: scan flops in vertical strips, serpentine in y, then cut into
+# SCAN_CHAINS pieces of equal length; chain k runs from scan_in[k] to scan_out[k]
+set block [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+set strip [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    set column [expr {$x / $strip}]
+    if {$column % 2} {
+      set y [expr {-$y}]
+    }
+    lappend flops [list $column $y $inst]
+  }
+}
+set flops [lsort -integer -index 1 $flops]
+set flops [lsort -integer -index 0 $flops]
+if {[llength $flops] < $chains} {
+  utl::error FLW 30 "[llength $flops] scan flops for $chains chains"
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 31 "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set length [expr {([llength $flops] + $chains - 1) / $chains}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set previous [port_net $block "scan_in\[$chain\]"]
+  foreach member $members {
+    set inst [lindex $member 2]
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_out"]
+      $output connect $previous
+    }
+  }
+
+  # the RTL ties scan_out low: follow the port buffers back to the tie and
+  # hang the last flop there instead
+  set sink [$block findBTerm "scan_out\[$chain\]"]
+  set net [$sink getNet]
+  set driver NULL
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set sink [[$driver getInst] findITerm A]
+    set net [$sink getNet]
+  }
+  $sink disconnect
+  if {$net ne "NULL" && $driver ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+  $sink connect $previous
+  utl::info FLW 32 "scan chain $chain: [llength $members] flops"
+}

@@ -1,0 +1,2 @@
+# cells that repair added get their supply pins here
+global_connect

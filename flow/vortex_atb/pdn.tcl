@@ -1,0 +1,33 @@
+source $::env(FLOW_DIR)/lib/plan.tcl
+source $::env(FLOW_DIR)/vortex_atb/setup.tcl
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# spine and channels: rails, M7 stubs, then the M8 and M9 mesh that the bumps feed
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width $::plan(m7_width) -spacing $::plan(m7_spacing) \
+  -pitch $::plan(m7_pitch) -offset $::plan(m7_offset)
+add_pdn_stripe -grid top -layer M8 -width $::plan(m8_width) -spacing $::plan(m8_spacing) \
+  -pitch $::plan(m8_pitch) -offset $::plan(m8_offset)
+add_pdn_stripe -grid top -layer M9 -width $::plan(m9_width) -spacing $::plan(m9_spacing) \
+  -pitch $::plan(m9_pitch) -offset $::plan(m9_offset)
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+# the stock via arrays break the cut spacing on V8
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# partitions: their M6 pins reach the M8 straps through M7 stubs over them
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::plan(partition_master) \
+  -orient {R0 MY}
+add_pdn_stripe -grid partitions -layer M7 -width $::plan(m7_width) -spacing $::plan(m7_spacing) \
+  -pitch $::plan(m7_pitch) -offset $::plan(m7_offset)
+# the stock via arrays between M6 and M7 stand closer than the V6 spacing
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M7 M8}

@@ -1,0 +1,33 @@
+# channels, um: plain channels at the die's edges and between the rows of partitions
+set ::plan(edge_channel)     5.0
+set ::plan(row_channel)      8.0
+set ::plan(spine)           40.0
+
+# partitions by query: west copies R0, east copies mirrored about the spine
+set ::plan(partition_master) atb_part
+set ::plan(partitions) {
+  u_part_nw {west north R0}
+  u_part_sw {west south R0}
+  u_part_ne {east north MY}
+  u_part_se {east south MY}
+}
+
+# cluster pins: return bus on M5 in line with the partitions' pins, the rest on
+# the south edge at the spine, alternating M5 and M7
+set ::plan(ft_layer)         M5
+set ::plan(spine_layers)     {M5 M7}
+set ::plan(spine_slot)       0.192
+
+# power straps, um: M7 stubs, M8 horizontal and M9 vertical pairs
+set ::plan(m7_width)         0.544
+set ::plan(m7_spacing)       0.544
+set ::plan(m7_pitch)        10.80
+set ::plan(m7_offset)        2.70
+set ::plan(m8_width)         1.60
+set ::plan(m8_spacing)       1.60
+set ::plan(m8_pitch)        10.80
+set ::plan(m8_offset)        5.40
+set ::plan(m9_width)         1.60
+set ::plan(m9_spacing)       1.60
+set ::plan(m9_pitch)        10.80
+set ::plan(m9_offset)        5.40

@@ -1,0 +1,72 @@
+include = "signoff/atb_part.limits.toml"
+design = "designs/atb_part.json"
+
+[files]
+synth = "build/flow/atb_part/synth.v"
+odb = "build/flow/atb_part/final.odb"
+gds = "build/flow/atb_part/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/atb_part/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/atb_part/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones and are stitched into eight chains after placement"
+
+# port budgets, derived in doc/budgets.rst
+
+# return bus, station at mid-height
+[[timing.port]]
+name = ["ft_in_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["ft_out_*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 0.560]
+
+# spine edge, registered at the pin
+[[timing.port]]
+name = ["opi_*", "rso_*", "ctl_*", "sts_*", "core_rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+# scan ports
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# drivers and loads
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 15.0
+
+[power]
+workload = "test=workload"
