@@ -188,7 +188,13 @@ def case_extreme(rng):
     tiles[1][0][12][0] = 0xFF80
 
     second = Pass(rng, 128, [0, 130], 160, 8, 1, inv_n=0x7D800000, key_scale=0.9)
-    return [first, second]
+
+    # infinite V rows in the last partition: valid pairs give infinite dP and dS,
+    # while the masked pairs of the same keys must still give +0
+    third = Pass(rng, 0, [0], 128, 7, 1)
+    third.values[100][7] = 0x7F80
+    third.values[120][3] = 0xFF80
+    return [first, second, third]
 
 
 def case_small(rng):

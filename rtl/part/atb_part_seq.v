@@ -224,18 +224,28 @@ module atb_part_seq #(
     end
   end
 
+  integer entry;
+
+  // the fields are written through constant selects because Yosys turns a variable-offset write
+  // into a part-select with a negative base, which Verilator evaluates wrongly
   always @(posedge clk) begin
     if (desc_beat) begin
       group_valid <= 4'd0;
     end else if (fill_busy) begin
       fill_start <= fill_row_start;
-      row_lo[5*fill_row +: 5] <= fill_lo;
-      row_hi[5*fill_row +: 5] <= fill_hi;
+      for (entry = 0; entry < 16; entry = entry + 1)
+        if (fill_row == entry) begin
+          row_lo[5*entry +: 5] <= fill_lo;
+          row_hi[5*entry +: 5] <= fill_hi;
+        end
       row_valid[fill_row] <= fill_valid;
       if (fill_valid) begin
-        if (!group_valid[fill_group])
-          group_lo[5*fill_group +: 5] <= fill_lo;
-        group_hi[5*fill_group +: 5] <= fill_hi;
+        for (entry = 0; entry < 4; entry = entry + 1)
+          if (fill_group == entry) begin
+            if (!group_valid[entry])
+              group_lo[5*entry +: 5] <= fill_lo;
+            group_hi[5*entry +: 5] <= fill_hi;
+          end
         group_valid[fill_group] <= 1'b1;
       end
     end
