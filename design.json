@@ -12,6 +12,7 @@
     "rtl/arith/atb_lzc32.v",
     "rtl/arith/atb_bf16_mul.v",
     "rtl/arith/atb_fp32_add.v",
+    "rtl/arith/atb_fp32_add3.v",
     "rtl/arith/atb_dot_array.v",
     "rtl/arith/atb_silu.v",
     "rtl/arith/atb_ds_mul.v",

@@ -32,14 +32,13 @@ atb_booth8 u_booth (
 // exponent
 // the sum of biased exponents is 382 or more on overflow and 127 or less
 // below the normal range, counting one more for a product in [2, 4)
+// both cases are decided ahead of the significand's top bit
 wire [8:0] exp_sum = {1'b0, exp_a} + {1'b0, exp_b};
-wire [8:0] exp_sum_up = exp_sum + 9'd1;
 wire normalize = mantissa[15];
-wire [8:0] exp_total = normalize ? exp_sum_up : exp_sum;
 
-wire overflow = (exp_total >= 9'd382);
-wire underflow = (exp_total <= 9'd127);
-wire [7:0] exp_out = exp_total[7:0] + 8'd129;
+wire overflow = normalize ? (exp_sum >= 9'd381) : (exp_sum >= 9'd382);
+wire underflow = normalize ? (exp_sum <= 9'd126) : (exp_sum <= 9'd127);
+wire [7:0] exp_out = normalize ? exp_sum[7:0] + 8'd130 : exp_sum[7:0] + 8'd129;
 
 wire [14:0] fraction = normalize ? mantissa[14:0] : {mantissa[13:0], 1'b0};
 

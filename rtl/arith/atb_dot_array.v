@@ -17,8 +17,19 @@ module atb_dot_array #(
 );
 
 localparam LEVELS = (LANES == 16) ? 4 : 3;
-localparam MID_LATENCY = 5;
-localparam TOP_LATENCY = 1 + 2 * LEVELS;
+localparam MID_LATENCY = 8;
+localparam TOP_LATENCY = 2 + 3 * LEVELS;
+
+// operands registered ahead of the multipliers, because the lane select in
+// front of the array leaves too little of the cycle for a whole multiply
+reg [16*LANES-1:0] a_q;
+reg [16*LANES-1:0] b_q;
+reg                operand_valid_q;
+
+always @(posedge clk) begin
+  a_q <= in_a;
+  b_q <= in_b;
+end
 
 // products
 // a product of two bf16 values has at most 16 significant bits, so the low
@@ -32,8 +43,8 @@ generate
     wire [31:0] product;
 
     atb_bf16_mul u_mul (
-      .a(in_a[16*l+15:16*l]),
-      .b(in_b[16*l+15:16*l]),
+      .a(a_q[16*l+15:16*l]),
+      .b(b_q[16*l+15:16*l]),
       .product(product)
     );
 
@@ -45,9 +56,11 @@ endgenerate
 
 always @(posedge clk) begin
   if (!rst_n) begin
+    operand_valid_q <= 1'b0;
     product_valid_q <= 1'b0;
   end else begin
-    product_valid_q <= in_valid;
+    operand_valid_q <= in_valid;
+    product_valid_q <= operand_valid_q;
   end
 end
 
@@ -70,7 +83,7 @@ generate
   for (l = 0; l < LANES / 2; l = l + 1) begin : add_1
     wire valid;
 
-    atb_fp32_add u_add (
+    atb_fp32_add3 u_add (
       .clk(clk),
       .rst_n(rst_n),
       .in_valid(level_valid[0]),
@@ -88,7 +101,7 @@ generate
   for (l = 0; l < LANES / 4; l = l + 1) begin : add_2
     wire valid;
 
-    atb_fp32_add u_add (
+    atb_fp32_add3 u_add (
       .clk(clk),
       .rst_n(rst_n),
       .in_valid(level_valid[1]),
@@ -106,7 +119,7 @@ generate
   for (l = 0; l < LANES / 8; l = l + 1) begin : add_3
     wire valid;
 
-    atb_fp32_add u_add (
+    atb_fp32_add3 u_add (
       .clk(clk),
       .rst_n(rst_n),
       .in_valid(level_valid[2]),
@@ -122,7 +135,7 @@ generate
   end
 
   if (LEVELS == 4) begin : add_4
-    atb_fp32_add u_add (
+    atb_fp32_add3 u_add (
       .clk(clk),
       .rst_n(rst_n),
       .in_valid(level_valid[3]),

@@ -13,7 +13,7 @@ module atb_ds_mul #(
   output reg  [15:0]      out_ds
 );
 
-localparam LATENCY = 2;
+localparam LATENCY = 3;
 
 // operand classes
 wire [7:0] exp_p = in_dp[30:23];
@@ -49,27 +49,49 @@ atb_booth_csa #(
 
 wire [9:0] exponent = {2'd0, exp_p} + {2'd0, exp_d} - 10'd127;
 
-// stage 1 register
-reg [31:0] product_q;
+// stage 1 register, ahead of the carry-propagate add
+reg [31:0] sum_q;
+reg [31:0] carry_q;
 reg [9:0]  exponent_q;
 reg        sign_q;
 reg        nan_q;
 reg        inf_q;
 reg        zero_q;
 reg [TAG_W-1:0] tag_q;
-reg [TAG_W-1:0] tag_qq;
 reg        valid_q;
-reg        valid_qq;
 
 always @(posedge clk) begin
-  product_q <= sum + carry;
+  sum_q <= sum;
+  carry_q <= carry;
   exponent_q <= exponent;
   sign_q <= sign;
   nan_q <= nan;
   inf_q <= inf;
   zero_q <= zero;
   tag_q <= in_tag;
+end
+
+// stage 2 register
+reg [31:0] product_q;
+reg [9:0]  exponent_qq;
+reg        sign_qq;
+reg        nan_qq;
+reg        inf_qq;
+reg        zero_qq;
+reg [TAG_W-1:0] tag_qq;
+reg [TAG_W-1:0] tag_qqq;
+reg        valid_qq;
+reg        valid_qqq;
+
+always @(posedge clk) begin
+  product_q <= sum_q + carry_q;
+  exponent_qq <= exponent_q;
+  sign_qq <= sign_q;
+  nan_qq <= nan_q;
+  inf_qq <= inf_q;
+  zero_qq <= zero_q;
   tag_qq <= tag_q;
+  tag_qqq <= tag_qq;
 end
 
 // rounding
@@ -79,11 +101,11 @@ atb_bf16_round #(
   .WIDTH(32)
 ) u_round (
   .product(product_q),
-  .exponent(exponent_q),
-  .sign(sign_q),
-  .nan(nan_q),
-  .inf(inf_q),
-  .zero(zero_q),
+  .exponent(exponent_qq),
+  .sign(sign_qq),
+  .nan(nan_qq),
+  .inf(inf_qq),
+  .zero(zero_qq),
   .result(ds)
 );
 
@@ -95,13 +117,15 @@ always @(posedge clk) begin
   if (!rst_n) begin
     valid_q <= 1'b0;
     valid_qq <= 1'b0;
+    valid_qqq <= 1'b0;
   end else begin
     valid_q <= in_valid;
     valid_qq <= valid_q;
+    valid_qqq <= valid_qq;
   end
 end
 
-assign out_valid = valid_qq;
-assign out_tag = tag_qq;
+assign out_valid = valid_qqq;
+assign out_tag = tag_qqq;
 
 endmodule

@@ -14,23 +14,23 @@ module atb_silu #(
   output reg  [15:0]      out_d
 );
 
-localparam LATENCY = 11;
+localparam LATENCY = 12;
 
 // a value enters at most every four cycles and every stage works in fixed
 // cycles after the input cycle 0 (live[k] is high in cycle k + 1), so two
 // values never meet on a shared multiplier. inv_n is read in cycles 5 to 9
 // and must not change while a value is in flight.
-reg [10:0] live;
+reg [11:0] live;
 
 always @(posedge clk) begin
   if (!rst_n) begin
-    live <= 11'd0;
+    live <= 12'd0;
   end else begin
-    live <= {live[9:0], in_valid};
+    live <= {live[10:0], in_valid};
   end
 end
 
-assign out_valid = live[10];
+assign out_valid = live[11];
 
 // round S to bf16
 wire [7:0] exp_in = in_s[30:23];
@@ -61,7 +61,8 @@ wire far_fixed = (shift_fixed > 8'd16);
 wire [23:0] shifted_fixed = {mantissa_s, 16'd0} >> shift_fixed[4:0];
 wire [15:0] scaled = (far_fixed | zero_in) ? 16'd0 : shifted_fixed[23:8];
 wire lost = ~zero_in & (far_fixed | (shifted_fixed[7:0] != 8'd0));
-wire [15:0] fixed = in_s[31] ? (16'h8000 - scaled - {15'd0, lost}) : (16'h8000 + scaled);
+// adding 32768 flips the top bit, and -scaled - lost is ~scaled + ~lost
+wire [15:0] fixed = in_s[31] ? ((~scaled + {15'd0, ~lost}) ^ 16'h8000) : (scaled ^ 16'h8000);
 
 // stage 1 register
 reg [7:0]  mantissa_q;
@@ -128,10 +129,21 @@ reg [16:0] sig_q;
 reg [17:0] dsl_q;
 reg [26:0] small_q;
 
-wire [16:0] small_a = live[3] ? sig_q
-                    : live[2] ? {2'd0, ~dsl_slope_q[14], dsl_slope_q[13:0]}
+// the operand selects have their own flops, away from the wide enables
+reg [1:0] small_pass;
+
+(* keep *)
+always @(posedge clk) begin
+  if (!rst_n)
+    small_pass <= 2'd0;
+  else
+    small_pass <= live[2:1];
+end
+
+wire [16:0] small_a = small_pass[1] ? sig_q
+                    : small_pass[0] ? {2'd0, ~dsl_slope_q[14], dsl_slope_q[13:0]}
                     : {4'd0, sig_slope_q};
-wire [9:0] small_b = live[3] ? {2'd0, mantissa_q} : frac;
+wire [9:0] small_b = small_pass[1] ? {2'd0, mantissa_q} : frac;
 
 wire [26:0] small_sum;
 wire [26:0] small_carry;
@@ -302,19 +314,28 @@ always @(posedge clk) begin
   end
 end
 
-// rounding, P in cycle 8 and D in cycle 10
-wire [47:0] product = acc_sum_q + acc_carry_q;
+// product registered in cycles 8 and 10, rounded in cycles 9 and 11
+// exp_p_q and exp_d_q are read a cycle after their last pass, which is
+// still before the next value writes them
+reg [47:0] product_q;
+
+always @(posedge clk) begin
+  if (live[7] | live[9]) begin
+    product_q <= acc_sum_q + acc_carry_q;
+  end
+end
+
 wire [15:0] rounded;
 
 atb_bf16_round #(
   .WIDTH(48)
 ) u_round (
-  .product(product),
-  .exponent(live[9] ? exp_d_q : exp_p_q),
-  .sign(live[9] ? sign_d_q : sign_p_q),
-  .nan(live[9] ? nan_d_q : nan_p_q),
-  .inf(live[9] ? inf_d_q : inf_p_q),
-  .zero(live[9] ? zero_d_q : zero_p_q),
+  .product(product_q),
+  .exponent(live[10] ? exp_d_q : exp_p_q),
+  .sign(live[10] ? sign_d_q : sign_p_q),
+  .nan(live[10] ? nan_d_q : nan_p_q),
+  .inf(live[10] ? inf_d_q : inf_p_q),
+  .zero(live[10] ? zero_d_q : zero_p_q),
   .result(rounded)
 );
 
@@ -322,13 +343,18 @@ reg [TAG_W-1:0] tag_out_q;
 
 always @(posedge clk) begin
   if (live[7]) begin
-    out_p <= rounded;
     tag_out_q <= tag_qq;
   end
 end
 
 always @(posedge clk) begin
-  if (live[9]) begin
+  if (live[8]) begin
+    out_p <= rounded;
+  end
+end
+
+always @(posedge clk) begin
+  if (live[10]) begin
     out_d <= rounded;
   end
 end

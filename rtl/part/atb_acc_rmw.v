@@ -244,7 +244,21 @@ module atb_acc_rmw #(
     end
   endgenerate
 
-  wire group_go = a_valid && !a_drain;
+  // the group select is registered at D, one copy per adder, because its
+  // fan-out to the operand muxes otherwise sets the adders' first stage
+  reg [3:0] group_go;
+
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : g_group_go
+      (* keep *)
+      always @(posedge clk) begin
+        if (!rst_n)
+          group_go[b] <= 1'b0;
+        else
+          group_go[b] <= d_valid && !d_drain;
+      end
+    end
+  endgenerate
 
   // dot-mode chunk combine
   wire        top_dot = top_valid && top_tag[1:0] == MODE_DOT;
@@ -267,10 +281,10 @@ module atb_acc_rmw #(
   wire level1_go = top_dot && top_chunk[0];
   wire [TAG_W-1:0] level1_out_tag = level1_tag[TAG_W +: TAG_W];
   wire level1_out = level1_valid[1];
-  wire level2_go = level1_out && level1_out_tag[4];
+  reg  level2_go;
   wire [TAG_W-1:0] level2_out_tag = level2_tag[TAG_W +: TAG_W];
   wire level2_out = level2_valid[1];
-  wire level3_go = (LANES == 8) && level2_out && level2_out_tag[5];
+  reg  level3_go;
   wire [TAG_W-1:0] level3_out_tag = level3_tag[TAG_W +: TAG_W];
   wire level3_out = level3_valid[1];
 
@@ -279,7 +293,11 @@ module atb_acc_rmw #(
       level1_valid <= 2'd0;
       level2_valid <= 2'd0;
       level3_valid <= 2'd0;
+      level2_go <= 1'b0;
+      level3_go <= 1'b0;
     end else begin
+      level2_go <= level1_valid[0] && level1_tag[4];
+      level3_go <= (LANES == 8) && level2_valid[0] && level2_tag[5];
       level1_valid <= {level1_valid[0], level1_go};
       level2_valid <= {level2_valid[0], level2_go};
       level3_valid <= {level3_valid[0], level3_go};
@@ -346,11 +364,12 @@ module atb_acc_rmw #(
       add_b[32*lane +: 32] = (key_empty || lane >= LANES / 4) ? 32'd0 : mid_sum[32*(lane % (LANES / 4)) +: 32];
     end
     add_go = key_in ? ((LANES == 8) ? 4'b0011 : 4'b1111) : 4'b0000;
-    if (group_go) begin
-      add_a = old_word;
-      add_b = update;
-      add_go = 4'b1111;
-    end
+    for (lane = 0; lane < 4; lane = lane + 1)
+      if (group_go[lane]) begin
+        add_a[32*lane +: 32] = old_word[32*lane +: 32];
+        add_b[32*lane +: 32] = update[32*lane +: 32];
+        add_go[lane] = 1'b1;
+      end
     if (level1_go) begin
       add_a[31:0] = chunk_prev;
       add_b[31:0] = top_sum;
@@ -418,9 +437,9 @@ module atb_acc_rmw #(
 
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(group_go && !(group_in && (LANES == 16 || mid_tag[2]))))
+      assert (!(group_go[0] && !(group_in && (LANES == 16 || mid_tag[2]))))
         else $error("atb_acc_rmw: update vector not aligned with A1");
-      assert (!((group_go || key_in) && (level1_go || level2_go || level3_go)))
+      assert (!((group_go[0] || key_in) && (level1_go || level2_go || level3_go)))
         else $error("atb_acc_rmw: adder conflict");
       assert (!(h_valid && defer_pending[h_bank]))
         else $error("atb_acc_rmw: second write pending on one bank");

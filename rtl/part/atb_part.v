@@ -31,7 +31,7 @@ module atb_part #(
   localparam TAG_W = 16;
 
   // must match the array's MID_LATENCY
-  localparam DOT_MID_LATENCY = 5;
+  localparam DOT_MID_LATENCY = 8;
   localparam READ_DELAY = DOT_MID_LATENCY + ((LANES == 8) ? 1 : 0);
 
   wire clk = clk_core;
