@@ -27,7 +27,7 @@ TOP_SDC := constraints/vortex_atb/func.sdc
 TOP_SDC_FILES := $(wildcard constraints/vortex_atb/*.sdc constraints/vortex_atb/*.tcl)
 TOP_CONFIG := flow/vortex_atb/config.mk
 
-ORFS_PART = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_PART = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(PART_CONFIG) FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(CURDIR)/$(PART) RESULTS_DIR=$(CURDIR)/$(PART) \
   LOG_DIR=$(CURDIR)/$(PART)/logs REPORTS_DIR=$(CURDIR)/$(PART)/reports \
@@ -35,7 +35,7 @@ ORFS_PART = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(addprefix $(CURDIR)/,$(PART_VERILOG))" \
   SDC_FILE=$(CURDIR)/$(PART)/flow.sdc
 
-ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_TOP = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(CURDIR)/$(TOP) RESULTS_DIR=$(CURDIR)/$(TOP) \
   LOG_DIR=$(CURDIR)/$(TOP)/logs REPORTS_DIR=$(CURDIR)/$(TOP)/reports \
@@ -163,7 +163,7 @@ clean-part:
 SIGNOFF_LEVELS := atb_part vortex_atb
 ci-signoff:
 	set -e; for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out build/ci/$$level; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/ci/$$level; \
 	done
 
 ci-early: part-place top-netlist

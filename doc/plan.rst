@@ -718,13 +718,14 @@ on the east):
 ===============  =======================================================================
 x (um)           contents
 ===============  =======================================================================
-0 to 16.72       dK/dV banks 0 and 1, stacked, MY (pins east)
-16.72 to 37.24   accumulator channel: last two tree levels, accumulate adders, RMW
+0 to 0.54        outer edge, no rows (rails that reach the die's edge would become pins)
+0.54 to 17.26    dK/dV banks 0 and 1, stacked, MY (pins east)
+17.26 to 37.78   accumulator channel: last two tree levels, accumulate adders, RMW
                  datapath, SiLU unit, drain path, feedthrough station at mid-height
-37.24 to 53.96   dK/dV banks 2 and 3, stacked, R0 (pins west)
-53.96 to 56.24   gap between back-to-back columns (taps only)
-56.24 to 72.96   K/V banks 0 to 3, stacked, MY (pins east)
-72.96 to 111.68  lane channel: multipliers, first two tree levels, operand registers,
+37.78 to 54.50   dK/dV banks 2 and 3, stacked, R0 (pins west)
+54.50 to 56.78   gap between back-to-back columns (taps only)
+56.78 to 73.50   K/V banks 0 to 3, stacked, MY (pins east)
+73.50 to 111.68  lane channel: multipliers, first two tree levels, operand registers,
                  address and mask generation, sequencer
 111.68 to 128.4  Q/dO bank 0 with P/dS above it, Q/dO banks 1 to 3 below, R0 (pins west),
                  with a window at mid-height
@@ -760,11 +761,11 @@ seen on the first-cut placement) and taps (124 um2) bring the estimate at
 placement to 7,402.7 um2, which needs 14,236 um2 of free core at 52%. With the
 cluster's channels (below), an aspect of 1.3 needs a partition height of
 1.3 W + 23.5 um for a width W, and the core area then sets W. The outline is
-130.68 x 193.32 um, with a core of 130.14 x 191.16 um at 51.8% (estimate).
+130.68 x 193.32 um, with a core of 129.6 x 191.16 um at 52.1% (estimate).
 These figures come from the outline record in runs/, and the outline is fixed
 at RTL freeze.
 
-The two channels share 59.24 um of width in the ratio of the first cut, whose
+The two channels share 58.7 um of width in about the ratio of the first cut, whose
 placement put both near the partition's utilization (accumulator channel
 56.5%, lane channel 59.1% at 51.0% overall). The rows above and below the
 stacks add room beside both channels. Both widths include the room for the
@@ -776,7 +777,7 @@ Return-bus corridor
 
 The return bus enters on the north edge and leaves on the south edge, on M5
 over both dK/dV columns and the accumulator channel between them (x = 0 to
-53.96). The macros block M1 to M4, so M5 is the only free vertical layer over
+54.5). The macros block M1 to M4, so M5 is the only free vertical layer over
 them. The two dK/dV columns alone offer 2 x 16.72 / 0.048 = 696 M5 tracks.
 With about a fifth taken by the partition's power straps (estimate, set by the
 early IR run) about 550 remain. Any horizontal cut of the corridor carries 265
@@ -853,8 +854,9 @@ SRAM power is taken as 10 mW per 256x128, 6 mW per 256x64 and 4 mW per
 cluster draws 344 mW in SRAMs alone, 2.7 W/mm2 over its 0.126 mm2.
 
 The top grid is fed at bump points on M9 at the chip's bump pitch, taken as
-50 um until the chip's bump map is known (estimate). That gives about 35 bump
-sites over the cluster, about half of them VDD. A mesh fed from bumps at that
+50 um for each rail until the chip's bump map is known (estimate). That gives
+48 VDD and 48 VSS bumps over the cluster, each on the nearest M9 strap of its
+rail. A mesh fed from bumps at that
 pitch drops more than a partition grid that is fed over its whole area from
 the top's straps, which is why the top takes the larger share. Both grids
 are sized from the early IR run at this power with the workload's activity,

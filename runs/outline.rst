@@ -42,27 +42,29 @@ Outline
 
 The cluster places the partitions 2 x 2 with 5 um channels at the die edges, an 8 um channel between the rows and
 a 40 um spine, so its aspect is (2H + 18) / (2W + 50) for a partition of W x H. An aspect of 1.3 gives
-H = 1.3 W + 23.5. The core is the die less 0.54 um at the spine edge and 1.08 um at the north and south edges, so
-(W - 0.54)(1.3 W + 21.34) = 24,810, and W = 130.6 um. The width is rounded to the 0.54 um grid of the previous cut
-and the height to the 0.27 um row:
+H = 1.3 W + 23.5. The core is the die less 0.54 um at the outer and spine edges and 1.08 um at the north and south
+edges, so (W - 1.08)(1.3 W + 21.34) = 24,810, and W = 130.8 um. The width is rounded to the 0.54 um grid of the
+previous cut and the height to the 0.27 um row:
 
 =========================================  ==================  ==================
 figure                                     first cut           this outline
 =========================================  ==================  ==================
 die (um)                                   134.46 x 172.80     130.68 x 193.32
-core (um)                                  133.92 x 170.64     130.14 x 191.16
-core area less macros (um2)                12,278.5            14,303.9
-estimated utilization                      (51.0% placed)      51.8%
+core (um)                                  133.92 x 170.64     129.60 x 191.16
+core area less macros (um2)                12,278.5            14,200.6
+estimated utilization                      (51.0% placed)      52.1%
 accumulator channel (um)                   21.60               20.52
-lane channel (um)                          41.42               38.72
+lane channel (um)                          41.42               38.18
 rows above / below the stacks (um)         none                9.66 / 9.18
 cluster (um)                               319 x 364           311.36 x 404.64
 cluster aspect (height over width)         1.14                1.30
 =========================================  ==================  ==================
 
 The memory stacks stay 168 um tall and are centred on the core, so the new height goes into rows above and below
-them, 2.16 um clear of the memories. The two channels keep the first cut's ratio (the accumulator channel 34.6% of
-the channel width, against 34.3%), because the new rows add room beside both. The Q/dO window runs from 77.22 to
+them, 2.16 um clear of the memories. The two channels keep about the first cut's ratio (the accumulator channel
+35.0% of the channel width, against 34.3%), because the new rows add room beside both. The outer column stands on
+the core's edge, 0.54 um inside the die: a first placement with it on the die's edge had rows reaching the edge in
+the new bands, and their rails became M1 and M2 supply pins there (the floorplan check failed on them). The Q/dO window runs from 77.22 to
 116.82 um, with its centre 0.36 um above mid-height, where the spine pin block is centred.
 
 Check

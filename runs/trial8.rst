@@ -54,7 +54,7 @@ register to output, hold          42.0                42.0
 ================================  ==================  ==================
 
 Internal paths gain exactly the 60 ps, and port paths keep the budget they had. The adder depth and the valid's
-fan-out were passed to the RTL, see the placement of the complete RTL.
+fan-out remain, as the placement of the complete RTL shows.
 
 Not checked
 -----------

@@ -94,8 +94,8 @@ for index in source.layer_indexes():
                 continue
             box = shape.bbox()
             # stretch pins into the die so that they show at this scale
-            canvas.shapes(layers["pin"]).insert(box.enlarged(int(0.4 / dbu), int(0.4 / dbu)))
-    elif name in ("M8", "M9"):
+            canvas.shapes(layers["pin"]).insert(box.enlarged(int(0.8 / dbu), int(0.8 / dbu)))
+    elif name == "M9":
         canvas.shapes(layers["strap"]).insert(db.Region(top.begin_shapes_rec(index)).merged())
 
 # render
@@ -110,7 +110,7 @@ styles = {
     "cell": ("#2f6db5", "#2f6db5", 0, 1),
     "tap": ("#8a8a8a", "#8a8a8a", 0, 1),
     "macro": ("#8c3b12", "#e8b48f", 1, 0),
-    "strap": ("#6b8e23", "#6b8e23", 0, 1),
+    "strap": ("#9acd32", "#9acd32", 0, 0),
     "pin": ("#d01010", "#d01010", 0, 1),
 }
 view.clear_layers()
@@ -121,6 +121,8 @@ for kind in ("die", "blockage", "macro", "strap", "cell", "tap", "pin"):
     props.frame_color = int(frame[1:], 16)
     props.fill_color = int(fill[1:], 16)
     props.dither_pattern = 0 if solid or kind in ("macro", "blockage") else 1
+    if kind == "strap":
+        props.dither_pattern = 3
     props.width = width
     view.insert_layer(view.end_layers(), props)
 view.max_hier()

@@ -81,10 +81,10 @@ if {[info exists ::env(SYNTH_ONLY)]} {
       set macro_area [expr {$macro_area + [master_area [$inst getMaster]]}]
     }
   }
-  set core_height 170.64
-  set core_width [expr {([dict get $areas logic] + [dict get $areas buffer]) / $target / $core_height + $macro_area / $core_height}]
+  set free [expr {([dict get $areas logic] + [dict get $areas buffer]) / $target}]
   puts [format "macro_area_um2 %.1f" $macro_area]
-  puts [format "core width for %.0f%% without taps: %.1f um at a core height of %.2f um" [expr {100 * $target}] $core_width $core_height]
+  puts [format "core for %.0f%% before scan, repair and taps: %.0f um2 free, %.0f um2 with the macros" \
+    [expr {100 * $target}] $free [expr {$free + $macro_area}]]
   exit 0
 }
 

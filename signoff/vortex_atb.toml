@@ -75,104 +75,104 @@ reason = "payload held while the request is high and read data held while the ac
 
 [power]
 workload = "test=workload"
-# bumps at a 50 um pitch, each on the centre of the nearest M9 strap of its net
+# bumps at a 50 um pitch, each on the centre line of the nearest M9 strap of its net
 sources.VDD = [
-  ["M9", 27.8, 25.0],
-  ["M9", 71.0, 25.0],
-  ["M9", 125.0, 25.0],
-  ["M9", 179.0, 25.0],
-  ["M9", 222.2, 25.0],
-  ["M9", 276.2, 25.0],
-  ["M9", 27.8, 75.0],
-  ["M9", 71.0, 75.0],
-  ["M9", 125.0, 75.0],
-  ["M9", 179.0, 75.0],
-  ["M9", 222.2, 75.0],
-  ["M9", 276.2, 75.0],
-  ["M9", 27.8, 125.0],
-  ["M9", 71.0, 125.0],
-  ["M9", 125.0, 125.0],
-  ["M9", 179.0, 125.0],
-  ["M9", 222.2, 125.0],
-  ["M9", 276.2, 125.0],
-  ["M9", 27.8, 175.0],
-  ["M9", 71.0, 175.0],
-  ["M9", 125.0, 175.0],
-  ["M9", 179.0, 175.0],
-  ["M9", 222.2, 175.0],
-  ["M9", 276.2, 175.0],
-  ["M9", 27.8, 225.0],
-  ["M9", 71.0, 225.0],
-  ["M9", 125.0, 225.0],
-  ["M9", 179.0, 225.0],
-  ["M9", 222.2, 225.0],
-  ["M9", 276.2, 225.0],
-  ["M9", 27.8, 275.0],
-  ["M9", 71.0, 275.0],
-  ["M9", 125.0, 275.0],
-  ["M9", 179.0, 275.0],
-  ["M9", 222.2, 275.0],
-  ["M9", 276.2, 275.0],
-  ["M9", 27.8, 325.0],
-  ["M9", 71.0, 325.0],
-  ["M9", 125.0, 325.0],
-  ["M9", 179.0, 325.0],
-  ["M9", 222.2, 325.0],
-  ["M9", 276.2, 325.0],
-  ["M9", 27.8, 375.0],
-  ["M9", 71.0, 375.0],
-  ["M9", 125.0, 375.0],
-  ["M9", 179.0, 375.0],
-  ["M9", 222.2, 375.0],
-  ["M9", 276.2, 375.0],
+  ["M9", 30.2, 25.0],
+  ["M9", 73.4, 25.0],
+  ["M9", 127.4, 25.0],
+  ["M9", 170.6, 25.0],
+  ["M9", 224.6, 25.0],
+  ["M9", 278.6, 25.0],
+  ["M9", 30.2, 75.0],
+  ["M9", 73.4, 75.0],
+  ["M9", 127.4, 75.0],
+  ["M9", 170.6, 75.0],
+  ["M9", 224.6, 75.0],
+  ["M9", 278.6, 75.0],
+  ["M9", 30.2, 125.0],
+  ["M9", 73.4, 125.0],
+  ["M9", 127.4, 125.0],
+  ["M9", 170.6, 125.0],
+  ["M9", 224.6, 125.0],
+  ["M9", 278.6, 125.0],
+  ["M9", 30.2, 175.0],
+  ["M9", 73.4, 175.0],
+  ["M9", 127.4, 175.0],
+  ["M9", 170.6, 175.0],
+  ["M9", 224.6, 175.0],
+  ["M9", 278.6, 175.0],
+  ["M9", 30.2, 225.0],
+  ["M9", 73.4, 225.0],
+  ["M9", 127.4, 225.0],
+  ["M9", 170.6, 225.0],
+  ["M9", 224.6, 225.0],
+  ["M9", 278.6, 225.0],
+  ["M9", 30.2, 275.0],
+  ["M9", 73.4, 275.0],
+  ["M9", 127.4, 275.0],
+  ["M9", 170.6, 275.0],
+  ["M9", 224.6, 275.0],
+  ["M9", 278.6, 275.0],
+  ["M9", 30.2, 325.0],
+  ["M9", 73.4, 325.0],
+  ["M9", 127.4, 325.0],
+  ["M9", 170.6, 325.0],
+  ["M9", 224.6, 325.0],
+  ["M9", 278.6, 325.0],
+  ["M9", 30.2, 375.0],
+  ["M9", 73.4, 375.0],
+  ["M9", 127.4, 375.0],
+  ["M9", 170.6, 375.0],
+  ["M9", 224.6, 375.0],
+  ["M9", 278.6, 375.0],
 ]
 sources.VSS = [
-  ["M9", 52.6, 50.0],
-  ["M9", 95.8, 50.0],
-  ["M9", 149.8, 50.0],
-  ["M9", 203.8, 50.0],
-  ["M9", 247.0, 50.0],
-  ["M9", 301.0, 50.0],
-  ["M9", 52.6, 100.0],
-  ["M9", 95.8, 100.0],
-  ["M9", 149.8, 100.0],
-  ["M9", 203.8, 100.0],
-  ["M9", 247.0, 100.0],
-  ["M9", 301.0, 100.0],
-  ["M9", 52.6, 150.0],
-  ["M9", 95.8, 150.0],
-  ["M9", 149.8, 150.0],
-  ["M9", 203.8, 150.0],
-  ["M9", 247.0, 150.0],
-  ["M9", 301.0, 150.0],
-  ["M9", 52.6, 200.0],
-  ["M9", 95.8, 200.0],
-  ["M9", 149.8, 200.0],
-  ["M9", 203.8, 200.0],
-  ["M9", 247.0, 200.0],
-  ["M9", 301.0, 200.0],
-  ["M9", 52.6, 250.0],
-  ["M9", 95.8, 250.0],
-  ["M9", 149.8, 250.0],
-  ["M9", 203.8, 250.0],
-  ["M9", 247.0, 250.0],
-  ["M9", 301.0, 250.0],
-  ["M9", 52.6, 300.0],
-  ["M9", 95.8, 300.0],
-  ["M9", 149.8, 300.0],
-  ["M9", 203.8, 300.0],
-  ["M9", 247.0, 300.0],
-  ["M9", 301.0, 300.0],
-  ["M9", 52.6, 350.0],
-  ["M9", 95.8, 350.0],
-  ["M9", 149.8, 350.0],
-  ["M9", 203.8, 350.0],
-  ["M9", 247.0, 350.0],
-  ["M9", 301.0, 350.0],
-  ["M9", 52.6, 400.0],
-  ["M9", 95.8, 400.0],
-  ["M9", 149.8, 400.0],
-  ["M9", 203.8, 400.0],
-  ["M9", 247.0, 400.0],
-  ["M9", 301.0, 400.0],
+  ["M9", 48.6, 50.0],
+  ["M9", 102.6, 50.0],
+  ["M9", 145.8, 50.0],
+  ["M9", 199.8, 50.0],
+  ["M9", 253.8, 50.0],
+  ["M9", 297.0, 50.0],
+  ["M9", 48.6, 100.0],
+  ["M9", 102.6, 100.0],
+  ["M9", 145.8, 100.0],
+  ["M9", 199.8, 100.0],
+  ["M9", 253.8, 100.0],
+  ["M9", 297.0, 100.0],
+  ["M9", 48.6, 150.0],
+  ["M9", 102.6, 150.0],
+  ["M9", 145.8, 150.0],
+  ["M9", 199.8, 150.0],
+  ["M9", 253.8, 150.0],
+  ["M9", 297.0, 150.0],
+  ["M9", 48.6, 200.0],
+  ["M9", 102.6, 200.0],
+  ["M9", 145.8, 200.0],
+  ["M9", 199.8, 200.0],
+  ["M9", 253.8, 200.0],
+  ["M9", 297.0, 200.0],
+  ["M9", 48.6, 250.0],
+  ["M9", 102.6, 250.0],
+  ["M9", 145.8, 250.0],
+  ["M9", 199.8, 250.0],
+  ["M9", 253.8, 250.0],
+  ["M9", 297.0, 250.0],
+  ["M9", 48.6, 300.0],
+  ["M9", 102.6, 300.0],
+  ["M9", 145.8, 300.0],
+  ["M9", 199.8, 300.0],
+  ["M9", 253.8, 300.0],
+  ["M9", 297.0, 300.0],
+  ["M9", 48.6, 350.0],
+  ["M9", 102.6, 350.0],
+  ["M9", 145.8, 350.0],
+  ["M9", 199.8, 350.0],
+  ["M9", 253.8, 350.0],
+  ["M9", 297.0, 350.0],
+  ["M9", 48.6, 400.0],
+  ["M9", 102.6, 400.0],
+  ["M9", 145.8, 400.0],
+  ["M9", 199.8, 400.0],
+  ["M9", 253.8, 400.0],
+  ["M9", 297.0, 400.0],
 ]

@@ -204,6 +204,9 @@ module vortex_atb_tb;
     return value[15:0];
   endfunction
 
+  longint cycle;
+  longint hclk_cycle;
+
   // error reporting
   int     error_count;
   string  first_error;
@@ -257,9 +260,6 @@ module vortex_atb_tb;
   int bridge_reset_min_ps;
   real core_period;
   real hclk_period;
-  longint cycle;
-  longint hclk_cycle;
-
   task automatic run_core_clock();
     forever begin
       #(core_low_ps * 1.0e-3);

@@ -15,8 +15,10 @@ require_count K/V $kv_banks 4
 require_count Q/dO $qd_banks 4
 require_count P/dS $ps_banks 1
 
-# column edges from the outer (west) edge; the Q/dO column is set from the spine edge
-set acc_west_x $die_x0
+# column edges from the outer (west) edge; the Q/dO column is set from the spine edge.
+# The outer column stands on the core's edge, 0.54 um inside the die, because rails that
+# reach the die's edge become supply pins on M1 and M2.
+set acc_west_x $core_x0
 set acc_east_x [expr {$acc_west_x + $macro_width + $::plan(acc_channel)}]
 set kv_x [expr {$acc_east_x + $macro_width + $::plan(column_gap)}]
 set qd_x [expr {$die_x1 - $::plan(spine_edge) - $macro_width}]

@@ -1,0 +1,9 @@
+run,id,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,stdcell_area_um2,utilization_pct
+atb_part first cut with stand-ins,trial8,working tree,detailed placement,-292.1,-47.2,-50.5,0.0999,not routed,6257.9,51.0
+atb_part first cut retimed with one source latency,trial8-sdc,working tree,detailed placement,-232.1,,-50.5,0.0999,not routed,6257.9,51.0
+atb_part synthesis of the complete RTL for the outline,outline,working tree,synthesis,,,,,,6158.5,
+atb_part complete RTL on the new outline,rtl1,working tree,detailed placement,-239.9,-45.3,-62.2,0.0997,not routed,7306.9,51.1
+vortex_atb synthesis with the partition as a black box,top-synth,working tree,synthesis,,,,,,5145.5,
+atb_part complete RTL with the core moved in from the outer edge,rtl3,working tree,detailed placement,-214.6,-15.2,-51.3,0.0986,not routed,7333.0,51.6
+vortex_atb floorplan with four partition abstracts of rtl3,top-floorplan,working tree,floorplan,,,,,not routed,5145.5,
+atb_part RTL of commit dca2c8d (three-stage tree adders),rtl4,dca2c8d,detailed placement,-134.6,-4.85,-56.0,,not routed,7249.3,51.0
