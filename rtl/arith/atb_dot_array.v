@@ -13,12 +13,16 @@ module atb_dot_array #(
   output wire [32*(LANES/4)-1:0] mid_sum,
   output wire                    top_valid,
   output wire [TAG_W-1:0]        top_tag,
-  output wire [31:0]             top_sum
+  output wire [31:0]             top_sum,
+  output wire                    mid_next_valid,
+  output wire [TAG_W-1:0]        mid_next_tag,
+  output wire                    top_next_valid,
+  output wire [TAG_W-1:0]        top_next_tag
 );
 
 localparam LEVELS = (LANES == 16) ? 4 : 3;
-localparam MID_LATENCY = 8;
-localparam TOP_LATENCY = 2 + 3 * LEVELS;
+localparam MID_LATENCY = 9;
+localparam TOP_LATENCY = 3 + 3 * LEVELS;
 
 // operands registered ahead of the multipliers, because the lane select in
 // front of the array leaves too little of the cycle for a whole multiply
@@ -72,6 +76,8 @@ wire [16*LANES-1:0] level_1;
 wire [8*LANES-1:0]  level_2;
 wire [4*LANES-1:0]  level_3;
 wire [3:0]          level_valid;
+wire [31:0]         top_result;
+wire                top_result_valid;
 
 assign level_valid[0] = product_valid_q;
 
@@ -141,17 +147,41 @@ generate
       .in_valid(level_valid[3]),
       .a(level_3[31:0]),
       .b(level_3[63:32]),
-      .out_valid(top_valid),
-      .sum(top_sum)
+      .out_valid(top_result_valid),
+      .sum(top_result)
     );
   end else begin : top_3
-    assign top_sum = level_3[31:0];
-    assign top_valid = level_valid[3];
+    assign top_result = level_3[31:0];
+    assign top_result_valid = level_valid[3];
   end
 endgenerate
 
-assign mid_sum = level_2;
-assign mid_valid = level_valid[2];
+// sums registered once more before they leave the array, because the
+// accumulator's adders sit a column away
+reg [32*(LANES/4)-1:0] mid_sum_q;
+reg [31:0]             top_sum_q;
+reg                    mid_valid_q;
+reg                    top_valid_q;
+
+always @(posedge clk) begin
+  mid_sum_q <= level_2;
+  top_sum_q <= top_result;
+end
+
+always @(posedge clk) begin
+  if (!rst_n) begin
+    mid_valid_q <= 1'b0;
+    top_valid_q <= 1'b0;
+  end else begin
+    mid_valid_q <= level_valid[2];
+    top_valid_q <= top_result_valid;
+  end
+end
+
+assign mid_sum = mid_sum_q;
+assign mid_valid = mid_valid_q;
+assign top_sum = top_sum_q;
+assign top_valid = top_valid_q;
 
 // tags
 reg [TAG_W*TOP_LATENCY-1:0] tag_q;
@@ -162,5 +192,9 @@ end
 
 assign mid_tag = tag_q[TAG_W*MID_LATENCY-1:TAG_W*(MID_LATENCY-1)];
 assign top_tag = tag_q[TAG_W*TOP_LATENCY-1:TAG_W*(TOP_LATENCY-1)];
+assign mid_next_tag = tag_q[TAG_W*(MID_LATENCY-1)-1:TAG_W*(MID_LATENCY-2)];
+assign top_next_tag = tag_q[TAG_W*(TOP_LATENCY-1)-1:TAG_W*(TOP_LATENCY-2)];
+assign mid_next_valid = level_valid[2];
+assign top_next_valid = top_result_valid;
 
 endmodule

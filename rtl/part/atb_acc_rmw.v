@@ -14,6 +14,10 @@ module atb_acc_rmw #(
   input  wire                      top_valid,
   input  wire [TAG_W-1:0]          top_tag,
   input  wire [31:0]               top_sum,
+  input  wire                      mid_next_valid,
+  input  wire [TAG_W-1:0]          mid_next_tag,
+  input  wire                      top_next_valid,
+  input  wire [TAG_W-1:0]          top_next_tag,
 
   input  wire                      rmw_valid,
   input  wire                      rmw_sel,
@@ -352,17 +356,60 @@ module atb_acc_rmw #(
   wire key_out_last = key_info[4];
   wire key_out_tile_last = key_info[5];
 
+  // operand selects
+  // The key and chunk selects are decoded from the array's tag a cycle ahead
+  // and registered, one copy per operand byte, because decoding them from the
+  // output tag sets the adders' first stage.
+  reg [15:0] key_a_go;
+  reg [15:0] key_b_go;
+  reg [3:0]  chunk_go;
+  reg [3:0]  pair_go;
+  reg [3:0]  quad_go;
+
+  generate
+    for (b = 0; b < 16; b = b + 1) begin : g_key_go
+      (* keep *)
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          key_a_go[b] <= 1'b0;
+          key_b_go[b] <= 1'b0;
+        end else begin
+          key_a_go[b] <= mid_next_valid && mid_next_tag[1:0] == MODE_KEY && !mid_next_tag[3];
+          key_b_go[b] <= mid_next_valid && mid_next_tag[1:0] == MODE_KEY && !mid_next_tag[5];
+        end
+      end
+    end
+
+    for (b = 0; b < 4; b = b + 1) begin : g_chunk_go
+      (* keep *)
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          chunk_go[b] <= 1'b0;
+          pair_go[b] <= 1'b0;
+          quad_go[b] <= 1'b0;
+        end else begin
+          chunk_go[b] <= top_next_valid && top_next_tag[1:0] == MODE_DOT && top_next_tag[3];
+          pair_go[b] <= level1_valid[0] && level1_tag[4];
+          quad_go[b] <= (LANES == 8) && level2_valid[0] && level2_tag[5];
+        end
+      end
+    end
+  endgenerate
+
   // adder operands
   reg  [127:0] add_a;
   reg  [127:0] add_b;
   reg  [3:0]   add_go;
   integer lane;
+  integer part;
 
   always @(*) begin
-    for (lane = 0; lane < 4; lane = lane + 1) begin
-      add_a[32*lane +: 32] = key_first ? 32'd0 : sum_word[32*lane +: 32];
-      add_b[32*lane +: 32] = (key_empty || lane >= LANES / 4) ? 32'd0 : mid_sum[32*(lane % (LANES / 4)) +: 32];
-    end
+    for (lane = 0; lane < 4; lane = lane + 1)
+      for (part = 0; part < 4; part = part + 1) begin
+        add_a[32*lane + 8*part +: 8] = key_a_go[4*lane + part] ? sum_word[32*lane + 8*part +: 8] : 8'd0;
+        add_b[32*lane + 8*part +: 8] = (key_b_go[4*lane + part] && lane < LANES / 4) ?
+                                       mid_sum[32*(lane % (LANES / 4)) + 8*part +: 8] : 8'd0;
+      end
     add_go = key_in ? ((LANES == 8) ? 4'b0011 : 4'b1111) : 4'b0000;
     for (lane = 0; lane < 4; lane = lane + 1)
       if (group_go[lane]) begin
@@ -370,21 +417,26 @@ module atb_acc_rmw #(
         add_b[32*lane +: 32] = update[32*lane +: 32];
         add_go[lane] = 1'b1;
       end
-    if (level1_go) begin
-      add_a[31:0] = chunk_prev;
-      add_b[31:0] = top_sum;
+    for (part = 0; part < 4; part = part + 1) begin
+      if (chunk_go[part]) begin
+        add_a[8*part +: 8] = chunk_prev[8*part +: 8];
+        add_b[8*part +: 8] = top_sum[8*part +: 8];
+      end
+      if (pair_go[part]) begin
+        add_a[32 + 8*part +: 8] = pair_hold[8*part +: 8];
+        add_b[32 + 8*part +: 8] = sum_word[8*part +: 8];
+      end
+      if (quad_go[part]) begin
+        add_a[64 + 8*part +: 8] = quad_hold[8*part +: 8];
+        add_b[64 + 8*part +: 8] = sum_word[32 + 8*part +: 8];
+      end
+    end
+    if (level1_go)
       add_go[0] = 1'b1;
-    end
-    if (level2_go) begin
-      add_a[63:32] = pair_hold;
-      add_b[63:32] = sum_word[31:0];
+    if (level2_go)
       add_go[1] = 1'b1;
-    end
-    if (level3_go) begin
-      add_a[95:64] = quad_hold;
-      add_b[95:64] = sum_word[63:32];
+    if (level3_go)
       add_go[2] = 1'b1;
-    end
   end
 
   genvar e;
@@ -443,6 +495,9 @@ module atb_acc_rmw #(
         else $error("atb_acc_rmw: adder conflict");
       assert (!(h_valid && defer_pending[h_bank]))
         else $error("atb_acc_rmw: second write pending on one bank");
+      assert (key_a_go[0] == (key_in && !key_first) && key_b_go[0] == (key_in && !key_empty) &&
+              chunk_go[0] == level1_go && pair_go[0] == level2_go && quad_go[0] == level3_go)
+        else $error("atb_acc_rmw: operand select decoded ahead does not match the array tag");
     end
   end
 

@@ -31,7 +31,7 @@ module atb_part #(
   localparam TAG_W = 16;
 
   // must match the array's MID_LATENCY
-  localparam DOT_MID_LATENCY = 8;
+  localparam DOT_MID_LATENCY = 9;
   localparam READ_DELAY = DOT_MID_LATENCY + ((LANES == 8) ? 1 : 0);
 
   wire clk = clk_core;
@@ -211,6 +211,10 @@ module atb_part #(
   wire                     top_valid;
   wire [TAG_W-1:0]         top_tag;
   wire [31:0]              top_sum;
+  wire                     mid_next_valid;
+  wire [TAG_W-1:0]         mid_next_tag;
+  wire                     top_next_valid;
+  wire [TAG_W-1:0]         top_next_tag;
 
   atb_dot_array #(
     .LANES (LANES),
@@ -227,7 +231,11 @@ module atb_part #(
     .mid_sum   (mid_sum),
     .top_valid (top_valid),
     .top_tag   (top_tag),
-    .top_sum   (top_sum)
+    .top_sum   (top_sum),
+    .mid_next_valid (mid_next_valid),
+    .mid_next_tag   (mid_next_tag),
+    .top_next_valid (top_next_valid),
+    .top_next_tag   (top_next_tag)
   );
 
   reg [5:0] array_count;
@@ -265,6 +273,10 @@ module atb_part #(
     .top_valid     (top_valid),
     .top_tag       (top_tag),
     .top_sum       (top_sum),
+    .mid_next_valid (mid_next_valid),
+    .mid_next_tag   (mid_next_tag),
+    .top_next_valid (top_next_valid),
+    .top_next_tag   (top_next_tag),
     .rmw_valid     (rmw_valid),
     .rmw_sel       (rmw_sel),
     .rmw_key       (rmw_key),
