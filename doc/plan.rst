@@ -649,7 +649,8 @@ The dQ partials arrive in a four-word buffer per partition. Its
 words of the last two grants still fit. The head of the tile queue gives the
 active set of the oldest tile, and a dQ word is issued when every active
 partition has its word and the result port has room. An inactive partition
-enters the sum as +0.0. The two adder levels take four cycles. dQ leaves
+enters the sum as +0.0. The masked partials are registered, and the two
+adder levels of three-stage adders take six cycles more. dQ leaves
 strictly in tile order, and later partials wait in their buffers.
 
 The drain starts once every dQ word of the pass has left the result port.

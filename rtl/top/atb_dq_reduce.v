@@ -47,8 +47,9 @@ module atb_dq_reduce (
   wire         drain_final;
   wire         result_pop;
 
-  reg  [3:0]   dq_valid;
-  reg  [3:0]   dq_last;
+  reg  [6:0]   dq_valid;
+  reg  [6:0]   dq_last;
+  reg  [511:0] operand;
 
   reg          drain_word_valid;
   reg          drain_word_last;
@@ -161,42 +162,41 @@ module atb_dq_reduce (
   end
 
   // reduction (nw + sw) + (ne + se), an inactive partition adds +0.0
+  // the masked partials are registered first, because the active set fans out to 512 operand bits
   generate
+    for (p = 0; p < 4; p = p + 1) begin : g_mask
+      always @(posedge clk) begin
+        if (dq_issue) begin
+          operand[128 * p +: 128] <= part_data[128 * p +: 128] & {128{active[p]}};
+        end
+      end
+    end
+
     for (e = 0; e < 4; e = e + 1) begin : g_element
-      wire [31:0] nw;
-      wire [31:0] sw;
-      wire [31:0] ne;
-      wire [31:0] se;
-
-      assign nw = part_data[32 * e +: 32] & {32{active[0]}};
-      assign sw = part_data[128 + 32 * e +: 32] & {32{active[1]}};
-      assign ne = part_data[256 + 32 * e +: 32] & {32{active[2]}};
-      assign se = part_data[384 + 32 * e +: 32] & {32{active[3]}};
-
-      atb_fp32_add u_west (
+      atb_fp32_add3 u_west (
         .clk       (clk),
         .rst_n     (rst_n),
-        .in_valid  (dq_issue),
-        .a         (nw),
-        .b         (sw),
+        .in_valid  (dq_valid[0]),
+        .a         (operand[32 * e +: 32]),
+        .b         (operand[128 + 32 * e +: 32]),
         .out_valid (),
         .sum       (pair_sum[32 * e +: 32])
       );
 
-      atb_fp32_add u_east (
+      atb_fp32_add3 u_east (
         .clk       (clk),
         .rst_n     (rst_n),
-        .in_valid  (dq_issue),
-        .a         (ne),
-        .b         (se),
+        .in_valid  (dq_valid[0]),
+        .a         (operand[256 + 32 * e +: 32]),
+        .b         (operand[384 + 32 * e +: 32]),
         .out_valid (),
         .sum       (pair_sum[128 + 32 * e +: 32])
       );
 
-      atb_fp32_add u_total (
+      atb_fp32_add3 u_total (
         .clk       (clk),
         .rst_n     (rst_n),
-        .in_valid  (dq_valid[1]),
+        .in_valid  (dq_valid[3]),
         .a         (pair_sum[32 * e +: 32]),
         .b         (pair_sum[128 + 32 * e +: 32]),
         .out_valid (),
@@ -205,17 +205,17 @@ module atb_dq_reduce (
     end
   endgenerate
 
-  // valid and last beside the two adder levels
+  // valid and last beside the operand register and the two adder levels
   always @(posedge clk) begin
     if (!rst_n) begin
-      dq_valid <= 4'd0;
+      dq_valid <= 7'd0;
     end else begin
-      dq_valid <= {dq_valid[2:0], dq_issue};
+      dq_valid <= {dq_valid[5:0], dq_issue};
     end
   end
 
   always @(posedge clk) begin
-    dq_last <= {dq_last[2:0], tile_pop};
+    dq_last <= {dq_last[5:0], tile_pop};
   end
 
   // result stream
@@ -223,10 +223,10 @@ module atb_dq_reduce (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_en    (test_en),
-    .push       (dq_valid[3] | drain_word_valid),
-    .push_data  (dq_valid[3] ? total_sum : drain_word),
-    .push_last  (dq_valid[3] ? dq_last[3] : drain_word_last),
-    .push_user  (dq_valid[3] ? 2'd0 : drain_user),
+    .push       (dq_valid[6] | drain_word_valid),
+    .push_data  (dq_valid[6] ? total_sum : drain_word),
+    .push_last  (dq_valid[6] ? dq_last[6] : drain_word_last),
+    .push_user  (dq_valid[6] ? 2'd0 : drain_user),
     .pop        (result_pop),
     .res_tdata  (res_tdata),
     .res_tvalid (res_tvalid),
