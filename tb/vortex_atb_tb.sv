@@ -589,16 +589,21 @@ module vortex_atb_tb;
 
   // ahb-lite rules
   logic hresetn_sampled;
+  int   hclk_low_edges;
+  int   readyout_grace;
   bit   error_first_seen;
   int   readyout_low_run;
 
   always @(posedge hclk) begin : ahb_protocol
-    if (!hresetn && !hresetn_sampled) begin
-      if (ahb_readyout !== 1'b1)
+    if (!hresetn) begin
+      if (hclk_low_edges >= readyout_grace && ahb_readyout !== 1'b1)
         report_error("ahb_readyout low during hresetn");
+      hclk_low_edges = hclk_low_edges + 1;
       error_first_seen = 0;
       readyout_low_run = 0;
     end else if (hresetn_sampled) begin
+      hclk_low_edges = 0;
+      readyout_grace = 1;
       if (ahb_readyout === 1'bx || ahb_resp === 1'bx)
         report_error("ahb_readyout or ahb_resp unknown");
       if (error_first_seen) begin
@@ -992,15 +997,27 @@ module vortex_atb_tb;
   endtask
 
   task automatic wait_streams(input int k, output bit finished);
-    longint last_change;
-    int     last_source;
-    int     last_sink;
+    longint      last_change;
+    longint      last_poll;
+    int          last_source;
+    int          last_sink;
+    logic [31:0] status;
     last_change = cycle;
+    last_poll = cycle;
     last_source = source_position;
     last_sink = sink_position;
     finished = 0;
     while (!(source_idle() && sink_idle())) begin
       @(posedge clk_core);
+      if (cycle - last_poll >= 2048) begin
+        read_register(REG_STATUS, status);
+        last_poll = cycle;
+        if (status[0] !== 1'b1 && sink_position < sink_stop)
+          report_error($sformatf("pass %0d: STATUS %h with %0d result beats still to come", k, status,
+                                 sink_stop - sink_position));
+        if (status[1] !== 1'b1 || (frame_flip_offset < 0 && status[2] !== 1'b0))
+          report_error($sformatf("pass %0d: STATUS %h during the pass", k, status));
+      end
       if (source_position != last_source || sink_position != last_sink) begin
         last_change = cycle;
         last_source = source_position;
@@ -1057,15 +1074,24 @@ module vortex_atb_tb;
     $display("pass %0d done at cycle %0d, stall cycles %0d", k, cycle, pass_stall_sum);
   endtask
 
-  // power-up: both resets together at their minimum length from a random state
+  // power-up: both resets together at their minimum length from a random state.
+  // the pins fall just after time zero, because a pin that starts low gives no
+  // edge and leaves the synchronizers random until a clock edge. assertions are
+  // off until release, because the partitions' reset register has no reset and
+  // stays random up to the first clk_core edge
   task automatic power_up();
     logic [31:0] kb_value;
     real length;
     length = core_reset_min_ps * 1.0e-3;
-    core_fall_time = 0.0;
-    bridge_fall_time = 0.0;
+    $assertoff;
+    #(0.05);
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    core_fall_time = $realtime;
+    bridge_fall_time = $realtime;
     #(length);
     #(delay_clear_of_edges(0.0));
+    $asserton;
     core_rst_n = 1'b1;
     hresetn = 1'b1;
     core_rise_time = $realtime;
@@ -1147,6 +1173,8 @@ module vortex_atb_tb;
     sweep_okay = 0;
     sweep_error = 0;
     sweep_cut = 0;
+    first_in_time_count = 0;
+    first_late_count = 0;
     for (int offset = -6; offset <= 2 * handshake_cycles + 6; offset++) begin
       entry = scratch_entry(offset + 6);
       old_value = seq_end_shadow[entry];
@@ -1520,6 +1548,7 @@ module vortex_atb_tb;
     wait_streams(0, finished);
     if (finished)
       finish_pass(0, STATUS_READY | STATUS_FRAME_ERROR);
+    $display("pass 0 with a misplaced op_tlast done at cycle %0d", cycle);
 
     // START clears the frame error, and the drained dK and dV start again from zero
     frame_flip_offset = -1;
@@ -1539,8 +1568,8 @@ module vortex_atb_tb;
 
     clk_core = 1'b0;
     hclk = 1'b0;
-    core_rst_n = 1'b0;
-    hresetn = 1'b0;
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = 8'h0;
@@ -1576,8 +1605,14 @@ module vortex_atb_tb;
     result_mismatches = 0;
     dq_last_count = 0;
     result_held = 0;
+    core_rst_sampled = 1'b0;
+    hresetn_sampled = 1'b0;
     core_low_edges = 0;
     core_release_edges = 0;
+    hclk_low_edges = 0;
+    // the capture flops start unknown, so ahb_readyout may be low until the
+    // third hclk edge of the power-up reset
+    readyout_grace = 3;
     error_first_seen = 0;
     readyout_low_run = 0;
     reset_rises = 0;
