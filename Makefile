@@ -15,7 +15,7 @@ PART_CONFIG := flow/atb_part/config.mk
 FLOORPLAN_SCRIPTS := flow/lib/plan.tcl flow/lib/keepouts.tcl flow/lib/tapcell.tcl \
   flow/lib/scan_swap.tcl flow/atb_part/setup.tcl flow/atb_part/floorplan.tcl \
   flow/atb_part/pins.tcl flow/atb_part/pdn.tcl
-PLACE_SCRIPTS := flow/lib/scan_stitch.tcl flow/lib/supplies.tcl
+PLACE_SCRIPTS := flow/lib/scan_stitch.tcl flow/lib/place_repair.tcl
 
 # scan flops and clock gates go in by script; DFFHQx4 has no scan twin, and
 # synthesis maps to LVT alone so that SLVT comes only from timing repair
@@ -33,7 +33,7 @@ ORFS_PART = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(CURDIR)/$(PART)/logs REPORTS_DIR=$(CURDIR)/$(PART)/reports \
   OBJECTS_DIR=$(CURDIR)/$(PART)/objects NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES="$(addprefix $(CURDIR)/,$(PART_VERILOG))" \
-  SDC_FILE=$(CURDIR)/$(PART)/flow.sdc
+  SDC_FILE=$(CURDIR)/$(PART)/flow.sdc FLOW_SDC=$(CURDIR)/$(PART)/flow.sdc
 
 ORFS_TOP = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) FLOW_HOME=$(FLOW_HOME) \
@@ -77,24 +77,54 @@ part-place: part-floorplan
 	  $(PLACE_SCRIPTS) -- \
 	  $(ORFS_PART) DONT_USE_CELLS="$(DONT_USE)" do-place
 
+# from the clock tree on, repair sees the slow and the fast corner
+ORFS_PART_CORNERS = $(ORFS_PART) CORNERS="slow fast" DONT_USE_CELLS="$(DONT_USE)"
+ROUTE_SCRIPTS := flow/lib/cts_pre.tcl flow/lib/cts_post.tcl flow/lib/scan_restitch.tcl
+
+part-cts: part-place
+	$(STAGE) $(PART)/stamps/cts.hash $(PART)/4_cts.odb \
+	  $(PART)/stamps/place.hash $(PART_CONFIG)@clock $(ROUTE_SCRIPTS) $(PART_SDC_FILES) -- \
+	  $(ORFS_PART_CORNERS) do-cts
+
+part-grt: part-cts
+	$(STAGE) $(PART)/stamps/grt.hash $(PART)/5_1_grt.odb \
+	  $(PART)/stamps/cts.hash $(PART_CONFIG)@routing flow/atb_part/grt_pre.tcl -- \
+	  $(ORFS_PART_CORNERS) do-5_1_grt
+
+part-route: part-grt
+	$(STAGE) $(PART)/stamps/route.hash $(PART)/5_route.odb \
+	  $(PART)/stamps/grt.hash -- \
+	  $(ORFS_PART_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+part-final: part-route
+	$(STAGE) $(PART)/stamps/final.hash $(PART)/final.gds \
+	  $(PART)/stamps/route.hash $(PART_CONFIG)@finish -- \
+	  $(ORFS_PART_CORNERS) do-finish do-gds
+	cp $(PART)/6_final.odb $(PART)/final.odb
+	cp $(PART)/6_final.gds $(PART)/final.gds
+
 # partition views for the top: abstract and one timing view a corner
 PART_CORNERS := slow:WC typical:TC fast:BC
-part-views: part-place
+part-views: part-final
 	$(STAGE) $(PART)/stamps/views.hash $(PART)/atb_part.lef \
-	  $(PART)/stamps/place.hash flow/lib/abstract.tcl flow/lib/timing_model.tcl $(PART_SDC_FILES) -- \
+	  $(PART)/stamps/final.hash flow/lib/abstract.tcl flow/lib/timing_model.tcl $(PART_SDC_FILES) -- \
 	  $(MAKE) --no-print-directory part-views-write
 
+# each view is written beside its final name and moved there, since the top reads them meanwhile
 part-views-write:
-	DB=$(PART)/3_place.odb LEF=$(PART)/atb_part.lef \
+	DB=$(PART)/final.odb LEF=$(PART)/views.lef \
 	  openroad -no_init -no_splash -exit flow/lib/abstract.tcl > $(PART)/logs/abstract.log 2>&1
 	set -e; for pair in $(PART_CORNERS); do \
 	  role=$${pair%:*}; corner=$${pair#*:}; \
 	  libs=$$($(ORFS_PART) CORNER=$$corner -s print-LIB_FILES | sed -n 's/^LIB_FILES: //p'); \
-	  DB=$(PART)/3_place.odb SDC=$(PART_SDC) LIB_FILES="$$libs" CORNER=$$role \
-	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIB=$(PART)/atb_part_$$(echo $$corner | sed 's/WC/SS/;s/TC/TT/;s/BC/FF/').lib \
+	  view=$$(echo $$corner | sed 's/WC/SS/;s/TC/TT/;s/BC/FF/'); \
+	  DB=$(PART)/final.odb SPEF=$(PART)/6_final.spef SDC=$(PART_SDC) LIB_FILES="$$libs" CORNER=$$role \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIB=$(PART)/views_$$view.lib LIBRARY=atb_part_$$view \
 	    openroad -no_init -no_splash -exit flow/lib/timing_model.tcl > $(PART)/logs/timing_model_$$role.log 2>&1 \
 	    || { tail -20 $(PART)/logs/timing_model_$$role.log; exit 1; }; \
 	done
+	mv $(PART)/views.lef $(PART)/atb_part.lef
+	for view in SS TT FF; do mv $(PART)/views_$$view.lib $(PART)/atb_part_$$view.lib; done
 
 # layout pictures
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef

@@ -1,7 +1,8 @@
 #!/bin/bash
 # stage.sh STAMP OUTPUT INPUT... -- COMMAND...
 # runs COMMAND unless STAMP holds the hash of the inputs' contents and OUTPUT exists;
-# an input FILE@NAME stands for the section of FILE under the comment '# NAME'
+# an input FILE@NAME stands for the section of FILE that starts with the comment '# NAME'
+# after a blank line
 set -euo pipefail
 stamp=$1
 output=$2
@@ -19,7 +20,7 @@ hash=$( {
   for input in "${inputs[@]}"; do
     if [[ $input == *@* ]]; then
       printf '%s ' "$input"
-      awk -v name="${input#*@}" '/^# / { inside = index($0, "# " name) == 1 } inside' "${input%@*}" | sha256sum
+      awk -v name="${input#*@}" '/^# / && (NR == 1 || previous == "") { inside = index($0, "# " name) == 1 } inside; { previous = $0 }' "${input%@*}" | sha256sum
     elif [ -f "$input" ]; then
       printf '%s ' "$input"
       sha256sum < "$input"

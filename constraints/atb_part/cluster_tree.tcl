@@ -4,10 +4,17 @@
 # the window's full width (tree_spread) is added to every port's maximum delay and taken from its minimum, since
 # the register at the other end of a port path sits on another branch of the cluster's tree
 set tree_role slow
+set hold_role fast
 if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) ne ""} {
   set tree_role $::env(SIGNOFF_ROLE)
+  set hold_role $::env(SIGNOFF_ROLE)
 }
 set tree_latency [dict create slow {160 220} typical {125 175} fast {105 145}]
 lassign [dict get $tree_latency $tree_role] tree_early tree_late
 set tree_spread [expr {$tree_late - $tree_early}]
+
+# the flow times both corners in one session, and hold binds at the fast one, so its minimum
+# port delays take the fast corner's window; sign-off reads each corner with its own
+lassign [dict get $tree_latency $hold_role] hold_early hold_late
+set hold_spread [expr {$hold_late - $hold_early}]
 set_clock_latency -source [expr {($tree_early + $tree_late) / 2.0}] [get_clocks $tree_clock]

@@ -9,7 +9,7 @@ set outside [at_mean_arrival $port_clock]
 set port_period [get_property [get_clocks $port_clock] period]
 
 # the cluster tree's window widens every port's delays
-set early [expr {-$tree_spread}]
+set early [expr {-$hold_spread}]
 
 # return bus
 set return_inputs [get_ports {ft_in_valid ft_in_data[*]}]

@@ -7,6 +7,7 @@ set_clock_uncertainty -hold 8 [get_clocks tester_clock]
 # a timing view for the cluster is written without the cluster tree and the port drivers, because the
 # cluster times both itself
 set tree_spread 0
+set hold_spread 0
 if {![info exists ::timing_view] || !$::timing_view} {
   set tree_clock tester_clock
   source [file join [file dirname [info script]] cluster_tree.tcl]

@@ -41,4 +41,24 @@ export SCAN_CHAINS      = 8
 
 # placement
 export PLACE_DENSITY    = 0.62
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/lib/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/lib/place_repair.tcl
+
+# clock
+# timing repair waits for the tree and the port budgets that count from it
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL      = $(FLOW_DIR)/lib/cts_pre.tcl
+export POST_CTS_TCL     = $(FLOW_DIR)/lib/cts_post.tcl
+export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 8
+export SETUP_SLACK_MARGIN = 5
+export TNS_END_PERCENT  = 100
+export SKIP_REPORT_METRICS = 1
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# routing
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/atb_part/grt_pre.tcl
+
+# finish
+export GDS_ALLOW_EMPTY  = fakeram.*
