@@ -426,8 +426,8 @@ throughput target
 
 or 20,608 cycles at the built LANES = 8. The testbench measures
 ``tile_cycles`` as the interval between the ``res_tlast`` of consecutive dQ
-packets in steady state. Its ``workload`` run measured 20,541 cycles per
-tile in the top's sign-off bench run of the current RTL.
+packets in steady state. Its ``workload`` run measured 20,553 cycles per
+tile in the top's sign-off bench run of RTL commit cab10f1.
 
 The operand stream is lightly loaded during tiles (129 beats in about 20,600
 cycles). The block load (1,024 beats) and the drain (4,096 result beats)
@@ -459,7 +459,7 @@ dQ to S      none when the next tile is loaded
 The two waits last about the depth of those pipelines (``TOP_LATENCY``, the
 chunk combine, 11 cycles of the SiLU unit or 2 of the dS multiply, and the
 transpose register). In the ``workload`` run above the seams took
-20,541 - 20,480 = 61 cycles per full tile, within the 128 allowed.
+20,553 - 20,480 = 73 cycles per full tile, within the 128 allowed.
 
 Pipelines
 ---------

@@ -132,8 +132,12 @@ def case_revisit(rng):
 
 
 def case_twoblocks(rng):
-    return [Pass(rng, 0, [0, 20, 45], 64, 3, 1),
-            Pass(rng, 128, [0, 100, 131, 160], 176, 9, 1, key_scale=0.4, value_scale=2.0)]
+    # partitions 0 to 2 are active in both blocks, so the second block adds to words that the first
+    # block's drain cleared. Each tile lies on the diagonal of one of the last two partitions and
+    # starts a sequence at its row 13, so that the rows of the last group differ from the earlier rows
+    # at both ends of their key range
+    return [Pass(rng, 0, [0, 20, 109], 112, 6, 1),
+            Pass(rng, 128, [0, 100, 131, 205], 208, 12, 1, key_scale=0.4, value_scale=2.0)]
 
 
 def case_padding(rng):
@@ -384,6 +388,8 @@ def check_case(name, passes, results):
         assert all(r["stalls_by_lanes"][16][0] > 0 for r in results), "no stall at the end of partition 0"
         assert all(sum(r["stalls"]) > 0 for r in results), "a revisit pass without stalls"
         assert distances[2] > 0 and distances[4] > 0, f"revisit distances {dict(distances)}"
+    if name == "twoblocks":
+        assert all({0, 1, 2} <= set(r["active"][0]) for r in results), "twoblocks: a partition idle in a block"
     if name == "padding":
         p = passes[0]
         end = TILE_ROWS * (p.tile_first + p.tile_count)

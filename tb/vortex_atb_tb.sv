@@ -4,6 +4,9 @@ module vortex_atb_tb;
 
   localparam int LANES = 8;
   localparam int TILE_CYCLES_LIMIT = 163840 / LANES + 128;
+  // the built RTL's interval between full tiles. A change either way fails the workload run, so that
+  // a pipeline change is seen and the throughput figures of the documents follow it
+  localparam int TILE_CYCLES_BUILT = 20553;
   localparam int OP_DEPTH = 16384;
   localparam int RES_DEPTH = 32768;
   localparam int MAX_PASSES = 8;
@@ -1350,6 +1353,9 @@ module vortex_atb_tb;
       if (worst > TILE_CYCLES_LIMIT)
         report_error($sformatf("workload: %0d cycles per tile, above the %0d allowed", worst,
                                TILE_CYCLES_LIMIT));
+      else if (worst != TILE_CYCLES_BUILT)
+        report_error($sformatf("workload: %0d cycles per tile, where the built design takes %0d", worst,
+                               TILE_CYCLES_BUILT));
     end
   endtask
 
