@@ -49,7 +49,7 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: all part-views part-views-write pictures part-synth part-floorplan part-place part-flow-checks check-floorplan \
   utilization part-timing ci ci-signoff ci-early clean-part
 
-all: part-place
+all: part-views top-views
 
 # atb_part
 $(PART)/flow.sdc: $(PART_SDC)
@@ -171,11 +171,11 @@ clean-part:
 SIGNOFF_LEVELS := atb_part vortex_atb
 ci-signoff:
 	set -e; for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/ci/$$level; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out build/ci/$$level; \
 	done
 
 ci-early: part-place top-netlist
 	signoff run signoff/atb_part.toml --early $(PART)/3_place.odb --out build/ci/atb_part.early
 	signoff run signoff/vortex_atb.toml --early $(TOP)/synth.v --out build/ci/vortex_atb.early
 
-ci: ci-signoff part-flow-checks check-floorplan utilization part-timing ci-early
+ci: ci-signoff fourstate part-flow-checks check-floorplan utilization part-timing ci-early

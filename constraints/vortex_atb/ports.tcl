@@ -1,5 +1,8 @@
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+# a timing view leaves the input drivers to the chip, which adds its own
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+}
 set_load 15 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -38,9 +41,19 @@ set_output_delay {*}$core_outside -max 445 $return_outputs
 set_output_delay {*}$core_outside -min 0 $return_outputs
 
 # scan
-set scan_inputs [get_ports {scan_in[*] scan_en scan_mode}]
-set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
+# chain 0 starts with the hclk flops, so its input is timed on hclk
+set bus_scan_input [get_ports {scan_in[0]}]
+set core_scan_inputs [get_ports {scan_en scan_mode}]
+foreach port [get_ports {scan_in[*]}] {
+  if {[get_name $port] ne "scan_in\[0\]"} {
+    lappend core_scan_inputs $port
+  }
+}
+set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set bus_period [get_property [get_clocks $bus_clock] period]
+set_input_delay {*}$bus_outside -max [expr {0.4 * $bus_period}] $bus_scan_input
+set_input_delay {*}$bus_outside -min 0 $bus_scan_input
 set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 

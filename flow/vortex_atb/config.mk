@@ -15,9 +15,12 @@ MEMORIES                = fakeram_256x128 fakeram_256x64 fakeram7_128x64
 export ADDITIONAL_LEFS  = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS  = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
-# partition: the abstract of the placed block
-PARTITION_LEF           ?= $(PROJECT_DIR)/build/flow/atb_part/atb_part.lef
-export ADDITIONAL_LEFS  += $(PARTITION_LEF)
+# partition: its abstract, and a timing view for each corner that the flow repairs
+PARTITION_DIR           ?= $(PROJECT_DIR)/build/flow/atb_part
+export ADDITIONAL_LEFS  += $(PARTITION_DIR)/atb_part.lef
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(PARTITION_DIR)/atb_part_SS.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(PARTITION_DIR)/atb_part_FF.lib
 
 # synthesis
 # slang reads the RTL's immediate assertions, which the built-in reader rejects, and drops them
@@ -37,3 +40,32 @@ export FOOTPRINT_TCL    = $(FLOW_DIR)/vortex_atb/pins.tcl
 export PDN_TCL          = $(FLOW_DIR)/vortex_atb/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# scan: flops swapped after the floorplan, chains stitched through the partitions after global placement
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/lib/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/vortex_atb/scan.tcl
+export SCAN_CHAINS      = 8
+
+# placement
+export PLACE_DENSITY    = 0.60
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/lib/supplies.tcl
+
+# clock tree: timing repair waits for the tree and the port budgets that count from it
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL      = $(FLOW_DIR)/vortex_atb/cts_pre.tcl
+export POST_CTS_TCL     = $(FLOW_DIR)/vortex_atb/cts_post.tcl
+export TOP_FLOW_SDC     = $(PROJECT_DIR)/constraints/vortex_atb/func.sdc
+export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 5
+export TNS_END_PERCENT  = 100
+export SKIP_REPORT_METRICS = 1
+
+# routing: signals on M2 to M7, which is all that is free over the partitions above M6
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vortex_atb/grt_pre.tcl
+
+# finish: the partition's layout is merged into the top's
+export ADDITIONAL_GDS   = $(PARTITION_DIR)/final.gds
+export GDS_ALLOW_EMPTY  = fakeram.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/vortex_atb/final_pre.tcl

@@ -1,0 +1,101 @@
+Routing of the cluster (top-grt, top-route)
+===========================================
+
+The cluster's own signals route on M2 to M7. Over the partitions M1 to M6 are blocked by their abstracts, so only
+M7 crosses them, and it runs vertically. These runs read the database of the clock-tree record and the interim
+partition views written from the partition's ``4_cts.odb``.
+
+Global route
+------------
+
+The global route (``make top-grt``) ended without overflow::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              671789        112900           16.81%             0 /  0 /  0
+  M3              810489        255146           31.48%             0 /  0 /  0
+  M4              669107         49179            7.35%             0 /  0 /  0
+  M5              603956        192471           31.87%             0 /  0 /  0
+  M6              457615         21977            4.80%             0 /  0 /  0
+  M7              402610         34749            8.63%             0 /  0 /  0
+  Total          3615566        666422           18.43%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 466668 um
+
+The stage took 932 s, of which pin access took 620 s, the global route 62 s and the repair after it 153 s. The
+repair found two setup endpoints (the lockup latches behind ``u_part_se`` and ``u_part_ne``, which borrow time)
+and inserted 318 hold buffers. The antenna check found no violation.
+
+Timing at global route, with global-route parasitics, one corner a session
+(``make top-timing TOP_TIMING_STAGE=grt``)::
+
+  slow:  worst slack max 0.0   worst slack min 11.9  setup violations: 0  hold violations: 0
+  fast:  worst slack max 70.1  worst slack min 0.1   setup violations: 0  hold violations: 0
+
+The only slew violations left are the four buffers that drive the partitions' ``scan_en`` pins (placement record).
+
+Detailed route with the platform's layer adjustment
+---------------------------------------------------
+
+The detailed route (``do-5_2_route`` on that global route) ended its first pass after 43 minutes at four threads
+with 15,897 violations, most of them on M2 and M3 in the spine::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    211      0    263      0     23      0     85      0
+  EOL                  0    658      0    182      0     55      0     10      0      2      0     20
+  Metal Spacing       28    344      0    918      0    232      0    157      0    152      0     20
+  Recheck             10   2886      0   1779      0    398      0     92      0      3      0      0
+  Short                0   1236     61    358     14     72     25    154      6     10      0      3
+  eolKeepOut           0   4464      0    626      0    240      0     34      0      6      0     60
+
+Its wire lengths were 56,576 um on M2, 152,059 um on M3, 108,251 um on M5 and 19,764 um on M7. The global route
+had kept every guide out of the partitions, so the misses lie in the 40 um spine, which carries every long
+vertical wire of the cluster (operand broadcast, partial results) and about 46,000 cells. The global route's
+usage figures are taken over the whole die and understate the spine's.
+
+The run was stopped there. The platform derates every layer by 0.25 for the global route.
+``flow/vortex_atb/grt_pre.tcl`` (``PRE_GLOBAL_ROUTE_TCL``) now derates M2 by 0.50, M3 by 0.45, M5 by 0.35, M4 and
+M6 by 0.25 and M7 by 0.10, to move vertical wires from M3 to M7, which the first route used for 8.6% of its
+capacity.
+
+Detailed route with the new adjustment
+--------------------------------------
+
+The global route was run again on the same clock-tree database with ``grt_pre.tcl``. It ended without overflow and
+moved wire from M3 to M7::
+
+  M2              445274         96412           21.65%             0 /  0 /  0
+  M3              548066        185192           33.79%             0 /  0 /  0
+  M5              478155        166410           34.80%             0 /  0 /  0
+  M7              519746        132024           25.40%             0 /  0 /  0
+  Total          3117963        673435           21.60%             0 /  0 /  0
+
+Its repair inserted 400 hold buffers, and timing at global route was clean at both corners (SS hold +17.2 ps, FF
+hold +3.0 ps, no setup endpoint but the lockup latches). The first pass of the detailed route then ended after 38
+minutes with 13,146 violations::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    146      0    144      0     30      0     66      0
+  EOL                  0    527      0     55      0     31      0      7      0      5      0      9
+  Metal Spacing       19    238      0    601      0    223      0    112      0    140      0      9
+  Recheck             16   3194      0   1772      0    342      0     65      0      8      0      1
+  Short                0    794     35    146      9     69     20     70      1     30      2     17
+  eolKeepOut           0   3744      0    234      0    151      0     22      0     12      0     30
+
+=========================================  ======================  ======================
+first pass of the detailed route           flat 0.25               grt_pre.tcl
+=========================================  ======================  ======================
+violations                                 15,897                  13,146
+of them on M2 / M3                         9,588 / 3,863           8,497 / 2,808
+wire on M3 / M5 / M7                       152,059 / 108,251 /     112,122 / 94,397 /
+                                           19,764 um               73,593 um
+elapsed                                    43.3 min                37.9 min
+=========================================  ======================  ======================
+
+Most of what is left is on M2 (end-of-line keep-out and rechecks), which points at cell density in the spine
+rather than at the vertical wires. The later passes converge::
+
+  [INFO DRT-0199]   Number of violations = 13146.
+  [INFO DRT-0199]   Number of violations = 1262.
+  [INFO DRT-0199]   Number of violations = 781.
+
+The fourth pass was still running when this record was written, so whether the cluster routes clean is not known
+yet, and no DRC count of a finished route exists. The flat-adjustment route was not run past its first pass.
