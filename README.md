@@ -17,11 +17,11 @@ placement figures from the runs listed in `runs/runs.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 1.111 ns at SS with OCV | synthesis STA +9.7 ps; placed setup WNS -134.6 ps, TNS -4.85 ns, 131 endpoints | `runs/rtl_timing.rst`, run rtl4 |
+| clk_core | 1.111 ns at SS with OCV | placed setup WNS -3.5 ps, TNS -0.016 ns (RTL 65420a1, flow 93f4c3c); after the tree and at global route the flow's own repair reached +5.0 ps setup and +8.1 ps hold at SS and FF; detailed route not finished | `runs/atb_part_route.rst`, run route1 |
 | throughput (LANES = 8) | at most 163,840 / 8 + 128 = 20,608 cycles a tile | 20,551 cycles (`FIGURE tile_cycles`) | bench run `workload` |
 | accumulator stalls on the ragged workload | 0 after the ECO | 96 cycles in the frozen design; ECO not done | bench run `ragged` |
 | testbench | every run passes | 11 of 11 runs pass in Verilator | sign-off `bench` |
-| coverage | 90% of lines and branches | 99.5% lines, 98.5% branches | sign-off `coverage` |
+| coverage | 90% of lines and branches | cluster 99.5% lines, 98.5% branches; partition 99.5%, 98.8% (RTL cab10f1), now in CI | sign-off `coverage`, `doc/verification.rst` |
 | mutants | 85% of 30, 70% of 20 in control | cluster 25 of 30, 16 of 20; partition 24 of 30, 16 of 20 | sign-off `mutants` (listed in `signoff/pending`) |
 | partition size | 27,000 cells planned (limit file: 54,000) | 52,566 cells after synthesis, 54,189 placed without taps | `runs/rtl_timing.rst`, run rtl4 |
 | top size | 17,000 cells planned (limit file: 34,000) | 41,376 cells after synthesis, partitions as black boxes | run top-synth |
