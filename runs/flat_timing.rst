@@ -1,0 +1,167 @@
+Flat timing across both levels
+==============================
+
+Sign-off times each level alone, with the partition as its timing view at the top, so the paths that cross a
+partition's edge are only ever timed against budgets there. ``make flat-timing`` times the whole cluster instead.
+``scripts/flat_timing.tcl`` runs in OpenSTA, one session for each mode (func, shift) and corner (slow with the SS
+libraries, fast with the FF libraries), two sessions at a time, and reads:
+
+- the top's netlist and the partition's netlist, linked through the partition's module, so that the four copies
+  ``u_part_ne``, ``u_part_nw``, ``u_part_se`` and ``u_part_sw`` are timed with all their cells;
+- the cell and SRAM Liberty of the corner;
+- the top's SPEF, then the partition's SPEF once for each copy with ``read_spef -path``;
+- the top's constraints of the mode, with every clock propagated once both trees exist.
+
+The top's constraints never see the SRAMs, so the session adds the 10% derate that the partition's constraints
+give their typical-only views. A clock gate whose test enable is held at 1 (shift) is timed with that enable
+free, because OpenSTA passes no edge through it. A session fails on a missing input, on a driver with loads whose
+net has no parasitics or only part of them, on a warning while the constraints are read, on an unconstrained
+endpoint, and on any setup or hold miss. It writes the setup and hold reports, the worst paths through the
+partitions' pins (``crossing_setup.rpt``, ``crossing_hold.rpt``, and ``crossing.tsv`` with the worst path
+between each pair of levels), the clock arrival at each copy's clock pin and registers (``clock.tsv``), the clock
+skew report, and the timing at every partition pin (``boundary.tsv``) for the port budgets
+(``runs/figures.rst``).
+
+By default the target reads ``6_final.v`` and ``6_final.spef`` of both levels, and a level's
+``6_final_slow.spef`` and ``6_final_fast.spef`` where it writes one a corner. ``make flat-timing-early`` writes
+each level's netlist and placement parasitics from its database first (``scripts/flat_timing_estimate.tcl``):
+with ``FLAT_STAGE=place`` from ``3_place.odb`` with ideal clocks, with ``FLAT_STAGE=cts`` from ``4_cts.odb``
+with both trees propagated, and with ``FLAT_STAGE=grt`` from ``5_1_grt.odb`` with the parasitics of each
+level's global route.
+
+Runs
+----
+
+==========  ====================================================  ==========  ========================================
+run         data                                                  clocks      result
+==========  ====================================================  ==========  ========================================
+place       partition ``3_place.odb`` of 06:15, top               ideal       fails: func SS setup, FF hold
+            ``3_place.odb`` of 07:02, placement parasitics
+cts         partition ``4_cts.odb`` of 06:25, top ``4_cts.odb``   propagated  fails: partial parasitics on
+            of 07:43, placement parasitics                                    the partitions' clock stubs, setup, hold
+grt         partition ``5_1_grt.odb`` of 08:09, top               propagated  fails: the same
+            ``5_1_grt.odb`` of 08:00, global-route parasitics
+final       routed netlists and SPEF of both levels               propagated  not run, the files do not exist yet
+==========  ====================================================  ==========  ========================================
+
+Every run is of the working tree after commit cab10f1, whose top constraints were being changed meanwhile
+(the func SS session of the place run read a version with one unmatched scan port, and seven scan inputs of
+top flops were then unconstrained; the other sessions read later versions without either).
+
+Figures of the place run
+------------------------
+
+=============  ==================  ==================  ==================  ==================
+figure         func, slow          func, fast          shift, slow         shift, fast
+=============  ==================  ==================  ==================  ==================
+setup WNS      -3.5 ps             +171.5 ps           +1,059.3 ps         +1,081.5 ps
+setup TNS      -64.1 ps (40)       0                   0                   0
+hold WNS       +17.5 ps            -14.9 ps            +17.5 ps            -14.9 ps
+hold TNS       0                   -28.60 ns (2,476)   0                   -28.49 ns (2,460)
+=============  ==================  ==================  ==================  ==================
+
+The worst setup paths lie inside the partitions, from the tree's second level into the accumulate adders
+(``u_dot_array.mid_sum[60]`` to ``u_acc_rmw.g_adder[3].u_add.total_q[22]``, -3.5 ps in both north copies). The
+hold misses at FF are the dK/dV write-data paths into the SRAMs inside the partitions
+(``u_acc_rmw.bank_wdata`` into ``g_bank[2].u_acc.u_macro``), which the partition's flow repairs after its tree.
+Every path across a partition's edge meets setup and hold with ideal clocks; the closest are 116.2 ps of setup
+from ``u_part_ne`` into the top and 80.4 ps of hold from the top into ``u_part_nw``.
+
+Figures of the cts run
+----------------------
+
+With both trees built, the clock arrival at SS (the mean over each level's registers, and at the partition's
+clock pin) is:
+
+=============  ==================  ==================  ==================  ==================
+level          clock pin (ps)      registers, mean     earliest            latest
+=============  ==================  ==================  ==================  ==================
+north copies   117.3               428.8               310.9               575.1
+south copies   166.3               477.9               360.0               624.2
+top            (port)              542.3               515.4               598.6
+=============  ==================  ==================  ==================  ==================
+
+These arrivals are not reliable yet. The partition's estimated SPEF leaves out the stub of its clock net
+between the clock pin and the first clock buffer, so the 22 drivers of the top's clock trunk that end there
+(``partition_clock_row_*`` and the buffers ahead of them) fail the annotation check, and the stub's wire delay
+is missing. The top's own clock report, on the top's database with
+the flow's clock-wire estimate, puts the partition pins at about 240 ps and the top's registers at 609 ps at SS
+(``runs/vortex_atb_cts.rst``). Taken at face value, this run puts the north copies' pins 43 ps before the window
+of 160 to 220 ps that the partition's constraints assume (budget document, Cluster clock tree), and the top's
+registers 64 to 114 ps after the partitions' registers. Only the extracted run decides either.
+
+The run's slack in every mode and corner:
+
+=============  ==================  ==================  ==================  ==================
+figure         func, slow          func, fast          shift, slow         shift, fast
+=============  ==================  ==================  ==================  ==================
+setup WNS      -43.1 ps (325)      +100.0 ps           +1,065.6 ps         +1,083.4 ps
+hold WNS       -104.9 ps (1,540)   -110.8 ps (4,994)   -452.3 ps (1,539)   -291.8 ps (4,957)
+=============  ==================  ==================  ==================  ==================
+
+The worst hold paths run from a partition's result registers into the top's dQ FIFO
+(``u_part_nw/u_result.out_data[15]`` into ``u_reduce.g_part[0].u_fifo.g_entry[1].value[15]``, -104.9 ps at SS),
+where the capturing top register is clocked about 0.1 ns after the launching partition register. Setup into the
+north copies from the top misses by up to 38.7 ps for the same reason in the other direction. Neither level's
+own sign-off sees these paths, since each times the other through views, so they stay open items of the flat
+run until the extracted run confirms or clears them.
+
+In shift mode the worst hold paths lie inside the top, from the ``hclk`` side of the AHB bridge into the
+``clk_core`` synchronizer of the register file (``u_bridge.req`` into ``u_regfile.u_req_sync.meta``, -452.3 ps
+at SS). The shift constraints put one tester clock on both clock ports, and the top's ``hclk`` tree is about
+0.45 ns shorter than its ``clk_core`` tree, so every path between the two domains misses hold by about that
+much. The top's own sign-off sees these paths as well, since they do not cross a partition.
+
+The crossing search takes the 2,000 worst endpoints through the partitions' pins, and in the cts run those are
+all paths out of the partitions. The paths from the top into the partitions then appear only in setup, with
+their worst at -38.7 ps (SS) and +189.5 ps (FF).
+
+Figures of the grt run
+----------------------
+
+The global route carries both trees, the top's and the partition's repairs at global route, and estimated
+wire parasitics from the route guides. The clock arrival at SS barely moves from the cts run (clock pins at
+117.7 and 166.7 ps, partition registers at 431.7 and 480.7 ps, top registers at 524.1 ps), and the same 22
+clock-stub drivers fail the annotation check.
+
+=============  ==================  ==================  ==================  ==================
+figure         func, slow          func, fast          shift, slow         shift, fast
+=============  ==================  ==================  ==================  ==================
+setup WNS      -17.1 ps (2)        +154.0 ps           +1,073.9 ps         +1,091.4 ps
+hold WNS       -65.1 ps (419)      -53.2 ps (1,291)    -435.4 ps (446)     -269.4 ps (1,261)
+=============  ==================  ==================  ==================  ==================
+
+The repairs at global route cleared the partitions' internal misses, so every remaining miss in func mode
+crosses a partition's edge:
+
+==========================  ==============  ==============  ===============================================
+direction                   setup, SS       hold, FF        worst path
+==========================  ==============  ==============  ===============================================
+top into a north copy       -17.1 ps        not listed      ``scan_lockup_u_part_nw_7`` into
+                                                            ``u_part_nw/u_store.block[106]`` (scan input)
+top into a south copy       +44.0 ps        not listed
+north copy into the top     +73.2 ps        -53.2 ps        ``u_part_nw/u_result.out_data[90]`` into
+                                                            ``u_reduce.g_part[0].u_fifo.g_entry[3]``
+south copy into the top     +92.5 ps        -20.8 ps
+north copy into south copy  not searched    not searched    return bus
+==========================  ==============  ==============  ===============================================
+
+The crossing search takes the 2,000 worst endpoints through the partitions' pins, which at FF are all paths out
+of the partitions, so the hold slack into the partitions is not listed. This run's search for paths from one
+copy into the next (the return bus) used a form that matched no path and was put back afterwards, as did the cts
+run. A cts run on the earlier top tree of 07:37, with the first form, gave the return bus +505.7 ps of setup and
++115.4 ps of hold at SS.
+
+At SS the worst hold path is also a scan path, from ``u_part_nw/u_operand.y_word[156]`` into the lockup latch
+``scan_lockup_u_part_ne_2`` (-65.1 ps). The functional misses are the partitions' result registers into the
+top's dQ FIFO, whose capturing registers are clocked 43 to 92 ps after the partitions' registers in this run.
+The top's hold repair, which sees the partitions through their timing views, left them, so they can only be
+repaired from the flat timing, or by moving the top's tree against the partitions' pins. In shift mode the
+misses between the top's ``hclk`` and ``clk_core`` trees remain (-435.4 ps at SS).
+
+Not run
+-------
+
+The final run needs the routed netlists and SPEF of both levels, and is the one that must pass. The place and
+cts runs rest on placement parasitics, and the place run on ideal clocks, so each is an estimate of the structure
+and not of the final slack.
