@@ -102,12 +102,14 @@ part-final: part-route
 	  $(ORFS_PART_CORNERS) do-finish do-gds
 	cp $(PART)/6_final.odb $(PART)/final.odb
 	cp $(PART)/6_final.gds $(PART)/final.gds
+	cp $(PART)/6_final.spef $(PART)/final.spef
+	cp $(PART)/6_final.v $(PART)/final.v
 
 # partition views for the top: abstract and one timing view a corner
 PART_CORNERS := slow:WC typical:TC fast:BC
 part-views: part-final
 	$(STAGE) $(PART)/stamps/views.hash $(PART)/atb_part.lef \
-	  $(PART)/stamps/final.hash flow/lib/abstract.tcl flow/lib/timing_model.tcl $(PART_SDC_FILES) -- \
+	  $(PART)/final.odb $(PART)/final.spef flow/lib/abstract.tcl flow/lib/timing_model.tcl $(PART_SDC_FILES) -- \
 	  $(MAKE) --no-print-directory part-views-write
 
 # each view is written beside its final name and moved there, since the top reads them meanwhile
@@ -118,7 +120,7 @@ part-views-write:
 	  role=$${pair%:*}; corner=$${pair#*:}; \
 	  libs=$$($(ORFS_PART) CORNER=$$corner -s print-LIB_FILES | sed -n 's/^LIB_FILES: //p'); \
 	  view=$$(echo $$corner | sed 's/WC/SS/;s/TC/TT/;s/BC/FF/'); \
-	  DB=$(PART)/final.odb SPEF=$(PART)/6_final.spef SDC=$(PART_SDC) LIB_FILES="$$libs" CORNER=$$role \
+	  DB=$(PART)/final.odb SPEF=$(PART)/final.spef SDC=$(PART_SDC) LIB_FILES="$$libs" CORNER=$$role \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIB=$(PART)/views_$$view.lib LIBRARY=atb_part_$$view \
 	    openroad -no_init -no_splash -exit flow/lib/timing_model.tcl > $(PART)/logs/timing_model_$$role.log 2>&1 \
 	    || { tail -20 $(PART)/logs/timing_model_$$role.log; exit 1; }; \

@@ -7,9 +7,9 @@ ORFS_LIBS = $$($(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_C
 
 # flat timing of the routed cluster with both levels' netlists and parasitics
 FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
-FLAT_PART_NETLIST ?= $(PART)/6_final.v
+FLAT_PART_NETLIST ?= $(PART)/final.v
 FLAT_TOP_SPEF ?= $(TOP)/6_final.spef
-FLAT_PART_SPEF ?= $(PART)/6_final.spef
+FLAT_PART_SPEF ?= $(PART)/final.spef
 FLAT_OUT ?= $(FIGURES)/flat
 FLAT_JOBS ?= 2
 
@@ -47,7 +47,7 @@ port-budgets:
 	  cat $(FLAT_OUT).budgets.log; exit $$status
 
 # slvt share of each level's final netlist
-SLVT_PART_NETLIST ?= $(PART)/6_final.v
+SLVT_PART_NETLIST ?= $(PART)/final.v
 SLVT_TOP_NETLIST ?= $(TOP)/6_final.v
 
 slvt-share:
@@ -72,7 +72,7 @@ workload-activity:
 
 # static IR drop: the partition, then the cluster that carries four of them; IR_PART_DB and
 # IR_TOP_DB name the placed databases for the early run
-IR_PART_DB ?= $(PART)/6_final.odb
+IR_PART_DB ?= $(PART)/final.odb
 IR_TOP_DB ?= $(TOP)/6_final.odb
 IR_VOLTS := 0.70
 
@@ -105,6 +105,6 @@ corridor:
 
 # utilization of the final partition and its channels
 utilization-final:
-	DB=$(PART)/6_final.odb DESIGN=atb_part openroad -no_init -no_splash -threads 1 -exit scripts/utilization.tcl \
+	DB=$(PART)/final.odb DESIGN=atb_part openroad -no_init -no_splash -threads 1 -exit scripts/utilization.tcl \
 	  > $(FIGURES)/utilization_final.log 2>&1; status=$$?; grep -E 'utilization|cells' $(FIGURES)/utilization_final.log; \
 	  exit $$status

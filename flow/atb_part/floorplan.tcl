@@ -23,32 +23,35 @@ set acc_east_x [expr {$acc_west_x + $macro_width + $::plan(acc_channel)}]
 set kv_x [expr {$acc_east_x + $macro_width + $::plan(column_gap)}]
 set qd_x [expr {$die_x1 - $::plan(spine_edge) - $macro_width}]
 
-# every column is 168 um tall, centred on the core
-set column_height 168.0
+# every column holds 168 um of memory and three stack gaps, centred on the core
+set gap $::plan(stack_gap)
+set column_height [expr {168.0 + 3 * $gap}]
 set column_y0 [expr {$core_y0 + [snap_down [expr {($core_y1 - $core_y0 - $column_height) / 2}] $row_height]}]
 set column_y1 [expr {$column_y0 + $column_height}]
 
-# dK/dV: banks 0 and 1 mirrored with pins east, banks 2 and 3 with pins west
+# dK/dV: banks 0 and 1 mirrored with pins east, banks 2 and 3 with pins west; the column's
+# middle gap is three gaps wide so that both stacks end level with the others
 set acc_height 84.0
-place_memory [lindex $acc_banks 0] $acc_west_x [expr {$column_y0 + $acc_height}] MY
+set acc_upper [expr {$column_y1 - $acc_height}]
+place_memory [lindex $acc_banks 0] $acc_west_x $acc_upper MY
 place_memory [lindex $acc_banks 1] $acc_west_x $column_y0 MY
-place_memory [lindex $acc_banks 2] $acc_east_x [expr {$column_y0 + $acc_height}] R0
+place_memory [lindex $acc_banks 2] $acc_east_x $acc_upper R0
 place_memory [lindex $acc_banks 3] $acc_east_x $column_y0 R0
 
 # K/V: banks 0 to 3 from the top, pins east into the lane channel
 set kv_height 42.0
 for {set bank 0} {$bank < 4} {incr bank} {
-  place_memory [lindex $kv_banks $bank] $kv_x [expr {$column_y1 - ($bank + 1) * $kv_height}] MY
+  place_memory [lindex $kv_banks $bank] $kv_x [expr {$column_y1 - ($bank + 1) * $kv_height - $bank * $gap}] MY
 }
 
 # Q/dO: P/dS and bank 0 above the window, banks 1 to 3 below, pins west
 set qd_height 21.6
 set ps_height 42.0
 place_memory [lindex $ps_banks 0] $qd_x [expr {$column_y1 - $ps_height}] R0
-place_memory [lindex $qd_banks 0] $qd_x [expr {$column_y1 - $ps_height - $qd_height}] R0
+place_memory [lindex $qd_banks 0] $qd_x [expr {$column_y1 - $ps_height - $gap - $qd_height}] R0
 for {set bank 1} {$bank < 4} {incr bank} {
-  place_memory [lindex $qd_banks $bank] $qd_x [expr {$column_y0 + (3 - $bank) * $qd_height}] R0
+  place_memory [lindex $qd_banks $bank] $qd_x [expr {$column_y0 + (3 - $bank) * ($qd_height + $gap)}] R0
 }
-set window_y0 [expr {$column_y0 + 3 * $qd_height}]
-set window_y1 [expr {$column_y1 - $ps_height - $qd_height}]
+set window_y0 [expr {$column_y0 + 3 * $qd_height + 2 * $gap}]
+set window_y1 [expr {$column_y1 - $ps_height - $gap - $qd_height}]
 utl::info FLW 2 [format "Q/dO window %.2f to %.2f um, centre %.2f" $window_y0 $window_y1 [expr {($window_y0 + $window_y1) / 2}]]

@@ -79,3 +79,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $sink connect $previous
   utl::info FLW 32 "scan chain $chain: [llength $members] flops"
 }
+
+# scan enable and mode trees: both ports are held by case analysis in the functional
+# constraints, so the flow's repair passes their nets by (the routed partition showed
+# 8,481 fF on an unbuffered scan_en); they are buffered here with the case analysis lifted
+set test_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_ports
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 $test_ports
+foreach port {scan_en scan_mode} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  utl::info FLW 33 "$port drives [llength [$net getITerms]] pins after buffering"
+}

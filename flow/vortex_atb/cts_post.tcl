@@ -28,7 +28,8 @@ proc clock_buffer {name master input x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
   [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
+  # the net takes a name of its own: a netlist with an instance and a net of one name is rejected
+  set net [odb::dbNet_create $block "${name}_clock"]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   $inst setLocation $x $y

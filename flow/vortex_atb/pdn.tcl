@@ -27,7 +27,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::plan(partition_master) \
   -orient {R0 MY}
 add_pdn_stripe -grid partitions -layer M7 -width $::plan(m7_width) -spacing $::plan(m7_spacing) \
-  -pitch $::plan(m7_pitch) -offset $::plan(m7_offset)
+  -pitch $::plan(m7_part_pitch) -offset $::plan(m7_part_offset)
 # the stock via arrays between M6 and M7 stand closer than the V6 spacing
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partitions -layers {M7 M8}

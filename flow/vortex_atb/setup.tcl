@@ -18,16 +18,21 @@ set ::plan(ft_layer)         M5
 set ::plan(spine_layers)     {M5 M7}
 set ::plan(spine_slot)       0.192
 
-# power straps, um: M7 stubs, M8 horizontal and M9 vertical pairs
+# power straps, um: M7 stubs, M8 horizontal and M9 vertical pairs. As first built (M7, M8
+# and M9 every 10.8 um, 1.6 um wide) the early IR run gave 7.7% at the partitions' pins
+# against the cluster's 2.0%; M8 and M9 every 5.4 um at 2.0 um and M7 every 2.7 um over the
+# partitions gave 1.95% on the global route. The spine keeps its M7 pitch for signal tracks.
 set ::plan(m7_width)         0.544
 set ::plan(m7_spacing)       0.544
 set ::plan(m7_pitch)        10.80
 set ::plan(m7_offset)        2.70
-set ::plan(m8_width)         1.60
-set ::plan(m8_spacing)       1.60
-set ::plan(m8_pitch)        10.80
-set ::plan(m8_offset)        5.40
-set ::plan(m9_width)         1.60
-set ::plan(m9_spacing)       1.60
-set ::plan(m9_pitch)        10.80
-set ::plan(m9_offset)        5.40
+set ::plan(m7_part_pitch)    2.70
+set ::plan(m7_part_offset)   1.35
+set ::plan(m8_width)         2.00
+set ::plan(m8_spacing)       0.70
+set ::plan(m8_pitch)         5.40
+set ::plan(m8_offset)        2.70
+set ::plan(m9_width)         2.00
+set ::plan(m9_spacing)       0.70
+set ::plan(m9_pitch)         5.40
+set ::plan(m9_offset)        2.70
