@@ -3,7 +3,7 @@
 # scan shift through every chain, on the final netlist of each level or else its latest database
 SCAN := build/scan
 SCAN_LEFS = $(PICTURE_LEFS)
-scan_netlist = $(firstword $(wildcard $(1)/6_final.v $(1)/5_route.odb $(1)/4_cts.odb $(1)/3_place.odb) $(1)/6_final.v)
+scan_netlist = $(firstword $(wildcard $(1)/final.v $(1)/5_route.odb $(1)/4_cts.odb $(1)/3_place.odb) $(1)/final.v)
 SCAN_PART_NETLIST ?= $(call scan_netlist,$(PART))
 SCAN_TOP_NETLIST ?= $(call scan_netlist,$(TOP))
 

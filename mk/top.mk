@@ -73,36 +73,38 @@ top-final-write:
 	$(ORFS_TOP) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
 	cp $(TOP)/6_final.odb $(TOP)/final.odb
 	cp $(TOP)/6_final.gds $(TOP)/final.gds
+	cp $(TOP)/6_final.spef $(TOP)/final.spef
+	cp $(TOP)/6_final.v $(TOP)/final.v
 
 # hand-off views: abstract, one Liberty a corner each in its own session, netlist, parasitics, constraints
 TOP_CORNERS := slow:WC:SS fast:BC:FF typical:TC:TT
 top-views: top-final
 	$(STAGE) $(TOP)/stamps/views.hash $(TOP)/vortex_atb.lef \
-	  $(TOP)/stamps/final.hash flow/lib/abstract.tcl flow/vortex_atb/timing_model.tcl $(TOP_SDC_FILES) \
+	  $(TOP)/final.odb $(TOP)/final.spef flow/lib/abstract.tcl flow/vortex_atb/timing_model.tcl $(TOP_SDC_FILES) \
 	  $(PARTITION_DIR)/atb_part_SS.lib $(PARTITION_DIR)/atb_part_TT.lib $(PARTITION_DIR)/atb_part_FF.lib -- \
 	  $(MAKE) --no-print-directory top-views-write
 
 top-views-write:
-	DB=$(TOP)/6_final.odb LEF=$(TOP)/vortex_atb.lef \
+	DB=$(TOP)/final.odb LEF=$(TOP)/vortex_atb.lef \
 	  openroad -no_init -no_splash -exit flow/lib/abstract.tcl > $(TOP)/logs/abstract.log 2>&1
 	set -e; for entry in $(TOP_CORNERS); do \
 	  role=$${entry%%:*}; rest=$${entry#*:}; corner=$${rest%%:*}; tag=$${rest#*:}; \
 	  libs="$$($(ORFS_TOP) CORNER=$$corner -s print-LIB_FILES | sed -n 's/^LIB_FILES: //p') $(PARTITION_DIR)/atb_part_$$tag.lib"; \
 	  sdc_out=; test $$role = slow && sdc_out=$(CURDIR)/$(TOP)/vortex_atb_func.sdc; \
-	  DB=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef SDC=$(TOP_SDC) LIB_FILES="$$libs" CORNER=$$role \
+	  DB=$(TOP)/final.odb SPEF=$(TOP)/final.spef SDC=$(TOP_SDC) LIB_FILES="$$libs" CORNER=$$role \
 	    LIB=$(TOP)/vortex_atb_$$tag.lib SDC_OUT=$$sdc_out \
 	    openroad -no_init -no_splash -exit flow/vortex_atb/timing_model.tcl > $(TOP)/logs/timing_model_$$role.log 2>&1 \
 	    || { tail -20 $(TOP)/logs/timing_model_$$role.log; exit 1; }; \
 	done
-	test -s $(TOP)/6_final.v && test -s $(TOP)/6_final.spef
-	ls -l $(TOP)/vortex_atb.lef $(TOP)/vortex_atb_*.lib $(TOP)/vortex_atb_func.sdc $(TOP)/6_final.v $(TOP)/6_final.spef
+	test -s $(TOP)/final.v && test -s $(TOP)/final.spef
+	ls -l $(TOP)/vortex_atb.lef $(TOP)/vortex_atb_*.lib $(TOP)/vortex_atb_func.sdc $(TOP)/final.v $(TOP)/final.spef
 
 # skew and insertion across the levels and at the port registers, one corner a session
 TOP_CLOCK_CORNERS := slow:WC:SS fast:BC:FF
 top-clock-report:
 	set -e; for entry in $(TOP_CLOCK_CORNERS); do \
 	  role=$${entry%%:*}; rest=$${entry#*:}; corner=$${rest%%:*}; tag=$${rest#*:}; \
-	  db=$(TOP)/6_final.odb; spef=$(TOP)/6_final.spef; \
+	  db=$(TOP)/final.odb; spef=$(TOP)/final.spef; \
 	  test -s $$db || { db=$(TOP)/4_cts.odb; spef=; }; \
 	  libs="$$($(ORFS_TOP) CORNER=$$corner -s print-LIB_FILES | sed -n 's/^LIB_FILES: //p') $(PARTITION_DIR)/atb_part_$$tag.lib"; \
 	  DB=$$db SPEF=$$spef SDC=$(TOP_SDC) LIB_FILES="$$libs" CORNER=$$role PARTITION_LIB=$(PARTITION_DIR)/atb_part_$$tag.lib \
@@ -119,7 +121,7 @@ top-timing:
 	set -e; for entry in slow:WC:SS fast:BC:FF; do \
 	  role=$${entry%%:*}; rest=$${entry#*:}; corner=$${rest%%:*}; tag=$${rest#*:}; \
 	  routed=; case $(TOP_TIMING_STAGE) in place) db=3_place.odb; built=0; spef= ;; cts) db=4_cts.odb; built=1; spef= ;; \
-	    grt) db=5_1_grt.odb; built=1; spef=; routed=global ;; final) db=6_final.odb; built=1; spef=$(TOP)/6_final.spef ;; \
+	    grt) db=5_1_grt.odb; built=1; spef=; routed=global ;; final) db=final.odb; built=1; spef=$(TOP)/final.spef ;; \
 	    *) echo "unknown TOP_TIMING_STAGE $(TOP_TIMING_STAGE)"; exit 1 ;; esac; \
 	  libs="$$($(ORFS_TOP) CORNER=$$corner -s print-LIB_FILES | sed -n 's/^LIB_FILES: //p') $(PARTITION_DIR)/atb_part_$$tag.lib"; \
 	  DB=$(TOP)/$$db BUILT=$$built ROUTED=$$routed SPEF=$$spef SDC=$(TOP_SDC) LIB_FILES="$$libs" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \

@@ -59,6 +59,9 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # routing
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/atb_part/grt_pre.tcl
+# what overflow is left at the pin block goes on to repair and to the detailed router, which has
+# the tracks that the global grid counts as used by pin shapes
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # route1 reached 9 violations at iteration 8 and spent 1.5 h of stubborn-tile iterations on
 # 8 it could not fix; what is left after iteration 16 goes to the ECO stage's router
 export DETAILED_ROUTE_END_ITERATION = 16

@@ -1,3 +1,5 @@
-# the spine pin block on the east edge fills its gcells on M4, which were one track over
-# capacity at the platform's 0.25 derating while the layer as a whole was 31% used
-set_global_routing_layer_adjustment M4 0.15
+# the spine pin block on the east edge fills its gcells on M4 and M6, with the port registers' hold
+# buffers packed around it, while both layers are under 40% used over the partition; the first
+# global route with M5 straps every 2.7 um overflowed 87 gcells there, 41 of them on M4
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M6 0.10
