@@ -1,14 +1,14 @@
 .PHONY: flat-timing flat-timing-early port-budgets slvt-share stall-figure workload-activity early-ir early-ir-part \
-  early-ir-top corridor utilization-final
+  early-ir-top corridor utilization-final figures-selftest
 
 FIGURES := build/figures
 ORFS_LIBS = $$($(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(PART_CONFIG) \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(CURDIR)/$(FIGURES)/orfs CORNER=$(1) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')
 
 # flat timing of the routed cluster with both levels' netlists and parasitics
-FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
+FLAT_TOP_NETLIST ?= $(TOP)/final.v
 FLAT_PART_NETLIST ?= $(PART)/final.v
-FLAT_TOP_SPEF ?= $(TOP)/6_final.spef
+FLAT_TOP_SPEF ?= $(TOP)/final.spef
 FLAT_PART_SPEF ?= $(PART)/final.spef
 FLAT_OUT ?= $(FIGURES)/flat
 FLAT_JOBS ?= 2
@@ -43,12 +43,12 @@ flat-timing-early:
 
 # partition budgets against the cluster's paths, from the last flat timing run
 port-budgets:
-	scripts/port_budgets $(FLAT_OUT)/*/boundary.tsv > $(FLAT_OUT).budgets.log; status=$$?; \
+	scripts/port_budgets $(FLAT_OUT) > $(FLAT_OUT).budgets.log; status=$$?; \
 	  cat $(FLAT_OUT).budgets.log; exit $$status
 
 # slvt share of each level's final netlist
 SLVT_PART_NETLIST ?= $(PART)/final.v
-SLVT_TOP_NETLIST ?= $(TOP)/6_final.v
+SLVT_TOP_NETLIST ?= $(TOP)/final.v
 
 slvt-share:
 	mkdir -p $(FIGURES)
@@ -73,7 +73,7 @@ workload-activity:
 # static IR drop: the partition, then the cluster that carries four of them; IR_PART_DB and
 # IR_TOP_DB name the placed databases for the early run
 IR_PART_DB ?= $(PART)/final.odb
-IR_TOP_DB ?= $(TOP)/6_final.odb
+IR_TOP_DB ?= $(TOP)/final.odb
 IR_VOLTS := 0.70
 
 # a trial grid (plan values, as 'm5_pitch 2.70 m5_offset 1.35') goes to a folder of its own, IR_TRIAL
@@ -96,10 +96,12 @@ early-ir-top:
 
 # return-bus corridor on the partition's global route
 CORRIDOR_DB ?= $(PART)/5_1_grt.odb
+CORRIDOR_LOG ?= $(PART)/logs/5_1_grt.log
+CORRIDOR_REPORT ?= $(PART)/reports/congestion.rpt
 
 corridor:
 	mkdir -p $(FIGURES)/corridor
-	DB=$(CORRIDOR_DB) LOG=$(PART)/logs/5_1_grt.log REPORT=$(PART)/reports/congestion.rpt OUT=$(FIGURES)/corridor \
+	DB=$(CORRIDOR_DB) LOG=$(CORRIDOR_LOG) REPORT=$(CORRIDOR_REPORT) OUT=$(FIGURES)/corridor \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/corridor.tcl > $(FIGURES)/corridor.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|router|congestion|return-bus|corridor|busiest)' $(FIGURES)/corridor.log; exit $$status
 
@@ -108,3 +110,32 @@ utilization-final:
 	DB=$(PART)/final.odb DESIGN=atb_part openroad -no_init -no_splash -threads 1 -exit scripts/utilization.tcl \
 	  > $(FIGURES)/utilization_final.log 2>&1; status=$$?; grep -E 'utilization|cells' $(FIGURES)/utilization_final.log; \
 	  exit $$status
+
+# bad inputs of the figure scripts, each of which must fail with its own message, and the small flat case
+# that must pass
+FIGURE_CASES := tests/cases/figures
+SELFTEST := $(FIGURES)/selftest
+SELFTEST_FLAT = TOP_NETLIST=$(FIGURE_CASES)/flat/top.v PART_NETLIST=$(FIGURE_CASES)/flat/part.v \
+  TOP_SPEF=$(FIGURE_CASES)/flat/top.spef SDC_DIR=$(FIGURE_CASES)/flat JOBS=2 \
+  SLOW_LIBS="$(call ORFS_LIBS,WC)" FAST_LIBS="$(call ORFS_LIBS,BC)"
+expect_fail = { ! $(1) > $(SELFTEST)/$(2).log 2>&1 && grep -q -- '$(3)' $(SELFTEST)/$(2).log \
+  && echo "$(2): fails as expected"; } || { echo "FAIL: $(2) did not fail with '$(3)'"; exit 1; }
+
+figures-selftest:
+	mkdir -p $(SELFTEST)
+	$(SELFTEST_FLAT) PART_SPEF=$(FIGURE_CASES)/flat/part.spef scripts/flat_timing $(SELFTEST)/flat_good \
+	  > $(SELFTEST)/flat_good.log 2>&1 || { tail -20 $(SELFTEST)/flat_good.log; exit 1; }
+	@echo "flat_good: passes as expected"
+	$(call expect_fail,$(SELFTEST_FLAT) PART_SPEF=$(FIGURE_CASES)/flat/part_clock_stub_missing.spef \
+	  scripts/flat_timing $(SELFTEST)/flat_stub,flat_stub,partially annotated drivers with loads)
+	$(call expect_fail,$(SELFTEST_FLAT) PART_SPEF=$(FIGURE_CASES)/flat/part.spef SDC_DIR=$(FIGURE_CASES)/flat/no_return_bus \
+	  scripts/flat_timing $(SELFTEST)/flat_return_bus,flat_return_bus,no path from u_part_nw into u_part_sw)
+	$(call expect_fail,$(SELFTEST_FLAT) PART_SPEF=$(FIGURE_CASES)/flat/part.spef JOBS=x \
+	  scripts/flat_timing $(SELFTEST)/flat_good,flat_jobs,is not a positive number)
+	$(call expect_fail,scripts/port_budgets $(FIGURE_CASES)/budget/one_row,budget_one_row,missing boundary table)
+	$(call expect_fail,NETLIST=$(FIGURE_CASES)/slvt/unmatched.v DESIGN=slvt_case LIB_FILES="$(call ORFS_LIBS,WC)" \
+	  sta -no_init -no_splash -exit scripts/slvt_share.tcl,slvt_unmatched,without a Liberty cell)
+	$(call expect_fail,DB=$(TOP)/5_1_grt.odb LOG=$(FIGURE_CASES)/corridor/5_1_grt.log REPORT=/dev/null OUT=$(SELFTEST)/corridor \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/corridor.tcl,corridor_no_bus,return bus not found)
+	$(call expect_fail,DB=$(TOP)/5_1_grt.odb LOG=$(FIGURE_CASES)/corridor/no_total.log REPORT=/dev/null OUT=$(SELFTEST)/corridor \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/corridor.tcl,corridor_no_total,do not add up to its Total row)

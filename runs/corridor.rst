@@ -13,7 +13,9 @@ tracks that the partition's M5 straps cover (strap width plus spacing on each si
 that cross the row's centre line, one for each net and cell column. Return-bus nets are the nets of the ``ft_*``
 pins and of the station's data pins, followed through any buffers and inverters between them. The script fails
 on a missing database or log, on a log without the final congestion table or without an M5 row, on a database
-without M5 routes in the corridor, and when the routes of a row exceed its free tracks.
+without M5 routes in the corridor, and when the routes of a row exceed its free tracks. The revised script
+also fails on any overflowing routing cell in the corridor, and unless the database has the 530 ``ft_*`` ports
+and the station's flops.
 
 Runs
 ----
@@ -39,7 +41,7 @@ free M5 tracks, x 0.5 to 47.5 um       about 550 over the        907 (979 less 7
 busiest row                            265 bus wires, 48%        364 routes, 40.1%          409 routes, 45.1%
                                                                  (149 of the bus)           (156 of the bus)
 M5 usage, whole partition              not planned               38.5%, no overflow         37.2%, no overflow
-overflowing cells in the corridor      none                      none                       none
+overflowing cells in the corridor      none                      not checked                not checked
 =====================================  ========================  =========================  =========================
 
 The plan's 550 counts only the two macro columns, and the corridor measured here also holds the accumulator
@@ -63,3 +65,19 @@ Not run
 
 The corridor's detailed routing is judged only by the routing check of the partition's sign-off, which has not
 run.
+
+Script revision
+---------------
+
+The figures above were made by the version of ``scripts/corridor.tcl`` before this revision, which counted
+overflowing cells in the corridor but never failed on them, and passed with no return-bus net found. The
+revised script on the top's ``5_1_grt.odb``, which has no ``ft_*`` port, fails with ``FAIL: return bus not found
+in build/flow/vortex_atb/5_1_grt.odb: 0 ft_* ports (530 expected), 0 station flops`` (log
+``tests/cases/figures/corridor/5_1_grt.log``, output in ``build/figures/fix/corridor_5_1_grt.log``). The table is now read from the last
+congestion report of the log up to its ``Total`` row, and the layer rows must add up to it. The same run with
+that row removed (``tests/cases/figures/corridor/no_total.log``) fails with ``FAIL: the layer rows of the
+congestion table do not add up to its Total row``. Both cases are part of ``make figures-selftest``. The
+overflow check was not seen to fail, since no congestion report with a corridor cell was at hand. The first-route column may
+pair the guides of ``5_1_grt-failed.odb`` with the log of a later route, because the target read the log and
+report of the partition's folder whatever database it was given. ``CORRIDOR_LOG`` and ``CORRIDOR_REPORT`` now
+name them, and that column was not remade.

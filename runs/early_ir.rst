@@ -17,7 +17,8 @@ every signal bit of the partition ``u_part_nw`` and of the top. ``scripts/ir_ear
 of every flop of the same register name and on every input port, and OpenSTA propagates them through the logic
 between. 7,045 of the partition's 7,053 flops and 7,362 of the top's 7,368 were matched. The scripts fail when
 fewer than 90% match, when the run does not pass, on an unparsed line of the counter file, on a counter file
-without ``clk_core``, and on a missing input. Each of these was seen on a bad input: the top's table given to the
+without ``clk_core``, and on a missing input. Two of these were seen on a bad input, and the others (a run that
+does not pass, a counter file without ``clk_core``, a missing input) were not: the top's table given to the
 partition matched 3 of 7,053 flops (``FAIL: the workload's activity matches fewer than 90% of the flops``), and a
 counter file with one cut line stopped the conversion (``FAIL: unparsed line``).
 
@@ -152,3 +153,18 @@ Not run
 The clock trees, the routed databases and the workload on the final netlists were not available, so every figure
 here is an estimate. Sign-off's own power and IR checks were not run. The grid changes above were tried in
 scratch sessions only (``--grid-plan``); the grid scripts are unchanged.
+
+Script revision
+---------------
+
+Every figure above was made by the versions of ``scripts/ir_early`` and ``scripts/ir_early.tcl`` before this
+revision. The revised scripts fail when a master of the macro power table matches no instance, when a cell other
+than a tap, fill or decap has no power figure, when a placed cell lies over a macro, and when a trial-grid key is
+not a plan value of the level's grid script after ``pdngen``. ``summary.txt`` now names the database and the
+activity table it came from, the top's run fails unless the partition's ``summary.txt`` names files that exist,
+and the figures of an earlier run are deleted from the output folder before a run. The partition summaries of
+the runs above name neither, so a top run on them now fails.
+
+Only the macro power check was seen to fail: ``scripts/ir_early.tcl`` on the top's ``5_1_grt.odb`` with the
+power of ``fakeram_256x64`` given, which the top does not contain (``FAIL: no instance of fakeram_256x64, whose
+power is given``, output in ``build/figures/fix/ir_top.log``). The other new checks were not run on a bad input.

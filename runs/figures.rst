@@ -3,22 +3,26 @@ Figures outside sign-off
 
 Four targets of the specification are not measured by the sign-off command: the utilization of the partition
 and of its two channels, the SLVT share of each level, the partition port budgets against the cluster's own
-paths, and the accumulator stalls on the ragged workload. Each has a short script and a make target, and each
-was seen to fail on a bad input.
+paths, and the accumulator stalls on the ragged workload. Each has a short script and a make target. The SLVT
+share, the port budgets and the stall figure were seen to fail on a bad input. The utilization script has no
+limit of its own and fails only when it cannot read its database, so it cannot fail on a bad layout.
 
 =====================================  ====================  ===========================  =========================
 figure                                 make target           script                       result
 =====================================  ====================  ===========================  =========================
 utilization, partition and channels    ``utilization``       ``scripts/utilization.tcl``  56.0%, 59.9% and 64.0%
 SLVT share, at most 25% per level      ``slvt-share``        ``scripts/slvt_share.tcl``   1.1% and 0.4%, pass
-port budgets against the cluster       ``port-budgets``      ``scripts/port_budgets``     functional ports pass,
-                                                                                          scan ports fail
+port budgets against the cluster       ``port-budgets``      ``scripts/port_budgets``     place run: scan ports
+                                                                                          fail; cts run: also
+                                                                                          ``ft_in_valid`` fails
 accumulator stalls, ragged workload    ``stall-figure``      ``scripts/stall_figure``     96 (model 96), pass
 =====================================  ====================  ===========================  =========================
 
 Every figure here comes from the placed databases (partition ``3_place.odb`` of 06:15, top ``3_place.odb`` of
-07:02), the partition's global route (``5_1_grt.odb`` of 08:09) or the RTL, in the working tree after commit
-cab10f1. None comes from a routed database yet.
+07:02), the clock-tree databases (``4_cts.odb``, for the SLVT share), the partition's global route
+(``5_1_grt.odb`` of 08:09) or the RTL, in the working tree after commit cab10f1. No commit holds those inputs,
+and the scripts that made them were the versions before the script revision below. None comes from a routed
+database yet.
 
 Utilization
 -----------
@@ -78,7 +82,7 @@ so did a missing netlist::
   cells 54216, slvt 54216 (100.0%)
   FAIL: slvt share above 25% of the cells or of their area
 
-``make slvt-share`` reads ``6_final.v`` of both levels by default. The share rises with the repairs after the
+``make slvt-share`` reads ``final.v`` of both levels by default. The share rises with the repairs after the
 tree, so only that run decides the target.
 
 Port budgets against the cluster's paths
@@ -130,14 +134,16 @@ every functional group repeats its func figure, and the scan ports miss by more 
 The scan ports miss because the cluster joins the partitions' chains through lockup latches that are open
 while the clock is low (``scan_lockup_u_part_*``). A latch passes the partition's ``scan_in`` half a period
 after the rising edge and must hold ``scan_out`` by the falling edge, so the cluster takes about half the
-period on each side, where the budget gives it 40%. The flat paths through these latches meet setup and hold
-in both modes (``runs/flat_timing.rst``), so the miss lies in the budget and not in the layout. The partition's
+period on each side, where the budget gives it 40%. The flat place run (ideal clocks) meets setup and hold on the paths through these latches, but the flat grt run
+does not: its worst func SS setup path starts at ``scan_lockup_u_part_nw_7`` (-17.1 ps) and its worst func SS hold
+path ends at ``scan_lockup_u_part_ne_2`` (-65.1 ps) (``runs/flat_timing.rst``). The budget miss is therefore
+not shown to lie in the budget alone. The partition's
 scan budgets must allow for the latches (at least 55% of the period on each side), or the chains must be joined
 without a latch at the partition edge. Neither file was changed here.
 
 The same script on the boundary tables of the cts run (both trees propagated, ``make port-budgets
-FLAT_OUT=build/figures/cts``) puts the north copies' ``ft_in_valid`` 35.5 ps over its budget at SS (655.8 ps
-used), and every other functional group within it. The input's external delay counts from the mean arrival at
+FLAT_OUT=build/figures/cts``) puts the north copies' ``ft_in_valid`` 35.8 ps over its budget in func at SS (655.8 ps used) and 49.6 ps
+over it in shift at SS (669.6 ps used), and every other functional group within it. The input's external delay counts from the mean arrival at
 the top's registers, which that run puts 113 ps after the mean of the north copies' registers, and those
 arrivals are not reliable before extraction (``runs/flat_timing.rst``). The miss therefore stands open until
 the final run.
@@ -173,3 +179,19 @@ Not run
 No figure here comes from a routed database. The utilization, the SLVT share and the port budgets must be taken
 again on the final databases, netlists and parasitics of both levels, and the stall figure with ``--eco`` once
 the ECO's bench run exists. The top's own utilization has no script yet.
+
+Script revision
+---------------
+
+Every figure above was made by the versions of the scripts before this revision. The revised
+``scripts/port_budgets`` takes the output folder of ``scripts/flat_timing``, and fails unless all four mode
+and corner tables are there, every copy is in each, each port group of ``signoff/atb_part.toml`` has a pin, and
+every copy has the same pins. ``scripts/flat_timing.tcl`` now writes a row for every partition pin, marked
+``tied`` where the pin is held constant in the mode. The tables of the place, cts and grt runs lack those rows,
+so the revised script fails on them (``FAIL: no ctl_* pin of u_part_ne in the func slow table`` on
+``build/figures/grt``). ``scripts/slvt_share.tcl`` now fails when no SLVT cell is loaded and when a netlist cell
+other than a macro, the partition or a physical cell has no Liberty cell.
+
+``make figures-selftest`` runs the bad inputs in ``tests/cases/figures/`` (a boundary table of one row, and a
+netlist with a cell of no library, on LVT and SLVT libraries) and each is seen to fail with its own message.
+The SLVT "missing netlist" case of the section above has no output quoted and was not repeated.

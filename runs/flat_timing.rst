@@ -22,8 +22,8 @@ between each pair of levels), the clock arrival at each copy's clock pin and reg
 skew report, and the timing at every partition pin (``boundary.tsv``) for the port budgets
 (``runs/figures.rst``).
 
-By default the target reads ``6_final.v`` and ``6_final.spef`` of both levels, and a level's
-``6_final_slow.spef`` and ``6_final_fast.spef`` where it writes one a corner. ``make flat-timing-early`` writes
+By default the target reads ``final.v`` and ``final.spef`` of both levels, and a level's
+``final_slow.spef`` and ``final_fast.spef`` where it writes one a corner. ``make flat-timing-early`` writes
 each level's netlist and placement parasitics from its database first (``scripts/flat_timing_estimate.tcl``):
 with ``FLAT_STAGE=place`` from ``3_place.odb`` with ideal clocks, with ``FLAT_STAGE=cts`` from ``4_cts.odb``
 with both trees propagated, and with ``FLAT_STAGE=grt`` from ``5_1_grt.odb`` with the parasitics of each
@@ -82,8 +82,10 @@ top            (port)              542.3               515.4               598.6
 =============  ==================  ==================  ==================  ==================
 
 These arrivals are not reliable yet. The partition's estimated SPEF leaves out the stub of its clock net
-between the clock pin and the first clock buffer, so the 22 drivers of the top's clock trunk that end there
-(``partition_clock_row_*`` and the buffers ahead of them) fail the annotation check, and the stub's wire delay
+between the clock pin and the first clock buffer, so drivers of the top's clock trunk that end there fail the annotation check. That script version failed 22 of
+the 24 partially annotated drivers in the report. It counted loads only on the driver's own net, so it left out
+``partition_clock_row_0/Y`` and ``partition_clock_row_2/Y``, whose loads lie behind the partitions' ``clk_core``
+pins, and the stub's wire delay
 is missing. The top's own clock report, on the top's database with
 the flow's clock-wire estimate, puts the partition pins at about 240 ps and the top's registers at 609 ps at SS
 (``runs/vortex_atb_cts.rst``). Taken at face value, this run puts the north copies' pins 43 ps before the window
@@ -148,8 +150,8 @@ north copy into south copy  not searched    not searched    return bus
 
 The crossing search takes the 2,000 worst endpoints through the partitions' pins, which at FF are all paths out
 of the partitions, so the hold slack into the partitions is not listed. This run's search for paths from one
-copy into the next (the return bus) used a form that matched no path and was put back afterwards, as did the cts
-run. A cts run on the earlier top tree of 07:37, with the first form, gave the return bus +505.7 ps of setup and
+copy into the next (the return bus) used a form that matched no path, and that script version did not fail on
+it. The same held for the cts run. A cts run on the earlier top tree of 07:37, with the first form, gave the return bus +505.7 ps of setup and
 +115.4 ps of hold at SS.
 
 At SS the worst hold path is also a scan path, from ``u_part_nw/u_operand.y_word[156]`` into the lockup latch
@@ -165,3 +167,37 @@ Not run
 The final run needs the routed netlists and SPEF of both levels, and is the one that must pass. The place and
 cts runs rest on placement parasitics, and the place run on ideal clocks, so each is an estimate of the structure
 and not of the final slack.
+
+Script revision
+---------------
+
+Every run above was made by a version of ``scripts/flat_timing.tcl`` before this revision, and the committed
+version before it was never run on these databases. The revised script fails on every partially annotated
+driver, counts a driver's loads across the partitions' pins, fails on warnings while linking and reading SPEF
+(black boxes of physical cells aside), runs the full ``check_setup``, fails unless all three SRAM views are
+found for the derate, and fails when a copy's clock pin lies outside the window of the partition's constraints
+(slow 160 to 220 ps, fast 105 to 145 ps). It searches every direction across an edge on its own (top into each
+copy, each copy into the top, and each copy into the copy it drives) and fails when one finds no path, so no
+cap on the number of endpoints drops a direction. The launch column of ``crossing.tsv`` is now the clock
+arrival at the launch register's clock pin. A partition pin without a timed path fails unless it is held
+constant in the mode (``ctl_index``, ``scan_en`` and ``scan_mode``, and ``core_rst_n`` in shift).
+``scripts/flat_timing`` checks ``JOBS`` and its inputs, deletes the logs of an earlier run, and fails when xargs
+does not run every session.
+
+One session of the revised script was run on the grt netlists and SPEF (func, SS, output in
+``build/figures/fix/grt``). It fails on the annotation of all 24 drivers, on 726 warnings while reading the SPEF
+(``pin partition_clock_trunk_0:2 not found`` and others), on two input ports without an input delay (the asynchronous resets ``core_rst_n`` and ``hresetn``, which the
+top's constraints bound with ``set_max_delay`` only, and which the full ``check_setup`` now reports), and on
+the same setup and hold misses as before (-17.1 ps and -65.1 ps), and on the clock pins of all four copies
+outside the window at SS (north copies 109.3 to 126.2 ps, south copies 154.1 to 179.4 ps, early to late). Every
+direction found a path. The return bus has +509.8 ps of setup and +125.0 ps of hold at SS, and hold out of every
+copy into the top misses (-65.1 ps from ``u_part_nw``, -23.9, -19.3 and -3.9 ps from ne, se and sw). Every
+partition pin was timed, except 16 tied pins (four a copy). The other three sessions were not run.
+
+``make figures-selftest`` runs a four-copy cluster of a few cells in ``tests/cases/figures/flat``. It passes as
+given, and fails with the partition's clock stub missing from its SPEF, with the return bus cut by a false path
+(``no path from u_part_nw into u_part_sw``), and with ``JOBS=x``. The script version before this revision passed
+the first two cases.
+
+The flat timing of the routed levels (``make flat-timing``) is still to be run, and only that run decides the
+flat timing.

@@ -30,19 +30,30 @@ file mkdir $::env(OUT)
 
 # congestion of the whole partition, from the router's own table
 set log [read [open $::env(LOG)]]
-set table [string first "Final congestion report" $log]
+# the last table, since a log with an incremental route holds more than one
+set table [string last "Final congestion report" $log]
 if {$table < 0} {
   fail "no final congestion report in $::env(LOG)"
   finish
 }
 set overflow_total 0
 set layers_seen {}
-foreach line [lrange [split [string range $log $table end] \n] 3 12] {
+set layer_sum 0
+set total_row ""
+foreach line [lrange [split [string range $log $table end] \n] 3 end] {
   if {[regexp {^(M\d)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+) /\s+(\d+) /\s+(\d+)} $line -> layer resource demand usage h v total]} {
     puts [format "router %s: %d of %d (%.2f%%), overflow %d" $layer $demand $resource $usage $total]
     lappend layers_seen $layer
     incr overflow_total $total
+    incr layer_sum $resource
+  } elseif {[regexp {^Total\s+(\d+)\s} $line -> total_row]} {
+    break
+  } elseif {[string trim $line] ne "" && ![string match -* [string trim $line]]} {
+    fail "unparsed line in the congestion table of $::env(LOG): $line"
   }
+}
+if {$total_row eq "" || $total_row != $layer_sum} {
+  fail "the layer rows of the congestion table do not add up to its Total row"
 }
 if {$::plan(ft_layer) ni $layers_seen} {
   fail "no $::plan(ft_layer) row in the congestion table of $::env(LOG)"
@@ -133,6 +144,18 @@ while {[llength $pending] > 0} {
   }
 }
 puts "return-bus nets: [dict size $bus_nets]"
+set ft_ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] ft_*]]
+set station_flops 0
+foreach inst [$block getInsts] {
+  if {[string match u_ft_station* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    incr station_flops
+  }
+}
+puts "return-bus ports: $ft_ports, station flops: $station_flops"
+if {$ft_ports != 530 || $station_flops == 0} {
+  fail "return bus not found in $::env(DB): $ft_ports ft_* ports (530 expected), $station_flops station flops"
+  finish
+}
 
 # routes in the corridor at each row of routing cells, one for each net and cell column
 set guides {}
@@ -199,5 +222,8 @@ puts [format "busiest row at y %.2f um: %d routes (%d of the return bus) on %d f
   $y $routes $bus $free $usage]
 if {$usage > 100.0} {
   fail "the corridor's $::plan(ft_layer) routes exceed its free tracks"
+}
+if {[dict size $corridor_markers] > 0} {
+  fail "overflowing routing cells in the corridor: $corridor_markers"
 }
 finish

@@ -50,9 +50,32 @@ file mkdir $reports
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
+# warnings of the link and of the parasitics are counted like those of the constraints; only the black
+# boxes of physical cells (taps, fill, decaps), which have no Liberty view, are expected
+proc counted_warnings {path} {
+  set count 0
+  foreach line [split [read [open $path]] \n] {
+    if {[string match Warning* $line] && ![regexp {module (TAPCELL|FILLER|DECAP)\S* not found} $line]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set link_log $reports/link.log
+sta::redirect_file_begin $link_log
 read_verilog $::env(PART_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design vortex_atb
+set link_error [catch {link_design vortex_atb} message]
+sta::redirect_file_end
+if {$link_error} {
+  fail "linking vortex_atb: $message"
+  finish
+}
+set warnings [counted_warnings $link_log]
+if {$warnings > 0} {
+  fail "$warnings warnings while linking the netlists (see $link_log)"
+}
 set partitions [get_cells -filter "ref_name == atb_part"]
 if {[llength $partitions] != 4} {
   fail "[llength $partitions] instances of atb_part in the top netlist, expected 4"
@@ -63,38 +86,32 @@ foreach part $partitions {
 }
 puts "partitions: [join $part_names {, }]"
 
-# a driver whose net has no load has nothing to annotate (unused inputs of the cluster)
+# leaf loads of a driver's net across the partitions' pins; an unused input of the cluster has none
 proc load_count {name} {
   if {[get_ports -quiet $name] ne ""} {
-    set nets [get_nets -quiet $name]
+    set net [get_nets -quiet $name]
   } elseif {[get_pins -quiet $name] ne ""} {
-    set nets [get_nets -quiet -of_objects [get_pins $name]]
+    set net [get_nets -quiet -of_objects [get_pins $name]]
   } else {
     return -1
   }
-  if {$nets in {"" NULL}} {
+  if {$net in {"" NULL}} {
     return 0
   }
-  set loads 0
-  foreach net $nets {
-    foreach pin [get_pins -quiet -of_objects $net] {
-      if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
-        incr loads
-      }
-    }
-    foreach port [get_ports -quiet -of_objects $net] {
-      if {[get_property $port direction] eq "output"} {
-        incr loads
-      }
-    }
-  }
-  return $loads
+  return [llength [sta::net_load_pins $net]]
 }
 
 # parasitics: the top's own nets, then each copy from the partition's extraction
+set spef_log $reports/spef.log
+sta::redirect_file_begin $spef_log
 read_spef $::env(TOP_SPEF)
 foreach name $part_names {
   read_spef -path $name $::env(PART_SPEF)
+}
+sta::redirect_file_end
+set warnings [counted_warnings $spef_log]
+if {$warnings > 0} {
+  fail "$warnings warnings while reading the parasitics (see $spef_log)"
 }
 
 report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
@@ -115,22 +132,27 @@ if {[llength $counts] != 2 || [lindex $counts 0] != [llength [dict get $missing 
     || [lindex $counts 1] != [llength [dict get $missing partial]]} {
   fail "annotation counts in $reports/annotation.rpt do not match its lists"
 }
+# a partially annotated driver always has loads, so only a fully unannotated one can be exempt
 set unloaded 0
-foreach kind {unannotated partial} {
-  set loaded($kind) 0
-  foreach name [dict get $missing $kind] {
-    set loads [load_count $name]
-    if {$loads == 0} {
-      incr unloaded
-    } else {
-      incr loaded($kind)
-    }
+set loaded 0
+foreach name [dict get $missing unannotated] {
+  set loads [load_count $name]
+  if {$loads < 0} {
+    fail "driver $name of $reports/annotation.rpt not found in the netlist"
+  } elseif {$loads == 0} {
+    incr unloaded
+  } else {
+    incr loaded
   }
 }
-if {$loaded(unannotated) > 0 || $loaded(partial) > 0} {
-  fail "$loaded(unannotated) unannotated and $loaded(partial) partially annotated drivers with loads (list in $reports/annotation.rpt)"
+set partial [llength [dict get $missing partial]]
+if {$loaded > 0 || $partial > 0} {
+  fail "$loaded unannotated and $partial partially annotated drivers with loads (list in $reports/annotation.rpt)"
+  foreach name [lrange [dict get $missing partial] 0 9] {
+    puts "  partially annotated: $name"
+  }
 }
-puts "annotation: $loaded(unannotated) unannotated, $loaded(partial) partially annotated drivers with loads, $unloaded without loads"
+puts "annotation: $loaded unannotated, $partial partially annotated drivers with loads, $unloaded without loads"
 
 # constraints of the mode, read as sign-off reads them once the tree is built; databases
 # without a tree are timed with ideal clocks
@@ -158,7 +180,14 @@ if {$propagated} {
 }
 
 # the top's constraints never see the partitions' SRAMs, which have only a typical view
-set sram_cells [get_lib_cells -quiet {*/fakeram_256x64 */fakeram_256x128 */fakeram7_128x64}]
+set sram_cells {}
+foreach master {fakeram_256x64 fakeram_256x128 fakeram7_128x64} {
+  set lib_cell [get_lib_cells -quiet */$master]
+  if {$lib_cell eq ""} {
+    fail "no Liberty cell $master for the SRAM derate"
+  }
+  lappend sram_cells {*}$lib_cell
+}
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
 
@@ -176,12 +205,14 @@ if {[llength $held] > 0} {
 }
 puts "clock gates timed with their test enable free: [llength $held]"
 
-# endpoints without a required time
-check_setup -verbose -unconstrained_endpoints > $reports/check_setup.rpt
+# unconstrained endpoints, loops, missing and generated clocks
+check_setup -verbose > $reports/check_setup.rpt
 set text [read [open $reports/check_setup.rpt]]
-if {[regexp -line {^Warning: There (?:is|are) (\d+) unconstrained endpoints?} $text -> count]} {
-  fail "$count unconstrained endpoints (list in $reports/check_setup.rpt)"
-} elseif {[regexp -line -nocase {unconstrained} $text line]} {
+set lines [regexp -all -inline -line {^Warning.*$} $text]
+foreach line $lines {
+  fail "check_setup: $line"
+}
+if {[llength $lines] == 0 && [regexp -line -nocase {unconstrained|loop|no clock} $text line]} {
   fail "check_setup: $line"
 }
 
@@ -215,23 +246,26 @@ proc owner {pin} {
   return top
 }
 
-proc record_worst {end} {
-  upvar #0 worst worst
-  set start [[[$end path] start_path] pin]
-  set finish [[$end path] pin]
-  set key "[owner $start] [owner $finish]"
-  if {![dict exists $worst $key] || [$end slack] < [lindex [dict get $worst $key] 0]} {
-    dict set worst $key [list [$end slack] [$end source_clk_latency] [$end target_clk_delay] \
-      [get_full_name $start] [get_full_name $finish]]
+# launch latency: the clock arrival at the startpoint register's clock pin (0 at an input port, whose delay
+# is taken from the ideal clock)
+proc launch_latency {start side} {
+  if {[string first / [get_full_name $start]] < 0} {
+    return 0.0
   }
+  set cell [get_cells -quiet -of_objects $start]
+  set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+  if {$clock_pin eq ""} {
+    return ""
+  }
+  set property [expr {$side eq "max" ? "arrival_max_rise" : "arrival_min_rise"}]
+  return [pin_time [lindex $clock_pin 0] $property]
 }
 
-# copies that drive each other directly (the return bus down a column) are searched pair by pair,
-# since their paths rank far below the worst ones through the edges
+# copies that drive each other directly (the return bus down a column)
 set pairs {}
 foreach name $part_names {
   foreach port [get_pins -quiet -filter "direction == output" $name/*] {
-    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+    foreach pin [sta::net_load_pins [get_nets -quiet -of_objects $port]] {
       set other [owner $pin]
       if {$other ne "top" && $other ne $name && [list $name $other] ni $pairs} {
         lappend pairs [list $name $other]
@@ -239,7 +273,26 @@ foreach name $part_names {
     }
   }
 }
+if {[llength $pairs] == 0} {
+  fail "no copy drives another copy (return bus)"
+}
 puts "partitions that drive each other: [join [lmap pair $pairs {join $pair { to }}] {, }]"
+
+# every direction across an edge is searched on its own, so that none is crowded out by the worst paths
+# of another; each one has ports, so a search that finds no path fails
+set top_cells [get_cells -quiet -filter "ref_name != atb_part" *]
+set directions {}
+foreach name $part_names {
+  lappend directions [list top $name] [list $name top]
+}
+lappend directions {*}$pairs
+proc level_objects {level side} {
+  upvar #0 top_cells top_cells
+  if {$level ne "top"} {
+    return [get_cells $level/*]
+  }
+  return [concat $top_cells [expr {$side eq "from" ? [all_inputs] : [all_outputs]}]]
+}
 
 set edge_pins [get_pins [lmap name $part_names {string cat $name/*}]]
 set crossing [open $reports/crossing.tsv w]
@@ -248,26 +301,33 @@ foreach side {max min} {
   set check [expr {$side eq "max" ? "setup" : "hold"}]
   report_checks -through $edge_pins -path_delay $side -group_path_count 5 -format full_clock_expanded \
     -digits 1 > $reports/crossing_$check.rpt
-  set worst [dict create]
-  foreach end [find_timing_paths -through $edge_pins -path_delay $side -group_path_count 2000 \
-                 -endpoint_path_count 1] {
-    record_worst $end
-  }
-  foreach pair $pairs {
-    lassign $pair from to
-    set ends [find_timing_paths -from [get_cells $from/*] -through [get_pins -filter "direction == input" $to/*] \
-                -path_delay $side -group_path_count 1]
-    foreach end $ends {
-      record_worst $end
+  foreach direction $directions {
+    lassign $direction from to
+    set ends [find_timing_paths -from [level_objects $from from] -to [level_objects $to to] -path_delay $side \
+                -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      fail "$check: no path from $from into $to"
+      continue
     }
-  }
-  foreach key [lsort [dict keys $worst]] {
-    lassign [dict get $worst $key] slack launch capture start finish
-    set row [list $check {*}$key [time_ps $slack] [time_ps $launch] [time_ps $capture] \
-      [time_ps [expr {$capture - $launch}]] $start $finish]
-    puts $crossing [join $row \t]
-    puts [format "crossing %s %s to %s: slack %s ps, skew %s ps" $check {*}$key [time_ps $slack] \
-      [time_ps [expr {$capture - $launch}]]]
+    # take everything from the path before a pin query, which can free the search's paths
+    set end [lindex $ends 0]
+    set start [[[$end path] start_path] pin]
+    set slack [$end slack]
+    set capture [$end target_clk_delay]
+    set start_name [get_full_name $start]
+    set end_name [get_full_name [[$end path] pin]]
+    set launch [launch_latency $start $side]
+    if {$launch eq ""} {
+      fail "$check from $from into $to: no clock arrival at the launch register of $start_name"
+      set launch_text -
+      set skew_text -
+    } else {
+      set launch_text [format %.1f $launch]
+      set skew_text [format %.1f [expr {[time_ps $capture] - $launch}]]
+    }
+    puts $crossing [join [list $check $from $to [time_ps $slack] $launch_text [time_ps $capture] $skew_text \
+      $start_name $end_name] \t]
+    puts "crossing $check $from to $to: slack [time_ps $slack] ps, skew $skew_text ps"
   }
 }
 close $crossing
@@ -289,18 +349,35 @@ foreach candidate [all_clocks] {
 }
 set period [get_property $clock period]
 set times [dict create]
+set untimed [dict create]
 foreach pin [all_registers -clock_pins -clock $clock] {
   set time [expr {$propagated ? [mid_arrival $pin] : 0.0}]
   if {$time ne ""} {
     dict lappend times [owner $pin] $time
+  } else {
+    dict incr untimed [owner $pin]
   }
 }
+
+# the partition's constraints assume its clock pin inside a window for each corner
+set tree_file [file join [file dirname [info script]] .. constraints atb_part cluster_tree.tcl]
+if {![regexp {set tree_latency \[dict create ([^\]]+)\]} [read [open $tree_file]] -> windows]
+    || ![dict exists $windows $::env(CORNER)]} {
+  fail "no tree_latency window for corner $::env(CORNER) in $tree_file"
+  set window {}
+} else {
+  set window [dict get $windows $::env(CORNER)]
+}
+
 set clock_file [open $reports/clock.tsv w]
-puts $clock_file "level\tclock_pin_ps\tregisters\tmean_ps\tearliest_ps\tlatest_ps"
+puts $clock_file "level\tclock_pin_ps\tregisters\tuntimed_registers\tmean_ps\tearliest_ps\tlatest_ps"
 foreach name [list {*}$part_names top] {
   set root_time ""
-  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name/clk_core]] {
-    if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
+  set root_pin ""
+  set root_net [expr {$name eq "top" ? "" : [get_nets -quiet $name/clk_core]}]
+  foreach pin [expr {$root_net eq "" ? {} : [sta::net_load_pins $root_net]}] {
+    if {[owner $pin] eq $name} {
+      set root_pin $pin
       set root_time [expr {$propagated ? [mid_arrival $pin] : 0.0}]
       break
     }
@@ -310,15 +387,31 @@ foreach name [list {*}$part_names top] {
     continue
   }
   set values [dict get $times $name]
+  set missed [expr {[dict exists $untimed $name] ? [dict get $untimed $name] : 0}]
+  if {$missed > 0} {
+    fail "$name: $missed registers of [get_full_name $clock] without a clock arrival"
+  }
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set mean_arrival($name) $mean
   set root_text [expr {$root_time eq "" ? "-" : [format %.1f $root_time]}]
-  set line [format "%s\t%s\t%d\t%.1f\t%.1f\t%.1f" $name $root_text [llength $values] $mean \
+  set line [format "%s\t%s\t%d\t%d\t%.1f\t%.1f\t%.1f" $name $root_text [llength $values] $missed $mean \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   puts $clock_file $line
   puts "clock: [join [split $line \t] { }]"
+  if {$name ne "top" && $propagated && $window ne ""} {
+    lassign $window window_early window_late
+    set early [pin_time $root_pin arrival_min_rise]
+    set late [pin_time $root_pin arrival_max_rise]
+    if {$early < $window_early || $late > $window_late} {
+      fail [format "%s: clock pin at %.1f to %.1f ps, outside the window of %s to %s ps at %s" $name $early $late \
+        $window_early $window_late $::env(CORNER)]
+    }
+  }
 }
 close $clock_file
+if {!$propagated} {
+  puts "clock window: not checked with ideal clocks"
+}
 report_clock_skew -setup -digits 1 > $reports/skew.rpt
 
 # the cells just outside a partition pin: the driver of an input, the loads of an output. The net
@@ -352,9 +445,14 @@ proc outside_pins {name port_name direction} {
 # output, for the port budgets; the few microns of wire between those cells and the pin are left out
 set boundary [open $reports/boundary.tsv w]
 puts $boundary "mode\tcorner\tinstance\tport\tdirection\tpin\tarrival_ps\trequired_ps\tmean_clock_ps\tperiod_ps\tclock"
-set unclocked 0
+# pins held constant in the mode (the copy index is tied at the top, the scan controls are set by case
+# analysis, and core_rst_n is forced by scan_mode in shift) have no timed path and carry no budget
+set tied_ports [dict create func {ctl_index* scan_en scan_mode} shift {ctl_index* scan_en scan_mode core_rst_n}]
+set tied 0
+set untimed_pins {}
 foreach name $part_names {
   if {![info exists mean_arrival($name)]} {
+    fail "$name: no boundary rows without a clock arrival"
     continue
   }
   foreach port [get_pins $name/*] {
@@ -385,7 +483,19 @@ foreach name $part_names {
       }
     }
     if {$worst eq ""} {
-      incr unclocked
+      set constant 0
+      foreach pattern [dict get $tied_ports $::env(MODE)] {
+        if {[string match $pattern $port_name]} {
+          set constant 1
+        }
+      }
+      if {!$constant} {
+        lappend untimed_pins $name/$port_name
+        continue
+      }
+      incr tied
+      puts $boundary [join [list $::env(MODE) $::env(CORNER) $name $port_name $direction - tied tied \
+        [format %.1f $mean_arrival($name)] [format %.1f $period] [get_full_name $clock]] \t]
       continue
     }
     lassign $worst pin arrival required
@@ -395,6 +505,9 @@ foreach name $part_names {
   }
 }
 close $boundary
-puts "boundary: pins without a timed path $unclocked (constants, tied or untimed ports)"
+puts "boundary: [llength $untimed_pins] pins without a timed path, $tied tied pins"
+if {[llength $untimed_pins] > 0} {
+  fail "[llength $untimed_pins] partition pins without a timed path, first [lindex $untimed_pins 0]"
+}
 
 finish

@@ -1,5 +1,9 @@
 # openroad -exit scripts/flat_timing_estimate.tcl with DB, LIB_FILES, VERILOG, SPEF and optionally ESTIMATE
 # (placement, or global_routing for a database with its global route)
+if {[llength $::env(LIB_FILES)] == 0} {
+  puts "FAIL: no Liberty files"
+  exit 1
+}
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }

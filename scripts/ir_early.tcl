@@ -27,6 +27,13 @@ if {[info exists ::env(GRID_PLAN)] && ($::env(GRID_PLAN) ne "" || $::env(GRID_EX
     source $::env(GRID_EXTRA)
   }
   pdngen
+  trace remove variable ::plan write keep_trial_value
+  dict for {key value} $::env(GRID_PLAN) {
+    if {![info exists ::plan($key)] || $::plan($key) != $value} {
+      puts "FAIL: trial grid key $key is not a plan value of $::env(LEVEL)/pdn.tcl"
+      exit 1
+    }
+  }
   puts "trial grid: $::env(GRID_PLAN) $::env(GRID_EXTRA)"
 }
 
@@ -96,6 +103,10 @@ dict for {master watts} $::env(MACRO_POWER) {
     }
   }
   puts [format "macro power: %d x %s at %.2f mW" $count $master [expr {1000 * $watts}]]
+  if {$count == 0} {
+    puts "FAIL: no instance of $master, whose power is given"
+    exit 1
+  }
 }
 
 # cells not placed yet draw their power through the level's tap cells, which lie evenly in its rows;
@@ -111,6 +122,7 @@ foreach inst [$block getInsts] {
   }
 }
 set stranded 0
+set powerless {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -120,7 +132,13 @@ foreach inst [$block getInsts] {
     lappend taps $inst
     continue
   }
-  set watts [expr {[dict exists $watts_of $inst] ? [dict get $watts_of $inst] : 0.0}]
+  if {![dict exists $watts_of $inst]} {
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend powerless [$inst getName]
+    }
+    continue
+  }
+  set watts [dict get $watts_of $inst]
   if {![$inst isPlaced]} {
     set unplaced_watts [expr {$unplaced_watts + $watts}]
     incr unplaced
@@ -149,7 +167,15 @@ if {$unplaced > 0} {
   }
   puts [format "unplaced cells: %d at %.2f mW, spread over %d tap cells" $unplaced [expr {1000 * $unplaced_watts}] [llength $taps]]
 }
+if {[llength $powerless] > 0} {
+  puts "FAIL: [llength $powerless] cells without a power figure, first [lindex $powerless 0]"
+  exit 1
+}
 puts "cells over a macro: $stranded"
+if {$stranded > 0} {
+  puts "FAIL: $stranded placed cells over a macro, whose power reaches no rail"
+  exit 1
+}
 puts [format "power: placed cells %.2f mW, unplaced cells %.2f mW, macros %.2f mW, total %.2f mW" \
   [expr {1000 * $cell_watts}] [expr {1000 * $unplaced_watts}] [expr {1000 * $macro_watts}] \
   [expr {1000 * ($cell_watts + $unplaced_watts + $macro_watts)}]]

@@ -18,6 +18,11 @@ foreach lib $::env(LIB_FILES) {
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
 
+# an unloaded SLVT library would make the share 0%
+if {[get_lib_cells -quiet *_ASAP7_75t_SL] eq ""} {
+  stop "no SLVT library cell loaded"
+}
+
 # standard cells only: macros, hardened partitions and physical cells are left out
 set cells 0
 set slvt_cells 0
@@ -44,6 +49,16 @@ foreach inst [get_cells *] {
     incr slvt_cells
     set slvt_area [expr {$slvt_area + $cell_area($master)}]
   }
+}
+# only macros, the partition and physical cells may lack a Liberty cell
+set unmatched {}
+dict for {master count} $skipped {
+  if {![regexp {^(atb_part$|fakeram|TAPCELL|FILLER|DECAP)} $master]} {
+    lappend unmatched "$count x $master"
+  }
+}
+if {[llength $unmatched] > 0} {
+  stop "netlist cells without a Liberty cell: [join [lrange $unmatched 0 4] {, }]"
 }
 if {$cells == 0} {
   stop "no standard cells in $::env(NETLIST)"

@@ -1,0 +1,20 @@
+module atb_part (clk_core, ft_in_valid, ft_out_valid, opi_valid, rso_valid, ctl_index);
+  input clk_core;
+  input ft_in_valid;
+  output ft_out_valid;
+  input opi_valid;
+  output rso_valid;
+  input [1:0] ctl_index;
+  wire ck;
+  wire ft_qn;
+  wire opi_qn;
+  wire ctl_y;
+  wire ctl_qn;
+  BUFx2_ASAP7_75t_L clkbuf_0_clk_core (.A(clk_core), .Y(ck));
+  DFFHQNx1_ASAP7_75t_L ft_reg (.CLK(ck), .D(ft_in_valid), .QN(ft_qn));
+  BUFx2_ASAP7_75t_L ft_buf (.A(ft_qn), .Y(ft_out_valid));
+  DFFHQNx1_ASAP7_75t_L opi_reg (.CLK(ck), .D(opi_valid), .QN(opi_qn));
+  BUFx2_ASAP7_75t_L rso_buf (.A(opi_qn), .Y(rso_valid));
+  AND2x2_ASAP7_75t_L ctl_and (.A(ctl_index[0]), .B(ctl_index[1]), .Y(ctl_y));
+  DFFHQNx1_ASAP7_75t_L ctl_reg (.CLK(ck), .D(ctl_y), .QN(ctl_qn));
+endmodule
