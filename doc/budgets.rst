@@ -146,8 +146,12 @@ output delay, so the minimum of 0 is on the safe side.
 Scan ports, drivers and loads
 -----------------------------
 
-``scan_in`` and ``scan_out`` get 40% of the period in each direction, the same share as at the cluster's scan
-ports. ``scan_en`` and ``scan_mode`` are held by case analysis in both modes (0 in func, 1 in shift). Every input is
+``scan_in`` and ``scan_out`` get 65% of the period in each direction. Each chain crosses the partition edge
+through a lockup latch of the cluster, which is open in the low phase of the clock, so a bit reaches
+``scan_in`` half a period after the edge plus the latch and the wire (687 ps of the 1,111 ps at SS in flat timing
+with ideal clocks, 62%), and a bit from ``scan_out`` must reach the next latch before the edge that closes it
+(704 ps used at SS, 63%). With 40%, the share of the cluster's own scan ports, both missed by about 200 ps at
+SS and by about 1 ns in shift. ``scan_en`` and ``scan_mode`` keep 40% and are held by case analysis in both modes (0 in func, 1 in shift). Every input is
 driven by BUFx4_ASAP7_75t_L and every output carries 15 fF, which covers up to 60 um of the cluster's wire and one
 register pin.
 

@@ -54,12 +54,17 @@ modes = ["func", "shift"]
 input_ns = [0.0, 0.555]
 output_ns = [0.0, 0.555]
 
-# scan ports
+# scan ports: the chains pass lockup latches at the partition edge
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = ["scan_en", "scan_mode"]
 modes = ["func", "shift"]
 input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
 
 # drivers and loads
 [[timing.port]]

@@ -40,8 +40,13 @@ set_output_delay {*}$outside -max [expr {555 + $tree_spread}] $status_outputs
 set_output_delay {*}$outside -min $early $status_outputs
 
 # scan
-set scan_inputs [get_ports {scan_in[*] scan_en scan_mode}]
-set_input_delay {*}$outside -max [expr {0.4 * $port_period + $tree_spread}] $scan_inputs
-set_input_delay {*}$outside -min $early $scan_inputs
-set_output_delay {*}$outside -max [expr {0.4 * $port_period + $tree_spread}] [get_ports {scan_out[*]}]
+# the chains cross the partition edge through lockup latches that pass data half a cycle late,
+# so scan_in and scan_out take 65% of the period outside
+set test_inputs [get_ports {scan_en scan_mode}]
+set_input_delay {*}$outside -max [expr {0.4 * $port_period + $tree_spread}] $test_inputs
+set_input_delay {*}$outside -min $early $test_inputs
+set chain_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max [expr {0.65 * $port_period + $tree_spread}] $chain_inputs
+set_input_delay {*}$outside -min $early $chain_inputs
+set_output_delay {*}$outside -max [expr {0.65 * $port_period + $tree_spread}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min $early [get_ports {scan_out[*]}]
