@@ -59,7 +59,7 @@ top-grt: top-cts
 
 top-route: top-grt
 	$(STAGE) $(TOP)/stamps/route.hash $(TOP)/5_route.odb \
-	  $(TOP)/stamps/grt.hash $(TOP_CONFIG)@routing -- \
+	  $(TOP)/stamps/grt.hash $(TOP_CONFIG)@routing $(TOP_CONFIG)@detailed -- \
 	  $(ORFS_TOP) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # the partition's layout is merged into the top's GDS

@@ -65,6 +65,11 @@ export SKIP_REPORT_METRICS = 1
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vortex_atb/grt_pre.tcl
 
+# detailed routing: the first route reached 22 markers at iteration 4 (M3 wires against VSS via
+# stacks in the spine), and its stubborn-tile passes then took 50 minutes and 26 GB each; what is
+# left after iteration 5 goes to the ECO stage's router
+export DETAILED_ROUTE_END_ITERATION = 5
+
 # finish: the partition's layout is merged into the top's
 export ADDITIONAL_GDS   = $(PARTITION_DIR)/final.gds
 export GDS_ALLOW_EMPTY  = fakeram.*
