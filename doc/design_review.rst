@@ -62,9 +62,10 @@ Review of the plan
        free tracks for 265 wires and 265 pins on each edge.
      - serious
      - The bus spans both dK/dV columns, with about 550 free tracks.
-     - Placement run of ``atb_part`` (First-cut placement at eight lanes)
-       and ``scripts/check_floorplan.tcl``. Routing of the corridor is not
-       run yet.
+     - ``scripts/corridor.tcl`` on the global route of run route1: 907 free
+       M5 tracks in the corridor, busiest row 45.1% used, no overflow
+       (``runs/corridor.rst``). The detailed route of route1 left no marker
+       in the corridor (``runs/atb_part_route.rst``).
    * - 5
      - With 2.0% of the IR budget in the partition and 1.0% in the top, a
        top mesh fed from 50 um bumps at 3.4 W/mm2 of SRAM power drops about
@@ -72,7 +73,10 @@ Review of the plan
      - serious
      - The split is 1.0% in the partition and 2.0% in the top, with bump
        feeds on M9 and both grids sized from an early IR run.
-     - Not run yet: early IR run and the IR check of both sign-off runs.
+     - Early IR runs (``runs/early_ir.rst``): as first built 1.06% in the
+       partition and 7.7% at the top, so both grids changed (commit
+       baea4a9, trial grids 0.50% and 1.95%). The IR check of both sign-off
+       runs has not run yet.
    * - 6
      - The lane channel held 81% of the partition's cells in 62% of its free
        area (about 68% locally, 71% with the SRAM hold buffers) while the
@@ -81,8 +85,9 @@ Review of the plan
      - The last two tree levels, the accumulate adders and the SiLU unit
        move to the accumulator channel. Both channel widths are set from the
        first synthesis, with room for hold buffers.
-     - ``scripts/utilization`` per channel on the placement run of
-       ``atb_part`` (First-cut placement at eight lanes: 56.5% and 59.1%).
+     - ``scripts/utilization`` per channel: 54.2% and 60.3% placed, 59.9%
+       and 64.0% at the global route of run route1 (partition 51.2% and
+       56.0%, ``runs/figures.rst``).
    * - 7
      - A descriptor with 16 sequence starts needed 292 bits against a
        256-bit beat, and the load took 129 beats, not 128.
@@ -105,7 +110,8 @@ Review of the plan
      - moderate
      - The station flops take no reset.
      - ``core_reset`` and ``both_resets``, with return-bus traffic checked
-       through every reset. The four-state reset simulation is not run yet.
+       through every reset. The four-state reset simulation
+       (``make fourstate``) finds no unknown control output.
    * - 10
      - The Q/dO window was centred at 107 um, not at the pin block at 86 um.
      - moderate
@@ -134,8 +140,11 @@ Review of the plan
      - minor
      - None. The station stays at mid-height, and its budgets allow 86 um of
        wire on each side.
-     - Port budgets of the placement run of ``atb_part``. Not run yet: the
-       partition sign-off and the flat timing run.
+     - ``scripts/port_budgets`` on flat timing with ideal clocks: ``ft_in_*``
+       +91.5 ps at SS. With both trees (clock-tree databases) ``ft_in_valid``
+       misses by 35.8 ps in func and 49.6 ps in shift
+       (``runs/figures.rst``), so the budget is open until flat timing of
+       the routed levels.
    * - 14
      - ``rso_ready`` is registered at the pin, so words already on their way
        out would be lost when it falls.
@@ -150,8 +159,10 @@ Review of the plan
        lockup latches between them untimed.
      - minor
      - The shift constraints put one tester clock on both ports.
-     - Not run yet: flat timing run in shift mode and the scan shift
-       simulation.
+     - Scan shift simulation of both levels (``runs/scan_flush.rst``).
+       Flat timing at global route found shift-mode hold misses of
+       -435 ps inside the top between the ``hclk`` and ``clk_core`` trees
+       (``runs/flat_timing.rst``), which are open (Findings of the first full pass, row 4).
 
 Second review
 =============
@@ -179,7 +190,7 @@ Second review
        request's return to zero.
      - ``core_reset`` and ``both_resets``, with the reset at a sweep of
        offsets across a handshake. The crossing check of the top's
-       sign-off is not run yet.
+       sign-off has not run yet.
    * - 2
      - An ``hresetn`` alone cleared the request payload while the core was
        sampling it, so the core could write a corrupted value or the wrong
@@ -227,5 +238,80 @@ Second review
        and the window's width is added to every port's maximum delay and
        taken from its minimum delay, so the port paths and the hold repair
        include it (budget document, Cluster clock tree).
-     - Port slacks of the placement run of ``atb_part``. Not run yet: the
-       flat timing run and the partition sign-off.
+     - Port slacks of the placement run of ``atb_part``. Flat timing at
+       global route missed hold by up to 65.1 ps from the partitions'
+       result registers into the top (Findings of the first full pass, row 3).
+
+Findings of the first full pass
+===============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - disposition and fix
+     - covered by
+   * - 1
+     - Memories abutted in a column left the ``rdata[0]`` pin at the lower
+       edge of each upper memory within M4 spacing of the memory below. The
+       router could not clear 8 such markers in 56 iterations.
+     - moderate
+     - Fixed in the floorplan: 0.54 um between stacked memories.
+     - Not yet seen: the detailed route of run route2 had not ended
+       (``runs/atb_part_route.rst``).
+   * - 2
+     - The scan port budgets of 40% of the period cannot hold behind the
+       lockup latches at the partition edges, which pass data half a cycle
+       late (-199 ps in func, -1,088 ps in shift).
+     - moderate
+     - Fixed in the partition's constraints and sign-off configuration:
+       ``scan_in`` and ``scan_out`` take 65% of the period (budget
+       document, Scan ports, drivers and loads). Run route2 was laid out
+       with the earlier 40%.
+     - ``scripts/port_budgets`` (``runs/figures.rst``) and the partition's
+       sign-off run.
+   * - 3
+     - Hold from the partitions' result registers into the top's dQ FIFO
+       missed by up to 65.1 ps at FF in flat timing at global route, because
+       the top was balanced to interim partition views.
+     - serious
+     - Open. Hold repair at the top on the final partition views (the
+       top's ECO stage).
+     - Flat timing (``runs/flat_timing.rst``).
+   * - 4
+     - In shift mode the ``hclk`` and ``clk_core`` trees of the top differ
+       by several hundred picoseconds, and hold between them missed by
+       435 ps at global route.
+     - serious
+     - Open. Balance the ``hclk`` tree to ``clk_core`` in shift, or add
+       lockup latches on every crossing path of the chains.
+     - Flat timing (``runs/flat_timing.rst``).
+   * - 5
+     - The partitions' clock pins arrive outside the 160 to 220 ps window
+       at SS that the partition constraints assume (north copies 109 to
+       126 ps, south 154 to 179 ps at global route).
+     - serious
+     - Open. The top's tree must be delayed to the window, or the window in
+       the partition constraints moved to what the top's tree gives.
+     - ``scripts/flat_timing.tcl`` clock-window check.
+   * - 6
+     - The operand port registers need up to 115 ps of hold at FF after the
+       tree, and their hold buffers crowd the spine pin block, where the
+       first global route of route2 overflowed 87 cells.
+     - moderate
+     - Less derating of M4 and M6 at global route (route2). A partition
+       tree that reaches the pin registers later, or minimum port delays
+       from the top's real tree, would remove most of these buffers.
+     - Global route of route2 (``runs/atb_part_route.rst``).
+   * - 7
+     - In the cluster's spine, M3 signal wires break spacing to the VSS via
+       stacks that join the M2 rails to the M7 straps; 22 markers stayed
+       through the stubborn-tile passes of the detailed route.
+     - moderate
+     - Open. The ECO stage reroutes the named nets; if they stay, the spine's
+       M2 to M7 stacks need a cut pitch or an offset that leaves M3 tracks
+       free.
+     - Detailed route of the cluster (``runs/vortex_atb_route.rst``).

@@ -1,5 +1,5 @@
-Clock tree, routing and GDS of the partition (route1)
-=====================================================
+Clock tree, routing and GDS of the partition (route1, route2)
+=============================================================
 
 The partition of RTL commit 65420a1 was taken from synthesis to GDS with the flow of commit 93f4c3c
 (`make part-final NUM_CORES=8`). From the clock tree on, timing repair saw the slow and the fast corner in one
@@ -55,3 +55,77 @@ for global routing (``flow/atb_part/grt_pre.tcl``). The second global route had 
 
 Repair at global route found 330 setup endpoints (worst -28.0 ps) and 260 hold endpoints, and ended at +5.1 ps
 setup and +8.1 ps hold in the flow's own timing, with 160 buffers, 694 resized cells and 347 hold buffers.
+
+Detailed route of route1
+------------------------
+
+The detailed route of route1 ran 64 iterations in 3 h 57 min at eight threads. It reached 9 violations at
+iteration 8, after about 2.5 h, and spent the rest on stubborn tiles without fixing the last 8::
+
+  [INFO DRT-0199]   Number of violations = 8.
+  Viol/Layer          M4
+  Metal Spacing        8
+
+All 8 lie on M4 at the lower edge of a memory stacked directly on another (for example
+``u_acc_rmw.g_bank[2].u_acc`` on ``g_bank[3]``, at y = 96.43 um), between the ``rdata[0]`` pin of the upper
+memory and the obstruction of the lower one. The session ended before the router's database was written, so
+route1 has no routed database, GDS or views.
+
+Route2
+------
+
+Route2 (RTL 32070b3, flow of commits baea4a9 and 8613cc3, ``make part-views NUM_CORES=10``) carries four
+changes: 0.54 um between stacked memories, M5 straps every 2.7 um for the partition's IR share, a buffered
+``scan_en`` and ``scan_mode`` (29 loads on the port after buffering, against 7,089 pins before), and detailed
+routing stopped after 16 iterations.
+
+=====================================  ==================  ==================
+figure                                 route1              route2
+=====================================  ==================  ==================
+placed setup WNS / TNS (SS)            -3.5 ps / -16 ps    -4.3 ps / -20 ps
+hold endpoints after the tree          1,203 (-94.2 ps)    1,546 (-115.3 ps)
+hold buffers after the tree            2,466               4,025
+first global route overflow            2 (M4 at 0.25)      87 (M4 at 0.15)
+global route overflow                  0 (M4 at 0.15)      0 (M4 0.05, M6 0.10)
+setup / hold after repair at GRT       +5.1 / +8.1 ps      +5.1 / +8.0 ps
+=====================================  ==================  ==================
+
+The worst hold endpoints after the tree are the operand port registers (``beat_data[*]``), whose minimum
+input delay is set by the fast corner's cluster tree window. Their hold buffers pack around the spine pin
+block, and the first global route overflowed there::
+
+  M4              421380        155072           36.80%             3 /  0 / 41
+  Total          2121994        934684           44.05%             6 /  2 / 87
+
+Why the tree left 343 more hold endpoints and 21 ps more at the worst one than in route1 was not found. M4 and
+M6 are now derated less (``flow/atb_part/grt_pre.tcl``), and the second global route had no overflow::
+
+  M4              466013        121645           26.10%             0 /  0 /  0
+  M5              446394        191508           42.90%             0 /  0 /  0
+  Total          2288151        879196           38.42%             0 /  0 /  0
+
+Its repair found 550 setup endpoints (worst -142.5 ps, in the accumulator adders) and 172 hold endpoints, and
+ended at +5.1 ps setup and +8.0 ps hold with 215 buffers, 1,011 resized cells and 51 hold buffers.
+
+The detailed route of route2 converged far more slowly than route1's, and most of its work fell in a few
+tiles, so ten threads did little more than two::
+
+  iteration          0        1        2        3        4
+  markers (route1)   24,255   3,931    3,000    608      295
+  markers (route2)   28,764   8,596    7,377    3,371    3,053
+  minutes (route2)   21       28       about 25 about 25 30
+
+  Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6
+  Short              272     17    197      3    227     14     61      1      9
+  eolKeepOut         312      0    312      0    521      0    201      0     21
+
+At 30 minutes an iteration, the 16 iterations of the configuration would have outlasted the session, and the
+router writes nothing before its end, so the run was stopped after iteration 4. It was started again from the
+same global route with the router ending after iteration 3 (``DETAILED_ROUTE_END_ITERATION=4`` on the command
+line of the route step), to reach a routed database, GDS and views with its markers left in, for the ECO stage
+and sign-off to see every class of violation. That route had not ended when this record was written.
+
+The global route counted no overflow, but the markers show that its capacity at the spine pin block was too
+optimistic once M4 and M6 were derated to 0.05 and 0.10. The next run must remove the cause rather than the
+derating: fewer hold buffers at the operand port registers (design review, Findings of the first full pass, row 6)
+and less cell density in the Q/dO window.

@@ -7,3 +7,10 @@ vortex_atb synthesis with the partition as a black box,top-synth,working tree,sy
 atb_part complete RTL with the core moved in from the outer edge,rtl3,working tree,detailed placement,-214.6,-15.2,-51.3,0.0986,not routed,7333.0,51.6
 vortex_atb floorplan with four partition abstracts of rtl3,top-floorplan,working tree,floorplan,,,,,not routed,5145.5,
 atb_part RTL of commit dca2c8d (three-stage tree adders),rtl4,dca2c8d,detailed placement,-134.6,-4.85,-56.0,,not routed,7249.3,51.0
+atb_part RTL 65420a1 placed (flow 93f4c3c),route1-place,93f4c3c,detailed placement,-3.5,-0.016,,,not routed,7272.1,51.2
+atb_part route1 first global route (M4 derated 0.25),route1-grt1,93f4c3c,global route,,,,2,not routed,,
+atb_part route1 global route and repair (M4 derated 0.15),route1,93f4c3c,global route,5.1,0.0,8.1,0,8 after detailed route (database lost),,56.0
+atb_part RTL 32070b3 with stack gaps and M5 every 2.7 um placed,route2-place,baea4a9,detailed placement,-4.3,-0.020,,,not routed,,
+atb_part route2 first global route (M4 0.15),route2-grt1,baea4a9,global route,,,,87,not routed,,
+atb_part route2 global route and repair (M4 0.05 and M6 0.10),route2,8613cc3,global route,5.1,0.0,8.0,0,,,
+vortex_atb with the new grid on interim partition views (route1 global route),top-route2,baea4a9,global route,,,15.0,0,22 after iteration 4 (stopped),,

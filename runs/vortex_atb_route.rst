@@ -99,3 +99,36 @@ rather than at the vertical wires. The later passes converge::
 
 The fourth pass was still running when this record was written, so whether the cluster routes clean is not known
 yet, and no DRC count of a finished route exists. The flat-adjustment route was not run past its first pass.
+
+Run with the new grid (interim views of partition route1)
+---------------------------------------------------------
+
+The cluster was laid out again with the grid of commit baea4a9 (M8 and M9 pairs every 5.4 um at 2.0 um, M7 every
+2.7 um over the partitions) and the clock-tree nets renamed, ``make top-route NUM_CORES=5`` on the RTL of commit
+32070b3. It read partition views written from the global route of partition run route1, whose pins and size are
+those of the final partition. The tree needed 2,730 hold buffers (1,489 endpoints) and ended at +7.0 ps setup and
++14.5 ps hold in the flow's own timing. The global route had no overflow, and the denser M7 over the partitions
+cost 1.3% of the layer's capacity::
+
+  M3              548066        184236           33.62%             0 /  0 /  0
+  M5              478155        167585           35.05%             0 /  0 /  0
+  M7              512949        132935           25.92%             0 /  0 /  0
+  Total          3111046        671332           21.58%             0 /  0 /  0
+
+Repair at global route found 331 hold endpoints and inserted 391 hold buffers, and no setup endpoint.
+
+The detailed route at five threads went 13,744, 1,378, 878, 43 and 22 markers in iterations 0 to 4 (about two
+hours). The 22 are M3 spacing between signal wires and the VSS via stacks that join the M2 rails to the M7
+straps in the spine, a few shorts on M5 and M6, and one end-of-line keep-out::
+
+  Viol/Layer          M2     M3     M5     M6
+  Metal Spacing        0     17      0      0
+  Recheck              1      0      0      0
+  Short                0      0      1      2
+  eolKeepOut           0      1      0      0
+
+The stubborn-tile passes after that took 50 minutes and 26 GB each without removing a marker, and with the
+partition's route beside it the machine ran short of memory, so the run was stopped in iteration 6 and started
+again with detailed routing ending after iteration 4 (``DETAILED_ROUTE_END_ITERATION = 5``). The markers left
+go to the ECO stage, which reroutes every net that the route's report names. That second route had not ended
+when this record was written.

@@ -7,50 +7,60 @@ four-way dQ reduction. Each partition keeps one 32-key block resident with its F
 streams 16-row query tiles past it. The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the notes for chip integration are in `doc/integration.rst`.
 
-![atb_part after placement](runs/atb_part_placed.png)
+![atb_part after placement, run route2](runs/atb_part_placed.png)
+
+![vortex_atb after global route, with the four partitions' abstracts](runs/vortex_atb_placed.png)
 
 ## Targets and measured results
 
-The design is not signed off. Every figure names the run that made it. The testbench, coverage and mutant
-figures come from sign-off runs of commit dca2c8d (`signoff run ... --only lock,design,bench,coverage,mutants`), the
-placement figures from the runs listed in `runs/runs.csv`.
+The design is not signed off. Every figure names the run that made it; the flow runs are listed in
+`runs/runs.csv` and described in `runs/`. The RTL is frozen at commit 32070b3 (`runs/rtl_freeze.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 1.111 ns at SS with OCV | placed setup WNS -3.5 ps, TNS -0.016 ns (RTL 65420a1, flow 93f4c3c); after the tree and at global route the flow's own repair reached +5.0 ps setup and +8.1 ps hold at SS and FF; detailed route not finished | `runs/atb_part_route.rst`, run route1 |
-| throughput (LANES = 8) | at most 163,840 / 8 + 128 = 20,608 cycles a tile | 20,551 cycles (`FIGURE tile_cycles`) | bench run `workload` |
-| accumulator stalls on the ragged workload | 0 after the ECO | 96 cycles in the frozen design; ECO not done | bench run `ragged` |
-| testbench | every run passes | 11 of 11 runs pass in Verilator | sign-off `bench` |
-| coverage | 90% of lines and branches | cluster 99.5% lines, 98.5% branches; partition 99.5%, 98.8% (RTL cab10f1), now in CI | sign-off `coverage`, `doc/verification.rst` |
-| mutants | 85% of 30, 70% of 20 in control | cluster 25 of 30, 16 of 20; partition 24 of 30, 16 of 20 | sign-off `mutants` (listed in `signoff/pending`) |
-| partition size | 27,000 cells planned (limit file: 54,000) | 52,566 cells after synthesis, 54,189 placed without taps | `runs/rtl_timing.rst`, run rtl4 |
-| top size | 17,000 cells planned (limit file: 34,000) | 41,376 cells after synthesis, partitions as black boxes | run top-synth |
-| partition utilization | 52% at the start | 51.0% (accumulator channel 54.8%, lane channel 59.3%) placed | run rtl4 |
-| SLVT share | at most 25% of cells | 0.0% (placement repair chose no SLVT cell) | run rtl4 |
-| cluster aspect | about 1.3, channels at most 10 um | 311.36 x 404.64 um, 1.30, channels 4.9 to 8.1 um | run top-floorplan |
-| static IR drop | 1.0% partition, 2.0% top | not run | |
-| sign-off | SIGNOFF PASS at both levels, flat timing | not run past placement | |
+| clk_core | 1.111 ns at SS with OCV | partition route2 after repair at global route: +5.1 ps setup, +8.0 ps hold at SS and FF (flow's own timing, global-route parasitics); no routed or extracted figure yet | `runs/atb_part_route.rst`, run route2 |
+| throughput (LANES = 8) | at most 163,840 / 8 + 128 = 20,608 cycles a tile | 20,553 cycles (`FIGURE tile_cycles`) | bench run `workload`, RTL cab10f1 |
+| accumulator stalls on the ragged workload | 0 after the ECO | 96 cycles in the frozen design; no RTL ECO | bench run `ragged`, RTL cab10f1 |
+| testbench | every run passes | 11 of 11 runs pass in Verilator | sign-off `bench`, in CI |
+| coverage | 90% of lines and branches | cluster 99.5% lines, 98.5% branches; partition 99.5%, 98.8% | sign-off `coverage`, RTL cab10f1, in CI |
+| mutants | 85% of 30, 70% of 20 in control | cluster 26 of 30, 18 of 20; partition 30 of 30, 19 of 20 | sign-off `mutants`, RTL cab10f1, in CI |
+| four-state reset | no unknown control output after reset | 1,875 samples, none unknown | `make fourstate`, in CI |
+| partition size | 27,000 cells planned (limit file: 54,000) | 52,604 cells after synthesis (7,053 flops) | run route2, `make part-synth` |
+| partition utilization | 52% at the start | 51.9% placed (`scripts/check_floorplan.tcl`); route1 at global route 56.0% (channels 59.9% and 64.0%) | run route2 |
+| SLVT share | at most 25% of cells | 1.1% (partition) and 0.4% (cluster) of cells after the clock tree | `make slvt-share` on the clock-tree netlists of route1 and the cluster (`runs/figures.rst`) |
+| cluster outline | aspect about 1.3, channels at most 10 um | 311.36 x 404.64 um, 1.30, channels 4.9 to 8.1 um | run top-floorplan, frozen |
+| partition outline | from 52% utilization | 130.68 x 193.32 um | `runs/outline.rst`, frozen |
+| static IR drop | 1.0% partition, 2.0% top | early runs before the grid change: 1.06% and 7.7%; trial grids 0.50% and 1.95% (`runs/early_ir.rst`); sign-off IR not run | `make early-ir` |
+| sign-off | SIGNOFF PASS at both levels, flat timing | not run past the checks in CI; neither level has a routed database yet |  |
 
 ## Status
 
-The RTL of both levels is complete at full size with LANES = 8, and the cluster testbench passes on it with
-every result compared bit for bit against the reference model. The partition is placed on its designed floorplan
-(four macro columns, the return-bus corridor over the dK/dV columns, the mid-height spine pin block) and the
-cluster floorplan holds the four copies. Clock trees, routing, GDS, the hand-off views of a routed block, flat
-timing, power and IR, and the late ECO are not done yet. The open items of the sign-off configuration are in
-`signoff/pending`.
+The RTL of both levels is complete at full size with LANES = 8 and frozen at commit 32070b3. The cluster
+testbench passes on it with every result compared bit for bit against the reference model, and coverage,
+mutants and the four-state reset check run in CI. Both levels run through scan insertion, their clock trees and
+global routing without overflow. Neither level has a finished detailed route, GDS, sign-off run or flat timing of
+extracted parasitics yet, so the design is far from sign-off. The open items of the sign-off configuration are in
+`signoff/pending`, and the faults found by the runs are in `doc/design_review.rst` (Findings of the first full
+pass).
 
 Known gaps:
 
-- The placed partition misses setup at SS by 134.6 ps (run rtl4), against a goal of about 55 ps at placement.
-  The worst paths run from the tree's second-level output into the first stage of the accumulator adders, and
-  the placement repair used no SLVT cell.
-- The mutant check misses its bar at both levels by one or two mutants. The survivors and their reasons are in
-  `signoff/pending`.
+- The partition's detailed route (run route2) converges slowly at the spine pin block, where the operand port
+  registers' hold buffers crowd the pins. It is run with its iterations capped so that a routed database with its
+  markers exists for the ECO stage and sign-off; the markers left are unknown until it ends.
+- The cluster's detailed route leaves 22 markers between M3 signal wires and the spine's VSS via stacks.
+- The ECO stage (`make part-eco`, `make top-eco`, `flow/lib/eco.tcl`) is written but has not run to its end on a
+  routed database.
+- Flat timing at global route (`runs/flat_timing.rst`) misses hold by up to 65.1 ps from the partitions into
+  the top at FF and by 435 ps between the `hclk` and `clk_core` trees in shift mode, and the partitions' clock
+  pins arrive outside the window that their constraints assume.
+- Static IR drop failed in the early runs (1.06% in the partition, 7.7% at the top). Both grids were changed to
+  the trial grids that gave 0.50% and 1.95%; sign-off's IR check has not run on them.
+- The partition's `scan_in` and `scan_out` now take 65% of the period outside, for the lockup latches at its
+  edge; route2 was laid out with the earlier 40%.
 - The partition is about twice its planned size and the top's own logic 2.4 times, because a pipelined FP32 adder
   maps to 1,100 to 1,650 cells in this kit and the SiLU unit to about 5,900. Both stay within the size check of
   the limit files.
-- The RTL is not frozen.
 
 ## Tools
 
@@ -63,12 +73,19 @@ when a tool is missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants` for both levels, the partition flow through global and detailed placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` on both levels, and the floorplan check |
-| `make part-place` | synthesis, floorplan and placement of `atb_part` in `build/flow/atb_part` |
-| `make top-floorplan` | synthesis and floorplan of `vortex_atb` with the four partitions placed |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset check, the partition flow through placement with its checks (constraints in both modes, floorplan, utilization, placed timing), and `signoff run --early` at both levels |
+| `make` | both levels from RTL to GDS and their hand-off views (`part-views`, `top-views`) |
+| `make part-final`, `make top-final` | one level to GDS; the stages between are `-synth`, `-floorplan`, `-place`, `-cts`, `-grt` and `-route` |
+| `make part-eco`, `make top-eco` | timing repair and rerouting of the touched nets on the routed database, in `LEVEL/eco`, whose results become the level's `final.*` |
+| `make signoff` | `make`, then `signoff run` at both levels and the project's own scripts; fails unless each level gives SIGNOFF PASS |
+| `make flat-timing` | both levels' final netlists and parasitics in one timing run, each mode and corner, with the crossing and boundary tables |
+| `make scan-flush-part`, `make scan-flush-top` | scan shift through every chain of a level's netlist in Icarus |
+| `make port-budgets`, `make slvt-share`, `make utilization-final`, `make stall-figure`, `make early-ir`, `make corridor` | the figures that sign-off does not measure (`runs/figures.rst`) |
+| `make figures-selftest`, `make scan-flush-selftest`, `make fourstate-selftest` | each of the project's checks on bad inputs, which must fail |
 | `python3 model/gen_cases.py` | regenerates the testbench vectors in `tests/cases/` from the reference model |
 
-`build/` is a work folder. A stage is redone when the content of its inputs changes.
+`build/` is a work folder. A stage is redone when the content of its inputs or its command line changes, the
+thread count (`NUM_CORES`) included, since routing results depend on it.
 
 ## Layout of the repository
 
@@ -77,10 +94,10 @@ when a tool is missing.
 | `rtl/` | Verilog: `lib` (wrappers for SRAMs, clock gates, synchronizers), `arith` (Booth multipliers, FP32 adders, SiLU and dS units, dot-product array), `part` (the partition), `top` (the cluster) |
 | `tb/` | the cluster testbench and behavioural models of the three SRAM macros |
 | `model/` | the bit-exact reference model and the vector generator |
-| `tests/cases/` | generated vectors, one folder per testbench case |
+| `tests/cases/` | generated vectors, one folder per testbench case, and the bad inputs of the figure scripts (`figures/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the implementation flow: a small Tcl library and per-block setup, floorplan, pin, power-grid and clock files |
 | `signoff/` | sign-off configurations, the specification's limits and the list of open items |
-| `scripts/` | the project's own checks (floorplan, utilization, layout picture) |
+| `scripts/` | the project's own checks and figures (floorplan, utilization, scan flush, four-state reset, flat timing, port budgets, SLVT share, IR, corridor, bump sources, layout picture) |
 | `doc/` | specification, interface, integration notes, port budgets and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
