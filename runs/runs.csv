@@ -14,3 +14,4 @@ atb_part RTL 32070b3 with stack gaps and M5 every 2.7 um placed,route2-place,bae
 atb_part route2 first global route (M4 0.15),route2-grt1,baea4a9,global route,,,,87,not routed,,
 atb_part route2 global route and repair (M4 0.05 and M6 0.10),route2,8613cc3,global route,5.1,0.0,8.0,0,,,
 vortex_atb with the new grid on interim partition views (route1 global route),top-route2,baea4a9,global route,,,15.0,0,22 after iteration 4 (stopped),,
+vortex_atb route2 detailed route ending after iteration 4,top-route3,f8ffd11,detailed route,,,,0,22,,

@@ -130,5 +130,6 @@ straps in the spine, a few shorts on M5 and M6, and one end-of-line keep-out::
 The stubborn-tile passes after that took 50 minutes and 26 GB each without removing a marker, and with the
 partition's route beside it the machine ran short of memory, so the run was stopped in iteration 6 and started
 again with detailed routing ending after iteration 4 (``DETAILED_ROUTE_END_ITERATION = 5``). The markers left
-go to the ECO stage, which reroutes every net that the route's report names. That second route had not ended
-when this record was written.
+go to the ECO stage, which reroutes every net that the route's report names. The second route ran the same five
+iterations in 2 h 18 min (8,291 s for the stage, beside the partition's route) and wrote ``5_route.odb`` with the
+same 22 markers and 385,893 um of signal wire. The cluster's GDS waits for the partition's.

@@ -48,7 +48,8 @@ Known gaps:
 - The partition's detailed route (run route2) converges slowly at the spine pin block, where the operand port
   registers' hold buffers crowd the pins. It is run with its iterations capped so that a routed database with its
   markers exists for the ECO stage and sign-off; the markers left are unknown until it ends.
-- The cluster's detailed route leaves 22 markers between M3 signal wires and the spine's VSS via stacks.
+- The cluster's detailed route (on interim partition views) ends with 22 markers, most of them between M3 signal
+  wires and the spine's VSS via stacks. Its GDS waits for the partition's.
 - The ECO stage (`make part-eco`, `make top-eco`, `flow/lib/eco.tcl`) is written but has not run to its end on a
   routed database.
 - Flat timing at global route (`runs/flat_timing.rst`) misses hold by up to 65.1 ps from the partitions into
