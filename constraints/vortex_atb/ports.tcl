@@ -63,3 +63,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 # synchronizer releases its output on its own clock edge
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]
+# each reset is launched on its own clock outside the cluster, so that check_setup finds every input
+# constrained; the maximum delay above then sets its recovery bound
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$bus_outside 0 [get_ports hresetn]

@@ -63,8 +63,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/atb_part/grt_pre.tcl
 # the tracks that the global grid counts as used by pin shapes
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # route1 reached 9 violations at iteration 8 and spent 1.5 h of stubborn-tile iterations on
-# 8 it could not fix; what is left after iteration 16 goes to the ECO stage's router
-export DETAILED_ROUTE_END_ITERATION = 16
+# 8 it could not fix; route2 took 25 to 30 minutes an iteration at the spine pin block and had
+# 3,053 markers after iteration 4, so the route ends after iteration 4 and what is left goes to
+# the ECO stage's router
+export DETAILED_ROUTE_END_ITERATION = 5
 
 # finish
 export GDS_ALLOW_EMPTY  = fakeram.*

@@ -165,7 +165,7 @@ if {$count > 0} {
   set stage_delay [expr {abs($shift - $residual) / $count}]
   set extra [expr {$stage_delay > 0 ? max(-$count, $sign * int(round($residual / $stage_delay))) : 0}]
   if {$extra > 0} {
-    set last [$block findNet ${prefix}_[expr {$count - 1}]]
+    set last [$block findNet ${prefix}_[expr {$count - 1}]_clock]
     set box [[$block findInst ${prefix}_0] getBBox]
     delay_line ${prefix}_extra $last [$last getITerms] $extra [$box xMin] [$box yMin]
   } elseif {$extra < 0} {
@@ -184,6 +184,57 @@ set partitions [mean [pin_arrivals $::partition_clock_pins]]
 set top [top_mean]
 utl::info FLW 64 [format "partition pins %.1f ps, their registers %.1f ps, top registers %.1f ps, offset %.1f ps" \
   $partitions [expr {$partitions + $middle}] $top [expr {$top - $partitions - $middle}]]
+
+# hclk against clk_core
+# the two clocks are asynchronous in use, but in shift both ports carry the tester clock, and the
+# chains, the bridge's handshake and the AHB ports are then timed across both trees; the hclk tree
+# was 0.57 ns shorter than the top's clk_core registers, which wait for the partitions' own, and
+# missed hold by 513 ps in shift at global route. A delay line at the hclk root lands its
+# registers with the top's clk_core registers at the slow corner; in func the crossings are timed
+# without clock latency and the ports from the hclk registers' own mean, so neither moves
+proc clock_mean {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    set sum [expr {$sum + [arrival $pin]}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 67 "no register on $clock"
+  }
+  return [expr {$sum / $count}]
+}
+set bus_port [$block findBTerm hclk]
+set bus_root [$bus_port getNet]
+set bus_box [$bus_port getBBox]
+set bus_x [expr {([$bus_box xMin] + [$bus_box xMax]) / 2}]
+set bus_y [expr {[$bus_box yMax] + 4 * $units}]
+set bus_gap [expr {[top_mean] - [clock_mean hclk]}]
+utl::info FLW 66 [format "hclk registers %.1f ps, top clk_core registers %.1f ps before the hclk delay line" \
+  [clock_mean hclk] [top_mean]]
+if {$bus_gap > $per_stage / 2} {
+  set bus_count [expr {int(round($bus_gap / $per_stage))}]
+  delay_line hclk_delay $bus_root [$bus_root getITerms] $bus_count $bus_x $bus_y
+  estimate_parasitics -placement
+  set residual [expr {[top_mean] - [clock_mean hclk]}]
+  set stage_delay [expr {($bus_gap - $residual) / $bus_count}]
+  set extra [expr {$stage_delay > 0 ? int(round($residual / $stage_delay)) : 0}]
+  if {$extra > 0} {
+    set last [$block findNet hclk_delay_[expr {$bus_count - 1}]_clock]
+    delay_line hclk_delay_extra $last [$last getITerms] $extra $bus_x $bus_y
+  } elseif {$extra < 0} {
+    set names {}
+    for {set index [expr {max(0, $bus_count + $extra)}]} {$index < $bus_count} {incr index} {
+      lappend names hclk_delay_$index
+    }
+    remove_buffers {*}$names
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  utl::info FLW 68 [format "hclk delay line: %d stages of %.1f ps, then %+d; hclk registers %.1f ps, top clk_core registers %.1f ps" \
+    $bus_count $stage_delay $extra [clock_mean hclk] [top_mean]]
+}
 
 source $::env(FLOW_DIR)/vortex_atb/scan_restitch.tcl
 global_connect
