@@ -24,39 +24,34 @@ proc serpentine {items strip} {
   return $order
 }
 
-proc port_side {block name} {
-  # the iterm or bterm that a chain end connects to, past any port buffers
-  set bterm [$block findBTerm $name]
-  set net [$bterm getNet]
-  if {[$bterm getIoType] eq "INPUT"} {
-    while 1 {
-      set next NULL
-      foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
-          set next [[[$iterm getInst] findITerm Y] getNet]
-        }
-      }
-      if {$next eq "NULL"} {
-        return $net
-      }
-      set net $next
-    }
-  }
-  set sink $bterm
+proc chain_head {block name} {
+  # the net that feeds a chain's first flop, past the input's port buffers
+  set net [[$block findBTerm $name] getNet]
   while 1 {
-    set driver NULL
+    set next NULL
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
       }
     }
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return $sink
+    if {$next eq "NULL"} {
+      return $net
     }
-    set sink [[$driver getInst] findITerm A]
-    set net [$sink getNet]
+    set net $next
   }
+}
+
+proc chain_tail {block chain} {
+  # the input of the buffer that scan_stitch.tcl put between the last flop and the port; walking
+  # back from the port instead reached buffers that the repair shares with functional loads, and
+  # moved those loads to the new last flop
+  set buffer [$block findInst "scan_out_driver_$chain"]
+  if {$buffer eq "NULL"} {
+    utl::error FLW 35 "no scan_out_driver_$chain at the end of chain $chain"
+  }
+  $buffer setDoNotTouch 0
+  return [$buffer findITerm A]
 }
 
 # flops by leaf
@@ -95,8 +90,8 @@ foreach group [serpentine $groups $strip] {
 set heads {}
 set tails {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  lappend heads [port_side $block "scan_in\[$chain\]"]
-  lappend tails [port_side $block "scan_out\[$chain\]"]
+  lappend heads [chain_head $block "scan_in\[$chain\]"]
+  lappend tails [chain_tail $block $chain]
 }
 foreach inst $flops {
   [$inst findITerm SI] disconnect
@@ -113,7 +108,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
+  # the port's buffer follows the new last flop, since left at the old one it doubled the wire
+  # to the port (-243 ps at scan_out[7] after the tree)
+  set driver [[lindex $tails $chain] getInst]
   [lindex $tails $chain] connect $previous
+  $driver setLocation {*}[[lindex $members end] getLocation]
+  $driver setDoNotTouch 1
   utl::info FLW 33 "scan chain $chain: [llength $members] flops on [dict size $leaves] leaves"
 }
 

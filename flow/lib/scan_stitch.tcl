@@ -76,7 +76,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     odb::dbInst_destroy [$driver getInst]
     odb::dbNet_destroy $net
   }
-  $sink connect $previous
+  # the last flop drives the port through a buffer of its own, so that the port's net never
+  # carries the flop's functional loads, which the repair below would buffer together with it
+  set last [lindex $members end 2]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_out_driver_$chain"]
+  [$buffer findITerm A] connect $previous
+  set port_side [odb::dbNet_create $block "scan_out_driver_${chain}_net"]
+  [$buffer findITerm Y] connect $port_side
+  $sink connect $port_side
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   utl::info FLW 32 "scan chain $chain: [llength $members] flops"
 }
 
