@@ -1,7 +1,9 @@
 # ECO on a routed level: the last timing repairs, and the nets that the main route left with
 # markers, in a folder of its own (LEVEL/eco); the flow's final report and GDS then run there,
 # and the level's final.odb, final.gds, final.spef and final.v become the ECO's
-ECO_ROUTE_END_ITERATION ?= 24
+# the main routes' passes after iteration 4 removed few markers (the partition's 3,527 to 3,300 in
+# route3, the cluster's 22 to 22 in 50-minute passes), so the ECO's router stops after iteration 4 too
+ECO_ROUTE_END_ITERATION ?= 5
 .PHONY: part-eco top-eco eco-run
 
 part-eco: part-final
@@ -27,7 +29,7 @@ eco-run:
 	cp $(ECO_LEVEL)/6_final.sdc $(ECO_LEVEL)/eco/eco_in.sdc
 	cp $(ECO_LEVEL)/6_final.sdc $(ECO_LEVEL)/eco/5_route.sdc
 	cp $(ECO_LEVEL)/6_final.spef $(ECO_LEVEL)/eco/eco_in.spef
-	$(ECO_ORFS) ECO_DRC_REPORT=$(CURDIR)/$(ECO_LEVEL)/reports/5_route_drc.rpt \
+	$(ECO_ORFS) ECO_SETUP_ARGS="$(if $(filter top,$(ECO_FLOW)),,-skip_buffer_removal)" ECO_DRC_REPORT=$(CURDIR)/$(ECO_LEVEL)/reports/5_route_drc.rpt \
 	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	  RUN_LOG_NAME_STEM=eco run
 	grep -q '^eco: done' $(ECO_LEVEL)/eco/logs/eco.log

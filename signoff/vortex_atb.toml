@@ -1,6 +1,10 @@
 include = "signoff/vortex_atb.limits.toml"
 design = "design.json"
 
+# the partition's views: its own build by default, or a kept copy (-D partition=FOLDER)
+[vars]
+partition = "build/flow/atb_part"
+
 [files]
 synth = "build/flow/vortex_atb/synth.v"
 odb = "build/flow/vortex_atb/final.odb"
@@ -17,9 +21,9 @@ sdc = ["constraints/vortex_atb/shift.sdc"]
 # hardened partition, four copies
 [[macro]]
 name = "atb_part"
-lef = "build/flow/atb_part/atb_part.lef"
-gds = "build/flow/atb_part/final.gds"
-lib = { slow = "build/flow/atb_part/atb_part_SS.lib", typical = "build/flow/atb_part/atb_part_TT.lib", fast = "build/flow/atb_part/atb_part_FF.lib" }
+lef = "$partition/atb_part.lef"
+gds = "$partition/final.gds"
+lib = { slow = "$partition/atb_part_SS.lib", typical = "$partition/atb_part_TT.lib", fast = "$partition/atb_part_FF.lib" }
 
 # memories inside the partition
 [[macro]]

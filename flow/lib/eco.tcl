@@ -17,6 +17,16 @@ proc eco_report {label} {
   report_tns
 }
 
+# the global route starts its incremental mode first, so that it routes what the repair changes, and
+# the repair then estimates the nets that it adds or changes from placement while every other net
+# keeps its extracted parasitics. In the partition, buffer removal then stopped repair_timing on a
+# net whose guides no longer reached its pins (RSZ-0074, 'found route to 1 pins, expected 48'), and
+# crashed in the global router's pin lookup without the incremental mode, so the partition's ECO
+# repairs without removing buffers (ECO_SETUP_ARGS)
+remove_fillers
+global_route -start_incremental
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_in.spef
 }
@@ -47,9 +57,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+set setup_args [expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : {}}]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose {*}$setup_args
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set changed {}
 foreach inst [$block getInsts] {
@@ -85,11 +94,11 @@ foreach net [lsort -unique $touched] {
     incr destroyed
   }
 }
-puts "eco: wires of $destroyed nets destroyed"
+puts "eco: wires of $destroyed nets destroyed (the repair has already taken the wires off the nets that it changed)"
 global_route -end_incremental
 global_connect
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
