@@ -260,8 +260,8 @@ Findings of the first full pass
        router could not clear 8 such markers in 56 iterations.
      - moderate
      - Fixed in the floorplan: 0.54 um between stacked memories.
-     - Not yet seen: the detailed route of run route2 had not ended
-       (``runs/atb_part_route.rst``).
+     - Detailed route of run route3 (``runs/atb_part_route.rst``), whose
+       markers all lie at the spine pin block and none at a memory.
    * - 2
      - The scan port budgets of 40% of the period cannot hold behind the
        lockup latches at the partition edges, which pass data half a cycle
@@ -286,9 +286,12 @@ Findings of the first full pass
        by several hundred picoseconds, and hold between them missed by
        435 ps at global route.
      - serious
-     - Open. Balance the ``hclk`` tree to ``clk_core`` in shift, or add
-       lockup latches on every crossing path of the chains.
-     - Flat timing (``runs/flat_timing.rst``).
+     - Fixed in the cluster's clock tree (``flow/vortex_atb/cts_post.tcl``):
+       a delay line at the ``hclk`` root lands its registers with the top's
+       ``clk_core`` registers at SS (30 stages, 34.5 ps apart in run
+       top-route4).
+     - The cluster's sign-off run in shift, and flat timing
+       (``runs/flat_timing.rst``).
    * - 5
      - The partitions' clock pins arrive outside the 160 to 220 ps window
        at SS that the partition constraints assume (north copies 109 to
@@ -302,10 +305,12 @@ Findings of the first full pass
        tree, and their hold buffers crowd the spine pin block, where the
        first global route of route2 overflowed 87 cells.
      - moderate
-     - Less derating of M4 and M6 at global route (route2). A partition
-       tree that reaches the pin registers later, or minimum port delays
-       from the top's real tree, would remove most of these buffers.
-     - Global route of route2 (``runs/atb_part_route.rst``).
+     - Less derating of M4 and M6 at global route (route2). The HB delay
+       cells cut the hold cells from 4,767 to 1,730 in a trial at global
+       route, but left the pin block as full (row 8), so the trial's
+       change was not kept.
+     - Global routes of route2, route3 and the route4 trial
+       (``runs/atb_part_route.rst``).
    * - 7
      - In the cluster's spine, M3 signal wires break spacing to the VSS via
        stacks that join the M2 rails to the M7 straps; 22 markers stayed
@@ -315,3 +320,44 @@ Findings of the first full pass
        M2 to M7 stacks need a cut pitch or an offset that leaves M3 tracks
        free.
      - Detailed route of the cluster (``runs/vortex_atb_route.rst``).
+   * - 8
+     - The partition's detailed route leaves 3,300 markers (route3), every
+       one of them in the spine pin block, where the port registers, port
+       buffers and hold cells fill 82% to 92% of the area against about
+       60% elsewhere. The global route counts no overflow there.
+     - serious
+     - Open. The next partition run needs a lower placement density at the
+       pin block, or the operand and result pins spread over more of the
+       spine edge, which moves the cluster's pins too.
+     - The partition's sign-off run (routing, drc and lvs groups).
+   * - 9
+     - The scan restitching after the partition's tree walked back from each
+       ``scan_out`` through every buffer to the last flop and moved that
+       buffer's input to the new last flop. On two chains the buffer also fed
+       functional logic, which the repair at placement had hung on the
+       port's net, so 141 registers computed from the wrong flop and the
+       final netlist failed every testbench run.
+     - serious
+     - Fixed in ``flow/lib/scan_stitch.tcl`` and
+       ``flow/lib/scan_restitch.tcl``: each chain ends on a buffer of its own
+       (``scan_out_driver_N``, kept from repair), whose input alone the
+       restitching moves. Run route5 carries the fix.
+     - Sign-off's equiv, rtl and gatesim checks of the partition.
+   * - 10
+     - The ECO's timing repair on the routed partition stopped on a net
+       whose guides no longer reached its pins (RSZ-0074), and crashed in
+       the global router without incremental mode, both in buffer removal.
+     - moderate
+     - Worked round in ``flow/lib/eco.tcl``: the partition's ECO repairs
+       without buffer removal. The cluster's ECO is unchanged.
+     - The ECO stage (``runs/eco.rst``).
+   * - 11
+     - The cluster's SPEF refers to the scan input buffers
+       (``scan_in[N]_buffer``) by names that OpenSTA does not find again
+       (44 warnings, STA-1650), so the parasitics at their pins are not
+       read.
+     - moderate
+     - Open. The buffers need names without brackets
+       (``flow/vortex_atb/scan.tcl``).
+     - The cluster's final report and flat timing.
+

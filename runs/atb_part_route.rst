@@ -129,3 +129,72 @@ The global route counted no overflow, but the markers show that its capacity at 
 optimistic once M4 and M6 were derated to 0.05 and 0.10. The next run must remove the cause rather than the
 derating: fewer hold buffers at the operand port registers (design review, Findings of the first full pass, row 6)
 and less cell density in the Q/dO window.
+
+Route3
+------
+
+Route3 is route2's flow on a new machine (RTL 32070b3, commit 3436130, ``make part-views NUM_CORES=8``), with the
+detailed route ending after iteration 4 (``DETAILED_ROUTE_END_ITERATION = 5``). It is the partition that the
+cluster of run top-route4 holds and that the sign-off run of this record judged.
+
+=====================================  ==================  ==================
+figure                                 route2              route3
+=====================================  ==================  ==================
+placed setup WNS (SS)                  -4.3 ps             -2.5 ps
+hold endpoints after the tree          1,546 (-115.3 ps)   1,247 (-82.6 ps)
+hold cells after the tree              4,025               4,137
+setup / hold after the tree            not recorded        -28.4 / -4.1 ps
+global route overflow                  0                   0
+setup / hold after repair at GRT       +5.1 / +8.0 ps      -23.4 / -3.5 ps
+hold cells after repair at GRT         4,076               4,767
+markers after iteration 4              3,053               3,527
+markers at the end of the route        not reached         3,300
+=====================================  ==================  ==================
+
+The stage times at eight threads were 26 s for the floorplan, 313 s for placement, 221 s for the tree, 774 s
+for the global route and 5,557 s for the detailed route. The setup miss left at global route is two scan paths
+into ``scan_out[0]``. The global route used 37.3% of the partition's capacity::
+
+  M2              364038        158455           43.53%             0 /  0 /  0
+  M3              480874        303310           63.07%             0 /  0 /  0
+  M4              466013        114225           24.51%             0 /  0 /  0
+  M5              446394        199027           44.59%             0 /  0 /  0
+  Total          2288103        853836           37.32%             0 /  0 /  0
+
+The detailed route went 27,553, 8,161, 7,095, 3,933 and 3,527 markers in iterations 0 to 4 and ended with
+3,300::
+
+  Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6
+  Short              391     38    276      4    239      8     53      2     16
+  eolKeepOut         324      0    366      0    476      0    195      0     36
+
+Every one of the 3,300 lies in the spine pin block, between x = 110 and 130 um and y = 80 and 120 um, and 1,670
+of them in the 10 um square at x = 120 to 130 um, y = 90 to 100 um. The placement there is 82% to 92% full
+(cell area per 10 um square, with the hold cells), against about 60% over the rest of the logic, and the 4,767
+hold cells are densest there too (up to 366 in one square). The cause is the cell density at the pins, not the
+global route's capacity, which counted no overflow.
+
+Trial route4: the HB delay cells
+--------------------------------
+
+The platform's ``*xp*`` pattern in ``DONT_USE_CELLS`` also bars the HB delay cells (HB1xp67 to HB4xp67). A
+trial run in a scratch folder (``build/r4``) freed them for the partition's layout only, with the rest of the flow
+as in route3, and was taken to global route:
+
+=====================================  ==================  ==================
+figure                                 route3              route4 trial
+=====================================  ==================  ==================
+hold cells after the tree              4,137               1,463
+setup / hold after the tree            -28.4 / -4.1 ps     -55.0 / +0.8 ps
+hold cells after repair at GRT         4,767               1,730
+cells at global route                  61,085              57,989
+global route demand                    853,836             799,119
+setup / hold after repair at GRT       -23.4 / -3.5 ps     -23.5 / -7.9 ps
+cell area at the pin block             82% to 92%          82% to 89%
+=====================================  ==================  ==================
+
+The delay cells took 3,000 cells and 6% of the routing demand away, but the pin block stayed almost as full,
+because the port registers and port buffers fill it without the hold cells. The trial was stopped before its
+detailed route, and its change to the Makefile was not kept. The next partition run needs room at the pin
+block itself: a lower placement density there, or the operand and result pins spread over more of the spine
+edge, which moves the cluster's pins as well.

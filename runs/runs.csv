@@ -15,3 +15,6 @@ atb_part route2 first global route (M4 0.15),route2-grt1,baea4a9,global route,,,
 atb_part route2 global route and repair (M4 0.05 and M6 0.10),route2,8613cc3,global route,5.1,0.0,8.0,0,,,
 vortex_atb with the new grid on interim partition views (route1 global route),top-route2,baea4a9,global route,,,15.0,0,22 after iteration 4 (stopped),,
 vortex_atb route2 detailed route ending after iteration 4,top-route3,f8ffd11,detailed route,,,,0,22,,
+atb_part route2's flow on a new machine with the detailed route ending after iteration 4,route3,3436130,detailed route,-23.4,-2.19,-3.5,0,3300,7915.0,
+atb_part route3 with the HB delay cells freed (Makefile change not kept),route4,working tree,global route,-23.5,-2.10,-7.9,0,not routed,,
+vortex_atb on views of partition route3's tree with the hclk delay line,top-route4,3436130,detailed route,13.6,,15.0,0,14,,

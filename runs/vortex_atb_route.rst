@@ -133,3 +133,38 @@ again with detailed routing ending after iteration 4 (``DETAILED_ROUTE_END_ITERA
 go to the ECO stage, which reroutes every net that the route's report names. The second route ran the same five
 iterations in 2 h 18 min (8,291 s for the stage, beside the partition's route) and wrote ``5_route.odb`` with the
 same 22 markers and 385,893 um of signal wire. The cluster's GDS waits for the partition's.
+
+Run top-route4 (views of partition route3's tree)
+-------------------------------------------------
+
+The cluster was laid out again on a new machine (``make top-route NUM_CORES=6``, commit 3436130) with partition
+views written from the clock-tree database of partition run route3, in a session a corner. The tree now also
+balances ``hclk`` against the top's ``clk_core`` registers (design review, Findings of the first full pass,
+row 4). An earlier tree of the same run without that delay line missed hold in shift by 513 ps at global
+route, from ``u_bridge.req`` into ``u_regfile.u_req_sync.meta``, where the ``hclk`` registers were clocked at
+63 ps and the core registers at 636 ps. The tree's own report::
+
+  [INFO FLW-0064] partition pins 239.4 ps, their registers 612.2 ps, top registers 623.6 ps, offset 11.4 ps
+  [INFO FLW-0066] hclk registers 72.0 ps, top clk_core registers 623.6 ps before the hclk delay line
+  [INFO FLW-0068] hclk delay line: 28 stages of 18.7 ps, then +2; hclk registers 672.7 ps, top clk_core registers 638.2 ps
+
+The correction stage overshot, since legalization spread the line, so the ``hclk`` registers sit 34.5 ps after
+the core registers at SS.
+
+=====================================  ======================
+figure                                 top-route4
+=====================================  ======================
+hold endpoints after the tree          1,293
+hold buffers after the tree            2,210
+setup / hold after the tree            +13.2 / +15.0 ps
+global route overflow                  0 (21.4% of capacity)
+hold buffers at global route           378
+setup / hold after repair at GRT       +13.6 / +15.0 ps
+detailed route markers, iterations     13,496, 1,449, 920, 39, 14
+detailed route                         3,862 s at six threads
+markers at the end                     14, all M3 metal spacing
+=====================================  ======================
+
+The 14 markers are M3 spacing in the spine, of the kind that run top-route3 left (row 7 of the findings).
+``make top-final`` then merged partition route3's GDS. The flow's own drop analysis reported 1.87% on VDD and
+2.67% on VSS, with its own sources and power; sign-off's IR check is the one that counts.
