@@ -13,7 +13,7 @@ read_spef $::env(SPEF)
 write_timing_model -library_name [file rootname [file tail $::env(LIB)]] $::env(LIB)
 
 # the hand-off constraints, with the port delays resolved against the built tree
-if {[info exists ::env(SDC_OUT)]} {
+if {[info exists ::env(SDC_OUT)] && $::env(SDC_OUT) ne ""} {
   unset ::timing_view
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
