@@ -23,7 +23,15 @@ that the cluster was laid out with::
 The 741 hold misses appear with the final views and the extracted parasitics, against +15.0 ps of hold on the
 interim views at global route. Hold repair ended at -31.2 ps
 (``u_reduce.g_part[0].u_fifo.g_entry[2].value[99]``, a scan input) with RSZ-0064. The rerouting of the changed
-nets started at 1,677 markers after its first iteration.
+nets went from 1,677 markers after its first iteration to 563 after its second, and the third stopped after about 44
+minutes of routing on a pin that had lost its access points::
+
+  [ERROR DRT-1231] Pin u_reduce.g_part\[0\].u_fifo.g_entry\[1\].value\[14\]$_DFF_P_/SE does not have access point
+
+The pin is the scan enable of a FIFO register beside the new hold buffers, on a net that the ECO did not
+touch. The ECO wrote no database, so the cluster's ``final.*`` files and its sign-off run are those of
+``make top-final``, without the ECO. The next round must take the wires off the nets of such pins too and
+route again.
 
 The partition (route3)
 ----------------------

@@ -41,10 +41,11 @@ cts         partition ``4_cts.odb`` of 06:25, top ``4_cts.odb``   propagated  fa
             of 07:43, placement parasitics                                    the partitions' clock stubs, setup, hold
 grt         partition ``5_1_grt.odb`` of 08:09, top               propagated  fails: the same
             ``5_1_grt.odb`` of 08:00, global-route parasitics
-final       routed netlists and SPEF of both levels               propagated  not run, the files do not exist yet
+final       routed netlists and SPEF of top-route4 and route3     propagated  fails: hold across the partition edge,
+                                                                              setup inside the partitions, clock window
 ==========  ====================================================  ==========  ========================================
 
-Every run is of the working tree after commit cab10f1, whose top constraints were being changed meanwhile
+The place, cts and grt runs are of the working tree after commit cab10f1, whose top constraints were changed meanwhile
 (the func SS session of the place run read a version with one unmatched scan port, and seven scan inputs of
 top flops were then unconstrained; the other sessions read later versions without either).
 
@@ -161,12 +162,55 @@ The top's hold repair, which sees the partitions through their timing views, lef
 repaired from the flat timing, or by moving the top's tree against the partitions' pins. In shift mode the
 misses between the top's ``hclk`` and ``clk_core`` trees remain (-435.4 ps at SS).
 
+Final run
+---------
+
+``make flat-timing FLAT_JOBS=1`` on the routed netlists and SPEF of cluster run top-route4 (``make top-final``,
+without an ECO) and partition run route3, read with ``FLAT_PART_NETLIST`` and ``FLAT_PART_SPEF`` from a kept
+copy of route3's ``final.v`` and ``final.spef`` (output in ``build/figures/flat_top4_route3``). Every driver with
+loads was fully annotated.
+
+=============  ==================  ==================  ==================  ==================
+figure         func, slow          func, fast          shift, slow         shift, fast
+=============  ==================  ==================  ==================  ==================
+setup WNS      -22.6 ps (64)       +164.4 ps           +456.4 ps           +713.5 ps
+setup TNS      -656.0 ps           0                   0                   0
+hold WNS       -25.2 ps (49)       -13.5 ps (39)       -48.5 ps (72)       -19.8 ps (69)
+hold TNS       -381.7 ps           -202.1 ps           -588.2 ps           -349.6 ps
+=============  ==================  ==================  ==================  ==================
+
+The setup misses at SS lie inside the partitions, from the dot array's second tree level into the accumulate
+adders (``u_part_nw/u_dot_array.mid_sum[11]`` into ``u_acc_rmw.g_adder[2].u_add.total_q[24]``, -22.6 ps in every
+copy). The hold misses in func are the partitions' result registers into the top's dQ FIFO
+(``u_part_ne/u_result.out_data[110]`` into ``u_reduce.g_part[2].u_fifo.g_entry[3].value[110]``, -25.2 ps at SS
+and -13.5 ps at FF), as in the global-route run. The crossings at SS:
+
+==========================  ==============  ==============
+direction                   setup           hold
+==========================  ==============  ==============
+top into a north copy       +21.4 ps        +64.9 ps
+top into a south copy       +12.6 ps        +281.7 ps
+north copy into the top     +123.6 ps       -25.2 ps
+south copy into the top     +257.4 ps       -20.8 ps
+north copy into south copy  +478.5 ps       +189.7 ps
+==========================  ==============  ==============
+
+The clock pins now arrive within 16 ps of each other, but after the window of the partition's constraints at
+SS (north copies 236.7 to 269.3 ps, south copies 220.4 to 253.6 ps, early to late), and the top's registers at
+600.2 ps on average against the partitions' 549.5 to 565.0 ps. At FF the pins lie within their window.
+
+In shift the ``hclk`` delay line has removed the 435 ps miss between the two trees. What is left at SS is
+-48.5 ps from ``u_regfile.ack`` (``clk_core``) into ``u_bridge.u_ack_sync.meta`` (``hclk``), because the line's
+correction left the ``hclk`` registers 34.5 ps after the core registers. The shift sessions also fail on 227
+warnings of ``check_setup`` (Warning 1521) at the register file's clock gates, whose test enable the script
+frees while ``scan_mode`` holds it at 1. The script must free that enable in a way that ``check_setup``
+accepts.
+
 Not run
 -------
 
-The final run needs the routed netlists and SPEF of both levels, and is the one that must pass. The place and
-cts runs rest on placement parasitics, and the place run on ideal clocks, so each is an estimate of the structure
-and not of the final slack.
+The flat run of the fixed partition (route5) waits for its detailed route, and the cluster's ECO did not end,
+so this run reads the cluster without it.
 
 Script revision
 ---------------

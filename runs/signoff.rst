@@ -48,3 +48,47 @@ The netlist failures have one cause, the scan restitching after the tree, which 
 one flop to another on two chains (design review, Findings of the first full pass, row 9). The routing, DRC
 and LVS failures lie in the pin block (row 8). The setup miss at the operand inputs is new with extracted
 parasitics: at global route the flow's own repair had left -23.4 ps.
+
+Cluster, run top-route4
+-----------------------
+
+``signoff run signoff/vortex_atb.toml -D partition=FOLDER`` on the cluster of run top-route4 after
+``make top-final`` (no ECO), with the partition's views and GDS taken from a kept copy of route3's final views,
+the partition that the cluster's GDS holds. Both attempts at a whole run ended without a verdict: the first
+when the machine ran out of memory beside a partition route, and the second in the drc group, whose process
+had grown to 40 GB of the machine's 47 GB when it was stopped. The groups that had ended by then:
+
+===========  ======  ===============================================================================
+check        result  figure
+===========  ======  ===============================================================================
+lock         pass
+design       pass
+bench        pass    15 of 15 runs
+coverage     pass
+gatesim      pass    22 of 22, on the synthesised and the final netlist
+size         pass
+crossings    pass
+placement    pass
+grid         pass
+corners      pass    one set of RC rules serves the slow and the fast corner (note)
+clocks       pass
+constrained  pass
+sdc          pass
+exceptions   pass
+structure    fail    28 unread inputs (the AHB address bits above 11 and the ignored burst and protection)
+parasitics   fail    16 of 47,998 loaded nets without parasitics, at the scan input buffers
+power, ir    error   the SPEF does not fit the layout (``scan_in\[0\]_buffer:Y`` not found)
+electrical   fail    4 pins over the 320 ps slew limit at SS (``scan_mode`` 443.6 ps); the eight ``scan_out``
+                     ports have no buffer
+slack        fail    hold -90.2 ps at SS in func and -87.4 ps in shift, from ``scan_in[3]`` into the
+                     scan input of ``u_reduce.g_part[0].u_fifo.g_entry[2].value[99]``; 22 to 54 endpoints
+macros       fail    the partition's LEF differs from the one that the cluster was laid out with
+equiv        fail    the partitions' 32 ``scan_in`` pins differ from the synthesised netlist, where the RTL
+                     ties them low
+rtl          fail    79 registers of the AHB bridge, ``ahb_readyout`` and ``ahb_resp`` differ from the RTL
+routing      fail    14 M3 spacing markers in the spine, against the supply via stacks
+===========  ======  ===============================================================================
+
+The shift-mode hold miss of the global-route runs between the ``hclk`` and ``clk_core`` trees (-513 ps) is gone:
+the worst shift path is now a scan input. The drc, lvs, mutants, levels and record groups were run again on
+their own (``--only``); their results follow.

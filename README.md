@@ -7,9 +7,9 @@ four-way dQ reduction. Each partition keeps one 32-key block resident with its F
 streams 16-row query tiles past it. The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the notes for chip integration are in `doc/integration.rst`.
 
-![atb_part after placement, run route2](runs/atb_part_placed.png)
+![atb_part routed, run route3, with its router markers at the spine pin block](runs/atb_part_routed.png)
 
-![vortex_atb after global route, with the four partitions' abstracts](runs/vortex_atb_placed.png)
+![vortex_atb routed, run top-route4, with the four partitions' abstracts](runs/vortex_atb_routed.png)
 
 ## Targets and measured results
 
@@ -18,7 +18,7 @@ The design is not signed off. Every figure names the run that made it; the flow 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 1.111 ns at SS with OCV | partition route2 after repair at global route: +5.1 ps setup, +8.0 ps hold at SS and FF (flow's own timing, global-route parasitics); no routed or extracted figure yet | `runs/atb_part_route.rst`, run route2 |
+| clk_core | 1.111 ns at SS with OCV | partition route3 at sign-off: -107.0 ps setup at SS (operand inputs), -3.4 ps hold at FF; cluster top-route4 at sign-off: -90.2 ps hold at SS (scan inputs into the top's FIFO); flat timing, func at SS: -22.6 ps setup inside the partitions, -25.2 ps hold from the partitions into the top | `runs/signoff.rst`, `runs/flat_timing.rst` |
 | throughput (LANES = 8) | at most 163,840 / 8 + 128 = 20,608 cycles a tile | 20,553 cycles (`FIGURE tile_cycles`) | bench run `workload`, RTL cab10f1 |
 | accumulator stalls on the ragged workload | 0 after the ECO | 96 cycles in the frozen design; no RTL ECO | bench run `ragged`, RTL cab10f1 |
 | testbench | every run passes | 11 of 11 runs pass in Verilator | sign-off `bench`, in CI |
@@ -30,35 +30,37 @@ The design is not signed off. Every figure names the run that made it; the flow 
 | SLVT share | at most 25% of cells | 1.1% (partition) and 0.4% (cluster) of cells after the clock tree | `make slvt-share` on the clock-tree netlists of route1 and the cluster (`runs/figures.rst`) |
 | cluster outline | aspect about 1.3, channels at most 10 um | 311.36 x 404.64 um, 1.30, channels 4.9 to 8.1 um | run top-floorplan, frozen |
 | partition outline | from 52% utilization | 130.68 x 193.32 um | `runs/outline.rst`, frozen |
-| static IR drop | 1.0% partition, 2.0% top | early runs before the grid change: 1.06% and 7.7%; trial grids 0.50% and 1.95% (`runs/early_ir.rst`); sign-off IR not run | `make early-ir` |
-| sign-off | SIGNOFF PASS at both levels, flat timing | not run past the checks in CI; neither level has a routed database yet |  |
+| static IR drop | 1.0% partition, 2.0% top | early runs before the grid change: 1.06% and 7.7%; trial grids 0.50% and 1.95% (`runs/early_ir.rst`); sign-off IR not run at either level (see Status) | `make early-ir` |
+| sign-off | SIGNOFF PASS at both levels, flat timing | SIGNOFF FAIL at both levels; flat timing fails | `runs/signoff.rst`, `runs/flat_timing.rst` |
 
 ## Status
 
 The RTL of both levels is complete at full size with LANES = 8 and frozen at commit 32070b3. The cluster
 testbench passes on it with every result compared bit for bit against the reference model, and coverage,
-mutants and the four-state reset check run in CI. Both levels run through scan insertion, their clock trees and
-global routing without overflow. Neither level has a finished detailed route, GDS, sign-off run or flat timing of
-extracted parasitics yet, so the design is far from sign-off. The open items of the sign-off configuration are in
+mutants and the four-state reset check run in CI. Both levels have been taken to GDS and through a full
+sign-off run, and flat timing has run on their extracted netlists, so every class of violation of the first
+pass is known. The design is far from sign-off. The open items of the sign-off configuration are in
 `signoff/pending`, and the faults found by the runs are in `doc/design_review.rst` (Findings of the first full
 pass).
 
 Known gaps:
 
-- The partition's detailed route (run route2) converges slowly at the spine pin block, where the operand port
-  registers' hold buffers crowd the pins. It is run with its iterations capped so that a routed database with its
-  markers exists for the ECO stage and sign-off; the markers left are unknown until it ends.
-- The cluster's detailed route (on interim partition views) ends with 22 markers, most of them between M3 signal
-  wires and the spine's VSS via stacks. Its GDS waits for the partition's.
-- The ECO stage (`make part-eco`, `make top-eco`, `flow/lib/eco.tcl`) is written but has not run to its end on a
-  routed database.
-- Flat timing at global route (`runs/flat_timing.rst`) misses hold by up to 65.1 ps from the partitions into
-  the top at FF and by 435 ps between the `hclk` and `clk_core` trees in shift mode, and the partitions' clock
-  pins arrive outside the window that their constraints assume.
-- Static IR drop failed in the early runs (1.06% in the partition, 7.7% at the top). Both grids were changed to
-  the trial grids that gave 0.50% and 1.95%; sign-off's IR check has not run on them.
-- The partition's `scan_in` and `scan_out` now take 65% of the period outside, for the lockup latches at its
-  edge; route2 was laid out with the earlier 40%.
+- The partition of run route3, which the cluster's GDS holds, computes wrongly. The scan restitching after its
+  clock tree moved functional loads on two chains, so sign-off's equiv, rtl and gatesim checks fail and its
+  power and IR checks could not run. The flow is fixed (commit 2af3d55), and run route5 carries the fix to global
+  route (setup -11.3 ps, hold -2.2 ps, no overflow); its detailed route has not run to its end.
+- The partition's detailed route leaves about 3,300 markers, every one of them at the spine pin block, which the
+  port registers, port buffers and hold cells fill to 82% to 92%. The partition needs more room there before it
+  can route clean.
+- The cluster's detailed route ends with 14 M3 spacing markers in the spine.
+- The ECO stage has not run to its end at either level: the cluster's stopped on a pin without access points
+  (DRT-1231), and the partition's was stopped once its netlist was found wrong (`runs/eco.rst`).
+- The cluster was laid out on views of the partition's clock tree, and misses hold on the final views by up to
+  90 ps at its scan inputs. Flat timing misses hold from the partitions' result registers into the top's dQ FIFO
+  (-25.2 ps at SS), and puts the partitions' clock pins at 220 to 269 ps at SS, after the 160 to 220 ps window
+  of the partition's constraints.
+- The cluster's SPEF names the scan input buffers in a form that OpenSTA does not read back, so sign-off's
+  parasitics, power and IR checks fail at the top.
 - The partition is about twice its planned size and the top's own logic 2.4 times, because a pipelined FP32 adder
   maps to 1,100 to 1,650 cells in this kit and the SiLU unit to about 5,900. Both stay within the size check of
   the limit files.
