@@ -198,3 +198,23 @@ because the port registers and port buffers fill it without the hold cells. The 
 detailed route, and its change to the Makefile was not kept. The next partition run needs room at the pin
 block itself: a lower placement density there, or the operand and result pins spread over more of the spine
 edge, which moves the cluster's pins as well.
+
+Route5: the restitching fault
+-----------------------------
+
+Route3's sign-off run found its final netlist wrong (``runs/signoff.rst``). The fault was traced by writing a
+netlist from each stage's database and simulating every register's next state against the synthesised netlist
+with random inputs (1,536 patterns, scan_en and scan_mode at 0): every stage up to ``3_place`` agreed, and from
+``4_1_tree`` on 87 registers differed. Between those two databases only the chain ends had moved. On chains 5
+and 6 the buffer whose input the restitching moved also fed functional logic (``wire12760`` and ``wire12769``),
+which the repair at placement had hung on the port's net, and a SAT miter of the 141 registers that sign-off
+listed proved every one of them different after the tree and equal before it. With the two pins put back on
+their old flops, the miter proved all 141 equal.
+
+Route5 (commit 2af3d55, ``make part-route NUM_CORES=8``) ends each chain on a buffer of its own and moves only
+that buffer's input. It reached global route without overflow, at -11.3 ps of setup (two ``scan_out`` paths)
+and -2.2 ps of hold, and the same random simulation of its global-route netlist found no register that differs
+from the synthesised netlist. Its detailed route was ended once by the machine running out of memory beside
+the cluster's sign-off run, and stopped a second time to leave that run the memory. The flow checks of its placement found
+the new buffers on no supply net, since they were made after the supplies were joined, so the stitching now
+joins them, and the next partition run starts again from placement.

@@ -90,5 +90,8 @@ routing      fail    14 M3 spacing markers in the spine, against the supply via 
 ===========  ======  ===============================================================================
 
 The shift-mode hold miss of the global-route runs between the ``hclk`` and ``clk_core`` trees (-513 ps) is gone:
-the worst shift path is now a scan input. The drc, lvs, mutants, levels and record groups were run again on
-their own (``--only``); their results follow.
+the worst shift path is now a scan input. The drc, lvs, mutants, levels and record groups were then run on their
+own (``--only``, with nothing else on the machine). Mutants passed (2 of 2 items), and the drc group's process
+grew to 45 GB and was ended by the kernel again, so drc, lvs, levels and record have no result for the cluster.
+The command cannot run the cluster's drc group within this machine's memory; that item is open with a 'tool:'
+reason, and the router's own markers and the partition's drc run stand in for it.

@@ -86,8 +86,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $sink connect $port_side
   $buffer setLocation {*}[$last getLocation]
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
   utl::info FLW 32 "scan chain $chain: [llength $members] flops"
+}
+
+# supplies first, since global_connect passes a dont_touch instance by
+global_connect
+for {set chain 0} {$chain < $chains} {incr chain} {
+  [$block findInst "scan_out_driver_$chain"] setDoNotTouch 1
 }
 
 # scan enable and mode trees: both ports are held by case analysis in the functional

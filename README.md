@@ -31,15 +31,15 @@ The design is not signed off. Every figure names the run that made it; the flow 
 | cluster outline | aspect about 1.3, channels at most 10 um | 311.36 x 404.64 um, 1.30, channels 4.9 to 8.1 um | run top-floorplan, frozen |
 | partition outline | from 52% utilization | 130.68 x 193.32 um | `runs/outline.rst`, frozen |
 | static IR drop | 1.0% partition, 2.0% top | early runs before the grid change: 1.06% and 7.7%; trial grids 0.50% and 1.95% (`runs/early_ir.rst`); sign-off IR not run at either level (see Status) | `make early-ir` |
-| sign-off | SIGNOFF PASS at both levels, flat timing | SIGNOFF FAIL at both levels; flat timing fails | `runs/signoff.rst`, `runs/flat_timing.rst` |
+| sign-off | SIGNOFF PASS at both levels, flat timing | partition route3: SIGNOFF FAIL; cluster top-route4: no verdict, since both runs ran out of memory in the drc group, after 10 failing groups; flat timing fails | `runs/signoff.rst`, `runs/flat_timing.rst` |
 
 ## Status
 
 The RTL of both levels is complete at full size with LANES = 8 and frozen at commit 32070b3. The cluster
 testbench passes on it with every result compared bit for bit against the reference model, and coverage,
-mutants and the four-state reset check run in CI. Both levels have been taken to GDS and through a full
-sign-off run, and flat timing has run on their extracted netlists, so every class of violation of the first
-pass is known. The design is far from sign-off. The open items of the sign-off configuration are in
+mutants and the four-state reset check run in CI. Both levels have been taken to GDS and through a
+sign-off run in both modes, and flat timing has run on their extracted netlists. The partition's run is whole;
+the cluster's ran every group but drc, lvs, levels and record, which this machine's memory could not hold. The design is far from sign-off. The open items of the sign-off configuration are in
 `signoff/pending`, and the faults found by the runs are in `doc/design_review.rst` (Findings of the first full
 pass).
 
@@ -47,8 +47,10 @@ Known gaps:
 
 - The partition of run route3, which the cluster's GDS holds, computes wrongly. The scan restitching after its
   clock tree moved functional loads on two chains, so sign-off's equiv, rtl and gatesim checks fail and its
-  power and IR checks could not run. The flow is fixed (commit 2af3d55), and run route5 carries the fix to global
-  route (setup -11.3 ps, hold -2.2 ps, no overflow); its detailed route has not run to its end.
+  power and IR checks could not run. The flow is fixed (commit 2af3d55), and run route5 carried the fix to global
+  route (setup -11.3 ps, hold -2.2 ps, no overflow, no register different from synthesis in a random simulation);
+  its detailed route has not run to its end, and the next partition run starts again from placement, since the
+  new chain-end buffers now join the supplies there.
 - The partition's detailed route leaves about 3,300 markers, every one of them at the spine pin block, which the
   port registers, port buffers and hold cells fill to 82% to 92%. The partition needs more room there before it
   can route clean.
@@ -61,6 +63,9 @@ Known gaps:
   of the partition's constraints.
 - The cluster's SPEF names the scan input buffers in a form that OpenSTA does not read back, so sign-off's
   parasitics, power and IR checks fail at the top.
+- The sign-off command's drc group grows past this machine's 47 GB on the cluster's GDS, so the cluster has no
+  drc, lvs, levels or record result. The item is open in `signoff/pending` with a 'tool:' reason, and the router's
+  markers and the partition's own drc run stand in for it.
 - The partition is about twice its planned size and the top's own logic 2.4 times, because a pipelined FP32 adder
   maps to 1,100 to 1,650 cells in this kit and the SiLU unit to about 5,900. Both stay within the size check of
   the limit files.
