@@ -15,12 +15,18 @@ PART_CONFIG := flow/atb_part/config.mk
 FLOORPLAN_SCRIPTS := flow/lib/plan.tcl flow/lib/keepouts.tcl flow/lib/tapcell.tcl \
   flow/lib/scan_swap.tcl flow/atb_part/setup.tcl flow/atb_part/floorplan.tcl \
   flow/atb_part/pins.tcl flow/atb_part/pdn.tcl
-PLACE_SCRIPTS := flow/lib/scan_stitch.tcl flow/lib/place_repair.tcl
+PLACE_SCRIPTS := flow/lib/scan_stitch.tcl flow/lib/place_repair.tcl flow/atb_part/pin_block.tcl
 
 # scan flops and clock gates go in by script; DFFHQx4 has no scan twin, and
 # synthesis maps to LVT alone so that SLVT comes only from timing repair
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+# the partition's layout also takes the HB delay cells, which the *xp* pattern bars: route3's 4,767
+# hold cells packed the spine pin block, and in trial run route4 the delay cells did the same work
+# with 1,730 cells and 6% less routing demand
+PART_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+  AOI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* OAI31xp67_ASAP7* \
+  SDF* ICG* DFFHQx4_ASAP7*
 
 TOP_VERILOG ?= $(sort $(wildcard rtl/*/*.v))
 TOP_SDC := constraints/vortex_atb/func.sdc
@@ -69,17 +75,17 @@ part-floorplan: part-synth
 	$(STAGE) $(PART)/stamps/floorplan.hash $(PART)/2_floorplan.odb \
 	  $(PART)/stamps/synth.hash $(PART_CONFIG)@floorplan $(PART_CONFIG)@scan \
 	  $(FLOORPLAN_SCRIPTS) -- \
-	  $(ORFS_PART) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
+	  $(ORFS_PART) DONT_USE_CELLS="$(PART_DONT_USE)" do-floorplan
 
 part-place: part-floorplan
 	$(STAGE) $(PART)/stamps/place.hash $(PART)/3_place.odb \
 	  $(PART)/stamps/floorplan.hash $(PART_CONFIG)@scan $(PART_CONFIG)@placement \
 	  $(PLACE_SCRIPTS) -- \
-	  $(ORFS_PART) DONT_USE_CELLS="$(DONT_USE)" do-place
+	  $(ORFS_PART) DONT_USE_CELLS="$(PART_DONT_USE)" do-place
 
 # from the clock tree on, repair sees the slow and the fast corner
-ORFS_PART_CORNERS = $(ORFS_PART) CORNERS="slow fast" DONT_USE_CELLS="$(DONT_USE)"
-ROUTE_SCRIPTS := flow/lib/cts_pre.tcl flow/lib/cts_post.tcl flow/lib/scan_restitch.tcl
+ORFS_PART_CORNERS = $(ORFS_PART) CORNERS="slow fast" DONT_USE_CELLS="$(PART_DONT_USE)"
+ROUTE_SCRIPTS := flow/lib/cts_pre.tcl flow/lib/cts_post.tcl flow/lib/scan_restitch.tcl flow/atb_part/pin_block.tcl
 
 part-cts: part-place
 	$(STAGE) $(PART)/stamps/cts.hash $(PART)/4_cts.odb \
@@ -88,7 +94,7 @@ part-cts: part-place
 
 part-grt: part-cts
 	$(STAGE) $(PART)/stamps/grt.hash $(PART)/5_1_grt.odb \
-	  $(PART)/stamps/cts.hash $(PART_CONFIG)@routing flow/atb_part/grt_pre.tcl -- \
+	  $(PART)/stamps/cts.hash $(PART_CONFIG)@routing flow/atb_part/grt_pre.tcl flow/atb_part/pin_block.tcl -- \
 	  $(ORFS_PART_CORNERS) do-5_1_grt
 
 part-route: part-grt

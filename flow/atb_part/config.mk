@@ -20,7 +20,10 @@ export SYNTH_HDL_FRONTEND = slang
 export CORNER           = WC
 export ASAP7_USE_VT     = LVT SLVT
 export ADDER_MAP_FILE   =
-export SYNTH_ARGS       = -noabc
+# -nofsm: the state registers keep the RTL's encoding and names, which sign-off's equiv and rtl
+# checks match register by register; recoded to one-hot, the bridge's three state bits became five
+# registers and the sequencer's phase twelve, which the rtl check listed as unmatched
+export SYNTH_ARGS       = -noabc -nofsm
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # floorplan
@@ -41,7 +44,13 @@ export SCAN_CHAINS      = 8
 
 # placement
 export PLACE_DENSITY    = 0.62
+# repair_design aims at 80% of the 320 ps slew limit: judged on placement and global-route
+# parasitics, it left 79 pins of the partition (route3) and 4 of the cluster (top-route4) over the
+# limit once sign-off extracted the routed wires
+export SLEW_MARGIN      = 20
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/lib/place_repair.tcl
+# padding at the spine pin block, applied wherever the flow's hooks legalise
+export PIN_BLOCK_TCL    = $(FLOW_DIR)/atb_part/pin_block.tcl
 
 # clock
 # timing repair waits for the tree and the port budgets that count from it

@@ -113,6 +113,10 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
+if {[info exists ::env(PIN_BLOCK_TCL)] && $::env(PIN_BLOCK_TCL) ne ""} {
+  source $::env(PIN_BLOCK_TCL)
+  pad_pin_block
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -3,6 +3,10 @@
 global_connect
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
+if {[info exists ::env(PIN_BLOCK_TCL)] && $::env(PIN_BLOCK_TCL) ne ""} {
+  source $::env(PIN_BLOCK_TCL)
+  pad_pin_block
+}
 detailed_placement
 global_connect
 estimate_parasitics -placement

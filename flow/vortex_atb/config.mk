@@ -29,7 +29,10 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/vortex_atb/canonicalize.tcl
 export CORNER           = WC
 export ASAP7_USE_VT     = LVT SLVT
 export ADDER_MAP_FILE   =
-export SYNTH_ARGS       = -noabc
+# -nofsm: the state registers keep the RTL's encoding and names, which sign-off's equiv and rtl
+# checks match register by register; recoded to one-hot, the bridge's three state bits became five
+# registers and the sequencer's phase twelve, which the rtl check listed as unmatched
+export SYNTH_ARGS       = -noabc -nofsm
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # floorplan: four copies of the partition about the spine
@@ -48,6 +51,10 @@ export SCAN_CHAINS      = 8
 
 # placement
 export PLACE_DENSITY    = 0.60
+# repair_design aims at 80% of the 320 ps slew limit: judged on placement and global-route
+# parasitics, it left 79 pins of the partition (route3) and 4 of the cluster (top-route4) over the
+# limit once sign-off extracted the routed wires
+export SLEW_MARGIN      = 20
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/lib/supplies.tcl
 
 # clock tree: timing repair waits for the tree and the port budgets that count from it
