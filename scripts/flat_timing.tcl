@@ -209,6 +209,24 @@ puts "clock gates timed with their test enable free: [llength $held]"
 check_setup -verbose > $reports/check_setup.rpt
 set text [read [open $reports/check_setup.rpt]]
 set lines [regexp -all -inline -line {^Warning.*$} $text]
+# the test enables held above are the only pins where a constraint may differ from the propagated
+# value (Warning 1521); any other warning, and 1521 at any other pin, fails
+set held_names [dict create]
+foreach pin $held {
+  dict set held_names [string map {\\ {}} [get_full_name $pin]] 1
+}
+set expected 0
+set unexpected {}
+foreach line $lines {
+  if {[regexp {^Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin (\S+)\.$} $line -> pin]
+      && [dict exists $held_names [string map {\\ {}} $pin]]} {
+    incr expected
+  } else {
+    lappend unexpected $line
+  }
+}
+puts "check_setup: $expected warnings at the clock gates' held test enables"
+set lines $unexpected
 foreach line $lines {
   fail "check_setup: $line"
 }

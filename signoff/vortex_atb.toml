@@ -41,10 +41,16 @@ lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
 model = ["tb/models/fakeram7_128x64.v"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "atb_part/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones and the top's segment is stitched to the partitions' chains after placement"
+reason = "scan flops replace the plain ones and the top's segment is stitched to the partitions' chains after placement; the RTL ties the partitions' scan inputs low and the layout drives them from the chains, which the partitions read only while scan_en is high, so the comparison holds them low as the RTL does"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_addr[12]", "ahb_addr[13]", "ahb_addr[14]", "ahb_addr[15]", "ahb_addr[16]", "ahb_addr[17]", "ahb_addr[18]", "ahb_addr[19]", "ahb_addr[20]", "ahb_addr[21]", "ahb_addr[22]", "ahb_addr[23]", "ahb_addr[24]", "ahb_addr[25]", "ahb_addr[26]", "ahb_addr[27]", "ahb_addr[28]", "ahb_addr[29]", "ahb_addr[30]", "ahb_addr[31]",
+  "ahb_trans[0]", "ahb_burst", "ahb_prot"]
+reason = "the register block decodes address bits 11:0 only, tells a transfer by HTRANS[1] alone, and ignores HBURST and HPROT, as the interface's port table says"
 
 [[allow]]
 what = "latch"

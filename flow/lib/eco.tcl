@@ -38,7 +38,10 @@ if {[info exists ::env(ECO_DRC_REPORT)] && [file exists $::env(ECO_DRC_REPORT)]}
   set handle [open $::env(ECO_DRC_REPORT)]
   foreach line [split [read $handle] "\n"] {
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet [string map {\\ {}} $name]]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
       if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $marked $net] < 0} {
         lappend marked $net
       }
@@ -70,6 +73,10 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells added or resized"
 eco_report "after repair (new nets without parasitics; the final report extracts)"
+if {[info exists ::env(PIN_BLOCK_TCL)] && $::env(PIN_BLOCK_TCL) ne ""} {
+  source $::env(PIN_BLOCK_TCL)
+  pad_pin_block
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -77,29 +84,125 @@ foreach inst [$block getInsts] {
   }
 }
 
-# wires of the touched and the marked nets go, and the router lays them again
-set touched $marked
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend touched $net
+# wires of the touched and the marked nets go, and the router lays them again. A pin beside a new
+# or moved cell can lose its access points though its own net was not touched, and the router then
+# stops ten minutes or more in with DRT-1231: so the nets of every cell that stands within a site
+# row of a changed cell go too.
+proc eco_neighbours {changed halo_x halo_y} {
+  set block [ord::get_db_block]
+  set hx [um_to_dbu_eco $halo_x]
+  set hy [um_to_dbu_eco $halo_y]
+  set boxes {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $hx}] [expr {[$box yMin] - $hy}] \
+                        [expr {[$box xMax] + $hx}] [expr {[$box yMax] + $hy}]]
+  }
+  # a grid of 10 um buckets keeps the search linear
+  set bucket [um_to_dbu_eco 10.0]
+  set grid [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+      for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+        dict lappend grid "$bx,$by" $box
+      }
     }
   }
-}
-set destroyed 0
-foreach net [lsort -unique $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set key "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]"
+    if {![dict exists $grid $key]} {
+      continue
+    }
+    foreach near [dict get $grid $key] {
+      lassign $near x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        lappend found $inst
+        break
+      }
+    }
   }
+  return $found
 }
-puts "eco: wires of $destroyed nets destroyed (the repair has already taken the wires off the nets that it changed)"
+
+proc um_to_dbu_eco {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc destroy_wires {nets} {
+  set destroyed 0
+  foreach net [lsort -unique $nets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
+proc inst_nets {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+set neighbours [eco_neighbours $changed 0.6 0.3]
+set touched [concat $marked [inst_nets $changed] [inst_nets $neighbours]]
+set destroyed [destroy_wires $touched]
+puts "eco: wires of $destroyed nets destroyed, on [llength $changed] changed cells, [llength $neighbours] cells beside them and [llength $marked] marked nets (the repair has already taken the wires off the nets that it changed)"
 global_route -end_incremental
 global_connect
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+
+# should a pin still have no access point, the router names it in the log: its instance's nets go
+# too and the route runs again, at most twice
+set log_file [expr {[info exists ::env(LOG_DIR)] ? "$::env(LOG_DIR)/eco.log" : ""}]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+                 -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1} message]} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || $attempt >= 3} {
+    error "eco: detailed route failed on attempt $attempt: $message"
+  }
+  set pins {}
+  if {$log_file ne "" && [file exists $log_file]} {
+    set handle [open $log_file]
+    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]] {
+      lappend pins $pin
+    }
+    close $handle
+  }
+  set insts {}
+  foreach pin [lsort -unique $pins] {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst ne "NULL"} {
+      lappend insts $inst
+    }
+  }
+  if {[llength $insts] == 0} {
+    error "eco: DRT-1231 on attempt $attempt, and no pin of it was found in $log_file"
+  }
+  set near [eco_neighbours $insts 1.2 0.6]
+  set destroyed [destroy_wires [inst_nets [concat $insts $near]]]
+  puts "eco: attempt $attempt stopped on DRT-1231 at [llength $insts] cells; wires of $destroyed more nets destroyed"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -91,7 +91,10 @@ proc scan_input {name} {
     utl::error FLW 57 "port $name already drives [llength $loads] pins"
   }
   set bterm [[ord::get_db_block] findBTerm $name]
-  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "${name}_buffer"]
+  # a bracket in a flat instance name comes out of the SPEF writer in a form that OpenSTA does
+  # not read back (STA-1650), so scan_in[3] gets scan_in_3_buffer
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
+    "[string map {[ _ ] {}} $name]_buffer"]
   [$buffer findITerm A] connect $net
   set box [$bterm getBBox]
   $buffer setLocation [$box xMin] [$box yMax]
@@ -225,13 +228,49 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[$scan_out getNet] eq "NULL"} {
     utl::error FLW 58 "port scan_out\[$chain\] has no net"
   }
-  [tied_sink $scan_out] connect $previous
+  # the port gets a buffer of its own when the tie that the RTL put on it had none
+  set sink [tied_sink $scan_out]
+  if {[string match *dbBTerm* $sink]} {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] "scan_out_${chain}_buffer"]
+    set port_side [odb::dbNet_create $block "scan_out_${chain}_port"]
+    $scan_out connect $port_side
+    [$buffer findITerm Y] connect $port_side
+    set box [$scan_out getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set sink [$buffer findITerm A]
+  }
+  $sink connect $previous
   utl::info FLW 56 "scan chain $chain: [llength $members] top flops, $latches lockup latches, [llength $partition_order] partitions"
 }
 
 # scan enable and mode trees
 # both ports are held by case analysis in the functional constraints, so the flow's own repair and
 # port buffering pass their nets by; they are buffered here with the case analysis lifted
+# each first gets a buffer at its port, since a long net from the port to the first buffer of the tree
+# left scan_mode at 443 ps of slew at SS in run top-route4
+proc input_port_buffer {name} {
+  set block [ord::get_db_block]
+  set net [port_net $name]
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    utl::error FLW 59 "port $name drives nothing"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "${name}_port_buffer"]
+  set buffered [odb::dbNet_create $block "${name}_port_buffered"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [[$block findBTerm $name] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+input_port_buffer scan_en
+input_port_buffer scan_mode
+
 set test_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_ports
 estimate_parasitics -placement
