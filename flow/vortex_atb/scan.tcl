@@ -268,13 +268,20 @@ proc input_port_buffer {name} {
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
 }
-input_port_buffer scan_en
-input_port_buffer scan_mode
-
+# the case analysis goes first: with the buffers made under it, repair_design left the buffered scan_en
+# net with all of its 7,451 loads in run top-route5
 set test_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_ports
+input_port_buffer scan_en
+input_port_buffer scan_mode
 estimate_parasitics -placement
 repair_design
+foreach name {scan_en scan_mode} {
+  set loads [llength [[$block findNet ${name}_port_buffered] getITerms]]
+  if {$loads > 256} {
+    utl::error FLW 60 "the tree behind ${name}'s port buffer was not built: $loads loads on one net"
+  }
+}
 set_case_analysis 0 $test_ports
 
 global_connect
