@@ -34,6 +34,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones and are stitched into eight chains after placement"
 
+# registers that synthesis merged with an equal one, or moved into a table's read; sign-off's rtl check
+# found no partner for them in run route6 (points.txt of its rtl folder)
+[[retimed]]
+registers = ["u_seq.history_word", "u_seq.history_bank", "u_seq.history_valid", "u_operand.g_bank*.addr",
+  "u_operand.g_bank*.ce", "u_acc_rmw.pre_valid", "u_acc_rmw.level2_valid", "u_acc_rmw.level3_valid",
+  "u_acc_rmw.key_info", "u_dot_array.tag_q", "u_dot_array.add_3*.valid_align_q", "u_silu.small_pass",
+  "u_silu.live", "u_silu.dsl_slope_q", "u_store.row_addr", "top_next_tag"]
+reason = "Yosys merges registers that always hold equal values (pre_valid[0] to [4] have no register of their own in the netlist) and moves the SiLU table's output registers into its read, so these RTL registers have no partner of their name in the netlist; what they feed rests on the check's random runs"
+
 # port budgets, derived in doc/budgets.rst
 
 # return bus, station at mid-height

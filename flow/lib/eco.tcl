@@ -60,6 +60,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# slew first: a net of 56 loads near the partition's pin block left 41 pins over the 320 ps limit after
+# the first ECO of run route6, whose repair had only timing in view
+repair_design -slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}] -verbose
 set setup_args [expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : {}}]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose {*}$setup_args
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -159,7 +162,15 @@ proc inst_nets {insts} {
 }
 
 set neighbours [eco_neighbours $changed 0.6 0.3]
-set touched [concat $marked [inst_nets $changed] [inst_nets $neighbours]]
+# the clock nets of the neighbours keep their wires: after the first ECO of run route6, which rerouted
+# them too, ten clock pins of the partition read up to 188 ps of slew against 60
+set neighbour_nets {}
+foreach net [inst_nets $neighbours] {
+  if {[$net getSigType] ne "CLOCK"} {
+    lappend neighbour_nets $net
+  }
+}
+set touched [concat $marked [inst_nets $changed] $neighbour_nets]
 set destroyed [destroy_wires $touched]
 puts "eco: wires of $destroyed nets destroyed, on [llength $changed] changed cells, [llength $neighbours] cells beside them and [llength $marked] marked nets (the repair has already taken the wires off the nets that it changed)"
 global_route -end_incremental

@@ -252,32 +252,35 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 proc input_port_buffer {name} {
   set block [ord::get_db_block]
   set net [port_net $name]
-  set loads [$net getITerms]
-  if {[llength $loads] == 0} {
+  if {[llength [$net getITerms]] == 0} {
     utl::error FLW 59 "port $name drives nothing"
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "${name}_port_buffer"]
-  set buffered [odb::dbNet_create $block "${name}_port_buffered"]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $buffered
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffered
   set box [[$block findBTerm $name] getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+    -buffer_name ${name}_port_buffer -net_name ${name}_port_buffered
 }
-# the case analysis goes first: with the buffers made under it, repair_design left the buffered scan_en
-# net with all of its 7,451 loads in run top-route5
 set test_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_ports
+estimate_parasitics -placement
+repair_design
+# the port buffers come after the trees: made first, by the database or by insert_buffer, they kept all
+# of scan_en's 7,451 loads through this repair, in the flow though not in a replay on the placed
+# database (run top-route6). The stitching and the trees have changed nets since the last estimate,
+# and insert_buffer stops on stale parasitics (EST-0104).
+estimate_parasitics -placement
 input_port_buffer scan_en
 input_port_buffer scan_mode
 estimate_parasitics -placement
 repair_design
 foreach name {scan_en scan_mode} {
-  set loads [llength [[$block findNet ${name}_port_buffered] getITerms]]
+  set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"]]
+  if {[llength $driver] != 1} {
+    utl::error FLW 61 "port $name drives [llength $driver] cells, expected its buffer alone"
+  }
+  set buffer [sta::sta_to_db_inst $driver]
+  set loads [llength [[[$buffer findITerm Y] getNet] getITerms]]
   if {$loads > 256} {
     utl::error FLW 60 "the tree behind ${name}'s port buffer was not built: $loads loads on one net"
   }
