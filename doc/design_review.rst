@@ -305,11 +305,12 @@ Findings of the first full pass
        tree, and their hold buffers crowd the spine pin block, where the
        first global route of route2 overflowed 87 cells.
      - moderate
-     - Less derating of M4 and M6 at global route (route2). The HB delay
-       cells cut the hold cells from 4,767 to 1,730 in a trial at global
-       route, but left the pin block as full (row 8), so the trial's
-       change was not kept.
-     - Global routes of route2, route3 and the route4 trial
+     - Fixed in the flow: the partition's layout takes the HB delay cells
+       (run route6: 491 hold cells after the tree, against 4,137 in
+       route3), together with the pin block's padding (row 8). The operand
+       inputs still carry up to four delay cells, and setup misses there
+       after extraction (row 15).
+     - Global routes of route2, route3, the route4 trial and route6
        (``runs/atb_part_route.rst``).
    * - 7
      - In the cluster's spine, M3 signal wires break spacing to the VSS via
@@ -326,10 +327,13 @@ Findings of the first full pass
        buffers and hold cells fill 82% to 92% of the area against about
        60% elsewhere. The global route counts no overflow there.
      - serious
-     - Open. The next partition run needs a lower placement density at the
-       pin block, or the operand and result pins spread over more of the
-       spine edge, which moves the cluster's pins too.
-     - The partition's sign-off run (routing, drc and lvs groups).
+     - Mostly fixed in the flow (``flow/atb_part/pin_block.tcl``): every
+       cell in the window and 6 um west of it is padded by two sites
+       wherever the flow legalises. In run route6 the window holds 54% to
+       77% of cell area at global route, and the detailed route ended with
+       73 markers, 72 of them at the window's west mouth. Open for those.
+     - The partition's sign-off run (routing, drc and lvs groups,
+       ``runs/signoff.rst``).
    * - 9
      - The scan restitching after the partition's tree walked back from each
        ``scan_out`` through every buffer to the last flop and moved that
@@ -341,7 +345,8 @@ Findings of the first full pass
      - Fixed in ``flow/lib/scan_stitch.tcl`` and
        ``flow/lib/scan_restitch.tcl``: each chain ends on a buffer of its own
        (``scan_out_driver_N``, kept from repair), whose input alone the
-       restitching moves. Run route5 carries the fix.
+       restitching moves. On run route6, sign-off's equiv and gatesim
+       checks pass.
      - Sign-off's equiv, rtl and gatesim checks of the partition.
    * - 10
      - The ECO's timing repair on the routed partition stopped on a net
@@ -349,7 +354,8 @@ Findings of the first full pass
        the global router without incremental mode, both in buffer removal.
      - moderate
      - Worked round in ``flow/lib/eco.tcl``: the partition's ECO repairs
-       without buffer removal. The cluster's ECO is unchanged.
+       without buffer removal, and ran to its end on route6. The cluster's
+       ECO is unchanged.
      - The ECO stage (``runs/eco.rst``).
    * - 11
      - The cluster's SPEF refers to the scan input buffers
@@ -357,7 +363,48 @@ Findings of the first full pass
        (44 warnings, STA-1650), so the parasitics at their pins are not
        read.
      - moderate
-     - Open. The buffers need names without brackets
-       (``flow/vortex_atb/scan.tcl``).
+     - Fixed in ``flow/vortex_atb/scan.tcl``: the buffers are named
+       ``scan_in_N_buffer`` (run top-route6).
      - The cluster's final report and flat timing.
 
+   * - 12
+     - The cluster's ``scan_en`` and ``scan_mode`` port buffers, made before
+       the repair that builds their trees, kept all 7,451 loads of
+       ``scan_en`` on one net through that repair (run top-route5); a replay
+       on the placed database built the tree, so the cause inside the flow's
+       session is not known.
+     - serious
+     - Fixed in ``flow/vortex_atb/scan.tcl``: the trees are built from the
+       ports first, the port buffers follow by ``insert_buffer``, and the
+       flow stops (FLW-60) if a buffered net keeps more than 256 loads. In
+       run top-route6 the port buffer of ``scan_mode`` still drives a long
+       wire (587 ps of slew at SS), which the second repair left.
+     - The cluster's sign-off run (electrical).
+   * - 13
+     - Sign-off's rtl check found no partner for 307 registers of the
+       partition's RTL, which synthesis had merged with equal registers (for
+       example ``u_acc_rmw.pre_valid[0]`` to ``[4]``) or moved into the SiLU
+       table's read, and so failed on what they feed.
+     - moderate
+     - Fixed in ``signoff/atb_part.toml``: the registers are listed under
+       ``[[retimed]]``, and what they feed rests on the check's random runs.
+     - The partition's sign-off run (rtl).
+   * - 14
+     - The operand inputs need up to four HB delay cells for hold at FF, and
+       then miss setup at SS: -38.7 ps after the first ECO round of route6
+       and -116.2 ps after the second, where the delay cells drive 11 to
+       16 fF each.
+     - serious
+     - Open. The operand ports' budget leaves too narrow a window between the
+       minimum delay at FF and the maximum at SS for the wires through the
+       pin block; the budget or the port registers' place must change.
+     - The partition's sign-off run (slack).
+   * - 15
+     - Ten clock pins of one gated leaf of the partition
+       (``u_acc_rmw.g_bank[3].data_clk``) read up to 187 ps of slew at TT,
+       against 60 ps, and 28 of 875 port registers lie up to 77 ps from the
+       mean clock arrival, against 55.6 ps.
+     - moderate
+     - Open; cause not found. It is the same after an ECO round that kept
+       the clock wires.
+     - The partition's sign-off run (clocks).

@@ -218,3 +218,48 @@ from the synthesised netlist. Its detailed route was ended once by the machine r
 the cluster's sign-off run, and stopped a second time to leave that run the memory. The flow checks of its placement found
 the new buffers on no supply net, since they were made after the supplies were joined, so the stitching now
 joins them, and the next partition run starts again from placement.
+
+Route6: room at the pin block
+-----------------------------
+
+Route6 (RTL 32070b3, flow of commit 77c55bd, ``make part-views NUM_CORES=8``) carries three changes against
+route5 and one fix:
+
+- every standard cell in the window between the Q/dO banks 0 and 1 and in a 6 um margin west of it is padded by
+  two sites wherever the flow legalises (``flow/atb_part/pin_block.tcl``, called after the placement repair,
+  after the tree's repair and before the repairs at global route), so that the legaliser moves what does not fit
+  into the lane channel;
+- the partition's layout takes the HB delay cells (``PART_DONT_USE`` in the Makefile), as in the route4 trial;
+- repair_design aims at 80% of the slew limit (``SLEW_MARGIN = 20``), and synthesis keeps the RTL's state
+  encodings (``-nofsm``);
+- the chain-end buffers of route5 (commits 2af3d55 and 205c9d2).
+
+=====================================  ==================  ==================
+figure                                 route3              route6
+=====================================  ==================  ==================
+placed setup WNS (SS)                  -2.5 ps             -4.9 ps
+hold endpoints after the tree          1,247 (-82.6 ps)    1,078 (-93.9 ps)
+hold cells after the tree              4,137               491 (HB cells)
+global route overflow, usage           0, 37.3%            0, 37.6%
+setup / hold after repair at GRT       -23.4 / -3.5 ps     -26.2 / -15.9 ps
+cell area per 5 um square in the       51% to 100%, most   54% to 77%
+window, at global route                over 80%
+markers after iterations 0 to 3        27,553 / 8,161 /    25,535 / 5,261 /
+                                       7,095 / 3,933       4,066 / 349
+markers at the end of the route        3,300               73
+detailed route at eight threads        93 min              50 min (20.7 GB)
+=====================================  ==================  ==================
+
+The setup miss at global route lies in the accumulator adders (``u_acc_rmw.g_adder[1].u_add.total_q[26]``), and
+the hold miss at the scan input of ``u_operand.y_word[106]``; the flow's hold repair stopped with RSZ-0064 after
+10 buffers there. 72 of the 73 markers still lie at the pin block, now at its west mouth (x = 110 to 120 um,
+y = 80 to 120 um), where the padded cells meet the Q/dO banks' edge::
+
+  Viol/Layer          M2     M3     V3     M4     M6
+  CutSpcTbl            0      0      5      0      0
+  EOL                  4      1      0      0      0
+  Metal Spacing        3      7      0      3      0
+  Short               11      6      1      7      1
+  eolKeepOut          12      4      0      8      0
+
+The ECO stage takes route6 on from here (``runs/eco.rst``).

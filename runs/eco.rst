@@ -51,3 +51,30 @@ The partition's ECO therefore repairs without buffer removal (``ECO_SETUP_ARGS``
 version started on route3 and added or resized 101 cells, and the wires of 1,035 nets were taken off for
 rerouting, before the run was stopped: route3's netlist was found to be wrong (design review, Findings of the
 first full pass, row 9), so its ECO result would not have been used.
+
+The partition (route6)
+----------------------
+
+Both rounds below start from route6's routed database (``6_final.odb`` with its SPEF, 73 router markers), in a
+folder of their own (``make eco-run ECO_LEVEL=FOLDER ECO_FLOW=part NUM_CORES=8``). Only the second round's result is
+the partition's final layout; the first was judged by sign-off and then redone from the same start with two
+changes to the stage.
+
+First round (flow of commit b08f9ee). On route6's extracted parasitics the round started at -50.1 ps setup and
+-6.9 ps hold (TNS -2.95 ns). Repair added or resized 275 cells, among them 49 hold buffers, and left the hold
+miss as it was (RSZ-0064). The wires of 4,935 nets went: those of the 275 cells, of the 3,039 cells beside them
+and of the 54 nets with a marker. The route went 18,620, 2,297, 1,527, 393 and 137 markers in iterations 0 to 4
+and ended with 42, without a DRT-1231 stop. Sign-off on that layout (``runs/signoff.rst``) passed equiv, gatesim,
+power and IR, and found -38.7 ps setup at SS on the operand inputs, -7.9 ps hold at FF on ``scan_in[6]``, 41
+pins over the slew limit on one 56-load net at the pin block, and ten clock pins at up to 188 ps of slew, where
+the limit is 60.
+
+Second round (commit d5b6645): ``repair_design`` with the flow's slew margin runs ahead of the timing repair, and
+the clock nets of the neighbouring cells keep their wires, since the first round might have rerouted the clock
+leaves that read the high slew. The second round shows the same ten clock pins at 187 ps, so that was not the
+cause; the cause is not found. The round found 67 slew violations and added 37 buffers for them,
+and added or resized 245 cells in all; 5,264 nets were rerouted.
+The repair's own estimate ended at +5.2 ps setup and -6.9 ps hold, and 53 hold buffers went in. The route went
+19,776, 2,142, 1,339, 152 and 19 markers in iterations 0 to 4 and ended with 12, again without a DRT-1231 stop.
+The round took about 55 minutes at eight threads beside the cluster's detailed route (started 03:31, done
+04:17). Its layout is the partition's ``final.*`` and the views that the cluster's sign-off reads.

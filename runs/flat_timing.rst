@@ -206,11 +206,39 @@ warnings of ``check_setup`` (Warning 1521) at the register file's clock gates, w
 frees while ``scan_mode`` holds it at 1. The script must free that enable in a way that ``check_setup``
 accepts.
 
+Run top-route6 with route6
+--------------------------
+
+``make flat-timing FLAT_OUT=build/figures/flat_top6_route6 FLAT_JOBS=2`` on the final netlists and SPEF of cluster
+run top-route6 (no ECO) and partition run route6 after its second ECO round, by the script of commit b08f9ee,
+which counts the ``check_setup`` warnings at the clock gates' test enables that it frees itself (227 in each
+shift session) and fails on any other. Every driver with loads was fully annotated, and no partition pin was
+left without a timed path (16 tied pins).
+
+=============  ==================  ==================  ==================  ==================
+figure         func, slow          func, fast          shift, slow         shift, fast
+=============  ==================  ==================  ==================  ==================
+setup WNS      -89.2 ps (281)      +96.4 ps            +509.3 ps           +740.0 ps
+hold WNS       +19.3 ps            +1.2 ps             +6.2 ps             -20.9 ps (36)
+=============  ==================  ==================  ==================  ==================
+
+Hold across the partition edges is now met in func at both corners (the worst crossing at SS is +69.2 ps, from
+``u_part_se`` into the top). The worst setup paths at SS start at the reset inputs ``core_rst_n`` and ``hresetn``
+into their synchronizers (-89.2 ps), then the AHB inputs into the bridge and the partitions' operand registers
+(``beat_kind[1]`` into ``u_operand.write_data[24]``, -41.3 ps); sign-off, which times the cluster with the
+partition's Liberty view, misses setup at SS by 21.3 ps elsewhere (``u_reduce.drain_part[0]`` into the dQ FIFO),
+and the reason the flat run differs at the reset inputs was not looked into. The shift miss at FF is the
+``hclk`` request synchronizer (``u_bridge.req`` into ``u_regfile.u_req_sync.meta``), as in sign-off.
+
+The partitions' clock pins still lie after the window of their constraints: at SS the north copies at 236 to
+270 ps and the south copies at 217 to 251 ps (window 160 to 220 ps), at FF 161 to 183 ps and 135 to 155 ps (window
+105 to 145 ps). Each session therefore fails on the window check too. Between the partitions' own registers
+(528 to 547 ps at SS on average) and the top's (500 ps) the offset is 28 to 47 ps.
+
 Not run
 -------
 
-The flat run of the fixed partition (route5) waits for its detailed route, and the cluster's ECO did not end,
-so this run reads the cluster without it.
+The cluster's ECO was not run on top-route6, so the run reads the cluster without it.
 
 Script revision
 ---------------

@@ -18,3 +18,8 @@ vortex_atb route2 detailed route ending after iteration 4,top-route3,f8ffd11,det
 atb_part route2's flow on a new machine with the detailed route ending after iteration 4,route3,3436130,detailed route,-23.4,-2.19,-3.5,0,3300,7915.0,
 atb_part route3 with the HB delay cells freed (Makefile change not kept),route4,working tree,global route,-23.5,-2.10,-7.9,0,not routed,,
 vortex_atb on views of partition route3's tree with the hclk delay line,top-route4,3436130,detailed route,13.6,,15.0,0,14,,
+atb_part route5's flow with the pin block padded and the HB delay cells freed,route6,77c55bd,detailed route,-26.2,-2.28,-15.9,0,73,,
+atb_part route6 after the first ECO round (sign-off figures),route6-eco1,b08f9ee,ECO,-38.7,,-7.9,,42,7660.2,
+atb_part route6 after the second ECO round with slew repair (sign-off figures),route6-eco2,d5b6645,ECO,-116.2,,-7.4,,12,7663.6,
+vortex_atb on partition route3's final views with the new scan port buffers (stopped: scan_en tree missing),top-route5,b08f9ee,detailed route,15.4,,15.0,0,36 (stopped),,
+vortex_atb on partition route6's views with the scan trees built before the port buffers,top-route6,d5b6645,detailed route,,,15.0,0,16,,

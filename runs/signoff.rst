@@ -5,6 +5,59 @@ Each level is judged by the machine's ``signoff`` command (``signoff run signoff
 both modes, func and shift. A run writes ``build/signoff/LEVEL/report.json`` and a log for every tool. The lines
 below are taken from the command's own output.
 
+Partition, run route6 after its ECO
+-----------------------------------
+
+``signoff run signoff/atb_part.toml --record`` on the partition of run route6 after its second ECO round (RTL
+32070b3, flow of commit d5b6645, ``runs/eco.rst``), which is the partition that the cluster of run top-route6
+holds. Verdict ``SIGNOFF FAIL``: 16 checks passed and 5 failed on the design (routing, lvs, slack, clocks,
+electrical, each with its pending row); 7 more failed only because their pending rows from route3 still stood
+while the checks themselves passed (equiv, rtl, gatesim, power, ir, drc, record). Those rows were then removed
+from ``signoff/pending`` and the others given the new figures; the run was not repeated after that edit, so no
+run has printed the verdict that the edited file gives. The figures went to ``runs/signoff.csv``.
+
+===========  ======  ===============================================================================
+check        result  figure
+===========  ======  ===============================================================================
+lock         pass
+design       pass
+bench        pass    14 of 14 runs, through the cluster testbench
+coverage     pass
+mutants      pass
+size         pass    52,917 cells after synthesis
+structure    pass
+crossings    pass
+placement    pass
+macros       pass
+grid         pass
+parasitics   pass
+corners      pass    one set of RC rules serves the slow and the fast corner (note)
+sdc          pass
+constrained  pass
+exceptions   pass
+equiv        pass    (failed only on its stale pending row)
+rtl          pass    with the registers that synthesis merged listed under [[retimed]] (failed only on
+                     its stale pending row)
+gatesim      pass    22 of 22 (failed only on its stale pending row)
+power        pass    144.6 mW at TT on the workload, 119.2 mW of it in the SRAMs (stale pending row)
+ir           pass    0.44% on VDD, 0.43% on VSS, against 1.0% (stale pending row)
+drc          pass    0 markers on 56 of the die's 280 windows (stale pending row)
+record       pass    15 figures written (stale pending row)
+routing      fail    6 rule markers, 4 of them shorts, at x = 115 to 118 um, y = 83 to 88 um
+lvs          fail    3 shorts at the same place
+slack        fail    setup -116.2 ps at SS, ``opi_data[185]`` into ``beat_data[185]`` (95 endpoints); hold
+                     -7.4 ps at FF, ``scan_in[6]`` into ``u_operand.x_word[195]``
+clocks       fail    port skew 77.2 ps against 55.6 ps (28 of 875 port registers); 10 clock pins of one gated
+                     leaf at up to 187.3 ps of slew at TT, against 60 ps
+electrical   fail    4 pins over the 320 ps slew limit at SS (worst 379 ps)
+===========  ======  ===============================================================================
+
+The first ECO round of the same run was judged too (``--record``, commit b08f9ee). Against the second it had
+-38.7 ps setup (29 endpoints), 41 slew pins, 42 router markers, 8 LVS shorts, and the same clock-pin slew; the
+second round's slew repair and reroute cleared most of the layout faults but made the operand-input setup miss
+worse. Its worst path runs through three HB delay cells that drive 11 to 16 fF each (0.13 to 0.22 ns a stage at
+SS); why the round lengthened those nets was not found.
+
 Partition, run route3
 ---------------------
 

@@ -168,3 +168,62 @@ markers at the end                     14, all M3 metal spacing
 The 14 markers are M3 spacing in the spine, of the kind that run top-route3 left (row 7 of the findings).
 ``make top-final`` then merged partition route3's GDS. The flow's own drop analysis reported 1.87% on VDD and
 2.67% on VSS, with its own sources and power; sign-off's IR check is the one that counts.
+
+Run top-route5 (partition route3's final views), stopped
+--------------------------------------------------------
+
+Run top-route5 (commit b08f9ee, ``make top-views PARTITION_DIR=FOLDER NUM_CORES=6``, with a kept copy of partition
+route3's final views) carried the scan port changes of that commit: ``scan_in`` buffers named without brackets,
+a buffer at each ``scan_out`` port, and a port buffer for ``scan_en`` and ``scan_mode``, made in the database
+before the repair that builds their trees. Synthesis keeps the state encodings (``-nofsm``).
+
+=====================================  ======================
+figure                                 top-route5
+=====================================  ======================
+hold endpoints after the tree          1,336
+hold buffers after the tree            2,459
+setup / hold after the tree            +7.2 / +15.0 ps
+global route overflow                  0 (21.7% of capacity)
+hold buffers at global route           304
+setup / hold after repair at GRT       +15.4 / +15.0 ps
+detailed route markers, iterations     15,360, 1,441, 995, 90, 50, 36
+=====================================  ======================
+
+The global router then warned of ``scan_en_port_buffered`` with 7,451 terminals: the repair had not built the
+scan enable's tree behind the new port buffer. The run was stopped in its detailed route, and the scan script now
+builds the trees from the ports first, adds the port buffers after them with ``insert_buffer``, repairs again,
+and stops the flow (FLW-60) if a port buffer's net keeps more than 256 loads (commit b336b0e and the next). A
+replay on the run's placement, with the buffer made before the repair, had built the tree (105 buffers), so the
+cause inside the flow's session was not found.
+
+Run top-route6 (partition route6's views)
+-----------------------------------------
+
+Run top-route6 (``make top-views PARTITION_DIR=FOLDER NUM_CORES=6``) lays the cluster out on a kept copy of partition
+route6's views before its ECO; the ECO changes no pin and no LEF, and the views that the ECO writes are the ones
+that sign-off reads. The scan trees were built in placement (315 buffers in 15 nets, then 7 in 4 nets after the
+port buffers). The partition's registers now sit 40 ps earlier on its views than on route3's::
+
+  [INFO FLW-0064] partition pins 239.4 ps, their registers 520.3 ps, top registers 522.7 ps, offset 2.4 ps
+  [INFO FLW-0068] hclk delay line: 23 stages of 18.7 ps, then +1; hclk registers 543.8 ps, top clk_core registers 526.8 ps
+
+=====================================  ======================  ======================
+figure                                 top-route5              top-route6
+=====================================  ======================  ======================
+hold endpoints after the tree          1,336                   1,168
+hold buffers after the tree            2,459                   1,769
+setup / hold after the tree            +7.2 / +15.0 ps         +10.7 / +14.9 ps
+global route overflow                  0 (21.7%)               0 (21.9%)
+hold buffers at global route           304                     282
+setup / hold after repair at GRT       +15.4 / +15.0 ps        no setup miss / +15.0 ps
+detailed route markers, iterations     15,360, 1,441, 995,     13,246, 1,377, 1,030,
+                                       90, 50, 36 (stopped)    44, 16
+markers at the end                     not reached             16 (11 M3 spacing, 5 on M2)
+detailed route                         stopped                 73 min at six threads, 14.1 GB,
+                                                               beside the partition's ECO
+=====================================  ======================  ======================
+
+``make top-final-write`` and ``make top-views-write`` then ran again with ``PARTITION_DIR`` at the partition's own
+build, so that the cluster's GDS holds the partition after its ECO and the cluster's Liberty views use that
+partition's. The flow's own drop analysis reported 1.37%. The cluster's ECO stage was not run on top-route6, for
+want of time in the session; its 16 markers stand.

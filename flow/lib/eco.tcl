@@ -162,8 +162,9 @@ proc inst_nets {insts} {
 }
 
 set neighbours [eco_neighbours $changed 0.6 0.3]
-# the clock nets of the neighbours keep their wires: after the first ECO of run route6, which rerouted
-# them too, ten clock pins of the partition read up to 188 ps of slew against 60
+# the clock nets of the neighbours keep their wires, so that the tree's routes stay as the tree step
+# left them (ten clock pins of route6 at up to 188 ps of slew were first taken for a result of that
+# rerouting, but the second ECO round, which kept those wires, shows the same slew)
 set neighbour_nets {}
 foreach net [inst_nets $neighbours] {
   if {[$net getSigType] ne "CLOCK"} {
