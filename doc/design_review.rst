@@ -278,8 +278,9 @@ Findings of the first full pass
        missed by up to 65.1 ps at FF in flat timing at global route, because
        the top was balanced to interim partition views.
      - serious
-     - Open. Hold repair at the top on the final partition views (the
-       top's ECO stage).
+     - Fixed by laying the top out on the final partition views (run
+       top-route6): flat timing meets hold across every partition edge in
+       func at SS and FF (worst crossing +69.2 ps at SS).
      - Flat timing (``runs/flat_timing.rst``).
    * - 4
      - In shift mode the ``hclk`` and ``clk_core`` trees of the top differ
@@ -408,3 +409,12 @@ Findings of the first full pass
      - Open; cause not found. It is the same after an ECO round that kept
        the clock wires.
      - The partition's sign-off run (clocks).
+   * - 16
+     - The cluster's drc finds 29,449 V6 spacing markers (V6.S.1-2-3) on
+       its sampled windows, the first in the spine, where the top grid
+       joins the M2 rails to the M7 straps with ``add_pdn_connect`` and no
+       ``-cut_pitch``.
+     - serious
+     - Open. The M2 to M7 connection needs a cut pitch that keeps V6 cuts
+       45 nm apart, and the cluster a new run from its floorplan.
+     - The cluster's sign-off run (drc).

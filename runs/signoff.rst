@@ -58,6 +58,60 @@ second round's slew repair and reroute cleared most of the layout faults but mad
 worse. Its worst path runs through three HB delay cells that drive 11 to 16 fF each (0.13 to 0.22 ns a stage at
 SS); why the round lengthened those nets was not found.
 
+Cluster, run top-route6
+-----------------------
+
+``signoff run signoff/vortex_atb.toml --record`` on the cluster of run top-route6 (flow of commit d5b6645, no ECO),
+whose GDS holds partition route6 after its ECO and whose partition views are that partition's
+(``build/flow/atb_part``). The whole run ended, drc included (its windows now run in processes of about 0.4 GB
+each), in 29 minutes. Verdict ``SIGNOFF FAIL``: 16 checks passed and 7 failed on the design, each with its
+pending row (routing, ir, drc, lvs, slack, electrical, levels); 7 more failed only because their pending rows
+from top-route4 still stood while the checks passed (equiv, rtl, structure, macros, power, parasitics, record).
+Those rows were then removed and the others given the new figures; the run was not repeated after the edit.
+The figures went to ``runs/signoff.csv``.
+
+===========  ======  ===============================================================================
+check        result  figure
+===========  ======  ===============================================================================
+lock         pass
+design       pass
+bench        pass    15 of 15 runs
+coverage     pass
+mutants      pass
+gatesim      pass    22 of 22
+size         pass    42,212 cells after synthesis
+placement    pass
+crossings    pass
+grid         pass
+corners      pass
+clocks       pass    port skew 24.7 ps
+sdc          pass
+constrained  pass
+exceptions   pass
+goals        pass
+structure    pass    with the 28 ignored AHB inputs listed (stale pending row)
+parasitics   pass    (stale pending row)
+macros       pass    (stale pending row)
+equiv        pass    with the partitions' scan inputs held low (stale pending row)
+rtl          pass    (stale pending row)
+power        pass    586.9 mW at TT on the workload, 578.4 mW of it in the four partitions (stale pending row)
+record       pass    17 figures written (stale pending row)
+slack        fail    setup -21.3 ps at SS, ``u_reduce.drain_part[0]`` into the dQ FIFO (25 endpoints); hold
+                     -20.9 ps at FF in shift, ``u_bridge.req`` into ``u_regfile.u_req_sync.meta`` (36)
+electrical   fail    16 pins over the 320 ps slew limit at SS, worst 591 ps behind ``scan_mode``'s port buffer
+ir           fail    2.22% on VDD and 2.39% on VSS, against 2.0%
+routing      fail    16 router markers (11 M3 spacing in the spine, 5 on M2)
+lvs          fail    1 short, at the M2 marker; the partitions are traced to their pins
+drc          fail    29,449 V6.S.1-2-3 markers on 263 of the die's 1,312 windows, from the top grid's M2 to M7
+                     via stacks in the spine
+levels       fail    the partition's own run fails
+===========  ======  ===============================================================================
+
+The drc group, which ran out of memory twice on top-route4 with an earlier version of the command, now runs:
+the 'tool:' pending row is replaced by the finding. The V6 spacing markers come from the top grid's
+``add_pdn_connect -layers {M2 M7}``, which has no ``-cut_pitch`` (the first marker lies in the spine, at
+155.2, 54.3 um); where the rest lie was not sorted.
+
 Partition, run route3
 ---------------------
 

@@ -7,9 +7,9 @@ four-way dQ reduction. Each partition keeps one 32-key block resident with its F
 streams 16-row query tiles past it. The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the notes for chip integration are in `doc/integration.rst`.
 
-![atb_part routed, run route3, with its router markers at the spine pin block](runs/atb_part_routed.png)
+![atb_part routed, run route6 after its ECO, with its last router markers at the spine pin block](runs/atb_part_routed.png)
 
-![vortex_atb routed, run top-route4, with the four partitions' abstracts](runs/vortex_atb_routed.png)
+![vortex_atb routed, run top-route6, with the four partitions' abstracts](runs/vortex_atb_routed.png)
 
 ## Targets and measured results
 
@@ -18,7 +18,7 @@ The design is not signed off. Every figure names the run that made it; the flow 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 1.111 ns at SS with OCV | partition route3 at sign-off: -107.0 ps setup at SS (operand inputs), -3.4 ps hold at FF; cluster top-route4 at sign-off: -90.2 ps hold at SS (scan inputs into the top's FIFO); flat timing, func at SS: -22.6 ps setup inside the partitions, -25.2 ps hold from the partitions into the top | `runs/signoff.rst`, `runs/flat_timing.rst` |
+| clk_core | 1.111 ns at SS with OCV | partition route6 after its ECO, at sign-off: -116.2 ps setup at SS (operand inputs, 95 endpoints), -7.4 ps hold at FF (`scan_in[6]`); cluster top-route6 at sign-off: -21.3 ps setup at SS (into the dQ FIFO), -20.9 ps hold at FF in shift (`hclk` request synchronizer); flat timing: -89.2 ps setup at SS from the reset inputs, hold met in func | `runs/signoff.rst`, `runs/flat_timing.rst` |
 | throughput (LANES = 8) | at most 163,840 / 8 + 128 = 20,608 cycles a tile | 20,553 cycles (`FIGURE tile_cycles`) | bench run `workload`, RTL cab10f1 |
 | accumulator stalls on the ragged workload | 0 after the ECO | 96 cycles in the frozen design; no RTL ECO | bench run `ragged`, RTL cab10f1 |
 | testbench | every run passes | 11 of 11 runs pass in Verilator | sign-off `bench`, in CI |
@@ -30,42 +30,35 @@ The design is not signed off. Every figure names the run that made it; the flow 
 | SLVT share | at most 25% of cells | 1.1% (partition) and 0.4% (cluster) of cells after the clock tree | `make slvt-share` on the clock-tree netlists of route1 and the cluster (`runs/figures.rst`) |
 | cluster outline | aspect about 1.3, channels at most 10 um | 311.36 x 404.64 um, 1.30, channels 4.9 to 8.1 um | run top-floorplan, frozen |
 | partition outline | from 52% utilization | 130.68 x 193.32 um | `runs/outline.rst`, frozen |
-| static IR drop | 1.0% partition, 2.0% top | early runs before the grid change: 1.06% and 7.7%; trial grids 0.50% and 1.95% (`runs/early_ir.rst`); sign-off IR not run at either level (see Status) | `make early-ir` |
-| sign-off | SIGNOFF PASS at both levels, flat timing | partition route3: SIGNOFF FAIL; cluster top-route4: no verdict, since both runs ran out of memory in the drc group, after 10 failing groups; flat timing fails | `runs/signoff.rst`, `runs/flat_timing.rst` |
+| static IR drop | 1.0% partition, 2.0% top | partition at sign-off: 0.44% (VDD) and 0.43% (VSS), route6 after its ECO; cluster top-route6 at sign-off: 2.22% (VDD) and 2.39% (VSS), over the limit; early runs before the grid change: 1.06% and 7.7%, trial grids 0.50% and 1.95% (`runs/early_ir.rst`) | `signoff run`, `make early-ir` |
+| sign-off | SIGNOFF PASS at both levels, flat timing | partition route6 after its ECO: SIGNOFF FAIL, with routing, lvs, slack, clocks and electrical failing on the design (6 router markers, 3 shorts) and seven more on stale pending rows; cluster top-route6: SIGNOFF FAIL, with routing (16 markers), ir, drc (29,449 V6 spacing markers in the top grid), lvs (1 short), slack, electrical and levels failing on the design and seven more on stale pending rows | `runs/signoff.rst`, `runs/flat_timing.rst` |
 
 ## Status
 
 The RTL of both levels is complete at full size with LANES = 8 and frozen at commit 32070b3. The cluster
 testbench passes on it with every result compared bit for bit against the reference model, and coverage,
-mutants and the four-state reset check run in CI. Both levels have been taken to GDS and through a
-sign-off run in both modes, and flat timing has run on their extracted netlists. The partition's run is whole;
-the cluster's ran every group but drc, lvs, levels and record, which this machine's memory could not hold. The design is far from sign-off. The open items of the sign-off configuration are in
+mutants and the four-state reset check run in CI. Both levels have been taken to GDS and through a whole
+sign-off run in both modes, and flat timing has run on their extracted netlists. The partition of run route6
+after its ECO, which the cluster of run top-route6 holds, computes as the RTL does (equiv, rtl and gatesim pass)
+and meets IR; the design is not signed off. The open items of the sign-off configuration are in
 `signoff/pending`, and the faults found by the runs are in `doc/design_review.rst` (Findings of the first full
 pass).
 
 Known gaps:
 
-- The partition of run route3, which the cluster's GDS holds, computes wrongly. The scan restitching after its
-  clock tree moved functional loads on two chains, so sign-off's equiv, rtl and gatesim checks fail and its
-  power and IR checks could not run. The flow is fixed (commit 2af3d55), and run route5 carried the fix to global
-  route (setup -11.3 ps, hold -2.2 ps, no overflow, no register different from synthesis in a random simulation);
-  its detailed route has not run to its end, and the next partition run starts again from placement, since the
-  new chain-end buffers now join the supplies there.
-- The partition's detailed route leaves about 3,300 markers, every one of them at the spine pin block, which the
-  port registers, port buffers and hold cells fill to 82% to 92%. The partition needs more room there before it
-  can route clean.
-- The cluster's detailed route ends with 14 M3 spacing markers in the spine.
-- The ECO stage has not run to its end at either level: the cluster's stopped on a pin without access points
-  (DRT-1231), and the partition's was stopped once its netlist was found wrong (`runs/eco.rst`).
-- The cluster was laid out on views of the partition's clock tree, and misses hold on the final views by up to
-  90 ps at its scan inputs. Flat timing misses hold from the partitions' result registers into the top's dQ FIFO
-  (-25.2 ps at SS), and puts the partitions' clock pins at 220 to 269 ps at SS, after the 160 to 220 ps window
-  of the partition's constraints.
-- The cluster's SPEF names the scan input buffers in a form that OpenSTA does not read back, so sign-off's
-  parasitics, power and IR checks fail at the top.
-- The sign-off command's drc group grows past this machine's 47 GB on the cluster's GDS, so the cluster has no
-  drc, lvs, levels or record result. The item is open in `signoff/pending` with a 'tool:' reason, and the router's
-  markers and the partition's own drc run stand in for it.
+- The partition misses setup by 116.2 ps at SS on its operand inputs, whose hold cells fill the window between
+  the minimum and maximum port delays (design review, Findings of the first full pass, row 14).
+- The partition's layout keeps 6 rule markers and 3 shorts at the west mouth of its spine pin block, and its
+  clocks check fails on port skew (77.2 ps against 55.6 ps) and on one gated leaf at 187 ps of slew (row 15).
+- The cluster's detailed route ends with 16 markers (11 M3 spacing in the spine, row 7), and its ECO stage was not
+  run on top-route6. The partition's ECO ran two rounds on route6; the second is the final layout.
+- The cluster's port buffer of `scan_mode` drives a long wire (587 ps of slew at SS, row 12), and the cluster
+  misses setup by 21.3 ps at SS into the dQ FIFO and hold by 20.9 ps at FF in shift at the `hclk` request
+  synchronizer (`runs/signoff.rst`).
+- The cluster's drc finds 29,449 V6 spacing markers where the top grid joins M2 to M7 without a cut pitch, and
+  its IR drop is 2.22% (VDD) and 2.39% (VSS) against 2.0%.
+- Flat timing puts the partitions' clock pins outside the window that the partition's constraints assume
+  (`runs/flat_timing.rst`).
 - The partition is about twice its planned size and the top's own logic 2.4 times, because a pipelined FP32 adder
   maps to 1,100 to 1,650 cells in this kit and the SiLU unit to about 5,900. Both stay within the size check of
   the limit files.
