@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 6
 export TMPDIR ?= /tmp
 
 BUILD := build/flow

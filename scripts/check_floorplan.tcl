@@ -43,6 +43,7 @@ proc overlaps {a b} {
 
 lassign [die_box] die_x0 die_y0 die_x1 die_y1
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
+lassign [qd_span] qd_y0 qd_y1 window_y0 window_y1
 
 # macro orientation: pins face the channels
 set acc [find_memories $::plan(acc_master) $::plan(acc_path)]
@@ -189,8 +190,8 @@ foreach bterm [$block getBTerms] {
     if {abs($x1 - $die_x1) > 1e-3 || $layer ni $::plan(spine_layers)} {
       fail "spine port $name at ($x, $y) on $layer is not on the east edge on $::plan(spine_layers)"
     }
-    if {abs($y - ($die_y0 + $die_y1) / 2) > 22.0} {
-      fail "spine port $name at y $y is more than 22 um from mid-height"
+    if {$y0 < $window_y0 || $y1 > $window_y1} {
+      fail "spine port $name at y $y is outside the Q/dO window, $window_y0 to $window_y1 um"
     }
   }
 }

@@ -71,10 +71,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/atb_part/grt_pre.tcl
 # what overflow is left at the pin block goes on to repair and to the detailed router, which has
 # the tracks that the global grid counts as used by pin shapes
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# route2 and route3 took 17 to 30 minutes an iteration at the spine pin block, and iteration 4
-# took route3 only from 3,933 markers to 3,527, so the route ends after iteration 3 and what is
-# left goes to the ECO stage's router
-export DETAILED_ROUTE_END_ITERATION = 4
 
 # finish
 export GDS_ALLOW_EMPTY  = fakeram.*

@@ -2,7 +2,6 @@ source $::env(FLOW_DIR)/lib/plan.tcl
 source $::env(FLOW_DIR)/atb_part/setup.tcl
 
 set macro_width $::plan(macro_width)
-set row_height 0.27
 lassign [die_box] die_x0 die_y0 die_x1 die_y1
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 
@@ -23,11 +22,8 @@ set acc_east_x [expr {$acc_west_x + $macro_width + $::plan(acc_channel)}]
 set kv_x [expr {$acc_east_x + $macro_width + $::plan(column_gap)}]
 set qd_x [expr {$die_x1 - $::plan(spine_edge) - $macro_width}]
 
-# every column holds 168 um of memory and three stack gaps, centred on the core
 set gap $::plan(stack_gap)
-set column_height [expr {168.0 + 3 * $gap}]
-set column_y0 [expr {$core_y0 + [snap_down [expr {($core_y1 - $core_y0 - $column_height) / 2}] $row_height]}]
-set column_y1 [expr {$column_y0 + $column_height}]
+lassign [column_span] column_y0 column_y1
 
 # dK/dV: banks 0 and 1 mirrored with pins east, banks 2 and 3 with pins west; the column's
 # middle gap is three gaps wide so that both stacks end level with the others
@@ -45,13 +41,12 @@ for {set bank 0} {$bank < 4} {incr bank} {
 }
 
 # Q/dO: P/dS and bank 0 above the window, banks 1 to 3 below, pins west
-set qd_height 21.6
-set ps_height 42.0
-place_memory [lindex $ps_banks 0] $qd_x [expr {$column_y1 - $ps_height}] R0
-place_memory [lindex $qd_banks 0] $qd_x [expr {$column_y1 - $ps_height - $gap - $qd_height}] R0
+lassign [qd_span] qd_y0 qd_y1 window_y0 window_y1
+set qd_height $::plan(qd_height)
+set ps_height $::plan(ps_height)
+place_memory [lindex $ps_banks 0] $qd_x [expr {$qd_y1 - $ps_height}] R0
+place_memory [lindex $qd_banks 0] $qd_x [expr {$qd_y1 - $ps_height - $gap - $qd_height}] R0
 for {set bank 1} {$bank < 4} {incr bank} {
-  place_memory [lindex $qd_banks $bank] $qd_x [expr {$column_y0 + (3 - $bank) * ($qd_height + $gap)}] R0
+  place_memory [lindex $qd_banks $bank] $qd_x [expr {$qd_y0 + (3 - $bank) * ($qd_height + $gap)}] R0
 }
-set window_y0 [expr {$column_y0 + 3 * $qd_height + 2 * $gap}]
-set window_y1 [expr {$column_y1 - $ps_height - $gap - $qd_height}]
 utl::info FLW 2 [format "Q/dO window %.2f to %.2f um, centre %.2f" $window_y0 $window_y1 [expr {($window_y0 + $window_y1) / 2}]]

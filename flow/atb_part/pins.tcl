@@ -51,23 +51,28 @@ set spine [concat \
   [port_bits clk_core] [port_bits core_rst_n] [port_bits scan_en] [port_bits scan_mode] \
   [port_bits scan_in*] [port_bits scan_out*] [port_bits ctl_index*] [port_bits sts_*] \
   [port_bits rso_valid] [port_bits rso_ready] [port_bits rso_last] [port_bits rso_data*]]
-set slots [expr {([llength $spine] + 1) / 2}]
-set slot $::plan(spine_slot)
-set top [expr {($die_y0 + $die_y1) / 2 + $slots * $slot / 2}]
-set top [expr {floor($top / $slot) * $slot}]
+lassign [qd_span] qd_y0 qd_y1 window_y0 window_y1
+set centre [expr {($window_y0 + $window_y1) / 2}]
+set runs [dict create M4 {} M6 {}]
 set index 0
 foreach name $spine {
-  set y [expr {$top - ($index / 2) * $slot}]
-  set layer [lindex $::plan(spine_layers) [expr {$index % 2}]]
-  if {$layer eq "M4"} {
-    set y [expr {$y + 0.012}]
-    set size {0.192 0.024}
-  } else {
-    set y [expr {$y + 0.016}]
-    set size {0.192 0.032}
-  }
-  place_pin -pin_name $name -layer $layer -location [list $die_x1 $y] -pin_size $size -force_to_die_boundary
+  dict lappend runs [lindex $::plan(spine_layers) [expr {$index % 2}]] $name
   incr index
+}
+
+# each layer's pins count down from the top of its run, on the layer's own tracks
+foreach {layer pitch offset height} [list M4 $::plan(spine_m4_pitch) 0.012 0.024 M6 $::plan(spine_m6_pitch) 0.016 0.032] {
+  set names [dict get $runs $layer]
+  set top [expr {floor(($centre + [llength $names] * $pitch / 2) / 0.192) * 0.192}]
+  if {$top - ([llength $names] - 1) * $pitch < $window_y0 || $top > $window_y1} {
+    utl::error FLW 12 "[llength $names] spine pins on $layer do not fit in the Q/dO window"
+  }
+  set position 0
+  foreach name $names {
+    set y [expr {$top - $position * $pitch + $offset}]
+    place_pin -pin_name $name -layer $layer -location [list $die_x1 $y] -pin_size [list 0.192 $height] -force_to_die_boundary
+    incr position
+  }
 }
 
 # every port must have been placed by the lists above
