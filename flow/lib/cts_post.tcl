@@ -105,6 +105,46 @@ foreach entry $::memory_clocks {
 global_connect
 source $::env(FLOW_DIR)/lib/scan_restitch.tcl
 
+source $::env(FLOW_DIR)/lib/plan.tcl
+
+# leaf spans: the register sinks of each clock buffer's net, as a box's half perimeter
+set widest 0
+set widest_net none
+set wide 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set driven 0
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driven [string match {BUF*} [[[$iterm getInst] getMaster] getName]]
+      continue
+    }
+    if {[string match {*DF*} [[[$iterm getInst] getMaster] getName]]} {
+      set registers 1
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$driven || !$registers || [llength $xs] < 2} {
+    continue
+  }
+  set span [dbu_to_um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$span > $widest} {
+    set widest $span
+    set widest_net [$net getName]
+  }
+  if {$span > 40.0} {
+    incr wide
+  }
+}
+utl::info FLW 45 [format "widest clock leaf %.1f um (%s); %d leaves over 40 um" $widest $widest_net $wide]
+
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 # timing repair against the built tree, with the port budgets counted from it
@@ -112,7 +152,29 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+
+# hold repair can stop with RSZ-3009 where it buffers a driver that has no loads left to move
+# (seen on a scan output in run route7); the net is then left alone and repair goes on
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {repair_timing_helper} message]} {
+    break
+  }
+  # the error carries only its id, so the pin is read from the stage's log
+  set text $message
+  if {[file exists $::env(LOG_DIR)/4_1_cts.log]} {
+    set file [open $::env(LOG_DIR)/4_1_cts.log]
+    set text [read $file]
+    close $file
+  }
+  set pins [regexp -all -inline {RSZ-3009\] insert_buffer failed on drvr_pin '([^']+)'} $text]
+  if {$attempt > 5 || [llength $pins] == 0} {
+    error $message
+  }
+  set pin [lindex $pins end]
+  set net [get_nets -of_objects [get_pins $pin]]
+  utl::warn FLW 46 "repair stopped at $pin, net [get_full_name $net] left as it is: $message"
+  set_dont_touch $net
+}
 if {[info exists ::env(PIN_BLOCK_TCL)] && $::env(PIN_BLOCK_TCL) ne ""} {
   source $::env(PIN_BLOCK_TCL)
   pad_pin_block
