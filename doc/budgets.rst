@@ -14,54 +14,48 @@ The partition's clock port is reached through the cluster's own tree. The partit
 latency on its clock, at the middle of the tree's window for the corner, so paths inside the partition see none of
 the window. A port path starts or ends at a register of the cluster on another branch of that tree, so it carries
 the whole window: the window's width is added to the maximum delay of every port and taken from its minimum
-delay, which is 0 in the budgets below. A partition that meets setup and hold with these delays keeps them in the
+delay, which is 0 in the budgets below, and an input's minimum delay also counts the launching register's clock
+to output (see Hold and minimum delays). A partition that meets setup and hold with these delays keeps them in the
 cluster as long as the cluster's tree stays inside the window.
 
-The clock enters at the south edge of the spine and travels about 280 um to the clock pins of the north
-partitions, at mid-height of their spine edge. A trunk of BUFx12f with a stage every 70 um takes five stages.
+The window was first estimated from a trunk of five BUFx12f stages along the 280 um from the spine's south edge to
+the north partitions' clock pins (190 ps at SS, 150 ps at TT and 125 ps at FF, less and plus 15%). The cluster's
+built tree (run top-route6, flat timing on the extracted netlists of both levels) put the four clock pins later
+than that, at 234 to 253 ps at SS and 145 to 172 ps at FF, so the window now holds the measured pins with at least
+18 ps to spare at each end. The typical row lies between the two, at the fraction of the way from FF to SS that
+the estimate gave.
 
-.. list-table:: Tree latency estimate
+.. list-table:: Cluster tree window
    :header-rows: 1
 
    * - corner
-     - BUFx12f stage at 18 fF (ps)
-     - 70 um of M5 (ps)
-     - five stages (ps)
+     - clock pins measured (ps)
      - early (ps)
      - late (ps)
      - source latency (ps)
      - width (ps)
    * - SS
-     - 29
-     - 9
-     - 190
-     - 160
-     - 220
-     - 190
+     - 234 to 253
+     - 215
+     - 275
+     - 245
      - 60
    * - TT
-     - 21
-     - 9
-     - 150
-     - 125
-     - 175
-     - 150
-     - 50
+     - not measured
+     - 165
+     - 225
+     - 195
+     - 60
    * - FF
-     - 16
-     - 9
-     - 125
-     - 105
-     - 145
-     - 125
-     - 40
+     - 145 to 172
+     - 130
+     - 190
+     - 160
+     - 60
 
-Stage delays are read from the LVT Liberty of each corner. The wire delay uses the platform's M5 resistance and
-capacitance (19.3 ohm/um and 0.17 fF/um). The window is the estimate less and plus 15%: 5% of on-chip variation
-on each of the two branches, and 10% for the cluster's balancing of the partitions against its own registers. All
-figures are estimates until the cluster's tree is built, and the measured latency must then lie inside the window.
-The constraints choose the row by the corner's role and take the slow row where no role is given. At SS a
-spine input is therefore written with a maximum delay of 0.555 + 0.060 = 0.615 ns and a minimum of -0.060 ns.
+The constraints choose the row by the corner's role and take the slow row where no role is given. At SS a spine
+input is therefore written with a maximum delay of 0.555 + 0.060 = 0.615 ns. Flat timing checks that each copy's
+clock pin lies inside the window of its corner, so a cluster tree that moves out of it fails there.
 
 An earlier form of the constraints gave the early and late ends of the window as early and late source latency.
 Before the tree is built no common path removes that difference, so every path inside the partition was charged
@@ -138,10 +132,13 @@ channel, inside the 0.560 ns that the partition allows. A south partition's ``ft
 Hold and minimum delays
 -----------------------
 
-Every minimum delay is 0 less the tree window's width. Each input then carries that width (60 ps at SS, 40 ps at
-FF), the 8 ps hold uncertainty and the register's hold time, and the partition's hold repair covers this at its pin
-registers. In the cluster the earliest arrival is at least the launching register's clock to
-output delay, so the minimum of 0 is on the safe side.
+An input's earliest change at the partition pin follows the cluster's launching register by at least its clock to
+output delay. The fastest of the cluster's flops, DFFHQNx1 and SDFHx1 at FF with the smallest load in their tables,
+take 28 ps, or 26.6 ps with the early derate of 0.95, so the constraints count 25 ps. The minimum input delay is
+25 ps less the window's width, -35 ps at every corner. An output's launching register is the partition's own, so
+its minimum delay is 0 less the width, -60 ps. The partition's hold repair covers these at its pin registers, with
+the 8 ps hold uncertainty and the register's hold time on top. The budgets table above keeps a minimum of 0,
+which the constraints meet, since they are written at or below it.
 
 Scan ports, drivers and loads
 -----------------------------
