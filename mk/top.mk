@@ -1,4 +1,4 @@
-.PHONY: top-netlist top-synth top-floorplan top-place top-views-present top-cts top-grt top-route top-final \
+.PHONY: top-netlist top-synth top-floorplan top-grid-check top-place top-views-present top-cts top-grt top-route top-final \
   top-views top-views-write top-clock-report top-timing top-picture
 
 # vortex_atb
@@ -38,8 +38,18 @@ top-floorplan: top-synth
 	  $(TOP)/stamps/synth.hash $(TOP_CONFIG)@floorplan $(TOP_CONFIG)@scan $(TOP_FLOORPLAN_SCRIPTS) -- \
 	  $(ORFS_TOP) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
 
+# the supply grid alone, against the cut spacing rules of the flow's KLayout deck, before anything
+# is placed or routed on it
+top-grid-check: top-floorplan
+	mkdir -p $(TOP)/grid
+	DB=$(TOP)/2_floorplan.odb DEF=$(TOP)/grid/grid.def openroad -no_init -no_splash -exit scripts/grid_def.tcl > $(TOP)/grid/def.log 2>&1
+	$${PYTHON_EXE:-python3} scripts/grid_drc.py $(TOP)/grid/grid.def $(TOP)/grid/grid.gds \
+	  $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc 2>&1 \
+	  | grep -v '^Warning' | tee $(TOP)/grid/check.log
+	grep -q '^grid cut spacing: 0 markers' $(TOP)/grid/check.log
+
 TOP_PLACE_SCRIPTS := flow/vortex_atb/scan.tcl flow/lib/supplies.tcl
-top-place: top-floorplan
+top-place: top-grid-check
 	$(STAGE) $(TOP)/stamps/place.hash $(TOP)/3_place.odb \
 	  $(TOP)/stamps/floorplan.hash $(TOP_CONFIG)@scan $(TOP_CONFIG)@placement $(TOP_PLACE_SCRIPTS) -- \
 	  $(ORFS_TOP) DONT_USE_CELLS="$(DONT_USE)" do-place

@@ -18,7 +18,11 @@ add_pdn_stripe -grid top -layer M8 -width $::plan(m8_width) -spacing $::plan(m8_
 add_pdn_stripe -grid top -layer M9 -width $::plan(m9_width) -spacing $::plan(m9_spacing) \
   -pitch $::plan(m9_pitch) -offset $::plan(m9_offset)
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# each stack from the rails to the M7 stubs takes the cut pitch of the partitions' M6 to M7 vias,
+# since the stock arrays set its V6 cuts 34 nm apart against the 45 nm of V6.S.1-2-3 (29,449
+# markers in run top-route6). The spine gets no M5 and M6 straps of its own, as the partition
+# has, because horizontal M6 straps would reach the partitions' M6 spine pins, which face it.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 # the stock via arrays break the cut spacing on V8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

@@ -273,7 +273,9 @@ estimate_parasitics -placement
 input_port_buffer scan_en
 input_port_buffer scan_mode
 estimate_parasitics -placement
-repair_design
+# scan_mode has few loads, spread over the four partitions, so its tree is built by wire length;
+# its port buffer drove one long wire at 587 ps of slew in run top-route6
+repair_design -max_wire_length 60
 foreach name {scan_en scan_mode} {
   set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"]]
   if {[llength $driver] != 1} {
