@@ -112,7 +112,7 @@ utilization-final:
 	  exit $$status
 
 # bad inputs of the figure scripts, each of which must fail with its own message, and the small flat case
-# that must pass
+# that must pass; the early window is the partition's clock window moved to end before the case's clock pins
 FIGURE_CASES := tests/cases/figures
 SELFTEST := $(FIGURES)/selftest
 SELFTEST_FLAT = TOP_NETLIST=$(FIGURE_CASES)/flat/top.v PART_NETLIST=$(FIGURE_CASES)/flat/part.v \
@@ -132,6 +132,10 @@ figures-selftest:
 	  scripts/flat_timing $(SELFTEST)/flat_return_bus,flat_return_bus,no path from u_part_nw into u_part_sw)
 	$(call expect_fail,$(SELFTEST_FLAT) PART_SPEF=$(FIGURE_CASES)/flat/part.spef JOBS=x \
 	  scripts/flat_timing $(SELFTEST)/flat_good,flat_jobs,is not a positive number)
+	sed 's/^set tree_latency .*/set tree_latency [dict create slow {0 50} typical {0 50} fast {0 50}]/' \
+	  constraints/atb_part/cluster_tree.tcl > $(SELFTEST)/early_window.tcl
+	$(call expect_fail,$(SELFTEST_FLAT) PART_SPEF=$(FIGURE_CASES)/flat/part.spef TREE_FILE=$(SELFTEST)/early_window.tcl \
+	  scripts/flat_timing $(SELFTEST)/flat_window,flat_window,outside the window of 0 to 50 ps at slow)
 	$(call expect_fail,scripts/port_budgets $(FIGURE_CASES)/budget/one_row,budget_one_row,missing boundary table)
 	$(call expect_fail,NETLIST=$(FIGURE_CASES)/slvt/unmatched.v DESIGN=slvt_case LIB_FILES="$(call ORFS_LIBS,WC)" \
 	  sta -no_init -no_splash -exit scripts/slvt_share.tcl,slvt_unmatched,without a Liberty cell)

@@ -86,6 +86,18 @@ foreach part $partitions {
 }
 puts "partitions: [join $part_names {, }]"
 
+# the level that holds a pin
+proc owner {pin} {
+  upvar #0 part_names part_names
+  set name [get_full_name $pin]
+  foreach part $part_names {
+    if {[string first "$part/" $name] == 0} {
+      return $part
+    }
+  }
+  return top
+}
+
 # leaf loads of a driver's net across the partitions' pins; an unused input of the cluster has none
 proc load_count {name} {
   if {[get_ports -quiet $name] ne ""} {
@@ -161,15 +173,68 @@ set ::clock_tree_built $propagated
 set ::env(SIGNOFF_MODE) $::env(MODE)
 set ::env(SIGNOFF_CORNER) $::env(CORNER)
 set ::env(SIGNOFF_ROLE) $::env(CORNER)
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1 (shift), though sign-off
+# times those registers, so every gate is timed with its test enable free. That is set ahead of the
+# constraints, so that their mean clock arrival counts the registers behind the gates as sign-off does.
+set test_enables {}
+foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+  set enable [get_pins -quiet [get_full_name $gate]/SE]
+  if {$enable ne ""} {
+    lappend test_enables $enable
+  }
+}
+if {[llength $test_enables] > 0} {
+  set_case_analysis 0 $test_enables
+}
+
+# the freed test enables are the only pins where a constraint may differ from the propagated value
+# (Warning 1521, while the constraints are read or in check_setup); any other warning fails
+set enable_names [dict create]
+foreach pin $test_enables {
+  dict set enable_names [string map {\\ {}} [get_full_name $pin]] 1
+}
+set held_enables [dict create]
+proc unexpected_warnings {text} {
+  upvar #0 enable_names enable_names held_enables held_enables
+  set unexpected {}
+  foreach line [regexp -all -inline -line {^Warning.*$} $text] {
+    if {[regexp {^Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin (\S+)\.$} $line -> pin]
+        && [dict exists $enable_names [string map {\\ {}} $pin]]} {
+      dict set held_enables [string map {\\ {}} $pin] 1
+    } else {
+      lappend unexpected $line
+    }
+  }
+  return $unexpected
+}
+
+# sign-off sees each copy as a block, so the port delays count from the mean arrival at the top's own
+# registers; the copies' clock is cut while the constraints are read, so that the same reference is chosen
+set partition_clock_loads {}
+foreach name $part_names {
+  foreach pin [sta::net_load_pins [get_nets $name/clk_core]] {
+    if {[owner $pin] eq $name} {
+      lappend partition_clock_loads $pin
+    }
+  }
+}
+if {[llength $partition_clock_loads] == 0} {
+  fail "no clock loads inside the partitions"
+} else {
+  set_disable_timing $partition_clock_loads
+}
 set sdc_log $reports/sdc.log
 sta::redirect_file_begin $sdc_log
 set sdc_error [catch {read_sdc $::env(SDC)} message]
 sta::redirect_file_end
+if {[llength $partition_clock_loads] > 0} {
+  unset_disable_timing $partition_clock_loads
+}
 if {$sdc_error} {
   fail "reading $::env(SDC): $message"
   finish
 }
-set warnings [regexp -all -line {^Warning} [read [open $sdc_log]]]
+set warnings [llength [unexpected_warnings [read [open $sdc_log]]]]
 if {$warnings > 0} {
   fail "$warnings warnings while reading $::env(SDC) (see $sdc_log)"
 }
@@ -178,6 +243,17 @@ if {$propagated} {
 } else {
   puts "clocks: ideal"
 }
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock_name reference
+  puts "constraints: ports of $clock_name count from $reference"
+  if {[owner [get_pins $reference]] ne "top"} {
+    fail "the port delays of $clock_name count from $reference inside a partition"
+  }
+}
+# the checks that sign-off turns on
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 # the top's constraints never see the partitions' SRAMs, which have only a typical view
 set sram_cells {}
@@ -191,42 +267,12 @@ foreach master {fakeram_256x64 fakeram_256x128 fakeram7_128x64} {
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
 
-# OpenSTA passes no edge through a clock gate whose test enable is held at 1 (shift), though
-# sign-off times those registers, so such a gate is timed with its test enable free
-set held {}
-foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
-  set enable [get_pins -quiet [get_full_name $gate]/SE]
-  if {$enable ne "" && [sta::pin_sim_logic_value $enable] eq "1"} {
-    lappend held $enable
-  }
-}
-if {[llength $held] > 0} {
-  set_case_analysis 0 $held
-}
-puts "clock gates timed with their test enable free: [llength $held]"
 
 # unconstrained endpoints, loops, missing and generated clocks
 check_setup -verbose > $reports/check_setup.rpt
 set text [read [open $reports/check_setup.rpt]]
-set lines [regexp -all -inline -line {^Warning.*$} $text]
-# the test enables held above are the only pins where a constraint may differ from the propagated
-# value (Warning 1521); any other warning, and 1521 at any other pin, fails
-set held_names [dict create]
-foreach pin $held {
-  dict set held_names [string map {\\ {}} [get_full_name $pin]] 1
-}
-set expected 0
-set unexpected {}
-foreach line $lines {
-  if {[regexp {^Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin (\S+)\.$} $line -> pin]
-      && [dict exists $held_names [string map {\\ {}} $pin]]} {
-    incr expected
-  } else {
-    lappend unexpected $line
-  }
-}
-puts "check_setup: $expected warnings at the clock gates' held test enables"
-set lines $unexpected
+set lines [unexpected_warnings $text]
+puts "clock gates timed with their test enable free: [dict size $held_enables] held at 1 by the mode, [llength $test_enables] in all"
 foreach line $lines {
   fail "check_setup: $line"
 }
@@ -235,16 +281,27 @@ if {[llength $lines] == 0 && [regexp -line -nocase {unconstrained|loop|no clock}
 }
 
 # slack of the whole cluster
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/hold.rpt
+# sorted by slack across the path groups, whose own order puts the reset bounds (path delay) first
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 1 > $reports/hold.rpt
 set setup_wns [time_ps [sta::worst_slack_cmd max]]
 set hold_wns [time_ps [sta::worst_slack_cmd min]]
 set setup_tns [time_ps [sta::total_negative_slack_cmd max]]
 set hold_tns [time_ps [sta::total_negative_slack_cmd min]]
 set setup_count [sta::endpoint_violation_count max]
 set hold_count [sta::endpoint_violation_count min]
-puts "setup: wns $setup_wns ps, tns $setup_tns ps, $setup_count failing endpoints"
-puts "hold: wns $hold_wns ps, tns $hold_tns ps, $hold_count failing endpoints"
+proc worst_path {side} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return "no path"
+  }
+  set end [lindex $ends 0]
+  set start [[[$end path] start_path] pin]
+  set end_pin [[$end path] pin]
+  return "[get_full_name $start] to [get_full_name $end_pin]"
+}
+puts "setup: wns $setup_wns ps, tns $setup_tns ps, $setup_count failing endpoints, worst [worst_path max]"
+puts "hold: wns $hold_wns ps, tns $hold_tns ps, $hold_count failing endpoints, worst [worst_path min]"
 if {$setup_count > 0} {
   fail "setup misses at $setup_count endpoints, worst $setup_wns ps (see $reports/setup.rpt)"
 }
@@ -252,22 +309,16 @@ if {$hold_count > 0} {
   fail "hold misses at $hold_count endpoints, worst $hold_wns ps (see $reports/hold.rpt)"
 }
 
-# paths that cross a partition's edge, the worst for each pair of levels they join
-proc owner {pin} {
-  upvar #0 part_names part_names
-  set name [get_full_name $pin]
-  foreach part $part_names {
-    if {[string first "$part/" $name] == 0} {
-      return $part
-    }
-  }
-  return top
-}
+# paths that cross a partition's edge, the worst for each pair of levels they join, and inside each level
 
-# launch latency: the clock arrival at the startpoint register's clock pin (0 at an input port, whose delay
-# is taken from the ideal clock)
-proc launch_latency {start side} {
+# launch latency: the clock arrival at the startpoint register's clock pin, or at an input port the arrival at
+# the register its delay counts from (0 with ideal clocks)
+proc launch_latency {start side clock_name} {
+  set property [expr {$side eq "max" ? "arrival_max_rise" : "arrival_min_rise"}]
   if {[string first / [get_full_name $start]] < 0} {
+    foreach key [array names ::clock_arrival::chosen $clock_name,*] {
+      return [pin_time [get_pins [string range $key [string length $clock_name,] end]] $property]
+    }
     return 0.0
   }
   set cell [get_cells -quiet -of_objects $start]
@@ -275,7 +326,6 @@ proc launch_latency {start side} {
   if {$clock_pin eq ""} {
     return ""
   }
-  set property [expr {$side eq "max" ? "arrival_max_rise" : "arrival_min_rise"}]
   return [pin_time [lindex $clock_pin 0] $property]
 }
 
@@ -296,12 +346,12 @@ if {[llength $pairs] == 0} {
 }
 puts "partitions that drive each other: [join [lmap pair $pairs {join $pair { to }}] {, }]"
 
-# every direction across an edge is searched on its own, so that none is crowded out by the worst paths
-# of another; each one has ports, so a search that finds no path fails
+# every direction across an edge, and the paths inside each level, are searched on their own, so that none
+# is crowded out by the worst paths of another; each crossing has ports, so one that finds no path fails
 set top_cells [get_cells -quiet -filter "ref_name != atb_part" *]
-set directions {}
+set directions [list {top top}]
 foreach name $part_names {
-  lappend directions [list top $name] [list $name top]
+  lappend directions [list top $name] [list $name top] [list $name $name]
 }
 lappend directions {*}$pairs
 proc level_objects {level side} {
@@ -321,20 +371,27 @@ foreach side {max min} {
     -digits 1 > $reports/crossing_$check.rpt
   foreach direction $directions {
     lassign $direction from to
+    # one path a group comes back, in the groups' order, so the worst is found by slack
     set ends [find_timing_paths -from [level_objects $from from] -to [level_objects $to to] -path_delay $side \
-                -group_path_count 1 -endpoint_path_count 1]
+                -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
     if {[llength $ends] == 0} {
-      fail "$check: no path from $from into $to"
+      # a level may have no path of its own (the small self-test cluster), but every crossing has one
+      if {$from eq $to} {
+        puts "crossing $check $from to $to: no path"
+      } else {
+        fail "$check: no path from $from into $to"
+      }
       continue
     }
     # take everything from the path before a pin query, which can free the search's paths
     set end [lindex $ends 0]
     set start [[[$end path] start_path] pin]
+    set start_clock [get_full_name [get_property $end startpoint_clock]]
     set slack [$end slack]
     set capture [$end target_clk_delay]
     set start_name [get_full_name $start]
     set end_name [get_full_name [[$end path] pin]]
-    set launch [launch_latency $start $side]
+    set launch [launch_latency $start $side $start_clock]
     if {$launch eq ""} {
       fail "$check from $from into $to: no clock arrival at the launch register of $start_name"
       set launch_text -
@@ -377,15 +434,38 @@ foreach pin [all_registers -clock_pins -clock $clock] {
   }
 }
 
-# the partition's constraints assume its clock pin inside a window for each corner
+# the partition's constraints assume its clock pin inside a window for each corner. The file is run as the
+# partition's constraints run it, for the corner's role, with the clock commands stubbed, and its window read back
 set tree_file [file join [file dirname [info script]] .. constraints atb_part cluster_tree.tcl]
-if {![regexp {set tree_latency \[dict create ([^\]]+)\]} [read [open $tree_file]] -> windows]
-    || ![dict exists $windows $::env(CORNER)]} {
-  fail "no tree_latency window for corner $::env(CORNER) in $tree_file"
-  set window {}
-} else {
-  set window [dict get $windows $::env(CORNER)]
+if {[info exists ::env(TREE_FILE)]} {
+  set tree_file $::env(TREE_FILE)
 }
+set window {}
+set tree [interp create]
+$tree eval {
+  proc get_clocks {name} {
+    return $name
+  }
+  proc set_clock_latency {args} {
+    set ::applied $args
+  }
+  set tree_clock clk_core
+}
+if {[catch {$tree eval [list source $tree_file]} message]} {
+  fail "reading the clock window in $tree_file: $message"
+} elseif {[catch {$tree eval {list $tree_role $tree_early $tree_late [lindex $applied end-1]}} values]} {
+  fail "no window in $tree_file: $values"
+} else {
+  lassign $values role window_early window_late source_latency
+  if {$role ne $::env(CORNER) || ![string is double -strict $window_early] || ![string is double -strict $window_late]
+      || $window_early > $window_late} {
+    fail "the window in $tree_file for role $role is '$window_early $window_late', for corner $::env(CORNER)"
+  } else {
+    set window [list $window_early $window_late]
+    puts "clock window: $window_early to $window_late ps at $::env(CORNER), source latency $source_latency ps ($tree_file)"
+  }
+}
+interp delete $tree
 
 set clock_file [open $reports/clock.tsv w]
 puts $clock_file "level\tclock_pin_ps\tregisters\tuntimed_registers\tmean_ps\tearliest_ps\tlatest_ps"
@@ -423,6 +503,9 @@ foreach name [list {*}$part_names top] {
     if {$early < $window_early || $late > $window_late} {
       fail [format "%s: clock pin at %.1f to %.1f ps, outside the window of %s to %s ps at %s" $name $early $late \
         $window_early $window_late $::env(CORNER)]
+    } else {
+      puts [format "clock window: %s pin at %.1f to %.1f ps, %.1f and %.1f ps inside" $name $early $late \
+        [expr {$early - $window_early}] [expr {$window_late - $late}]]
     }
   }
 }
