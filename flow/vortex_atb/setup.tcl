@@ -22,12 +22,15 @@ set ::plan(spine_slot)       0.192
 # and M9 every 10.8 um, 1.6 um wide) the early IR run gave 7.7% at the partitions' pins
 # against the cluster's 2.0%; M8 and M9 every 5.4 um at 2.0 um and M7 every 2.7 um over the
 # partitions gave 1.95% on the global route. The spine keeps its M7 pitch for signal tracks.
+# The top routes no M7 over the partitions, so their stubs stand closer, a pair every 1.664 um
+# (26 tracks), which shortens the pins' M6 runs to the nearest stub.
 set ::plan(m7_width)         0.544
 set ::plan(m7_spacing)       0.544
 set ::plan(m7_pitch)        10.80
 set ::plan(m7_offset)        2.70
-set ::plan(m7_part_pitch)    2.70
-set ::plan(m7_part_offset)   1.35
+set ::plan(m7_part_spacing)  0.272
+set ::plan(m7_part_pitch)    1.664
+set ::plan(m7_part_offset)   0.832
 set ::plan(m8_width)         2.00
 set ::plan(m8_spacing)       0.70
 set ::plan(m8_pitch)         5.40
