@@ -418,3 +418,127 @@ Findings of the first full pass
      - Open. The M2 to M7 connection needs a cut pitch that keeps V6 cuts
        45 nm apart, and the cluster a new run from its floorplan.
      - The cluster's sign-off run (drc).
+
+Review of the forwarding change
+===============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - The forward paths were given in update slots. At LANES = 8 a
+       revisit two slots later is four cycles later, so H then holds the
+       sum of another word. With every group holding key 31 alone and each
+       update adding 1.0, dV(31, 0) ends at 6.0 and dV(31, 1) at 7.0 instead
+       of 4.0.
+     - serious
+     - The paths are chosen by distance in cycles. A match with the update
+       two cycles ahead takes H into the A1 operand, a match four cycles
+       ahead loads the D register from the bank's write-data register. At
+       LANES = 8 a revisit two slots later takes the W path and one four
+       slots later reads the written word. The H path is built at
+       LANES = 16 only.
+     - ``forwarding`` (pass 2, every group of partition 0 holding its last
+       key alone) and ``ragged`` on the changed RTL, bit for bit, with
+       ``acc_stalls`` 0.
+   * - 2
+     - A word revisited at every distance up to six cycles. Distances 1, 3
+       and 5, and 2 at LANES = 8, cannot occur, and the change did not say
+       so or what happens if one does.
+     - minor
+     - A word comes back after an even number of slots, because the issue
+       of a phase has no gaps and the quads alternate. An assertion in the
+       accumulator fails on a revisit at a distance that no path serves.
+     - ``forwarding`` (pass 1, tile 9: revisits two, four and six slots
+       later), with the assertion active in every run.
+   * - 3
+     - A word read at t, t + 2 and t + 4 at LANES = 16 matches two updates
+       in flight. If the older one won, one update would be lost (3.0
+       instead of 4.0 with updates of 1.0).
+     - minor
+     - The update two cycles ahead wins, and A1 takes H whatever the D
+       register holds.
+     - Not covered by a sign-off run, since the testbench builds
+       LANES = 8 only, where the case cannot occur. A 16-lane build of the
+       changed RTL passed ``revisit``, ``ragged``, ``twoblocks`` and
+       ``forwarding`` outside sign-off.
+   * - 4
+     - A match on the bank or on the bank address alone forwards the sum of
+       another word: two words of one bank two slots apart (three shared
+       keys), or keys 31 of quads 0 and 2 at the seam of two quad pairs.
+     - minor
+     - The comparison takes the bank and the bank address, which together
+       are the whole word (selector, key and quad).
+     - ``forwarding`` (pass 1, tile 9, three shared keys; pass 2, single-key
+       groups across every quad pair).
+   * - 5
+     - A revisit six slots later (three shared keys) is still in the
+       frozen design's window.
+     - none
+     - Its read follows the earlier write. No path forwards at six cycles
+       and no window remains in the sequencer.
+     - ``forwarding`` (pass 1, tile 9).
+   * - 6
+     - The late flag and a write that yields to a read.
+     - none
+     - Without stalls no read meets a write of its bank, so every update is
+       written five cycles after its read slot. The window and its late
+       flag are removed. An assertion holds every update to six cycles from
+       its read slot to its write at the macro.
+     - The assertion, in every run on the changed RTL. Seen to fail on a
+       copy whose writes reach the macro two cycles late.
+   * - 7
+     - A drain that starts while a sum is in flight.
+     - none
+     - The drain starts only when the partition is quiet, which includes
+       the accumulator, so it cannot meet an update.
+     - ``forwarding`` (pass 2, whose dK phase ends on forwarded updates
+       before its drain).
+   * - 8
+     - A core reset with updates in flight. If the forward selects kept
+       state through the reset, the first update after the clear could
+       take a stale sum and bypass the cleared word.
+     - minor
+     - The selects are decoded from the stage valid bits, which take the
+       core reset, and the bank enables are reset, so a pending write is
+       dropped and the clear is the first write to every word.
+     - ``forwarding`` (pass 2, 17 core resets in its dV and dK phases, eight
+       of them in consecutive cycles for each pair of banks, each followed by
+       the clear and a drain of the cleared words, then the whole pass).
+   * - 9
+     - Results must be bit-identical to sequential FP32 accumulation.
+     - none
+     - Each update adds its own vector to the word it is given, and every
+       intermediate sum is written, so the additions keep their order.
+     - Every run on the changed RTL compares all results with the frozen
+       design's vectors.
+   * - 10
+     - The six-cycle bound from read to write-back.
+     - none
+     - No stage is added. The new multiplexers sit on the D register input
+       and, at LANES = 16, on the A1 operand, which the ECO's timing run
+       must show.
+     - The bound assertion. ECO timing not run yet.
+   * - 11
+     - The stall comes from the sequencer, so a change of the accumulator
+       alone leaves ``acc_stalls`` at 96, and a sequencer without stalls
+       fails the frozen stall counts of the model.
+     - moderate
+     - The change also removes the sequencer's hazard window and holds
+       ``sts_stall`` low. The testbench compares ``STALL0`` to ``STALL3``
+       with the model's forwarding mode.
+     - ``ragged`` (``acc_stalls`` 0) and every run's ``STALL`` check on the
+       changed RTL.
+   * - 12
+     - The ECO's size against 4% of the partition's cells.
+     - none
+     - About 130 multiplexers at the D register, two 10-bit comparisons and
+       four select flops at LANES = 8, and the window removed from the
+       sequencer.
+     - ECO run not made yet.

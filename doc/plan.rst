@@ -559,13 +559,158 @@ cycles one cycle later.
 Forwarding change
 -----------------
 
-The late change removes the stall. The in-flight sum is forwarded from H into
-the A1 operand for a revisit two slots later, and from W into the D register
-for a revisit four slots later. The youngest match wins, and the read of a
-forwarded update is dropped. The order of additions is unchanged, so the
-results are bit-identical to the frozen design, and the ragged workload must
-show zero stalls. The change touches the accumulator alone and keeps the
-six-cycle bound, the outline, the pins and the macro positions.
+The forwarding change is kept as patches beside the frozen design, so that
+``rtl/`` and ``tb/`` still build the frozen database. ``eco/forwarding.patch``
+changes the RTL and ``eco/forwarding_tb.patch`` the testbench. ``make
+change-copy`` copies ``rtl/`` and ``tb/`` to ``build/change/`` and applies
+both with ``patch -p1 --fuzz=0``, and it stops when a hunk does not apply
+exactly. The sign-off configurations ``signoff/atb_part_eco.toml`` and
+``signoff/vortex_atb_eco.toml`` include the frozen levels' limit files and
+read the patched copy through ``eco/atb_part_eco.json`` and
+``eco/vortex_atb_eco.json``.
+
+Design
+~~~~~~
+
+The accumulator compares the word of each update at its read request with
+the words of the updates two and four cycles ahead of it in the pipeline
+(stages D and A2). The comparison takes the whole word: the bank and the
+bank address, which together give the selector, the key and the quad.
+
+===============  ==============================  ===================================================
+distance         source of the old word          how
+===============  ==============================  ===================================================
+2 cycles         H, the adder's own output       the A1 operand of each adder is the sum word,
+                                                 selected by a register per adder (``hold_select``)
+4 cycles         W, the bank's write register    the D register ``old_word`` loads the write-data
+                                                 register of the bank instead of the macro output
+any other        the bank                        the macro read, as in the frozen design
+===============  ==============================  ===================================================
+
+A forwarded update drops its read. When both comparisons match, the update
+two cycles ahead is the younger and its sum is taken from H. Every update
+still writes its own sum, so a chain of revisits writes each intermediate
+sum in order, and each update adds its own vector to the word it is given.
+The order of additions is therefore that of the frozen design, and the
+results are bit-identical.
+
+The distances are in cycles. At LANES = 16 an update starts every cycle, so
+a revisit two update slots later takes the H path and one four slots later
+the W path. At LANES = 8 an update starts every two cycles, so a revisit two
+slots later is four cycles later and takes the W path, and one four slots
+later is read after the earlier write. The H path is built only at
+LANES = 16, because at LANES = 8 the update two cycles ahead is always the
+previous one, which has the other quad.
+
+The sequencer's hazard window is removed and the walk never waits, so
+``sts_stall`` is held low and ``STALL0`` to ``STALL3`` stay zero. Without
+stalls the updates of a phase start without gaps, so a word comes back
+after an even number of slots, and a write never yields to a read of its
+bank. Every update is then written exactly five cycles after its read slot.
+The yield logic of the bank arbiter is kept as it is, but no update reaches
+it in the forwarding design.
+
+========================  =====================================================================
+register                  function
+========================  =====================================================================
+``r_forward_write``       the update at R takes its old word from W
+``d_forward_write``       the same at D, selecting the bank's write-data register for ``old_word``
+``r_forward_hold``        the update at R takes its old word from H (LANES = 16 only)
+``d_forward_hold``        the same at D (LANES = 16 only)
+``hold_select[3:0]``      one copy per adder of the H select at A1 (LANES = 16 only)
+========================  =====================================================================
+
+The other registers of ``atb_acc_rmw`` keep their names. In ``atb_part_seq``
+the registers ``history_valid``, ``history_word``, ``history_bank``,
+``history_late`` and ``stall`` are removed. The ports of both modules and
+of the partition are unchanged.
+
+Assertions
+~~~~~~~~~~
+
+The patched ``atb_acc_rmw`` checks at the macro inputs that every update
+with a read slot in cycle R is written to its bank and address at R + 5 or
+R + 6. It also checks that a forwarded sum belongs to the same word, and
+that no update revisits a word in flight at a distance that no path serves
+(one, three or five cycles, or two cycles at LANES = 8). The assertions
+stay in the RTL, as the frozen design's do, because the testbench does not
+reach inside the design and the netlist runs have no ``atb_acc_rmw``.
+
+Testbench
+~~~~~~~~~
+
+The patched testbench compares ``STALL0`` to ``STALL3`` with the counts of
+the model's forwarding mode, which ``eco/forwarding_cases.py`` writes to
+``stall_forwarding.hex`` in every case folder. The frozen cases are rebuilt
+from their seeds for this, and each must reproduce its committed
+``cfg.hex``. Result beats are compared with the same ``res.hex`` as in the
+frozen design. The run ``forwarding`` is added:
+
+=========  ================================================================================
+pass       contents
+=========  ================================================================================
+0          key block 0, a sequence from row 3 in tile 0 (one key shared by groups 0 and 1)
+           and from row 22 in tile 1 (two keys shared by groups 2 and 3). Row 5 of tile 0
+           has dO all zero, so its dQ words are +0.0 exactly.
+1          key block 128, tile 8 with both at once (rows 131 and 138), and tile 9 with
+           sequences from rows 147, 150 and 153, which give revisits 2, 4 and 6 slots later
+2          key block 384, every row of tile 26 in a sequence from key 415, the last key of
+           partition 0, so every second update of partition 0 is forwarded
+3          the same block without a tile, so that its drain returns what the clear left
+=========  ================================================================================
+
+After the first two passes, a core reset is cut 17 times into the group
+phases of pass 2, each time followed by the clear, the register checks and
+an access in the first cycle after the reset. Partition 0 reads its dV words
+4,150 to 4,276 cycles after the tile's last operand beat and its dK words
+8,406 to 8,532 cycles after it, and the reset reaches the partition about
+two cycles after the cut. Eight cuts in consecutive cycles of dV's second
+quad pair (banks 0 and 1) and eight in dK's first (banks 2 and 3) put the
+reset at every stage of an update of each bank, and one cut follows the
+last dK read. Pass 3 runs after each cut, so every clear is checked word by
+word. Pass 2 then runs whole, and its drain follows a dK phase that ends on
+forwarded updates. The delays were
+set from a simulation of the patched RTL that printed the partition's
+accumulator reads, and they hold at LANES = 8 only.
+
+Partition 0 of pass 2 makes every revisit of the ``ragged`` case, every
+group holding that one key. The drain of a pass cannot start while an
+update is in flight, because the sequencer waits for the accumulator to be
+idle, so the run shows a drain that follows forwarded updates rather than
+one that meets them.
+
+Results
+~~~~~~~
+
+The runs below were made on the patched copy of the RTL at commit 75df294 (rtl/ and tb/ unchanged since)
+with ``make change-copy``.
+
+==========================================  ===========================================================
+run                                         result
+==========================================  ===========================================================
+``signoff run signoff/vortex_atb_eco.toml   design and bench pass, 12 of 12 runs, ``acc_stalls`` 0,
+--only design,bench``                       ``tile_cycles`` 20,553, ``lanes`` 8
+``signoff run signoff/atb_part_eco.toml     design and bench pass, ``acc_stalls`` 0
+--only design,bench``
+``signoff run signoff/atb_part_eco.toml     25 of 30 caught over all drawn mutants, below the 26
+--only mutants``                            required, and 18 of 20 in control logic
+frozen RTL, ``revisit`` run on the          passes, with 32, 64 and 96 stall cycles in partition 0 for
+``forwarding`` vectors                      passes 0 to 2, as the model's frozen rule gives
+16-lane build of the patched RTL            ``forwarding``, ``revisit``, ``ragged`` and ``twoblocks``
+(outside sign-off)                          pass with no stall and no assertion
+patched copy whose writes reach the macro   the write-bound assertion fails in the ``forwarding`` run
+two cycles late
+==========================================  ===========================================================
+
+The mutants are drawn only from ``atb_acc_rmw``, ``atb_part_seq`` and the
+partition's top module, because the configuration keeps the unchanged
+modules. The five survivors over all mutants are in logic that the change
+did not touch. Two of them cannot change an output as far as the design's
+sequence allows (``row_valid`` cleared at a descriptor beat that the row
+table refills before any read, and the key select of ``key_b_go`` decoded
+without its valid bit, whose sums no loop takes). The other three, a
+constant of the dQ folds' first operand, the hold of one ``row_lo`` bit and
+the tile-last flag of the dQ words, have no test yet.
 
 Top units
 =========
