@@ -1,0 +1,134 @@
+# functional change on a routed block, in a folder of its own (RESULTS_DIR) that holds change_in.odb,
+# change_in.sdc and change_in.spef, copies of the routed block's final files, and the edits that
+# change_cones.py wrote (CHANGE_EDITS). The new cells are placed around the locked design and their
+# nets routed globally; change_grt.odb goes on to change_route.tcl.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design change_in.odb change_in.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc change_report {label} {
+  puts "change: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+# the frozen extraction, and placement estimates for nets that it lacks
+proc frozen_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/change_in.spef
+  }
+}
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+frozen_parasitics
+change_report "before, on the frozen parasitics"
+
+# pins of every net before the edits
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+global_route -start_incremental
+
+# only the new cells move: the edits place them as PLACED among locked cells
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+source $::env(CHANGE_EDITS)
+puts "change: [llength $change_cells] cells added, $change_removed removed"
+if {[info exists ::env(PIN_BLOCK_TCL)] && $::env(PIN_BLOCK_TCL) ne ""} {
+  source $::env(PIN_BLOCK_TCL)
+  pad_pin_block
+}
+detailed_placement
+
+# the copied cones load the registers that they read without the buffers that synthesis and the
+# flow gave them (d_bank[1] of run route6 drove 527 pins, 2.5 ns late): repair_design buffers the
+# new nets, and leaves timing to the timing ECO (make part-eco) that follows
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+frozen_parasitics
+repair_design -slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
+set repaired 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    incr repaired
+  }
+}
+puts "change: $repaired cells added or resized by repair_design"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# wires go from every net whose pins changed; the router lays them again
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    lappend touched $net
+  }
+}
+set destroyed 0
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "change: [llength $touched] nets with changed pins, wires of $destroyed destroyed"
+set handle [open $::env(RESULTS_DIR)/change_nets.txt w]
+foreach net $touched {
+  puts $handle [$net getName]
+}
+close $handle
+# with the level's own arguments, which allow the overflow that the main route left: without them
+# the incremental route of run route6's change was still ripping up, and taking the clock trunks'
+# rules off, after 35 minutes
+global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+global_connect
+
+# nets that the removed cells leave empty go only now: destroyed while the global router tracks
+# them, they crashed it at the end of the incremental route (updateDirtyRoutes)
+set emptied 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+puts "change: $emptied empty nets destroyed"
+
+frozen_parasitics
+change_report "after placement (frozen parasitics, new nets by placement)"
+orfs_write_db $::env(RESULTS_DIR)/change_grt.odb
+write_sdc $::env(RESULTS_DIR)/change_grt.sdc
+puts "change: done"
