@@ -263,3 +263,48 @@ y = 80 to 120 um), where the padded cells meet the Q/dO banks' edge::
   eolKeepOut          12      4      0      8      0
 
 The ECO stage takes route6 on from here (``runs/eco.rst``).
+
+Route7: the wider window
+------------------------
+
+Route6 kept 72 of its 73 markers, all 6 left after its ECO and all 3 LVS shorts at the west mouth of the pin
+block, and its detailed route was capped because its iterations took 30 to 50 minutes there. The window between
+the Q/dO banks 0 and 1 was 39.6 um tall, less than the 40.1 um of the 418 spine pins at one M4 and one M6 pin every
+0.192 um, so every spine net, port register and hold cell passed through the slot.
+
+Route7 (RTL 32070b3, flow of commits fc1ec16 to 21c87a0, ``make part-views``, six threads) moves the Q/dO column
+toward the core's north and south edges by 8.64 and 10.80 um (whole multiples of 2.16 um, so that the memories'
+pins keep their routing grid), which makes the window 59.0 um tall (68.85 to 127.89 um). The spine pins run on M4
+every 5 tracks (0.240 um) and on M6 every 4 (0.256 um), each layer centred on the window. The constraints take the
+new cluster-tree windows and input minimums (``doc/budgets.rst``), and the detailed route has no iteration cap.
+
+=====================================  ==================  ==================
+figure                                 route6              route7
+=====================================  ==================  ==================
+placed setup WNS (SS)                  -4.9 ps             -11.4 ps
+slot east of the Q/dO edge, placed     not measured        50% of its area
+setup / hold after the tree's repair   not recorded        -13.7 / -2.9 ps
+global route overflow, usage           0, 37.6%            0, 36.3%
+setup after repair at GRT              -26.2 ps            -22.6 ps
+cell area per 5 um square in the       54% to 77%          17% to 81%, median
+window, at global route                                    62%
+markers after iterations 0 to 3        25,535 / 5,261 /    24,256 / 4,011 /
+                                       4,066 / 349         3,310 / 215
+markers at the end of the route        73 (capped at 4)    0 (after 8
+                                                           iterations)
+detailed route                         50 min, 8 threads   64 min, 6 threads
+=====================================  ==================  ==================
+
+The route reached zero markers after iterations 4 to 8 (44, 32, 4, 4, 0). Two attempts at the tree did not stay:
+a sink clustering of at most 20 um, meant for the gated leaf of route6, more than tripled the hold buffers after
+the tree (1,693 inserted and -50 ps left when the run stopped), and a repair_design after the chains' restitching
+crashed the tool (signal 11). Hold repair after the tree then stopped on RSZ-3009 at a scan output whose loads it
+had moved; the flow now leaves such a net alone and goes on (FLW-46). The widest register leaf of the tree spans
+67.4 um, and four leaves span more than 40 um (FLW-45). A congestion map of the window by layer was not made: the
+GUI's routing heatmap, dumped in a headless session, gave the same figures on every layer, so the record gives the
+cell density and the global router's layer totals instead.
+
+Its sign-off before any ECO misses setup by 46.6 ps at SS from ``opi_data[163]`` into ``beat_data[163]`` (61
+endpoints) and hold by 18.0 ps at FF from ``ft_in_data[51]`` into ``u_ft_station.out_data[51]`` (9 endpoints),
+and 69 pins exceed the 320 ps slew limit at SS (worst 338 ps); the ECO stage takes it on from there
+(``runs/eco.rst``).

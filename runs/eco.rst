@@ -78,3 +78,22 @@ The repair's own estimate ended at +5.2 ps setup and -6.9 ps hold, and 53 hold b
 19,776, 2,142, 1,339, 152 and 19 markers in iterations 0 to 4 and ended with 12, again without a DRT-1231 stop.
 The round took about 55 minutes at eight threads beside the cluster's detailed route (started 03:31, done
 04:17). Its layout is the partition's ``final.*`` and the views that the cluster's sign-off reads.
+
+Route7, one round, stopped by the check
+---------------------------------------
+
+``make eco-run ECO_LEVEL=build/lead/part7eco ECO_FLOW=part`` on a copy of route7's routed database, by the stage
+of commit de83d31, which now ends each round by timing the routed result with the flow's extracted parasitics
+against the slack that the round started from (``flow/lib/eco_check.tcl``). The round started at -42.3 ps of
+setup and -19.0 ps of hold, added or resized 170 cells (5.1 ps of setup and -18.6 ps of hold before rerouting),
+took the wires off 3,815 nets (the changed cells and 2,107 cells beside them), and routed them to zero markers
+(897, 47, 0). Routed and extracted, the result read -92.4 ps of setup, and the stage stopped::
+
+  eco_check: setup -42.26 -> -92.36, hold -18.98 -> -19.93
+  [ERROR FLW-0081] the round made the worst setup slack worse: -42.26 -> -92.36
+
+As in route6's second round, the rerouted neighbours come back longer than the main route left them, so a round
+that reroutes every net beside each change loses what its repair gained. The check stopped the stage before the
+result reached the level's ``final.*``, so route7's layout stays that of its main route. The same check, run on the
+folder of route6's second round, stops at -50.12 -> -113.58 ps. A round that reroutes only the nets whose pins
+changed was not tried.

@@ -222,18 +222,180 @@ setup WNS      -89.2 ps (281)      +96.4 ps            +509.3 ps           +740.
 hold WNS       +19.3 ps            +1.2 ps             +6.2 ps             -20.9 ps (36)
 =============  ==================  ==================  ==================  ==================
 
-Hold across the partition edges is now met in func at both corners (the worst crossing at SS is +69.2 ps, from
-``u_part_se`` into the top). The worst setup paths at SS start at the reset inputs ``core_rst_n`` and ``hresetn``
-into their synchronizers (-89.2 ps), then the AHB inputs into the bridge and the partitions' operand registers
-(``beat_kind[1]`` into ``u_operand.write_data[24]``, -41.3 ps); sign-off, which times the cluster with the
-partition's Liberty view, misses setup at SS by 21.3 ps elsewhere (``u_reduce.drain_part[0]`` into the dQ FIFO),
-and the reason the flat run differs at the reset inputs was not looked into. The shift miss at FF is the
-``hclk`` request synchronizer (``u_bridge.req`` into ``u_regfile.u_req_sync.meta``), as in sign-off.
+Hold across the partition edges is met in func at both corners in this reading (the worst crossing at SS is
++69.2 ps, from ``u_part_se`` into the top). The worst setup path at SS lies inside every copy, from
+``beat_kind[1]`` into ``u_operand.write_data[24]`` (-89.2 ps), which the partition's own sign-off reports with the
+same slack. This record first put that figure on the reset inputs, because the script's setup report listed the
+path groups in the timer's order, with the ``set_max_delay`` group of the reset bounds first, and the first path
+of the file was taken for the worst; the reset paths meet their bound by more than 500 ps (next section). The
+shift miss at FF is the ``hclk`` request synchronizer (``u_bridge.req`` into ``u_regfile.u_req_sync.meta``), as
+in sign-off.
 
-The partitions' clock pins still lie after the window of their constraints: at SS the north copies at 236 to
-270 ps and the south copies at 217 to 251 ps (window 160 to 220 ps), at FF 161 to 183 ps and 135 to 155 ps (window
-105 to 145 ps). Each session therefore fails on the window check too. Between the partitions' own registers
-(528 to 547 ps at SS on average) and the top's (500 ps) the offset is 28 to 47 ps.
+At this run the partitions' clock pins lay after the window of the constraints of the time: at SS the north copies
+at 236 to 270 ps and the south copies at 217 to 251 ps (window 160 to 220 ps), at FF 161 to 183 ps and 135 to
+155 ps (window 105 to 145 ps), early to late. Between the partitions' own registers (528 to 547 ps at SS on
+average) and the top's (500 ps) the offset is 28 to 47 ps. The windows have since been moved to the measured
+pins (``doc/budgets.rst``).
+
+Reference registers and the reset paths
+---------------------------------------
+
+The flat timing of cluster run top-route6 with partition run route6 (``build/figures/flat_top6_route6``)
+reported a setup WNS of -89.2 ps at SS in func, and its record put that figure on the reset inputs
+``core_rst_n`` and ``hresetn``. The cluster's sign-off run of the same layout (``build/signoff/vortex_atb``)
+reports the reset paths as met. Both paths were timed again from the same netlists and SPEF
+(``build/flow/vortex_atb/final.v`` and ``final.spef``, ``build/flow/atb_part/final.v`` and ``final.spef``),
+once as the flat script reads them and once as the sign-off's own timing script reads them, with the partition by
+its Liberty view and the top's SPEF. The top's SPEF from the flow and the one that sign-off extracts again are the
+same file apart from their date line.
+
+Neither run misses setup at the reset inputs. The -89.2 ps path lies inside each partition, from
+``beat_kind[1]`` into ``u_operand.write_data[24]``, and the partition's own sign-off reports it with the same
+slack. The flat script's setup report listed its path groups in the timer's order, which puts the group of
+``set_max_delay`` paths (the reset bounds) first, and the record took the first path of the file for the worst
+one. The figure of -41.3 ps that the record gives for ``beat_kind[1]`` into ``write_data[24]`` belongs to
+``write_data[205]``.
+
+.. code-block:: text
+
+   flat, u_part_sw                                     partition sign-off
+   Startpoint: u_part_sw/beat_kind[1]$_DFF_P_          Startpoint: beat_kind[1]$_DFF_P_
+   Endpoint: u_part_sw/u_operand.write_data[24]$_...   Endpoint: u_operand.write_data[24]$_SDFF_PP0_
+          -89.2   slack (VIOLATED)                            -0.0892   slack (VIOLATED)
+
+The two runs did read the reset constraints differently, and the difference is the reference pin of the input
+delay. The port delays count from the register nearest the mean clock arrival (``at_mean_arrival``). Sign-off sees
+each partition as a block, so its mean is that of the top's own 7,294 registers (500.1 ps at SS), and its
+reference for ``clk_core`` is ``u_reduce.g_element[0].u_total.sum[10]``, clocked at 533.5 ps. The flat session
+saw the 28,232 registers of the four copies as well, whose mean is 530.1 ps, and chose
+``u_part_sw/u_dot_array.top_sum[8]``, clocked at 566.7 ps. Every ``clk_core`` port of the flat run was therefore
+timed 33.2 ps later than in sign-off, inputs and outputs alike. ``hclk`` reaches only the top's registers, so
+``hresetn`` was timed alike in both.
+
+.. code-block:: text
+
+   sign-off reading                                  flat reading before the fix
+   533.5 ^ u_reduce.g_element[0].u_total.sum[10]     566.7 ^ u_part_sw/u_dot_array.top_sum[8]$_DFF_P_/CLK
+           $_SDFF_PP0_/CLK
+   533.5 ^ input external delay                      566.7 ^ input external delay
+   555.0 ^ core_rst_n (in)                           588.2 ^ core_rst_n (in)
+   585.8 ^ u_core_rst_sync.sync$_DFF_PN0_/RESETN     619.0 ^ u_core_rst_sync.sync$_DFF_PN0_/RESETN
+  1111.0   max_delay                                1111.0   max_delay
+  1132.2   data required time                       1132.2   data required time
+   546.5   slack (MET)                               513.2   slack (MET)
+
+All else on these paths is the same in both readings: the driving cell (BUFx4_ASAP7_75t_L, 40.3 ps of slew at
+the port), the clocks, the case analysis (``scan_en`` and ``scan_mode`` at 0), the exceptions (1.111 ns of
+maximum delay without clock latency, no hold check), the derates of 0.95 and 1.05, the SS corner and the
+parasitics. The cells on these paths are LVT and SLVT, whose SS Liberty both runs read. Sign-off's copy of the sequential
+Liberty differs only in the clock gates' conditions, and its timing script turns on recovery, removal and clock
+gating checks, which OpenSTA already has on by default.
+
+The flat script was at fault, since the cluster's budgets are met against the reference that sign-off uses and
+that the cluster's own timing views carry. It now cuts the copies' clock while the constraints are read, so that
+it picks sign-off's reference pins, and fails if a reference lies inside a partition. Its reports are sorted by
+slack across the path groups, its log names the worst path of each check, and the worst path in each crossing
+direction is taken by slack in the same way. The constraints were not changed. The reset bound counts from the
+reference register, so it leaves about 0.6 ns from the port to the synchronizer where the interface
+specification gives 1.111 ns. That is stricter than the specification, and the paths meet it by 546.5 ps.
+
+.. list-table:: Reset paths at SS, func
+   :header-rows: 1
+
+   * - path
+     - sign-off reading
+     - flat, before
+     - flat, after
+   * - ``core_rst_n`` into ``u_core_rst_sync.sync``
+     - +546.5 ps
+     - +513.2 ps
+     - +546.5 ps
+   * - ``core_rst_n`` into ``u_core_rst_sync.meta``
+     - +546.9 ps
+     - +513.6 ps
+     - +546.9 ps
+   * - ``hresetn`` into ``u_bus_rst_sync.meta``
+     - +563.5 ps
+     - +563.5 ps
+     - +563.5 ps
+   * - ``op_tvalid`` into ``u_scheduler.beat[4]``
+     - +94.2 ps
+     - +60.9 ps
+     - +94.2 ps
+
+With sign-off's reference the flat run finds a hold miss at FF that the earlier reading hid. The return bus's
+inputs ``emb_w_in_data`` and ``emb_e_in_data`` reach the north copies' ``u_ft_station.out_data`` registers 12.0 ps
+too early (24 endpoints), where sign-off, which stops at the partition's pin, gives +7.5 ps. Those registers sit
+behind the station's clock gate, 404 ps after the clock edge, and the input delay counts from 276 ps.
+
+.. code-block:: text
+
+   Startpoint: emb_w_in_data[49] (input port clocked by clk_core)
+   Endpoint: u_part_nw/u_ft_station.out_data[49]$_DFF_P_
+    276.0 ^ u_regfile.g_row[40].row[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    276.0 v input external delay
+    400.3 v u_part_nw/u_ft_station.out_data[49]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+    403.9 ^ u_part_nw/u_ft_station.out_data[49]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    412.3   data required time
+    -12.0   slack (VIOLATED)
+
+In shift the flat session read the constraints with the register file's clock gates closed, because their test
+enable is held at 1 and OpenSTA passes no edge through such a gate, so its mean arrival missed the registers behind
+them. The script now frees those enables before the constraints are read, and picks sign-off's reference pins in
+shift too (``u_reduce.g_element[3].u_total.total_q[27]`` at SS, ``u_regfile.g_row[4].row[5]`` at FF).
+
+.. list-table:: Whole flat run of top-route6 with route6, before and after the fix
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+     - cluster sign-off
+   * - func SS setup
+     - -89.2 ps (281)
+     - -89.2 ps (281)
+     - -21.3 ps
+   * - func SS setup, top's own paths
+     - not searched
+     - -21.3 ps
+     - -21.3 ps
+   * - func SS hold
+     - +19.3 ps
+     - +19.3 ps
+     - +22.7 ps
+   * - func FF setup
+     - +96.4 ps
+     - +96.4 ps
+     - +189.4 ps
+   * - func FF hold
+     - +1.2 ps
+     - -12.0 ps (24)
+     - +1.2 ps
+   * - shift SS setup
+     - +509.3 ps
+     - +546.7 ps
+     - +546.7 ps
+   * - shift SS hold
+     - +6.2 ps
+     - +6.2 ps
+     - +6.2 ps
+   * - shift FF setup
+     - +740.0 ps
+     - +777.7 ps
+     - +777.7 ps
+   * - shift FF hold
+     - -20.9 ps (36)
+     - -20.9 ps (62)
+     - -20.9 ps
+
+Sign-off's figures stop at the partitions' pins, where flat timing goes on to the registers inside, so the two
+agree only on paths that stay in the top. The partitions' clock pins lie inside the windows that the partition's
+constraints now give (215 to 275 ps at SS, 130 to 190 ps at FF). The closest is the south copies' early arrival
+at SS, 217.1 ps, with 2.1 ps to spare. The other ends keep 5.2 to 6.6 ps.
+
+The runs are in ``build/flatdiag``: ``flat_before`` and ``flat_after`` for the reset paths in the flat reading,
+``signoff_before`` for the sign-off reading, ``final`` for the whole flat timing with the constraints read the
+new way in func, and ``final_v3`` for the shift sessions with the clock gates freed first.
 
 Not run
 -------
@@ -247,8 +409,8 @@ Every run above was made by a version of ``scripts/flat_timing.tcl`` before this
 version before it was never run on these databases. The revised script fails on every partially annotated
 driver, counts a driver's loads across the partitions' pins, fails on warnings while linking and reading SPEF
 (black boxes of physical cells aside), runs the full ``check_setup``, fails unless all three SRAM views are
-found for the derate, and fails when a copy's clock pin lies outside the window of the partition's constraints
-(slow 160 to 220 ps, fast 105 to 145 ps). It searches every direction across an edge on its own (top into each
+found for the derate, and fails when a copy's clock pin lies outside the window of the partition's constraints,
+which it reads from ``constraints/atb_part/cluster_tree.tcl`` itself. It searches every direction across an edge on its own (top into each
 copy, each copy into the top, and each copy into the copy it drives) and fails when one finds no path, so no
 cap on the number of endpoints drops a direction. The launch column of ``crossing.tsv`` is now the clock
 arrival at the launch register's clock pin. A partition pin without a timed path fails unless it is held

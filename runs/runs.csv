@@ -23,3 +23,7 @@ atb_part route6 after the first ECO round (sign-off figures),route6-eco1,b08f9ee
 atb_part route6 after the second ECO round with slew repair (sign-off figures),route6-eco2,d5b6645,ECO,-116.2,,-7.4,,12,7663.6,
 vortex_atb on partition route3's final views with the new scan port buffers (stopped: scan_en tree missing),top-route5,b08f9ee,detailed route,15.4,,15.0,0,36 (stopped),,
 vortex_atb on partition route6's views with the scan trees built before the port buffers,top-route6,d5b6645,detailed route,,,15.0,0,16,,
+atb_part with the Q/dO window widened to 59 um and the spine pins spread (sign-off figures),route7,21c87a0,detailed route,-46.6,-0.474,-18.0,0,0,7626.7,
+atb_part route7 after one ECO round (stopped by the slack check),route7-eco,de83d31,ECO,-92.4,,-19.9,,0,,
+vortex_atb with the cut-pitched grid on route7's global-route views (stopped for top-route8),top-route7,2f06dc7,detailed route,,,15.0,0,stopped in iteration 0,,
+vortex_atb with the IR grid on route7's global-route views,top-route8,ac0a7fc,detailed route,,,15.0,0,see runs/vortex_atb_route.rst,,

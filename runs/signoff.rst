@@ -202,3 +202,26 @@ own (``--only``, with nothing else on the machine). Mutants passed (2 of 2 items
 grew to 45 GB and was ended by the kernel again, so drc, lvs, levels and record have no result for the cluster.
 The command cannot run the cluster's drc group within this machine's memory; that item is open with a 'tool:'
 reason, and the router's own markers and the partition's drc run stand in for it.
+
+Partition route7
+----------------
+
+``signoff run signoff/atb_part.toml -j 6`` on the main route of run route7 (no ECO), 34 minutes, after every
+partition row had been taken out of ``signoff/pending``, so each failure below stands as a failure::
+
+  SIGNOFF FAIL atb_part (not signed off): 25 passed; failed: slack, clocks, electrical, record;
+  not applicable: frozen, antenna, rebuilt, levels, faults
+
+routing, lvs, drc, equiv, rtl, gatesim, ir and power pass; route6 after its ECO failed routing (6 markers) and lvs
+(3 shorts). What fails:
+
+- slack: setup -46.6 ps at SS from ``opi_data[163]`` into ``beat_data[163]`` (61 endpoints, -474 ps in all);
+  hold -18.0 ps at FF from ``ft_in_data[51]`` into ``u_ft_station.out_data[51]`` (9 endpoints) and -9.5 ps at TT
+  from ``scan_in[1]``;
+- clocks: port skew 70.7 ps against 55.6 ps at 9 of 872 port registers (``u_acc_rmw.key_a_go[8]`` arrives late);
+  two clock pins of ``u_acc_rmw.g_adder[3]`` at 120.6 ps of slew at TT against 60 (route6: ten pins at 187 ps);
+- electrical: 69 pins over the 320 ps slew limit at SS (worst 338 ps);
+- record: the figures differ from route6's in ``runs/signoff.csv`` (setup -46.6 ps against -116.2 ps), and the
+  file is written only by a whole run with ``--record``, which was not repeated.
+
+Power reads 144.4 mW and IR passes. The rows now stand in ``signoff/pending``.
