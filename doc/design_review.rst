@@ -542,3 +542,86 @@ Review of the forwarding change
        four select flops at LANES = 8, and the window removed from the
        sequencer.
      - ECO run not made yet.
+
+Findings of the closure pass
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - disposition and fix
+     - covered by
+   * - 1
+     - The partition's spine window between the Q/dO banks 0 and 1 was
+       39.6 um tall, less than the 40.1 um of its 418 spine pins, so every
+       spine net, port register and hold cell passed through it; route6
+       kept 72 of its 73 markers and its 3 LVS shorts there.
+     - serious
+     - Fixed in the floorplan: the Q/dO column moves toward the core's ends
+       (window 59.0 um), and the pins run on M4 every 5 tracks and on M6
+       every 4. Route7 routes to zero markers without a cap, and lvs passes.
+     - Run route7, its sign-off run (routing, lvs).
+   * - 2
+     - The partition's cluster-tree windows (160 to 220 ps at SS, 105 to
+       145 ps at FF) lay before the clock pins that the cluster's tree
+       gives, and the input minimums left out the launching register's
+       clock to output.
+     - moderate
+     - Fixed in the constraints and the budgets document: windows 215 to
+       275, 165 to 225 and 130 to 190 ps, inputs' minimum 25 ps less the
+       width. The port registers still share the tree's branches, and nine
+       lie 70.7 ps from the mean in route7.
+     - Flat timing's window check; the partition's sign-off run (clocks).
+   * - 3
+     - A gated leaf of route6 (``u_acc_rmw.g_bank[3].data_clk``) ended on a
+       BUFx12 whose five sinks lay 65 um apart, and its far pins reached
+       187 ps of slew.
+     - moderate
+     - Partly fixed: the tree step logs the widest leaf (FLW-45). A sink
+       clustering of 20 um tripled the hold buffers and was not kept. In
+       route7 two clock pins read 120.6 ps against 60.
+     - The partition's sign-off run (clocks).
+   * - 4
+     - An ECO round that reroutes every net beside its changes turned
+       -38.7 ps into -116.2 ps (route6) and -42.3 ps into -92.4 ps
+       (route7).
+     - serious
+     - The stage now stops such a round (FLW-81) before it reaches the
+       level's final files. A round that reroutes only the changed nets is
+       still to be tried.
+     - ``runs/eco.rst``.
+   * - 5
+     - The cluster grid joined the M2 rails to the M7 stubs without a cut
+       pitch: 29,449 V6 spacing markers at sign-off.
+     - serious
+     - Fixed in ``flow/vortex_atb/pdn.tcl`` (cut pitch 0.34 by 0.08 um),
+       and checked on the grid alone before placement by
+       ``make top-grid-check``, which fails on the old grid (57,477 markers).
+       The spine takes no M5 and M6 straps, since M6 straps would reach the
+       partitions' M6 spine pins.
+     - Runs top-route7 and top-route8 (grid check), the cluster's sign-off
+       run (drc).
+   * - 6
+     - The cluster's IR drop was 2.22% (VDD) and 2.39% (VSS) at the
+       partitions' pins; V6 and the pins' M6 runs to the nearest stub
+       carried half of it.
+     - serious
+     - Fixed in the grid: 4 by 7 V6 cuts a crossing, M7 stubs every
+       1.664 um, and each bump fed along its whole pad. 1.60% and 1.68% on
+       top-route6's database in a scratch analysis with sign-off's loads.
+     - The cluster's sign-off run of top-route8 (ir).
+   * - 7
+     - Flat timing counted the copies' registers into the mean clock
+       arrival and so timed every ``clk_core`` port 33.2 ps later than
+       sign-off, and took the first path of its report for the worst,
+       which put a partition-internal miss on the reset inputs.
+     - moderate
+     - Fixed in ``scripts/flat_timing.tcl``. The reset paths meet their
+       bound by 546.5 ps. The corrected reading shows a hold miss of
+       12.0 ps at FF into the north copies' return-bus station, behind a
+       clock gate about 80 ps after the partition's mean.
+     - ``runs/flat_timing.rst``.

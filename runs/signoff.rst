@@ -225,3 +225,22 @@ routing, lvs, drc, equiv, rtl, gatesim, ir and power pass; route6 after its ECO 
   file is written only by a whole run with ``--record``, which was not repeated.
 
 Power reads 144.4 mW and IR passes. The rows now stand in ``signoff/pending``.
+
+Cluster top-route8
+------------------
+
+``signoff run signoff/vortex_atb.toml -j 8`` on top-route8 (no ECO), merged with route7's final partition,
+45 minutes, after every cluster row had been taken out of ``signoff/pending``::
+
+  SIGNOFF FAIL vortex_atb (not signed off): 23 passed; failed: macros, routing, lvs, slack, electrical,
+  levels, record
+
+drc now passes (top-route6: 29,449 V6 markers), ir passes at 1.60% (VDD) and 1.68% (VSS) against 2.0%
+(top-route6: 2.22% and 2.39%), clocks and setup pass. Open: 14 router markers and 2 LVS shorts at the spine's
+supply stacks, hold -7.7 ps at SS into a lockup latch and -16.8 to -24.2 ps in shift at the hclk handshake,
+36 slew pins (worst 367 ps), the abstract differing from the final one in its obstructions, the partition's own
+failure (levels), and record.
+
+Flat timing on the pair (``make flat-timing FLAT_OUT=build/figures/flat_top8_route7 FLAT_JOBS=2``) had finished
+three sessions when this was written: func SS setup -20.6 ps inside the copies, hold +1.5 ps; func FF setup
++218.0 ps, hold -1.9 ps (16 endpoints); shift SS hold -24.2 ps at the hclk handshake. shift FF did not finish.

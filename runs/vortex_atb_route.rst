@@ -227,3 +227,37 @@ detailed route                         stopped                 73 min at six thr
 build, so that the cluster's GDS holds the partition after its ECO and the cluster's Liberty views use that
 partition's. The flow's own drop analysis reported 1.37%. The cluster's ECO stage was not run on top-route6, for
 want of time in the session; its 16 markers stand.
+
+Top-route7 and top-route8: the grid and the wider partition window
+------------------------------------------------------------------
+
+Both runs take the partition of run route7, whose spine pins now run over a 59 um window, through abstracts
+and timing views written from route7's global-route database (pins final, parasitics estimated from placement),
+so that the cluster could start while the partition was still in detailed route. Top-route7 (commit 2f06dc7)
+carries the grid whose rail-to-M7 stacks have a cut pitch and the ``scan_mode`` tree built by wire length. Its
+floorplan passed the new grid check (``make top-grid-check``: 0 cut spacing markers, where the grid of top-route6
+gives 57,477 V6.S.1-2-3 markers) and it reached global route without overflow, with hold met after repair
+(+15.0 ps within the flow's margin). It was stopped in its first detailed-route iteration once the IR diagnosis
+had found a better grid, which needs a new floorplan.
+
+Top-route8 (commit ac0a7fc) adds that grid: 4 by 7 V6 cuts between the partitions' M6 pins and the M7 stubs,
+M7 stub pairs every 1.664 um over the partitions, and bump feeds every 2 um along each pad. Its floorplan also
+passes the grid check (627,942 V6 cuts, 0 markers). The cluster's tree puts the partitions' clock pins at
+238.4 ps and their registers at 556.4 ps at SS in the flow's estimate, inside the partition's new window.
+
+=====================================  ==================  ==================
+figure                                 top-route6          top-route8
+=====================================  ==================  ==================
+grid cut spacing markers (grid check)  57,477              0
+global route overflow                  0                   0
+M7 usage at global route               not recorded        22.9%
+hold after repair at GRT               +15.0 ps            +15.0 ps
+markers after iterations 0 to 5        not recorded        14,099 / 1,920 /
+                                                           1,545 / 69 / 16 / 16
+markers at the end (cap: iteration 5)  16                  16
+detailed route                         73 min              75 min (14.5 GB)
+=====================================  ==================  ==================
+
+The 16 markers are 13 M3 spacing and 3 M3 shorts in the spine, most between signal nets and VSS at the M2 to M7
+stacks (x = 153.9 to 163.0 um), as in top-route6. The cluster's ECO stage, whose router has no cap, has not run on
+top-route8.

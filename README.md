@@ -9,7 +9,7 @@ streams 16-row query tiles past it. The specification is `doc/plan.rst`, the por
 
 ![atb_part routed, run route7, with the Q/dO column at the core's ends and the spine window between banks 0 and 1](runs/atb_part_routed.png)
 
-![vortex_atb routed, run top-route6, with the four partitions' abstracts](runs/vortex_atb_routed.png)
+![vortex_atb routed, run top-route8, with the four partitions' abstracts](runs/vortex_atb_routed.png)
 
 ## Targets and measured results
 
@@ -31,7 +31,7 @@ The design is not signed off. Every figure names the run that made it; the flow 
 | cluster outline | aspect about 1.3, channels at most 10 um | 311.36 x 404.64 um, 1.30, channels 4.9 to 8.1 um | run top-floorplan, frozen |
 | partition outline | from 52% utilization | 130.68 x 193.32 um | `runs/outline.rst`, frozen |
 | static IR drop | 1.0% partition, 2.0% top | partition route7 at sign-off: 0.45% (VDD) and 0.44% (VSS); cluster top-route6 at sign-off: 2.22% (VDD) and 2.39% (VSS); with the grid and feeds of commit ac0a7fc on top-route6's database, by sign-off's loads and sources in a scratch analysis: 1.60% and 1.68%, not yet judged by sign-off | `signoff run`, `runs/early_ir.rst` |
-| sign-off | SIGNOFF PASS at both levels, flat timing | partition route7: SIGNOFF FAIL (slack, clocks, electrical, record; routing, lvs, drc, equiv, gatesim and ir pass); cluster: top-route6 SIGNOFF FAIL, and top-route8 on route7's views not yet judged | `runs/signoff.rst`, `runs/flat_timing.rst` |
+| sign-off | SIGNOFF PASS at both levels, flat timing | partition route7: SIGNOFF FAIL (slack, clocks, electrical, record; routing, lvs, drc, equiv, gatesim and ir pass); cluster top-route8: SIGNOFF FAIL (macros, routing, lvs, slack, electrical, levels, record; drc, ir 1.60%/1.68%, clocks and setup pass) | `runs/signoff.rst`, `runs/flat_timing.rst` |
 
 ## Status
 
@@ -51,9 +51,9 @@ Known gaps:
 - The partition's clocks check fails on port skew (70.7 ps against 55.6 ps at 9 port registers) and on two clock
   pins at 120.6 ps of slew, and 69 pins exceed the 320 ps slew limit. The port registers have no branch of the
   tree of their own.
-- The cluster has not been judged on the partition of route7: run top-route8 (new grid, IR changes and
-  `scan_mode` tree, on route7's global-route views) was still in detailed route when these figures were written,
-  and the cluster's ECO has not run on a final route.
+- The cluster (top-route8, on route7's global-route views) keeps 14 router markers and 2 shorts at the spine's
+  supply stacks, misses hold in shift at the hclk handshake (-24.2 ps) and by 7.7 ps into a lockup latch, and
+  has 36 slew pins; its ECO has not run on it.
 - Flat timing on the final pair has not run. On top-route6 with route6 it finds -12.0 ps of hold at FF into the
   north copies' return-bus station, which sits behind a clock gate about 80 ps after the partition's mean.
 - The forwarding change's layout ECO (`mk/change_eco.mk`) was tried to global route on route6 (2.55% of cells
