@@ -11,6 +11,9 @@ STAGE := flow/stage.sh
 PART_VERILOG ?= $(sort $(wildcard rtl/lib/*.v rtl/arith/*.v rtl/part/*.v))
 PART_SDC := constraints/atb_part/func.sdc
 PART_SDC_FILES := $(wildcard constraints/atb_part/*.sdc constraints/atb_part/*.tcl)
+# the flow also repairs to limits of its own: in the cluster from synthesis on, in the partition from
+# the tree step on, where they came in after its placement (route8)
+FLOW_LIMITS := flow/lib/flow_limits.sdc
 PART_CONFIG := flow/atb_part/config.mk
 FLOORPLAN_SCRIPTS := flow/lib/plan.tcl flow/lib/keepouts.tcl flow/lib/tapcell.tcl \
   flow/lib/scan_swap.tcl flow/atb_part/setup.tcl flow/atb_part/floorplan.tcl \
@@ -85,12 +88,17 @@ part-place: part-floorplan
 
 # from the clock tree on, repair sees the slow and the fast corner
 ORFS_PART_CORNERS = $(ORFS_PART) CORNERS="slow fast" DONT_USE_CELLS="$(PART_DONT_USE)"
-ROUTE_SCRIPTS := flow/lib/cts_pre.tcl flow/lib/cts_post.tcl flow/lib/scan_restitch.tcl flow/atb_part/pin_block.tcl
+ROUTE_SCRIPTS := flow/lib/cts_pre.tcl flow/lib/cts_post.tcl flow/lib/clock_trunks.tcl flow/lib/hold_chains.tcl $(FLOW_LIMITS) flow/lib/scan_restitch.tcl flow/atb_part/pin_block.tcl
 
 part-cts: part-place
 	$(STAGE) $(PART)/stamps/cts.hash $(PART)/4_cts.odb \
 	  $(PART)/stamps/place.hash $(PART_CONFIG)@clock $(ROUTE_SCRIPTS) $(PART_SDC_FILES) -- \
 	  $(ORFS_PART_CORNERS) do-cts
+
+# the flow's own steps on the partition, without the stage stamps, for a run in a folder of its own
+# (BUILD=FOLDER ORFS_TARGETS="do-cts ..."), once the earlier stages' results are there
+part-orfs:
+	$(ORFS_PART_CORNERS) $(ORFS_TARGETS)
 
 part-grt: part-cts
 	$(STAGE) $(PART)/stamps/grt.hash $(PART)/5_1_grt.odb \

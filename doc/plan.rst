@@ -679,38 +679,97 @@ update is in flight, because the sequencer waits for the accumulator to be
 idle, so the run shows a drain that follows forwarded updates rather than
 one that meets them.
 
+The partition also has a bench of its own, ``atb_part_tb``, which
+``eco/forwarding_tb.patch`` adds as ``tb/atb_part_tb.sv`` in the patched
+copy. It is needed because the top counts the dQ words of a tile itself and
+never reads ``rso_last`` on them, so the cluster bench cannot see that flag.
+The bench drives one partition as the top does: the clear, a block of 60
+keys from key block 0 with sequences from rows 0, 5, 19, 37 and 50, the
+tiles for which the partition is active, each sent on a tile credit, then
+the dK and dV drains and a second block without tiles. Operand beats have
+random gaps and ``rso_ready`` is raised at random. The bench checks the
+following:
+
+* ``rso_valid`` only two cycles after ``rso_ready``
+* exactly 256 dQ words per tile, with ``rso_last`` on the 256th alone, and
+  +0.0 in every word of a row that has no key in the partition
+* exactly 512 words per drain, with ``rso_last`` on the 512th alone, and
+  +0.0 in every word of the second block's drains
+* one ``sts_tile_ready`` pulse after the clear and one per tile,
+  ``sts_stall`` never high, ``sts_busy`` high in reset and low at the end
+
+============================================  =============================================
+run                                           contents
+============================================  =============================================
+``+test=tiles +part=0``                       partition 0, tiles 0 to 2, ``rso_ready`` 70%
+``+test=tiles +part=1 +seed=2 +ready=100``    partition 1, tiles 2 and 3, ``rso_ready`` high
+``+test=tiles +part=0 +seed=3 +ready=30``     partition 0, tiles 0 to 2, ``rso_ready`` 30%
+============================================  =============================================
+
+``signoff/atb_part_eco.toml`` lists it as an extra bench. The command then
+runs it for coverage and mutants but not in the bench check, and a release
+judges the mutants by the cluster bench alone.
+
 Results
 ~~~~~~~
 
-The runs below were made on the patched copy of the RTL at commit 75df294 (rtl/ and tb/ unchanged since)
-with ``make change-copy``.
+The first four runs below were made on the working tree on top of commit
+21e3867, each with its own ``--out`` folder under ``build/change/``: ``signoff
+run signoff/atb_part_eco.toml --only mutants -j 3`` before and after the
+partition bench was added, and ``make change-check-bench``, which runs
+``--only design,bench`` of ``signoff/vortex_atb_eco.toml`` and
+``signoff/atb_part_eco.toml``. The other runs were made on the patched copy
+of the RTL at commit 75df294. ``rtl/`` and ``eco/forwarding.patch`` are the
+same in all of them.
 
-==========================================  ===========================================================
-run                                         result
-==========================================  ===========================================================
-``signoff run signoff/vortex_atb_eco.toml   design and bench pass, 12 of 12 runs, ``acc_stalls`` 0,
---only design,bench``                       ``tile_cycles`` 20,553, ``lanes`` 8
-``signoff run signoff/atb_part_eco.toml     design and bench pass, ``acc_stalls`` 0
---only design,bench``
-``signoff run signoff/atb_part_eco.toml     25 of 30 caught over all drawn mutants, below the 26
---only mutants``                            required, and 18 of 20 in control logic
-frozen RTL, ``revisit`` run on the          passes, with 32, 64 and 96 stall cycles in partition 0 for
-``forwarding`` vectors                      passes 0 to 2, as the model's frozen rule gives
-16-lane build of the patched RTL            ``forwarding``, ``revisit``, ``ragged`` and ``twoblocks``
-(outside sign-off)                          pass with no stall and no assertion
-patched copy whose writes reach the macro   the write-bound assertion fails in the ``forwarding`` run
-two cycles late
-==========================================  ===========================================================
+======================================  ===========================================================
+run                                     result
+======================================  ===========================================================
+partition mutants, cluster bench        25 of 30 caught over all drawn mutants, below the 26
+                                        required, and 18 of 20 in control logic
+cluster design and bench                pass, 12 of 12 runs, ``acc_stalls`` 0, ``tile_cycles``
+                                        20,553, ``lanes`` 8
+partition design and bench              pass, 12 of 12 runs, ``acc_stalls`` 0
+partition mutants, both benches         pass, 26 of 30 caught over all drawn mutants and 18 of 20
+                                        in control logic. The three partition bench runs pass
+                                        unmutated. By the cluster bench alone, which binds at a
+                                        release, the figure is still 25 of 30.
+frozen RTL on the ``forwarding`` cases  the ``revisit`` run passes, with 32, 64 and 96 stall cycles
+                                        in partition 0 for passes 0 to 2, as the model's frozen
+                                        rule gives
+16-lane build of the patched RTL        ``forwarding``, ``revisit``, ``ragged`` and ``twoblocks``
+                                        pass with no stall and no assertion (outside sign-off)
+writes two cycles late (patched copy)   the write-bound assertion fails in the ``forwarding`` run
+======================================  ===========================================================
 
 The mutants are drawn only from ``atb_acc_rmw``, ``atb_part_seq`` and the
 partition's top module, because the configuration keeps the unchanged
-modules. The five survivors over all mutants are in logic that the change
-did not touch. Two of them cannot change an output as far as the design's
-sequence allows (``row_valid`` cleared at a descriptor beat that the row
-table refills before any read, and the key select of ``key_b_go`` decoded
-without its valid bit, whose sums no loop takes). The other three, a
-constant of the dQ folds' first operand, the hold of one ``row_lo`` bit and
-the tile-last flag of the dQ words, have no test yet.
+modules. The five survivors of the cluster bench are in logic that the
+change did not touch. The partition bench catches one of them, the
+tile-last flag of the dQ words (``key_row == 4'd15 && key_run_end`` stuck
+at 1 in ``key_tile_last``), which sets ``rso_last`` on every dQ word at
+eight lanes. The other four cannot change an output in any sequence that the
+top sends:
+
+======================================  ===========================================================
+mutant                                  why no input reaches it
+======================================  ===========================================================
+zero byte of ``add_a``, bit 4 inverted  The byte is byte 1 of adder 0, so the first fold of a dQ
+                                        word adds 0x00001000, a subnormal. The FP32 adder reads a
+                                        subnormal operand as zero and takes the sign of a zero sum
+                                        from the sign bits, which are unchanged, so every sum is the
+                                        same. The proof cuts the adder out and sees only its input.
+hold of ``row_lo[49]`` inverted         Bit 4 of row 9's first key flips in each fill cycle that
+                                        does not write row 9, six times after row 9 is written, so
+                                        a whole fill leaves the written value. A read during a fill
+                                        needs a DESC while a tile is in its S or DP phase, which the
+                                        single tile credit rules out, and a reset that cuts a fill
+                                        is followed by a new DESC.
+``row_valid[4]`` cleared at a DESC      Row 4 is refilled four cycles later, and for the same
+                                        reason no read falls between the two.
+``key_b_go`` without its valid bit      Its sums come only in cycles without a valid key update,
+                                        and no key fold, result word or tree level takes them.
+======================================  ===========================================================
 
 Top units
 =========

@@ -9,7 +9,7 @@ ECO_DIR ?= eco
 ECO_FROM ?= $(ECO_LEVEL)
 ECO_MARKERS ?= $(ECO_LEVEL)/reports/5_route_drc.rpt
 ECO_SDC ?=
-.PHONY: part-eco top-eco top-eco-rounds eco-run eco-check
+.PHONY: part-eco top-eco top-eco-rounds eco-run eco-check eco-finish
 
 part-eco: part-final
 	$(STAGE) $(PART)/stamps/eco.hash $(PART)/eco/6_final.gds \
@@ -43,14 +43,18 @@ eco-run:
 	cp $(ECO_LEVEL)/$(ECO_DIR)/eco_in.sdc $(ECO_LEVEL)/$(ECO_DIR)/5_route.sdc
 	cp $(ECO_FROM)/6_final.spef $(ECO_LEVEL)/$(ECO_DIR)/eco_in.spef
 	$(ECO_ORFS) ECO_SETUP_ARGS="$(if $(filter top,$(ECO_FLOW)),,-skip_buffer_removal)" ECO_DRC_REPORT=$(CURDIR)/$(ECO_MARKERS) \
-	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	  RUN_LOG_NAME_STEM=eco run
 	grep -q '^eco: done' $(ECO_LEVEL)/$(ECO_DIR)/logs/eco.log
-	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
-	$(MAKE) --no-print-directory eco-check ECO_LEVEL=$(ECO_LEVEL) ECO_FLOW=$(ECO_FLOW) ECO_DIR=$(ECO_DIR)
-	for kind in odb gds spef v; do cp $(ECO_LEVEL)/$(ECO_DIR)/6_final.$$kind $(ECO_LEVEL)/final.$$kind; done
+	$(MAKE) --no-print-directory eco-finish ECO_LEVEL=$(ECO_LEVEL) ECO_FLOW=$(ECO_FLOW) ECO_DIR=$(ECO_DIR)
 
 # the routed result against the slack that the round started from
 eco-check:
 	$(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_check.tcl RUN_LOG_NAME_STEM=eco_check run
 	grep -q '^eco_check: done' $(ECO_LEVEL)/$(ECO_DIR)/logs/eco_check.log
+
+# the steps after the round's route, on its 6_1_fill.odb
+eco-finish:
+	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
+	$(MAKE) --no-print-directory eco-check ECO_LEVEL=$(ECO_LEVEL) ECO_FLOW=$(ECO_FLOW) ECO_DIR=$(ECO_DIR)
+	for kind in odb gds spef v; do cp $(ECO_LEVEL)/$(ECO_DIR)/6_final.$$kind $(ECO_LEVEL)/final.$$kind; done

@@ -2,9 +2,9 @@
   top-views top-views-write top-clock-report top-timing top-picture
 
 # vortex_atb
-$(TOP)/flow.sdc: $(TOP_SDC)
+$(TOP)/flow.sdc: $(TOP_SDC) $(FLOW_LIMITS)
 	mkdir -p $(dir $@)
-	echo "source $(CURDIR)/$(TOP_SDC)" > $@
+	printf 'source %s\nsource %s\n' $(CURDIR)/$(TOP_SDC) $(CURDIR)/$(FLOW_LIMITS) > $@
 
 # the netlist needs nothing of the partition but its ports, so the partition's own modules
 # are not among its inputs; the database needs its abstract

@@ -23,6 +23,13 @@ model = ["build/change/tb/models/fakeram7_128x64.v"]
 figure = "bench_acc_stalls"
 max = 0
 
+# The partition on its own, for what the cluster bench cannot see: the top counts the dQ words of
+# a tile itself and ignores rso_last on them, so only this bench checks that flag.
+[[extra_bench]]
+top = "atb_part_tb"
+files = ["build/change/tb/atb_part_tb.sv"]
+plusargs = ["+test=tiles +part=0", "+test=tiles +part=1 +seed=2 +ready=100", "+test=tiles +part=0 +seed=3 +ready=30"]
+
 # Mutants are drawn from the two modules that the change edits, atb_acc_rmw and atb_part_seq, and
 # from the top, which cannot be kept. The frozen design's own sign-off draws those of the other
 # modules with the same bench. The arithmetic units that the check inlines have no instance to keep.

@@ -107,6 +107,10 @@ source $::env(FLOW_DIR)/lib/scan_restitch.tcl
 
 source $::env(FLOW_DIR)/lib/plan.tcl
 
+# registers off trunk nets
+source $::env(FLOW_DIR)/lib/clock_trunks.tcl
+clock_trunk_registers
+
 # leaf spans: the register sinks of each clock buffer's net, as a box's half perimeter
 set widest 0
 set widest_net none
@@ -150,30 +154,45 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 # timing repair against the built tree, with the port budgets counted from it
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+source $::env(FLOW_DIR)/lib/flow_limits.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# nets over the flow's fanout limit are split before timing repair sees them
+repair_design_helper
 
 # hold repair can stop with RSZ-3009 where it buffers a driver that has no loads left to move
 # (seen on a scan output in run route7); the net is then left alone and repair goes on
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {repair_timing_helper} message]} {
-    break
+proc repair_retry {args} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {{*}$args} message]} {
+      return
+    }
+    # the error carries only its id, so the pin is read from the stage's log
+    set text $message
+    foreach log [list $::env(LOG_DIR)/4_1_cts.tmp.log $::env(LOG_DIR)/4_1_cts.log] {
+      if {[file exists $log]} {
+        set file [open $log]
+        append text [read $file]
+        close $file
+      }
+    }
+    set pins [regexp -all -inline {RSZ-3009\] insert_buffer failed on drvr_pin '([^']+)'} $text]
+    if {$attempt > 5 || [llength $pins] == 0} {
+      error $message
+    }
+    set pin [lindex $pins end]
+    set net [get_nets -of_objects [get_pins $pin]]
+    utl::warn FLW 46 "repair stopped at $pin, net [get_full_name $net] left as it is: $message"
+    set_dont_touch $net
   }
-  # the error carries only its id, so the pin is read from the stage's log
-  set text $message
-  if {[file exists $::env(LOG_DIR)/4_1_cts.log]} {
-    set file [open $::env(LOG_DIR)/4_1_cts.log]
-    set text [read $file]
-    close $file
-  }
-  set pins [regexp -all -inline {RSZ-3009\] insert_buffer failed on drvr_pin '([^']+)'} $text]
-  if {$attempt > 5 || [llength $pins] == 0} {
-    error $message
-  }
-  set pin [lindex $pins end]
-  set net [get_nets -of_objects [get_pins $pin]]
-  utl::warn FLW 46 "repair stopped at $pin, net [get_full_name $net] left as it is: $message"
-  set_dont_touch $net
+}
+repair_retry repair_timing_helper
+
+# delay cells of the input ports beside their registers, then hold again and its new cells too
+source $::env(FLOW_DIR)/lib/hold_chains.tcl
+if {[hold_chains_to_registers] > 0} {
+  repair_retry repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  hold_chains_to_registers
 }
 if {[info exists ::env(PIN_BLOCK_TCL)] && $::env(PIN_BLOCK_TCL) ne ""} {
   source $::env(PIN_BLOCK_TCL)

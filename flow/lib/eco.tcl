@@ -60,12 +60,51 @@ foreach inst [$block getInsts] {
   }
 }
 
+# hold repair leaves alone a port's net that runs straight to a register, so such an input gets a buffer
+# beside its register first (scan_in[7] of run route8 into u_store.block[167]/SI: -14.3 ps at FF at global
+# route, met with the buffer and one round of hold repair)
+set units [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK" \
+        || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] findMTerm CLK] eq "NULL" || [$iterm isOutputSignal]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [get_nets [$net getName]] \
+    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] -buffer_name eco_port_buffer_$port_buffers
+  incr port_buffers
+}
+puts "eco: $port_buffers input ports buffered at their registers"
+
 # slew first: a net of 56 loads near the partition's pin block left 41 pins over the 320 ps limit after
 # the first ECO of run route6, whose repair had only timing in view
 repair_design -slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}] -verbose
 set setup_args [expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : {}}]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose {*}$setup_args
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# hold repair can stop with RSZ-3009 on a driver whose loads it has already moved (u_operand.dot_tag[11]
+# in route8's round); that net is then left alone and repair goes on
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose} message]} {
+    break
+  }
+  set handle [open $::env(LOG_DIR)/eco.log]
+  set pins [regexp -all -inline {RSZ-3009\] insert_buffer failed on drvr_pin '([^']+)'} [read $handle]]
+  close $handle
+  if {$attempt > 5 || [llength $pins] == 0} {
+    error $message
+  }
+  set pin [lindex $pins end]
+  puts "eco: hold repair stopped at $pin, its net left as it is: $message"
+  set_dont_touch [get_nets -of_objects [get_pins $pin]]
+}
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -161,19 +200,12 @@ proc inst_nets {insts} {
   return $nets
 }
 
-set neighbours [eco_neighbours $changed 0.6 0.3]
-# the clock nets of the neighbours keep their wires, so that the tree's routes stay as the tree step
-# left them (ten clock pins of route6 at up to 188 ps of slew were first taken for a result of that
-# rerouting, but the second ECO round, which kept those wires, shows the same slew)
-set neighbour_nets {}
-foreach net [inst_nets $neighbours] {
-  if {[$net getSigType] ne "CLOCK"} {
-    lappend neighbour_nets $net
-  }
-}
-set touched [concat $marked [inst_nets $changed] $neighbour_nets]
+# only the touched and the marked nets lose their wires. Route7's first round also rerouted the nets of the
+# 2,107 cells beside its 170 changed ones, to forestall DRT-1231, and its port paths came out with longer
+# wires (setup -42.3 to -92.4 ps at opi_data into beat_data); the loop below handles DRT-1231 where it occurs
+set touched [concat $marked [inst_nets $changed]]
 set destroyed [destroy_wires $touched]
-puts "eco: wires of $destroyed nets destroyed, on [llength $changed] changed cells, [llength $neighbours] cells beside them and [llength $marked] marked nets (the repair has already taken the wires off the nets that it changed)"
+puts "eco: wires of $destroyed nets destroyed, on [llength $changed] changed cells and [llength $marked] marked nets (the repair has already taken the wires off the nets that it changed)"
 global_route -end_incremental
 global_connect
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -83,9 +83,10 @@ when a tool is missing.
 | `make part-change` | the forwarding change as a layout ECO on the partition's routed database, with `scripts/changed_cells` |
 | `make signoff` | `make`, then `signoff run` at both levels and the project's own scripts; fails unless each level gives SIGNOFF PASS |
 | `make flat-timing` | both levels' final netlists and parasitics in one timing run, each mode and corner, with the crossing and boundary tables |
+| `make handoff`, `make handoff-frozen` | the hand-off to chip integration in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels before and after the forwarding change (`handoff-frozen`: before only), the budgets, the flat timing reports and a manifest of sizes and SHA-256; copies what the flow built and fails on a missing view (`doc/integration.rst`, Hand-off views) |
 | `make scan-flush-part`, `make scan-flush-top` | scan shift through every chain of a level's netlist in Icarus |
 | `make port-budgets`, `make slvt-share`, `make utilization-final`, `make stall-figure`, `make early-ir`, `make corridor` | the figures that sign-off does not measure (`runs/figures.rst`) |
-| `make figures-selftest`, `make scan-flush-selftest`, `make fourstate-selftest` | each of the project's checks on bad inputs, which must fail |
+| `make figures-selftest`, `make scan-flush-selftest`, `make fourstate-selftest`, `make handoff-selftest` | each of the project's checks on bad inputs, which must fail |
 | `python3 model/gen_cases.py` | regenerates the testbench vectors in `tests/cases/` from the reference model |
 
 `build/` is a work folder. A stage is redone when the content of its inputs or its command line changes, the
@@ -102,6 +103,6 @@ thread count (`NUM_CORES`) included, since routing results depend on it.
 | `constraints/` | SDC by level and mode |
 | `flow/` | the implementation flow: a small Tcl library and per-block setup, floorplan, pin, power-grid and clock files |
 | `signoff/` | sign-off configurations, the specification's limits and the list of open items |
-| `scripts/` | the project's own checks and figures (floorplan, utilization, scan flush, four-state reset, flat timing, port budgets, SLVT share, IR, corridor, bump sources, layout picture) |
+| `scripts/` | the project's own checks and figures (floorplan, utilization, scan flush, four-state reset, flat timing, port budgets, SLVT share, IR, corridor, bump sources, layout picture, hand-off manifest) |
 | `doc/` | specification, interface, integration notes, port budgets and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
