@@ -574,25 +574,33 @@ Findings of the closure pass
      - Fixed in the constraints and the budgets document: windows 215 to
        275, 165 to 225 and 130 to 190 ps, inputs' minimum 25 ps less the
        width. The port registers still share the tree's branches, and nine
-       lie 70.7 ps from the mean in route7.
+       lie 63.3 ps from the mean in route8 (70.7 ps in route7). Three
+       attempts at the tree did not stay (``runs/atb_part_route.rst``,
+       Route8): the late region lends the dot array and the accumulator the
+       setup that they need, so the port registers want a branch of their
+       own, which is open.
      - Flat timing's window check; the partition's sign-off run (clocks).
    * - 3
      - A gated leaf of route6 (``u_acc_rmw.g_bank[3].data_clk``) ended on a
        BUFx12 whose five sinks lay 65 um apart, and its far pins reached
        187 ps of slew.
      - moderate
-     - Partly fixed: the tree step logs the widest leaf (FLW-45). A sink
-       clustering of 20 um tripled the hold buffers and was not kept. In
-       route7 two clock pins read 120.6 ps against 60.
-     - The partition's sign-off run (clocks).
+     - Partly fixed: the tree step logs the widest leaf (FLW-45), and moves
+       registers that the tree builder left on trunk nets onto a leaf
+       (``flow/lib/clock_trunks.tcl``), which removed route7's two pins at
+       120.6 ps. Route8 has eight pins at 64.6 ps on a gated leaf of
+       ``u_acc_rmw.g_bank``, not yet traced.
+     - The partition's sign-off run of route8 (clocks).
    * - 4
      - An ECO round that reroutes every net beside its changes turned
        -38.7 ps into -116.2 ps (route6) and -42.3 ps into -92.4 ps
        (route7).
      - serious
      - The stage now stops such a round (FLW-81) before it reaches the
-       level's final files. A round that reroutes only the changed nets is
-       still to be tried.
+       level's final files, and reroutes only the changed and the marked
+       nets. The cluster's round on top-route9 gained on both sides (setup
+       -2.1 to +22.3 ps, hold +5.2 to +9.6 ps). The partition's round on
+       route8 did not finish its route in the session.
      - ``runs/eco.rst``.
    * - 5
      - The cluster grid joined the M2 rails to the M7 stubs without a cut
@@ -625,3 +633,54 @@ Findings of the closure pass
        12.0 ps at FF into the north copies' return-bus station, behind a
        clock gate about 80 ps after the partition's mean.
      - ``runs/flat_timing.rst``.
+   * - 8
+     - Route7's operand inputs missed setup by 46.6 ps at SS through three
+       delay cells placed at the spine pins, each driving 9 to 16 fF of
+       wire toward its register, while the same paths met hold by 127 ps
+       at FF.
+     - serious
+     - Fixed in the tree step: after repair the cells of every delay chain
+       between an input port and a register are moved onto the register
+       (``flow/lib/hold_chains.tcl``, 663 cells of 300 chains in route8).
+       No input port is among route8's setup misses.
+     - The partition's sign-off run of route8 (slack).
+   * - 9
+     - Neither Liberty nor the specification's SDC limits fanout, so route7
+       kept a net of 130 loads behind one BUFx10 (69 pins at up to 338 ps
+       against 320), and top-route8 one of 37 loads (367 ps).
+     - moderate
+     - Fixed in the flow: a fanout limit of 32 for repair alone
+       (``flow/lib/flow_limits.sdc``), 339 buffers in 180 nets of route8.
+       Route8 keeps 6 pins at up to 372 ps, which the ECO's
+       ``repair_design`` takes (39 buffers in its unfinished round).
+     - The partition's sign-off run of route8 (electrical).
+   * - 10
+     - The cluster laid out on an abstract of the partition's global route
+       failed sign-off's macros check once the final abstract was written,
+       because ``write_abstract_lef`` bloats its obstructions from what lies
+       near the block's edges.
+     - moderate
+     - Fixed in ``flow/lib/abstract.tcl``: every obstruction covers the
+       whole outline, so abstracts of the same pins are equal (route7's two
+       and route8's).
+     - The cluster's sign-off run of top-route9 (macros).
+   * - 11
+     - ``scan_in[7]`` runs straight to ``u_store.block[167]/SI`` with no
+       buffer, since the chains are stitched after the port buffers, and
+       hold repair leaves a port's net alone: -25.8 ps at FF in route8.
+     - moderate
+     - The ECO stage buffers such ports at their register first; not yet
+       in a routed round of the partition. The tree step does not yet.
+     - The partition's sign-off run of route8 (slack, electrical).
+   * - 12
+     - A cluster ECO read in the flow's two-corner session saw -449 ps of
+       hold in shift where the fast corner alone reads -34.4 ps, and began
+       to add thousands of cells; and a cluster round judged against
+       partition views written while it ran read a hold loss that was the
+       views'.
+     - moderate
+     - The shift round was stopped. Rounds are to be judged with the views
+       that they start from, and the cluster's hold at the partitions'
+       ``ft_in_data`` pins waits for the partition's ECO, whose views set
+       those pins' hold times.
+     - ``runs/vortex_atb_route.rst`` (Top-route9).

@@ -13,8 +13,8 @@ interface specification).
 ==============  ====================  ==================================  ======================================
 cell            outline (um)          instances                           source of the outline
 ==============  ====================  ==================================  ======================================
-``vortex_atb``  311.36 x 404.64       32 on the chip                      GDS of run top-route8
-``atb_part``    130.68 x 193.32       ``u_part_nw``, ``u_part_sw`` (R0),  abstract of run route7
+``vortex_atb``  311.36 x 404.64       32 on the chip                      GDS of run top-route9
+``atb_part``    130.68 x 193.32       ``u_part_nw``, ``u_part_sw`` (R0),  abstract of run route8
                                       ``u_part_ne``, ``u_part_se`` (MY)
 ==============  ====================  ==================================  ======================================
 
@@ -264,7 +264,7 @@ equal, and a level laid out on one failed the sign-off comparison with the other
 abstract is the same for every database with the same pins. It blocks nothing that the level above would use,
 since nothing of that level is placed or routed inside the block below the block's own top layer.
 
-The abstract of the partition of run route7 obstructs its 130.68 x 193.32 um outline on ten layers, the four
+The abstract of the partition of run route8 obstructs its 130.68 x 193.32 um outline on ten layers, the four
 threshold-voltage layers (LVTN, LVTP, SLVTN and SLVTP) and M1 to M6 (the run's ``abstract.log``). Its 946 signal
 pins are 530 on M5 for the return bus on the north and south edges and 416 on M4 and M6 at the spine edge, and
 VDD and VSS are its M6 straps. The cluster therefore crosses a partition on M7 only.
@@ -343,7 +343,7 @@ Until the forwarding change is in the layout, a ragged workload stalls the lanes
 Status
 ------
 
-The block is not signed off, and no hand-off has passed yet. The frozen partition of run route7 has all its views.
-The cluster of run top-route8 has its layout, netlist and SPEF, but its abstract, Liberty and hand-off SDC have not
-been written from it, and none of the views after the change exists. The table of targets against measured results
-in the README gives the state of each check.
+The block is not signed off. The partition of run route8 and the cluster of run top-route9 (after its first ECO
+round) have all their frozen views, written by ``make part-views-write`` and ``make top-views-write``. None of the
+views after the change exists, so ``make handoff`` fails and ``make handoff-frozen`` is the hand-off that can run.
+The table of targets against measured results in the README gives the state of each check.

@@ -308,3 +308,89 @@ Its sign-off before any ECO misses setup by 46.6 ps at SS from ``opi_data[163]``
 endpoints) and hold by 18.0 ps at FF from ``ft_in_data[51]`` into ``u_ft_station.out_data[51]`` (9 endpoints),
 and 69 pins exceed the 320 ps slew limit at SS (worst 338 ps); the ECO stage takes it on from there
 (``runs/eco.rst``).
+
+Route8: trunk registers, a fanout limit and hold cells at their registers
+--------------------------------------------------------------------------
+
+Route7's sign-off named four faults outside the spine window, each traced to its cause on route7's own
+databases before the run:
+
+- The operand inputs missed setup by up to 46.6 ps at SS through chains of three delay cells (``hold12676``,
+  ``input347`` resized to HB3, ``hold12677``). Hold repair had put them beside the pins, and each drove 9 to 16 fF
+  of wire toward ``beat_data``, so each took 140 to 175 ps at SS where about 115 ps was enough. At FF the same
+  path met hold by 127 ps.
+- The 69 slew pins were all loads of one net, ``net11280``, 130 loads behind one BUFx10 (338 ps at SS). Neither
+  Liberty nor the specification's SDC limits fanout, so repair_design buffered by estimated slew alone.
+- The two clock pins at 120.6 ps of slew sat on trunk nets: the tree builder had hung
+  ``u_acc_rmw.g_adder[3].u_add.sum[9]`` on ``clknet_5_17__leaf_clk_core_regs``, whose other 11 loads are leaf
+  buffers 45 um away.
+- Port skew (70.7 ps at 9 port registers) comes from one region of the free tree that arrives 70 ps after the
+  mean at SS, both in the flow's estimate after the tree (+75.6 ps) and at sign-off. Its leaves hang at the far
+  end of two long trunk nets (``clknet_5_20`` and ``clknet_5_21``, 19 to 21 leaf buffers each), whose wire
+  alone adds about 60 ps.
+
+Route8 (folder ``build/r8a`` until it replaced route7, ``make part-orfs ORFS_TARGETS=...`` from route7's
+placement, six threads for the route) adds the fanout limit of 32 from the tree step on
+(``flow/lib/flow_limits.sdc``, flow only), moves registers off trunk nets onto the nearest leaf of their tree
+(``flow/lib/clock_trunks.tcl``), and after timing repair moves every cell of a delay chain between an input
+port and a register onto the register, repairs hold again and moves the new cells too
+(``flow/lib/hold_chains.tcl``)::
+
+  [INFO FLW-0049] 2 registers moved from trunk nets to leaf nets
+  [INFO RSZ-0035] Found 176 fanout violations.
+  [INFO RSZ-0038] Inserted 339 buffers in 180 nets.
+  [INFO FLW-0057] 663 cells of 300 input port chains with delay cells moved onto their registers
+
+=====================================  ==================  ==================
+figure                                 route7              route8
+=====================================  ==================  ==================
+setup / hold after the tree's repair   -2.8 / -2.9 ps      -44.2 / -5.2 ps
+(flow's estimate)
+global route overflow, usage           0, 36.3%            0, 36.7%
+setup / hold after repair at GRT       +5.1 / -12.8 ps     -6.5 / -13.2 ps
+markers after iterations 0 to 4        24,256 / 4,011 /    17,035 / 4,269 /
+                                       3,310 / 215 / 44    3,360 / 257 / 13
+markers at the end of the route        0                   0 (after 8
+                                                           iterations)
+detailed route                         64 min, 6 threads   76 min, 6 threads,
+                                                           19.9 GB
+sign-off, setup at SS (no ECO)         -46.6 ps, operand   -43.2 ps, inside
+                                       inputs              (``mid_sum`` into
+                                                           ``total_q``)
+sign-off, hold at FF (no ECO)          -18.0 ps            -25.8 ps
+                                                           (``scan_in[7]``)
+port skew                              70.7 ps, 9 regs     63.3 ps, 9 regs
+clock pins over 60 ps at TT            2 (120.6 ps)        8 (64.6 ps)
+slew pins over 320 ps at SS            69 (338 ps)         6 (372 ps)
+=====================================  ==================  ==================
+
+The sign-off figures of route8 come from ``signoff run signoff/atb_part.toml --only timing`` on route8 before
+its ECO. No operand input is among the setup misses any more; the worst misses are inside, from the dot array's
+sums into the accumulator adders, which route7 also missed by 20.6 ps. ``scan_in[7]`` runs straight to
+``u_store.block[167]/SI`` with no buffer, since the chains are stitched after the port buffers, and hold
+repair leaves a port's net alone; sign-off also lists it under ``port_buffers``. The ECO stage now buffers such
+ports at their register first. The eight clock pins at 64.6 ps lie on a gated leaf of
+``u_acc_rmw.g_bank``.
+
+Three attempts at the port skew were tried on route7's tree, in the tree step and in scratch sessions, and none
+was kept:
+
+=======================================================  =====================================================
+attempt                                                  result
+=======================================================  =====================================================
+lift each late branch one level (the topmost buffer      latest register +25.7 ps (from +75.6), but the dot
+whose registers arrive more than 30 ps late takes its    array's sums lost the 40 ps that the late clock had
+input from the net ahead of its driver), before repair   lent them: setup -35.3 ps after repair (run stopped)
+the same after repair, only where every register below   91 leaves lifted onto two nets, which slowed those
+keeps its setup slack                                    nets: latest register +99.6 ps (scratch session)
+each late port register onto a leaf near the mean        no leaf near the mean lies within 40 um of most of
+within 20 um, or onto a buffer of its own fed from a     them; the new buffers loaded the trunk nets, latest
+net up the tree                                          register +86.3 ps (scratch session)
+tree built with ``-sink_clustering_levels 2`` (trial     registers within -31.0 to +35.6 ps of the mean
+``build/r8b``, run to global route)                      (scratch tree), but setup -61.9 ps after repair at
+                                                         global route (accumulator adders), so not routed
+=======================================================  =====================================================
+
+The dot-array and accumulator paths need the late clock that the region gives them, so a fix has to separate the
+port registers from it, for example a branch of their own built by the tree builder from a separate clock net,
+with a delay at its root matched to the mean. That was not tried.

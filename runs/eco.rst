@@ -97,3 +97,35 @@ that reroutes every net beside each change loses what its repair gained. The che
 result reached the level's ``final.*``, so route7's layout stays that of its main route. The same check, run on the
 folder of route6's second round, stops at -50.12 -> -113.58 ps. A round that reroutes only the nets whose pins
 changed was not tried.
+
+Route8 and top-route9: rounds that reroute only what they change
+----------------------------------------------------------------
+
+The stage of commit 3121144 takes the wires off the changed and the marked nets alone, buffers each input port
+that runs straight to a register, and carries on past RSZ-3009 in hold repair by leaving that net alone.
+
+The cluster's round on top-route9 (route7's views) is described in ``runs/vortex_atb_route.rst``: 272 cells, 308
+nets rerouted, zero markers after 59 minutes, and setup -2.14 to +22.27 ps and hold +5.17 to +9.56 ps when read
+with the views that it started from. Its result is the cluster's ``final.*``.
+
+The partition's rounds on route8 started from -43.2 ps of setup and -23.5 ps of hold in the flow's two-corner
+reading. None reached the level's ``final.*``:
+
+=====================================  =====================================================================
+round                                  result
+=====================================  =====================================================================
+first                                  stopped in hold repair by RSZ-3009 at ``u_operand.dot_tag[11]/QN``,
+                                       before the stage carried on past it
+second, with a delay cell inserted     hold repair left -17.3 ps at ``u_ft_station.out_data[206]/SI``. The
+at each endpoint that hold repair      added step then put 339 delay cells in three passes, and the estimate
+left                                   fell to -77.6 ps of hold and -42.8 ps of setup, so the round was
+                                       stopped before its route and the step was taken out of the stage
+third                                  1 port buffered (``scan_in[7]``), 39 buffers for 52 slew pins, setup
+                                       repaired to +5.0 ps, hold left at -17.3 ps, 161 cells changed and 309
+                                       nets rerouted; 6,994 markers after the router's first iteration, and
+                                       stopped there for want of time in the session
+=====================================  =====================================================================
+
+Route8's layout is therefore that of its main route, and its sign-off run (``runs/signoff.rst``) is that of the
+main route. The third round's repair is the one to route next, with a thread count and a session that leave it
+an hour.

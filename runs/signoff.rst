@@ -244,3 +244,58 @@ failure (levels), and record.
 Flat timing on the pair (``make flat-timing FLAT_OUT=build/figures/flat_top8_route7 FLAT_JOBS=2``) had finished
 three sessions when this was written: func SS setup -20.6 ps inside the copies, hold +1.5 ps; func FF setup
 +218.0 ps, hold -1.9 ps (16 endpoints); shift SS hold -24.2 ps at the hclk handshake. shift FF did not finish.
+
+Partition route8 and cluster top-route9
+---------------------------------------
+
+Both runs are whole runs with ``--record`` (commit 3121144), made after the levels' rows were taken out of
+``signoff/pending``, and started side by side (``signoff run signoff/atb_part.toml --record`` and the same for
+``vortex_atb``). The partition is route8 without an ECO; the cluster is top-route9 after its first ECO round, on
+route8's views and with route8's GDS merged.
+
+Partition, 25 checks pass, 1,326 s::
+
+  FAIL  slack        setup/func/SS -0.043161 ns, u_dot_array.mid_sum[59]$_DFF_P_/QN to
+                     u_acc_rmw.g_adder[3].u_add.total_q[26]$_DFF_P_/D; 47 of 15339 endpoints miss
+                     hold/func/FF -0.025849 ns, scan_in[7] to u_store.block[167]$_DFF_P_/SI; 11 endpoints
+  FAIL  clocks       port_skew/func/SS/clk_core 0.063338 ns (at most 0.05555), u_acc_rmw.bank_we[0]; 9 of 872
+                     slew/func/TT 64.558 ps (at most 60), u_acc_rmw.bank_wdata[232]$_SDFF_PN0_/CLK; 8 of 7045
+  FAIL  electrical   slew/func/SS 6 pins over; worst _71018_/A 0.3717 ns (at most 0.32)
+  PASS  lvs, routing, drc, equiv, rtl, gatesim, mutants, power (144.4 mW), ir (0.45% and 0.44%)
+  SIGNOFF FAIL atb_part (not signed off): 25 passed; failed: slack, clocks, electrical
+
+Cluster, 26 checks pass, 1,964 s::
+
+  FAIL  slack        hold/func/SS -0.033275 ns, emb_w_in_data[59] to u_part_nw/ft_in_data[59]; 15 of 16976
+                     hold/func/FF -0.032407 ns, the same path; 81 of 16976 endpoints miss
+  FAIL  electrical   slew/func/SS 1 pins over; u_reduce.g_part[3].u_fifo.g_entry[0].u_icg.u_cell/SE 0.3219 ns
+  FAIL  levels       atb_part: no run of its own has judged this GDS
+  PASS  macros, routing (0 markers), lvs, drc, clocks (port skew 26.3 ps), ir (1.21% and 1.01%), setup
+        (+15.7 ps at SS)
+  SIGNOFF FAIL vortex_atb (not signed off): 26 passed; failed: slack, electrical, levels
+
+=====================================  ==================  ==================
+figure                                 before              this run
+=====================================  ==================  ==================
+partition setup at SS                  -46.6 ps (route7)   -43.2 ps
+partition hold at FF                   -18.0 ps            -25.8 ps
+partition port skew                    70.7 ps             63.3 ps
+partition clock pins over 60 ps (TT)   2                   8
+partition slew pins over 320 ps (SS)   69                  6
+cluster router markers, LVS shorts     14, 2 (top-route8)  0, 0
+cluster macros check                   fail                pass
+cluster IR drop VDD / VSS              1.60% / 1.68%       1.21% / 1.01%
+cluster setup / hold at SS             met / -7.7 ps       +15.7 / -33.3 ps
+cluster slew pins over 320 ps (SS)     36                  1
+=====================================  ==================  ==================
+
+The cluster's hold misses all lie at the partitions' ``ft_in_data`` pins, whose hold times come from route8's
+views and so carry the partition's own hold misses; they are to be read again once the partition's ECO has
+written its views. The hold misses in shift at the hclk handshake (-24.2 ps in top-route8) are gone after the
+ECO round in this reading. The levels check fails in any case while the partition's run fails; why it also reads
+that no run has judged the GDS, which the partition's run names with the same hash, was not looked into.
+Figures of the final databases by the project's scripts: SLVT share 1.8% of cells in the partition and 1.5% in
+the cluster (``make slvt-share``), partition utilization 54.7% with the accumulator channel at 59.1%
+(``make utilization-final``), and the partition's eight chains shift on its routed netlist
+(``make scan-flush-part``, 523 bits compared). The cluster's scan flush, flat timing and the port budgets were
+not run on the final pair.

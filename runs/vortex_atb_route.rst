@@ -261,3 +261,47 @@ detailed route                         73 min              75 min (14.5 GB)
 The 16 markers are 13 M3 spacing and 3 M3 shorts in the spine, most between signal nets and VSS at the M2 to M7
 stacks (x = 153.9 to 163.0 um), as in top-route6. The cluster's ECO stage, whose router has no cap, has not run on
 top-route8.
+
+Top-route9: the outline abstract and the cluster's ECO
+------------------------------------------------------
+
+Top-route8 failed sign-off's ``macros`` check because it was laid out on an abstract written from route7's global
+route, whose bloated obstructions began at x = 0.54 um, while the final abstract's began at 0.229 um. The abstract
+(``flow/lib/abstract.tcl``) now gives every obstruction layer the block's whole outline, which is as strict as
+before, since nothing of the cluster is placed or routed inside a partition below M7. The abstracts of route7's
+global route and of its final database are then byte for byte equal, and route8's too, so the cluster no longer
+depends on the partition's latest route as long as the pins stay.
+
+Top-route9 (``make top-final BUILD=build/top9 PARTITION_DIR=...``, six threads, on route7's final views with the
+new abstract) also carries the flow's fanout limit of 32 (``flow/lib/flow_limits.sdc``) from synthesis on. Its
+tree puts the partitions' clock pins at 237.6 ps at SS, inside the window of 215 to 275 ps::
+
+  [INFO FLW-0064] partition pins 237.6 ps, their registers 476.8 ps, top registers 489.0 ps, offset 12.2 ps
+
+=====================================  ==================  ==================
+figure                                 top-route8          top-route9
+=====================================  ==================  ==================
+setup / hold after repair at GRT       no miss / +15.0 ps  +10.0 / +14.8 ps
+markers after iterations 0 to 5        14,099 / 1,920 /    8,263 / 1,506 /
+                                       1,545 / 69 / 16 /   1,327 / 65 / 16 /
+                                       16                  16
+detailed route (cap: iteration 5)      75 min (14.5 GB)    76 min (14.8 GB)
+=====================================  ==================  ==================
+
+The 16 markers are the same kind as before: 12 M3 spacing and 4 shorts, 13 of them between signal wires and VSS
+or VDD at the spine's supply stacks (x = 143.0, 153.8 and 164.7 um), each about 0.018 by 0.014 um.
+
+The cluster's first ECO round (``make eco-run ECO_LEVEL=build/top9/vortex_atb ECO_FLOW=top``) took the 15 marked
+nets and 272 repaired cells, destroyed the wires of 308 nets, and routed them to zero markers in 59 minutes
+(998, then 538, then 4 markers in its first iterations). The stage's check first stopped the round (FLW-81,
+hold +5.2 to -29.9 ps), but only because the partition views had changed under it: route8's views, written
+while the round ran, ask up to 127 ps of hold at ``ft_in_data`` against route7's. Read again with the views that
+the round started from, the round gains on both sides::
+
+  eco_check: setup -2.14 -> 22.27, hold 5.17 -> 9.56
+  eco_check: done
+
+A second round in shift, started on route8's views before the partition's own ECO, was stopped during its
+repair: the flow's two-corner session read -449 ps of hold in shift, where a session with the fast corner alone
+reads -34.4 ps, all of it at the partitions' ``ft_in_data`` pins, and the round had added 4,815 cells. Those pins
+wait for the partition's ECO, whose views set their hold times.

@@ -7,9 +7,9 @@ four-way dQ reduction. Each partition keeps one 32-key block resident with its F
 streams 16-row query tiles past it. The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the notes for chip integration are in `doc/integration.rst`.
 
-![atb_part routed, run route7, with the Q/dO column at the core's ends and the spine window between banks 0 and 1](runs/atb_part_routed.png)
+![atb_part routed, run route8, with the Q/dO column at the core's ends and the spine window between banks 0 and 1](runs/atb_part_routed.png)
 
-![vortex_atb routed, run top-route8, with the four partitions' abstracts](runs/vortex_atb_routed.png)
+![vortex_atb routed, run top-route9 after its ECO round, with the four partitions' abstracts](runs/vortex_atb_routed.png)
 
 ## Targets and measured results
 
@@ -18,7 +18,7 @@ The design is not signed off. Every figure names the run that made it; the flow 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 1.111 ns at SS with OCV | partition route7 at sign-off: -46.6 ps setup at SS (operand inputs, 61 endpoints), -18.0 ps hold at FF (return bus into `u_ft_station`); cluster top-route6 at sign-off: -21.3 ps setup at SS (into the dQ FIFO), -20.9 ps hold at FF in shift (`hclk` request synchronizer); flat timing on top-route6 with route6, in sign-off's reading: -89.2 ps setup at SS inside the copies (`beat_kind` into `u_operand.write_data`), -12.0 ps hold at FF into the north copies' return-bus station | `runs/signoff.rst`, `runs/flat_timing.rst` |
+| clk_core | 1.111 ns at SS with OCV | partition route8 at sign-off: -43.2 ps setup at SS inside (dot array into the accumulator adders, 47 endpoints), -25.8 ps hold at FF (`scan_in[7]`, a port net without a buffer); cluster top-route9 after its ECO round at sign-off: setup met, -33.3 ps hold at the partitions' `ft_in_data` pins, whose hold times come from route8's views; flat timing on top-route8 with route7: -20.6 ps setup at SS inside the copies, -24.2 ps hold in shift | `runs/signoff.rst`, `runs/flat_timing.rst` |
 | throughput (LANES = 8) | at most 163,840 / 8 + 128 = 20,608 cycles a tile | 20,553 cycles (`FIGURE tile_cycles`) | bench run `workload`, RTL cab10f1 |
 | accumulator stalls on the ragged workload | 0 after the ECO | 96 cycles in the frozen design; 0 on the forwarding patch's RTL (`eco/forwarding.patch`), whose layout ECO has not been routed | bench run `ragged`, frozen RTL and `make change-check-bench` |
 | testbench | every run passes | 11 of 11 runs pass in Verilator | sign-off `bench`, in CI |
@@ -26,39 +26,43 @@ The design is not signed off. Every figure names the run that made it; the flow 
 | mutants | 85% of 30, 70% of 20 in control | cluster 26 of 30, 18 of 20; partition 30 of 30, 19 of 20 | sign-off `mutants`, RTL cab10f1, in CI |
 | four-state reset | no unknown control output after reset | 1,875 samples, none unknown | `make fourstate`, in CI |
 | partition size | 27,000 cells planned (limit file: 54,000) | 52,604 cells after synthesis (7,053 flops) | run route2, `make part-synth` |
-| partition utilization | 52% at the start | 51.9% placed (`scripts/check_floorplan.tcl`); route1 at global route 56.0% (channels 59.9% and 64.0%) | run route2 |
-| SLVT share | at most 25% of cells | 1.1% (partition) and 0.4% (cluster) of cells after the clock tree | `make slvt-share` on the clock-tree netlists of route1 and the cluster (`runs/figures.rst`) |
+| partition utilization | 52% at the start | 51.9% placed; 54.7% final (accumulator channel 59.1%) | `make utilization-final` on route8 |
+| SLVT share | at most 25% of cells | 1.8% of cells (1.6% of area) in the partition, 1.5% (1.0%) in the cluster | `make slvt-share` on the final netlists of route8 and top-route9 |
 | cluster outline | aspect about 1.3, channels at most 10 um | 311.36 x 404.64 um, 1.30, channels 4.9 to 8.1 um | run top-floorplan, frozen |
 | partition outline | from 52% utilization | 130.68 x 193.32 um | `runs/outline.rst`, frozen |
-| static IR drop | 1.0% partition, 2.0% top | partition route7 at sign-off: 0.45% (VDD) and 0.44% (VSS); cluster top-route6 at sign-off: 2.22% (VDD) and 2.39% (VSS); with the grid and feeds of commit ac0a7fc on top-route6's database, by sign-off's loads and sources in a scratch analysis: 1.60% and 1.68%, not yet judged by sign-off | `signoff run`, `runs/early_ir.rst` |
-| sign-off | SIGNOFF PASS at both levels, flat timing | partition route7: SIGNOFF FAIL (slack, clocks, electrical, record; routing, lvs, drc, equiv, gatesim and ir pass); cluster top-route8: SIGNOFF FAIL (macros, routing, lvs, slack, electrical, levels, record; drc, ir 1.60%/1.68%, clocks and setup pass) | `runs/signoff.rst`, `runs/flat_timing.rst` |
+| static IR drop | 1.0% partition, 2.0% top | partition route8 at sign-off: 0.45% (VDD) and 0.44% (VSS); cluster top-route9 at sign-off: ir passes (see `runs/signoff.rst`) | `signoff run`, `runs/early_ir.rst` |
+| sign-off | SIGNOFF PASS at both levels, flat timing | partition route8: SIGNOFF FAIL (slack, clocks, electrical; 25 checks pass, among them routing, lvs, drc, equiv, gatesim, ir and record); cluster top-route9: SIGNOFF FAIL (see `runs/signoff.rst`; macros, routing, lvs, clocks, ir and setup pass) | `runs/signoff.rst` |
 
 ## Status
 
 The RTL of both levels is complete at full size with LANES = 8 and frozen at commit 32070b3. The cluster
 testbench passes on it with every result compared bit for bit against the reference model, and coverage,
 mutants and the four-state reset check run in CI. Both levels have been taken to GDS and through a whole
-sign-off run in both modes, and flat timing has run on their extracted netlists. The partition of run route7 routes
-clean and computes as the RTL does (equiv, rtl and gatesim pass), and meets IR; the design is not signed off. The open items of the sign-off configuration are in
-`signoff/pending`, and the faults found by the runs are in `doc/design_review.rst` (Findings of the first full
-pass).
+sign-off run in both modes (partition route8, cluster top-route9 after one ECO round). The design is not signed
+off. The partition routes clean, computes as the RTL does (equiv, rtl, gatesim, lvs and drc pass) and meets IR,
+and its scan chains shift on the routed netlist (`make scan-flush-part`: 8 chains, 523 bits compared). The
+cluster routes clean after its ECO round and passes macros, lvs, clocks, IR and setup. The open items are in
+`signoff/pending`, and the faults found by the runs and their fixes are in `doc/design_review.rst` (Findings of
+the closure pass).
 
 Known gaps:
 
-- The partition misses setup by 46.6 ps at SS on its operand inputs and hold by 18.0 ps at FF on the return bus
-  (run route7). Its ECO round reached zero markers but made setup worse (-92.4 ps), and the stage's own check
-  stopped it, so the layout is that of the main route (`runs/eco.rst`).
-- The partition's clocks check fails on port skew (70.7 ps against 55.6 ps at 9 port registers) and on two clock
-  pins at 120.6 ps of slew, and 69 pins exceed the 320 ps slew limit. The port registers have no branch of the
-  tree of their own.
-- The cluster (top-route8, on route7's global-route views) keeps 14 router markers and 2 shorts at the spine's
-  supply stacks, misses hold in shift at the hclk handshake (-24.2 ps) and by 7.7 ps into a lockup latch, and
-  has 36 slew pins; its ECO has not run on it.
-- Flat timing on the final pair has not run. On top-route6 with route6 it finds -12.0 ps of hold at FF into the
-  north copies' return-bus station, which sits behind a clock gate about 80 ps after the partition's mean.
+- The partition (route8) misses setup by 43.2 ps at SS inside, from the dot array's sums into the accumulator
+  adders, and hold by 25.8 ps at FF at `scan_in[7]`, a port net without a buffer. Its ECO round repaired both in
+  its estimate (setup +5.0 ps, hold -17.3 ps left) but did not finish its detailed route in the session, so the
+  layout is that of the main route (`runs/eco.rst`).
+- The partition's port skew is 63.3 ps against 55.6 ps at 9 port registers, which lie in a region of the free
+  tree 70 ps after the mean that lends the dot array and the accumulator their setup. Three attempts at the
+  tree did not stay (`runs/atb_part_route.rst`); a branch of their own for the port registers is open. Eight
+  clock pins of a gated leaf read 64.6 ps of slew at TT against 60, and 6 pins exceed the 320 ps slew limit.
+- The cluster's hold at the partitions' `ft_in_data` pins (-33.3 ps) follows from route8's views, whose hold
+  times carry the partition's own unrepaired hold; the cluster's shift round waits for the partition's ECO.
+- Flat timing on the final pair has not run; on top-route8 with route7 it found -20.6 ps of setup inside the
+  copies and -24.2 ps of hold in shift at the hclk handshake.
 - The forwarding change's layout ECO (`mk/change_eco.mk`) was tried to global route on route6 (2.55% of cells
-  changed); its detailed route, final views and sign-off configurations' layout checks have not run, and the
-  partition's mutants catch 25 of 30 on the patched RTL against 26 needed.
+  changed); its detailed route, final views and layout sign-off have not run. Its partition mutants reach 26 of
+  30 with the partition testbench, which the command counts outside a release; by the cluster bench alone, which
+  binds at a release, the figure is 25 of 30.
 - The partition is about twice its planned size and the top's own logic 2.4 times, because a pipelined FP32 adder
   maps to 1,100 to 1,650 cells in this kit and the SiLU unit to about 5,900. Both stay within the size check of
   the limit files.
