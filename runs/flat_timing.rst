@@ -435,3 +435,26 @@ the first two cases.
 
 The flat timing of the routed levels (``make flat-timing``) is still to be run, and only that run decides the
 flat timing.
+
+Top-route9 with route8
+----------------------
+
+``make flat-timing FLAT_JOBS=4`` on the final netlists and SPEF of top-route9 (after its ECO round) and route8,
+all four sessions finished (commit 33d0a74, build/figures/flat), and ``make port-budgets`` on that run:
+
+======  ======  =====================================================  =====================================================
+mode    corner  setup                                                  hold
+======  ======  =====================================================  =====================================================
+func    SS      -43.2 ps, 184 endpoints, inside the copies             -56.7 ps, 130 endpoints, ``emb_w_in_data[59]`` into
+                (``mid_sum[59]`` into ``total_q[26]``)                 ``u_part_nw/u_ft_station.out_data[59]``
+func    FF      +148.6 ps                                              -46.8 ps, 188 endpoints, the same path
+shift   SS      +571.3 ps                                              -56.4 ps, 140 endpoints, the same path
+shift   FF      +792.2 ps                                              -46.6 ps, 189 endpoints, the same path
+======  ======  =====================================================  =====================================================
+
+The setup miss is the partition's own (route8's sign-off reads the same -43.2 ps). The hold misses are the
+crossing from the cluster into the copies' return-bus stations, whose registers sit behind a clock gate about
+116 ps after the cluster's launching registers (``crossing hold top to u_part_nw: slack -46.8 ps, skew 115.9 ps``
+at FF). The shift-mode misses at the hclk handshake of top-route8 do not appear. The port budgets hold for every
+group but one: in func at SS, ``scan_out[1]`` of ``u_part_ne`` uses 830.0 ps against its 722.1 ps (``FAIL: 1
+port groups over their budget``), a chain path through the lockup latch that only shift uses.

@@ -297,5 +297,5 @@ that no run has judged the GDS, which the partition's run names with the same ha
 Figures of the final databases by the project's scripts: SLVT share 1.8% of cells in the partition and 1.5% in
 the cluster (``make slvt-share``), partition utilization 54.7% with the accumulator channel at 59.1%
 (``make utilization-final``), and the partition's eight chains shift on its routed netlist
-(``make scan-flush-part``, 523 bits compared). The cluster's scan flush, flat timing and the port budgets were
-not run on the final pair.
+(``make scan-flush-part``, 523 bits compared). The cluster's chains shift too (``make scan-flush-top``, 533 bits
+compared); flat timing and the port budgets are in ``runs/flat_timing.rst``.

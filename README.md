@@ -18,7 +18,7 @@ The design is not signed off. Every figure names the run that made it; the flow 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 1.111 ns at SS with OCV | partition route8 at sign-off: -43.2 ps setup at SS inside (dot array into the accumulator adders, 47 endpoints), -25.8 ps hold at FF (`scan_in[7]`, a port net without a buffer); cluster top-route9 after its ECO round at sign-off: setup met, -33.3 ps hold at the partitions' `ft_in_data` pins, whose hold times come from route8's views; flat timing on top-route8 with route7: -20.6 ps setup at SS inside the copies, -24.2 ps hold in shift | `runs/signoff.rst`, `runs/flat_timing.rst` |
+| clk_core | 1.111 ns at SS with OCV | partition route8 at sign-off: -43.2 ps setup at SS inside (dot array into the accumulator adders, 47 endpoints), -25.8 ps hold at FF (`scan_in[7]`, a port net without a buffer); cluster top-route9 after its ECO round at sign-off: setup met, -33.3 ps hold at the partitions' `ft_in_data` pins, whose hold times come from route8's views; flat timing on top-route9 with route8: -43.2 ps setup at SS inside the copies, -56.7 ps hold at SS into the copies' return-bus stations | `runs/signoff.rst`, `runs/flat_timing.rst` |
 | throughput (LANES = 8) | at most 163,840 / 8 + 128 = 20,608 cycles a tile | 20,553 cycles (`FIGURE tile_cycles`) | bench run `workload`, RTL cab10f1 |
 | accumulator stalls on the ragged workload | 0 after the ECO | 96 cycles in the frozen design; 0 on the forwarding patch's RTL (`eco/forwarding.patch`), whose layout ECO has not been routed | bench run `ragged`, frozen RTL and `make change-check-bench` |
 | testbench | every run passes | 11 of 11 runs pass in Verilator | sign-off `bench`, in CI |
@@ -57,8 +57,10 @@ Known gaps:
   clock pins of a gated leaf read 64.6 ps of slew at TT against 60, and 6 pins exceed the 320 ps slew limit.
 - The cluster's hold at the partitions' `ft_in_data` pins (-33.3 ps) follows from route8's views, whose hold
   times carry the partition's own unrepaired hold; the cluster's shift round waits for the partition's ECO.
-- Flat timing on the final pair has not run; on top-route8 with route7 it found -20.6 ps of setup inside the
-  copies and -24.2 ps of hold in shift at the hclk handshake.
+- Flat timing on the final pair (all four sessions) fails: -43.2 ps of setup inside the copies and -56.7 ps of hold
+  at SS into the copies' return-bus stations, which sit behind a clock gate 116 ps after the cluster's launching
+  registers. The port budgets hold except `scan_out` in func (830.0 ps against 722.1 ps), and both levels' scan
+  chains shift on the routed netlists (`make scan-flush-top`: 8 chains, 533 bits compared).
 - The forwarding change's layout ECO (`mk/change_eco.mk`) was tried to global route on route6 (2.55% of cells
   changed); its detailed route, final views and layout sign-off have not run. Its partition mutants reach 26 of
   30 with the partition testbench, which the command counts outside a release; by the cluster bench alone, which
