@@ -9,27 +9,37 @@ ECO_DIR ?= eco
 ECO_FROM ?= $(ECO_LEVEL)
 ECO_MARKERS ?= $(ECO_LEVEL)/reports/5_route_drc.rpt
 ECO_SDC ?=
+# the partition's round also mends clock slew at register leaves (60 ps at TT read about 65 at SS in run
+# route8), moves port registers more than 45 ps from the port registers' mean (55.6 ps allowed) to a nearer
+# leaf, and gives the port-fed endpoints that hold repair leaves a delay cell each
+ECO_PART_ARGS = ECO_CLOCK_SLEW_PS=65 ECO_PORT_SKEW_PS=45 ECO_ACCESS_PINS_FILE=$(CURDIR)/flow/atb_part/eco_access_pins.txt
+ECO_HOLD_ARGS = ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L" \
+  ECO_HOLD_CELL_TARGET_PS=4
 .PHONY: part-eco top-eco top-eco-rounds eco-run eco-check eco-finish
 
+# the partition's round runs at eight threads, at which its repair and placement repeat exactly and the
+# access pins of flow/atb_part/eco_access_pins.txt were found
+ECO_PART_CORES ?= 8
 part-eco: part-final
 	$(STAGE) $(PART)/stamps/eco.hash $(PART)/eco/6_final.gds \
-	  $(PART)/stamps/final.hash flow/lib/eco.tcl flow/lib/eco_check.tcl mk/eco.mk -- \
-	  $(MAKE) --no-print-directory eco-run ECO_LEVEL=$(PART) ECO_FLOW=part
+	  $(PART)/stamps/final.hash flow/lib/eco.tcl flow/lib/eco_check.tcl mk/eco.mk flow/atb_part/eco_access_pins.txt -- \
+	  $(MAKE) --no-print-directory eco-run ECO_LEVEL=$(PART) ECO_FLOW=part NUM_CORES=$(ECO_PART_CORES)
 
 # the top's ECO reads the partition views of PARTITION_DIR, which may be newer than those
 # that the top was laid out with
-# and a second round repairs hold in shift, where both clocks are the tester clock and the hclk to
-# clk_core handshake is timed (-20.9 ps at FF in run top-route6)
+# and a second round in func on the first one's result, which repaired the hold that the partitions' final
+# views ask at their ft_in_data pins (top-route9). A round in shift is not run: the flow's session reads
+# -400 ps of hold in shift where sign-off reads -33 ps, with one corner loaded or two (runs/eco.rst)
 top-eco: top-final
-	$(STAGE) $(TOP)/stamps/eco.hash $(TOP)/eco_shift/6_final.gds \
+	$(STAGE) $(TOP)/stamps/eco.hash $(TOP)/eco2/6_final.gds \
 	  $(TOP)/stamps/final.hash flow/lib/eco.tcl flow/lib/eco_check.tcl mk/eco.mk $(TOP_PART_VIEWS) $(PARTITION_DIR)/final.gds \
 	  $(TOP_SDC_FILES) -- \
 	  $(MAKE) --no-print-directory top-eco-rounds
 
 top-eco-rounds:
 	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(TOP) ECO_FLOW=top
-	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(TOP) ECO_FLOW=top ECO_DIR=eco_shift ECO_FROM=$(TOP)/eco \
-	  ECO_MARKERS=$(TOP)/eco/reports/eco_route_drc.rpt ECO_SDC=constraints/vortex_atb/shift.sdc
+	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(TOP) ECO_FLOW=top ECO_DIR=eco2 ECO_FROM=$(TOP)/eco \
+	  ECO_MARKERS=$(TOP)/eco/reports/eco_route_drc.rpt
 
 ECO_ORFS = $(if $(filter top,$(ECO_FLOW)),$(ORFS_TOP) DONT_USE_CELLS="$(DONT_USE)",$(ORFS_PART_CORNERS)) \
   RESULTS_DIR=$(CURDIR)/$(ECO_LEVEL)/$(ECO_DIR) LOG_DIR=$(CURDIR)/$(ECO_LEVEL)/$(ECO_DIR)/logs \
@@ -43,7 +53,7 @@ eco-run:
 	cp $(ECO_LEVEL)/$(ECO_DIR)/eco_in.sdc $(ECO_LEVEL)/$(ECO_DIR)/5_route.sdc
 	cp $(ECO_FROM)/6_final.spef $(ECO_LEVEL)/$(ECO_DIR)/eco_in.spef
 	$(ECO_ORFS) ECO_SETUP_ARGS="$(if $(filter top,$(ECO_FLOW)),,-skip_buffer_removal)" ECO_DRC_REPORT=$(CURDIR)/$(ECO_MARKERS) \
-	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L $(if $(filter top,$(ECO_FLOW)),,$(ECO_PART_ARGS)) $(ECO_HOLD_ARGS) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	  RUN_LOG_NAME_STEM=eco run
 	grep -q '^eco: done' $(ECO_LEVEL)/$(ECO_DIR)/logs/eco.log
 	$(MAKE) --no-print-directory eco-finish ECO_LEVEL=$(ECO_LEVEL) ECO_FLOW=$(ECO_FLOW) ECO_DIR=$(ECO_DIR)

@@ -2,7 +2,9 @@
 # eco_in.sdc and eco_in.spef, copies of the routed block's 6_final files. Timing is repaired
 # against the extracted parasitics with new cells placed around the locked design; the touched
 # nets, and the nets that the router's last report still marks (ECO_DRC_REPORT), are routed
-# again. The result is written as 6_1_fill.odb, from which the flow's own final report writes
+# again. Where the environment asks for them, a clock buffer far from its registers moves to them, port
+# registers far from the port registers' mean clock arrival move to a nearer leaf, and port-fed endpoints
+# that hold repair leaves get a delay cell each. The result is written as 6_1_fill.odb, from which the flow's own final report writes
 # 6_final.odb, its netlist, SPEF and GDS in the same folder. The database is written before any
 # extraction, which would drop the router's patches.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -83,6 +85,204 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_buffers input ports buffered at their registers"
 
+# the clock steps below move or reconnect cells of the tree; their nets are rerouted with the changed ones
+set clock_cells {}
+set clock_nets {}
+
+# a gated leaf of run route8 (clknet_4_15__leaf_u_acc_rmw.g_bank[1].data_clk) had its BUFx12 50 um from the
+# centroid of its ten registers, and 8 of them reached 64.6 ps of clock slew at TT against 60: a buffer that
+# drives register clock pins over ECO_CLOCK_SLEW_PS (read at the session's worst corner) moves to their centroid
+proc eco_register_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend pins $iterm
+  }
+  return $pins
+}
+proc eco_sta_pin {iterm} {
+  set pin [get_pins -quiet [string map {\\ {}} [$iterm getName]]]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet [$iterm getName]]
+  }
+  return $pin
+}
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
+  set limit [expr {$::env(ECO_CLOCK_SLEW_PS)}]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sinks [eco_register_clock_pins $net]
+    set worst 0
+    set xs 0
+    set ys 0
+    foreach iterm $sinks {
+      set slew [get_property [eco_sta_pin $iterm] slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+      lassign [$iterm getAvgXY] - x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    if {[llength $sinks] == 0 || $worst <= $limit} {
+      continue
+    }
+    set inst [$driver getInst]
+    lassign [$inst getLocation] x0 y0
+    set x [expr {round($xs / double([llength $sinks]))}]
+    set y [expr {round($ys / double([llength $sinks]))}]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    lappend clock_cells $inst
+    lappend clock_nets $net [[$inst findITerm A] getNet]
+    puts [format "eco: clock leaf %s at %.1f ps: %s moved from %.2f %.2f to its %d registers' centroid %.2f %.2f" \
+      [$net getName] $worst [$inst getName] [expr {$x0 / double($units)}] [expr {$y0 / double($units)}] \
+      [llength $sinks] [expr {$x / double($units)}] [expr {$y / double($units)}]]
+  }
+}
+
+# port skew: in run route8, 9 of the 872 port registers (u_acc_rmw.bank_we[0], key_a_go and quad_go) sat on
+# leaves of clk_core_regs 65 ps after the port registers' mean, against 55.6 ps allowed, while leaves of the
+# same tree 10 to 15 um away ran within 20 ps of it. A port register further than ECO_PORT_SKEW_PS from the mean
+# (at the session's worst corner) moves to the nearest leaf of its own tree (the same gate or port above a
+# chain of buffers) within 25 um whose registers lie within half of that of the mean, and that has room for it
+# (fewer than 16 registers)
+proc eco_tree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [eco_driver $net]
+    if {$driver eq ""} {
+      return "port:[$net getName]"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return "cell:[$inst getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+proc eco_mean_arrival {pins} {
+  set sum 0
+  set count 0
+  foreach iterm $pins {
+    set arrival [get_property [eco_sta_pin $iterm] arrival_max_rise]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+proc eco_port_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  # each search's paths are read before the next search, which frees them
+  foreach side {endpoint startpoint} {
+    if {$side eq "endpoint"} {
+      set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    } else {
+      set paths [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 100000 \
+        -unique_paths_to_endpoint]
+    }
+    foreach path $paths {
+      set pin [get_property $path $side]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set clock [$inst findITerm CLK]
+      if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+        dict set found [$inst getName] $clock
+      }
+    }
+  }
+  return [dict values $found]
+}
+if {[info exists ::env(ECO_PORT_SKEW_PS)] && $::env(ECO_PORT_SKEW_PS) ne ""} {
+  set limit [expr {$::env(ECO_PORT_SKEW_PS)}]
+  set ports [eco_port_registers]
+  set mean [eco_mean_arrival $ports]
+  puts [format "eco: %d port registers, mean clock arrival %.1f ps" [llength $ports] $mean]
+  set leaves {}
+  set leaf_sinks [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [eco_driver $net] eq ""} {
+      continue
+    }
+    set sinks [eco_register_clock_pins $net]
+    if {[llength $sinks] == 0 || [llength $sinks] >= 16} {
+      continue
+    }
+    set leaf_mean [eco_mean_arrival $sinks]
+    if {$leaf_mean eq "" || abs($leaf_mean - $mean) > $limit / 2.0} {
+      continue
+    }
+    lassign [[eco_driver $net] getAvgXY] - x y
+    lappend leaves [list $net [eco_tree_root $net] $x $y]
+    dict set leaf_sinks $net [llength $sinks]
+  }
+  set moved 0
+  foreach clock $ports {
+    set arrival [get_property [eco_sta_pin $clock] arrival_max_rise]
+    if {$arrival eq "" || abs($arrival - $mean) <= $limit} {
+      continue
+    }
+    set old [$clock getNet]
+    set root [eco_tree_root $old]
+    lassign [$clock getAvgXY] - x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf net leaf_root lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$leaf_root eq $root && $net ne $old && [dict get $leaf_sinks $net] < 16 \
+            && ($best eq "" || $distance < $best_distance)} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq "" || $best_distance > 25 * $units} {
+      puts [format "eco: port register %s at %.1f ps has no leaf of its tree near it" [[$clock getInst] getName] $arrival]
+      continue
+    }
+    $clock disconnect
+    $clock connect $best
+    dict incr leaf_sinks $best
+    lappend clock_nets $old $best
+    incr moved
+    puts [format "eco: port register %s at %.1f ps moved from %s to %s, %.1f um away" [[$clock getInst] getName] \
+      $arrival [$old getName] [$best getName] [expr {$best_distance / double($units)}]]
+  }
+  puts "eco: $moved port registers moved to another leaf"
+}
+
 # slew first: a net of 56 loads near the partition's pin block left 41 pins over the 320 ps limit after
 # the first ECO of run route6, whose repair had only timing in view
 repair_design -slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}] -verbose
@@ -105,6 +305,58 @@ for {set attempt 1} {1} {incr attempt} {
   set_dont_touch [get_nets -of_objects [get_pins $pin]]
 }
 
+# hold repair leaves some endpoints that an input port feeds (u_ft_station.out_data[206]/SI from scan_in[2] at
+# -17.3 ps in route8's round), where a buffer on the long port wire adds little once its estimate replaces the
+# extracted wire. Each such endpoint gets one delay cell at its own pin, the smallest that meets hold with
+# ECO_HOLD_CELL_TARGET_PS to spare while setup keeps SETUP_SLACK_MARGIN; one pass, and no other endpoint
+if {[info exists ::env(ECO_HOLD_CELLS)] && $::env(ECO_HOLD_CELLS) ne ""} {
+  set target [expr {$::env(ECO_HOLD_CELL_TARGET_PS)}]
+  set count 0
+  # the paths are read first, since an edit frees them
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max $target -group_path_count 200 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[get_property $path slack] < $target && [get_property $start is_port]} {
+      lappend ends [list [get_full_name [get_property $path endpoint]] [get_full_name $start] [get_property $path slack]]
+    }
+  }
+  set index 0
+  foreach item $ends {
+    lassign $item name start slack
+    set end [get_pins $name]
+    if {[get_property $end is_port]} {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $end] getAvgXY] - x y
+    # names left by an earlier round stay taken
+    while {[$block findInst eco_hold_cell_$index] ne "NULL"} {
+      incr index
+    }
+    set cell [lindex $::env(ECO_HOLD_CELLS) 0]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name eco_hold_cell_$index -net_name eco_hold_net_$index
+    # the new cell drives the endpoint's net, whatever number insert_buffer appends to the names given
+    set added [[eco_driver [[sta::sta_to_db_pin [get_pins $name]] getNet]] getInst]
+    foreach cell [lrange $::env(ECO_HOLD_CELLS) 1 end] {
+      if {[get_property [get_pins $name] slack_min] >= $target} {
+        break
+      }
+      set previous [[$added getMaster] getName]
+      $added swapMaster [[ord::get_db] findMaster $cell]
+      if {[get_property [get_pins $name] slack_max] < $::env(SETUP_SLACK_MARGIN)} {
+        $added swapMaster [[ord::get_db] findMaster $previous]
+        break
+      }
+    }
+    puts [format "eco: hold cell %s (%s) at %s from %s: %.1f to %.1f ps" [$added getName] \
+      [[$added getMaster] getName] $name $start $slack \
+      [get_property [get_pins $name] slack_min]]
+    incr count
+  }
+  puts "eco: $count hold cells at port-fed endpoints"
+}
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -113,7 +365,12 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-puts "eco: [llength $changed] cells added or resized"
+foreach inst $clock_cells {
+  if {[lsearch -exact $changed $inst] < 0} {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] cells added, resized or moved"
 eco_report "after repair (new nets without parasitics; the final report extracts)"
 if {[info exists ::env(PIN_BLOCK_TCL)] && $::env(PIN_BLOCK_TCL) ne ""} {
   source $::env(PIN_BLOCK_TCL)
@@ -203,32 +460,19 @@ proc inst_nets {insts} {
 # only the touched and the marked nets lose their wires. Route7's first round also rerouted the nets of the
 # 2,107 cells beside its 170 changed ones, to forestall DRT-1231, and its port paths came out with longer
 # wires (setup -42.3 to -92.4 ps at opi_data into beat_data); the loop below handles DRT-1231 where it occurs
-set touched [concat $marked [inst_nets $changed]]
+set touched [concat $marked [inst_nets $changed] $clock_nets]
 set destroyed [destroy_wires $touched]
 puts "eco: wires of $destroyed nets destroyed, on [llength $changed] changed cells and [llength $marked] marked nets (the repair has already taken the wires off the nets that it changed)"
 global_route -end_incremental
 global_connect
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# should a pin still have no access point, the router names it in the log: its instance's nets go
-# too and the route runs again, at most twice
-set log_file [expr {[info exists ::env(LOG_DIR)] ? "$::env(LOG_DIR)/eco.log" : ""}]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-                 -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1} message]} {
-    break
-  }
-  if {![string match *DRT-1231* $message] || $attempt >= 3} {
-    error "eco: detailed route failed on attempt $attempt: $message"
-  }
-  set pins {}
-  if {$log_file ne "" && [file exists $log_file]} {
-    set handle [open $log_file]
-    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]] {
-      lappend pins $pin
-    }
-    close $handle
-  }
+# pins that an earlier round of the same repair found without an access point (DRT-1231), listed in
+# ECO_ACCESS_PINS_FILE, lose their instances' and neighbours' wires before the first route: a route that
+# stops on DRT-1231 and starts again keeps its half-made wires, and route8's round that stopped twice then
+# stayed at 4,081 markers from its 17th iteration on
+proc eco_pin_insts {pins} {
+  set block [ord::get_db_block]
   set insts {}
   foreach pin [lsort -unique $pins] {
     set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
@@ -240,6 +484,43 @@ for {set attempt 1} {1} {incr attempt} {
       lappend insts $inst
     }
   }
+  return $insts
+}
+if {[info exists ::env(ECO_ACCESS_PINS_FILE)] && $::env(ECO_ACCESS_PINS_FILE) ne ""} {
+  set handle [open $::env(ECO_ACCESS_PINS_FILE)]
+  set pins {}
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
+      lappend pins [string trim $line]
+    }
+  }
+  close $handle
+  set insts [eco_pin_insts $pins]
+  set near [eco_neighbours $insts 1.2 0.6]
+  set destroyed [destroy_wires [inst_nets [concat $insts $near]]]
+  puts "eco: [llength $insts] of [llength $pins] listed access pins found; wires of $destroyed more nets destroyed"
+}
+
+# should a pin still have no access point, the router names it in the log: its instance's nets go
+# too and the route runs again, at most three times
+set log_file [expr {[info exists ::env(LOG_DIR)] ? "$::env(LOG_DIR)/eco.log" : ""}]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+                 -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1} message]} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || $attempt >= 4} {
+    error "eco: detailed route failed on attempt $attempt: $message"
+  }
+  set pins {}
+  if {$log_file ne "" && [file exists $log_file]} {
+    set handle [open $log_file]
+    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]] {
+      lappend pins $pin
+    }
+    close $handle
+  }
+  set insts [eco_pin_insts $pins]
   if {[llength $insts] == 0} {
     error "eco: DRT-1231 on attempt $attempt, and no pin of it was found in $log_file"
   }
