@@ -121,7 +121,7 @@ part-final: part-route
 
 # partition views for the top: abstract and one timing view a corner
 PART_CORNERS := slow:WC typical:TC fast:BC
-part-views: part-final
+part-views: part-eco
 	$(STAGE) $(PART)/stamps/views.hash $(PART)/atb_part.lef \
 	  $(PART)/final.odb $(PART)/final.spef flow/lib/abstract.tcl flow/lib/timing_model.tcl $(PART_SDC_FILES) -- \
 	  $(MAKE) --no-print-directory part-views-write

@@ -574,12 +574,15 @@ Findings of the closure pass
      - Fixed in the constraints and the budgets document: windows 215 to
        275, 165 to 225 and 130 to 190 ps, inputs' minimum 25 ps less the
        width. The port registers still share the tree's branches, and nine
-       lie 63.3 ps from the mean in route8 (70.7 ps in route7). Three
+       lay 63.3 ps from the mean in route8 (70.7 ps in route7). Three
        attempts at the tree did not stay (``runs/atb_part_route.rst``,
        Route8): the late region lends the dot array and the accumulator the
-       setup that they need, so the port registers want a branch of their
-       own, which is open.
-     - Flat timing's window check; the partition's sign-off run (clocks).
+       setup that they need. The ECO stage now moves a port register more
+       than 45 ps from the mean to a nearer leaf of its own tree within
+       25 um; route8's round moved all nine, and port skew passes. The tree
+       step itself still builds no branch for the port registers.
+     - Flat timing's window check; the partition's sign-off run of route8
+       after its ECO round (clocks).
    * - 3
      - A gated leaf of route6 (``u_acc_rmw.g_bank[3].data_clk``) ended on a
        BUFx12 whose five sinks lay 65 um apart, and its far pins reached
@@ -588,9 +591,12 @@ Findings of the closure pass
      - Partly fixed: the tree step logs the widest leaf (FLW-45), and moves
        registers that the tree builder left on trunk nets onto a leaf
        (``flow/lib/clock_trunks.tcl``), which removed route7's two pins at
-       120.6 ps. Route8 has eight pins at 64.6 ps on a gated leaf of
-       ``u_acc_rmw.g_bank``, not yet traced.
-     - The partition's sign-off run of route8 (clocks).
+       120.6 ps. Route8's eight pins at 64.6 ps hung on a leaf of
+       ``u_acc_rmw.g_bank[1]`` whose BUFx12 the tree builder left 50 um
+       from its ten registers. The ECO stage moves a buffer whose register
+       pins read over 65 ps at SS to their centroid; route8's round moved
+       that one, and clock slew passes. The tree step does not yet.
+     - The partition's sign-off run of route8 after its ECO round (clocks).
    * - 4
      - An ECO round that reroutes every net beside its changes turned
        -38.7 ps into -116.2 ps (route6) and -42.3 ps into -92.4 ps
@@ -651,9 +657,11 @@ Findings of the closure pass
      - moderate
      - Fixed in the flow: a fanout limit of 32 for repair alone
        (``flow/lib/flow_limits.sdc``), 339 buffers in 180 nets of route8.
-       Route8 keeps 6 pins at up to 372 ps, which the ECO's
-       ``repair_design`` takes (39 buffers in its unfinished round).
-     - The partition's sign-off run of route8 (electrical).
+       Route8 kept 6 pins at up to 372 ps. Its routed ECO round, whose
+       ``repair_design`` ran with no slew margin, leaves 3 pins at up to
+       350 ps (``wire2540/A``): open.
+     - The partition's sign-off runs of route8 and of its ECO round
+       (electrical).
    * - 10
      - The cluster laid out on an abstract of the partition's global route
        failed sign-off's macros check once the final abstract was written,
@@ -669,9 +677,12 @@ Findings of the closure pass
        buffer, since the chains are stitched after the port buffers, and
        hold repair leaves a port's net alone: -25.8 ps at FF in route8.
      - moderate
-     - The ECO stage buffers such ports at their register first; not yet
-       in a routed round of the partition. The tree step does not yet.
-     - The partition's sign-off run of route8 (slack, electrical).
+     - The ECO stage buffers such ports at their register first, and
+       port_buffers passes after route8's round. Hold there is still
+       -15.0 ps at FF through the new buffer: open. The tree step does not
+       buffer such ports yet.
+     - The partition's sign-off run of route8 after its ECO round (slack,
+       electrical).
    * - 12
      - A cluster ECO read in the flow's two-corner session saw -449 ps of
        hold in shift where the fast corner alone reads -34.4 ps, and began
@@ -680,7 +691,29 @@ Findings of the closure pass
        views'.
      - moderate
      - The shift round was stopped. Rounds are to be judged with the views
-       that they start from, and the cluster's hold at the partitions'
-       ``ft_in_data`` pins waits for the partition's ECO, whose views set
-       those pins' hold times.
-     - ``runs/vortex_atb_route.rst`` (Top-route9).
+       that they start from, and the cluster's second round ran on a copy
+       of route8's views: hold at the ``ft_in_data`` pins went from -29.9
+       to +15.0 ps. A shift round with the slow corner alone read -400.6 ps
+       where sign-off reads -33.0 ps, so the cause is not the second
+       corner; it was not found, and the cluster's shift hold at the hclk
+       handshake (``u_bridge.u_ack_sync.meta``) stays open.
+     - ``runs/vortex_atb_route.rst`` (Top-route9), ``runs/eco.rst``.
+   * - 13
+     - An ECO route that stops on DRT-1231 and starts again keeps its
+       half-made wires: route8's round stopped twice and then stayed at
+       4,081 markers from its 17th iteration on.
+     - moderate
+     - The stage frees the cells and neighbours of the pins listed in
+       ``flow/atb_part/eco_access_pins.txt`` before its first route; the
+       round, which repeats exactly at eight threads, then routed to zero
+       markers in 29 minutes without a stop.
+     - ``runs/eco.rst`` (Route8, the round that routed).
+   * - 14
+     - The partition's ECO repair reads +5.0 ps of setup and +3.6 ps of hold
+       on its estimate, and the routed, extracted result -36.2 ps and
+       -15.0 ps: the rerouted nets come back longer than their estimate,
+       and hold cells at port-fed endpoints gain less than estimated.
+     - serious
+     - Open. The round still gains on both sides (setup -43.2 to -36.2 ps,
+       hold -25.8 to -15.0 ps), so its result is the partition's layout.
+     - The partition's sign-off run of route8 after its ECO round (slack).

@@ -129,3 +129,94 @@ third                                  1 port buffered (``scan_in[7]``), 39 buff
 Route8's layout is therefore that of its main route, and its sign-off run (``runs/signoff.rst``) is that of the
 main route. The third round's repair is the one to route next, with a thread count and a session that leave it
 an hour.
+
+Route8, the round that routed
+------------------------------
+
+The stage gained three steps, each from a report of route8's sign-off run or its own log (``flow/lib/eco.tcl``,
+turned on for the partition in ``mk/eco.mk``):
+
+- a clock buffer that drives register clock pins over 65 ps of slew at SS (60 ps at TT read about 65 at SS on
+  route8) moves to its registers' centroid: ``clkbuf_4_15__f_u_acc_rmw.g_bank[1].data_clk`` stood 50 um from
+  its ten registers, and moved from (18.47, 141.75) to (18.89, 91.74);
+- a port register more than 45 ps from the port registers' mean clock arrival (55.6 ps allowed) moves to the
+  nearest leaf of its own tree, within 25 um, whose registers lie within 22.5 ps of the mean and that has fewer
+  than 16: all nine late registers (``u_acc_rmw.bank_we[0]``, ``quad_go[0..3]``, ``key_a_go[8..11]``, 65 ps
+  late) moved 7.6 to 13.3 um to leaves 44, 45 and 54 of ``clk_core_regs``;
+- each endpoint that an input port feeds and that hold repair leaves gets one delay cell at its own pin, the
+  smallest that gives 4 ps to spare: four HB1xp67 cells, at ``u_ft_station.out_data[206]/SI`` (-17.3 to
+  +12.3 ps in the estimate), ``out_data[1]/SI``, ``out_data[59]/D`` and ``u_acc_rmw.bank_wdata[60]/SI``.
+
+A first try of the round in this session stopped twice on DRT-1231 (``u_seq.inv_n[18]/SE`` after iteration 0,
+``u_operand.y_word[29]/SE`` in iteration 2); each restart kept the half-made wires, and the third route stayed
+at 4,081 markers from its 17th iteration on, with iterations that took no time. It was stopped. Since the
+repair and placement repeat exactly at eight threads, the two pins now stand in
+``flow/atb_part/eco_access_pins.txt``, whose cells and neighbours lose their wires before the first route
+(164 nets). The round then routed without a stop::
+
+  make eco-run ECO_LEVEL=build/r8eco/atb_part ECO_FROM=build/flow/atb_part ECO_FLOW=part NUM_CORES=8
+
+  eco: before
+  worst slack max -43.16
+  worst slack min -23.48
+  eco: 1 input ports buffered at their registers
+  eco: 9 port registers moved to another leaf
+  eco: 4 hold cells at port-fed endpoints
+  eco: 176 cells added, resized or moved
+  worst slack max 5.01
+  worst slack min 3.59
+  eco: wires of 329 nets destroyed, on 176 changed cells and 0 marked nets
+  eco: 2 of 2 listed access pins found; wires of 164 more nets destroyed
+
+Markers after iterations 0 to 6: 5,225, 680, 559, 50, 6, 6, 0 (28.9 minutes, 22.4 GB at the peak). Routed and
+extracted, the stage's check reads::
+
+  eco_check: setup -43.16 -> -36.15, hold -23.48 -> -12.79
+
+The repair's estimate (+5.0 ps setup, +3.6 ps hold) did not survive routing: the rerouted nets came back longer
+than their placement estimate, as in every partition round so far. The check passes, since both sides gained.
+A session with one corner loaded and the same extraction as sign-off's reads setup -36.2 ps at SS, hold
+-15.0 ps at FF (``scan_in[7]`` into ``u_store.block[167]/SI`` through its new port buffer, 4 endpoints), every
+port register within 40 ps of the mean, and that leaf's clock slew under 40 ps at TT. The result is the
+partition's ``final.*``, and its sign-off run is in
+``runs/signoff.rst``.
+
+Top-route9, second round
+------------------------
+
+``make eco-run ECO_LEVEL=build/top9/vortex_atb ECO_FLOW=top BUILD=build/top9 ECO_DIR=eco2
+ECO_FROM=build/top9/vortex_atb/eco PARTITION_DIR=...`` (six threads), on the first round's result and on a copy of
+route8's views, so that no view could change while the round ran (design review, closure row 12). The stage of
+this commit also gives a delay cell at its own pin to each endpoint that an input port feeds and that hold
+repair leaves; none was needed here. Its own reading::
+
+  eco: before
+  worst slack max 15.66
+  worst slack min -29.88
+  [INFO RSZ-0034] Found 5 slew violations.
+  [INFO RSZ-0038] Inserted 4 buffers in 5 nets.
+  [INFO RSZ-0046] Found 163 endpoints with hold violations.
+  eco: 170 cells added, resized or moved
+  eco: wires of 168 nets destroyed, on 170 changed cells and 0 marked nets
+
+Hold repair worked through the partitions' ``ft_in_data`` pins (-29.9 ps at ``u_part_nw/ft_in_data[59]``) to
++15.0 ps. The router went 339, 284, 284 and 0 markers in iterations 0 to 3 (about 50 minutes, 16.3 GB at its
+peak), and the stage's check, with the views that the round started from, reads::
+
+  eco_check: setup 15.66 -> 15.55, hold -29.88 -> 15.00
+  eco_check: done
+
+The round's result is the cluster's ``final.*``; its GDS was then merged again with the partition's ECO result
+(the flow's ``do-gds`` in the round's folder). ``make top-eco`` now runs the two func rounds and no shift round,
+on the partition views of ``PARTITION_DIR``, which in a full ``make`` are those of the partition's ECO round
+(``part-views`` and ``top-views`` now follow ``part-eco`` and ``top-eco``); the recorded second round read
+route8's.
+
+The cluster's shift round (stopped)
+-----------------------------------
+
+A round in shift on the second round's result (``ECO_SDC=constraints/vortex_atb/shift.sdc``), this time with the
+slow corner alone (``CORNERS=slow``), read -400.6 ps of hold at ``u_bridge.recent_transfer[1]/SI`` and 618
+endpoints, where sign-off reads -33.0 ps at SS and 10 endpoints; it had added 3,681 cells when it was stopped.
+The flow's reading of the shift mode is therefore wrong with one corner too; the cause was not found, and the
+cluster's shift hold at the hclk handshake stays open.

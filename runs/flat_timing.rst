@@ -458,3 +458,28 @@ crossing from the cluster into the copies' return-bus stations, whose registers 
 at FF). The shift-mode misses at the hclk handshake of top-route8 do not appear. The port budgets hold for every
 group but one: in func at SS, ``scan_out[1]`` of ``u_part_ne`` uses 830.0 ps against its 722.1 ps (``FAIL: 1
 port groups over their budget``), a chain path through the lockup latch that only shift uses.
+
+Top-route9 after its second round, with route8 after its ECO round
+------------------------------------------------------------------
+
+``make flat-timing FLAT_OUT=build/figures/flat_final FLAT_JOBS=2`` on the final pair (flow of commit e53baf1),
+all four sessions:
+
+==============  ==========================================  ================================================
+session         setup                                       hold
+==============  ==========================================  ================================================
+func, slow      -36.1 ps, 168 endpoints (the partition's    -0.1 ps, 1 endpoint, ``emb_w_in_data[234]`` into
+                own, ``beat_kind[1]`` into                  ``u_part_nw/u_ft_station.out_data[234]``
+                ``u_operand.write_data[98]``)
+func, fast      +148.1 ps                                   -11.2 ps, 43 endpoints, the same path
+shift, slow     +570.1 ps                                   -33.0 ps, 13 endpoints, ``u_regfile.ack`` into
+                                                            ``u_bridge.u_ack_sync.meta`` (the hclk handshake)
+shift, fast     +792.3 ps                                   -11.0 ps, 39 endpoints, as in func
+==============  ==========================================  ================================================
+
+The cluster's second ECO round took the hold into the return-bus stations from -56.7 ps at SS (top-route9 with
+route8) to -0.1 ps. At FF flat timing reads about 24 ps less there than the cluster's sign-off with the
+partition's views (+12.5 ps), which is near the 23 ps that a timing view's clock port gains over the flat
+netlist; the views are written without a driving cell, so the remaining cause is not known. ``make port-budgets
+FLAT_OUT=build/figures/flat_final`` fails as before on one group, ``scan_out[1]`` of ``u_part_ne`` in func at SS
+(829.3 ps used against 722.1 ps).

@@ -27,8 +27,12 @@ atb_part with the Q/dO window widened to 59 um and the spine pins spread (sign-o
 atb_part route7 after one ECO round (stopped by the slack check),route7-eco,de83d31,ECO,-92.4,,-19.9,,0,,
 vortex_atb with the cut-pitched grid on route7's global-route views (stopped for top-route8),top-route7,2f06dc7,detailed route,,,15.0,0,stopped in iteration 0,,
 vortex_atb with the IR grid on route7's global-route views,top-route8,ac0a7fc,detailed route,,,15.0,0,see runs/vortex_atb_route.rst,,
-atb_part with trunk registers moved, a fanout limit of 32 and delay chains at their registers (sign-off figures),route8,3121144,detailed route,-43.2,-0.620,-25.8,0,0,7646.8,
+"atb_part with trunk registers moved, a fanout limit of 32 and delay chains at their registers (sign-off figures)",route8,3121144,detailed route,-43.2,-0.620,-25.8,0,0,7646.8,
 atb_part trial with a tree of two sink-clustering levels (stopped at global route),route8b,3121144,global route,-61.9,,-7.8,0,not routed,,
 atb_part route8 ECO round (stopped in detailed route),route8-eco,3121144,ECO,5.0,,-17.3,,6994 after iteration 0 (stopped),,
 vortex_atb with the outline abstract on route7's final views,top-route9,3121144,detailed route,10.0,,14.8,0,16,,
 vortex_atb top-route9 after its ECO round (flow figures with route7's views),top-route9-eco,3121144,ECO,22.3,,9.6,,0,,
+atb_part route8 ECO first try with the new steps (two DRT-1231 stops; stopped at 4081 markers from iteration 17),route8-eco3,e53baf1,ECO,5.0,,3.6,,4081 (stopped),,
+atb_part route8 ECO round with clock-leaf and port-register moves and port hold cells (one-corner reading with sign-off's extraction),route8-eco4,e53baf1,ECO,-36.2,,-15.0,,0,,
+vortex_atb top-route9 second round on route8's views (flow's check),top-route9-eco2,e53baf1,ECO,15.6,,15.0,,0,,
+vortex_atb top-route9 round in shift with the slow corner alone (stopped in its repair),top-route9-shift2,e53baf1,ECO,,,-400.6,,not routed,,

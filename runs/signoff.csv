@@ -2,32 +2,32 @@ name,figure,value
 atb_part,bench_acc_stalls,96
 atb_part,bench_lanes,8
 atb_part,bench_tile_cycles,20553
-atb_part,cell_area_um2,7646.85
+atb_part,cell_area_um2,7657.72
 atb_part,core_area_um2,24774.3
 atb_part,die_area_um2,25263.1
 atb_part,excepted_endpoints,0
 atb_part,exceptions,4
-atb_part,hold_slack_ns,-0.025849
+atb_part,hold_slack_ns,-0.015016
 atb_part,period_ns,1.111
-atb_part,power_mw,144.401
-atb_part,setup_slack_ns,-0.043161
+atb_part,power_mw,144.461
+atb_part,setup_slack_ns,-0.036149
 atb_part,synth_cells,52917
 atb_part,timed_endpoints,31464
-atb_part,wire_length_um,490764
+atb_part,wire_length_um,490733
 vortex_atb,bench_acc_stalls,96
 vortex_atb,bench_lanes,8
 vortex_atb,bench_tile_cycles,20553
-vortex_atb,cell_area_um2,6630.88
+vortex_atb,cell_area_um2,6648.29
 vortex_atb,core_area_um2,125240
 vortex_atb,die_area_um2,125989
 vortex_atb,excepted_endpoints,174
 vortex_atb,exceptions,10
-vortex_atb,hold_slack_ns,-0.033275
+vortex_atb,hold_slack_ns,-0.033043
 vortex_atb,max_delays_ns,1.111
 vortex_atb,period_ns,1.111
-vortex_atb,power_mw,8.88598
-vortex_atb,setup_slack_ns,0.015655
+vortex_atb,power_mw,8.86519
+vortex_atb,setup_slack_ns,0.015968
 vortex_atb,synth_cells,42212
 vortex_atb,tile_cycles_over_plan,73
 vortex_atb,timed_endpoints,35373
-vortex_atb,wire_length_um,388091
+vortex_atb,wire_length_um,388496

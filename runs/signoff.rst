@@ -299,3 +299,59 @@ the cluster (``make slvt-share``), partition utilization 54.7% with the accumula
 (``make utilization-final``), and the partition's eight chains shift on its routed netlist
 (``make scan-flush-part``, 523 bits compared). The cluster's chains shift too (``make scan-flush-top``, 533 bits
 compared); flat timing and the port budgets are in ``runs/flat_timing.rst``.
+
+Partition route8 after its ECO round, cluster top-route9 after its second round
+-------------------------------------------------------------------------------
+
+Whole runs with ``--record`` (flow of commit e53baf1), each made after the rows of the checks that it was
+expected to pass had been taken out of ``signoff/pending``.
+
+The cluster's run on its second ECO round came first, with route8's views and GDS (``signoff run
+signoff/vortex_atb.toml -j 6 --record``, about 60 minutes beside the partition's ECO round). Its func hold at the
+partitions' ``ft_in_data`` pins now passes (+26.1 ps at SS, +12.5 ps at FF), and so does setup (+15.6 ps)::
+
+  FAIL  slack        hold/shift/SS -0.033043 ns, u_regfile.ack$_SDFFE_PP0P_/QN to
+                     u_bridge.u_ack_sync.meta$_DFF_P_/D; 10 of 16975 endpoints miss
+  FAIL  electrical   slew/func/SS 1 pins over; u_reduce.g_part[3].u_fifo.g_entry[0].u_icg.u_cell/SE 0.3221 ns
+  PASS  routing (0 markers), lvs, drc, clocks (port skew 26.2 ps, clock slew 30.1 ps), ir (1.60% and 1.68%)
+  SIGNOFF FAIL vortex_atb (not signed off): 26 passed; failed: slack, electrical; open: levels
+
+The shift hold at the hclk handshake was there in top-route9's first reading too, hidden behind the worse
+``ft_in_data`` paths, which were the only ones that the report named. The partition's ECO result replaced
+route8's files in the partition's folder while this run's last checks (drc, mutants, levels) ran; its layout
+checks had read route8's.
+
+The partition's run on route8 after its ECO round (``signoff run signoff/atb_part.toml -j 6 --record``,
+29 minutes), after the clocks and electrical rows had been taken out::
+
+  FAIL  electrical   slew/func/SS 3 pins over; worst wire2540/A 0.35 ns (at most 0.32)
+  OPEN  slack        setup/func/SS -0.036149 ns, beat_kind[1]$_DFF_P_/QN to u_operand.write_data[98]$_SDFF_PP0_/D;
+                     42 of 15339 endpoints miss
+                     hold/func/FF -0.015016 ns, scan_in[7] to u_store.block[167]$_DFF_P_/SI; 4 of 15339 miss
+  PASS  clocks       port_skew/func/SS/clk_core 0.032054 ns (at most 0.05555); 0 of 872 port registers over
+                     slew/func/TT 29.366 ps (at most 60); 0 of 7045 pins over
+  PASS  routing (0 markers), lvs, drc, equiv, rtl, gatesim, mutants, power (144.5 mW), ir (0.45% and 0.44%)
+  SIGNOFF FAIL atb_part (not signed off): 26 passed; failed: electrical; open: slack
+
+=====================================  ==================  ==================
+partition figure                       route8              route8 after ECO
+=====================================  ==================  ==================
+setup at SS                            -43.2 ps (47)       -36.1 ps (42)
+hold at FF                             -25.8 ps (11)       -15.0 ps (4)
+port skew (55.6 ps allowed)            63.3 ps             32.1 ps
+clock slew at TT (60 ps allowed)       64.6 ps             29.4 ps
+slew pins over 320 ps at SS            6                   3
+placed cells                           58,079              58,184
+=====================================  ==================  ==================
+
+The cluster was then run again on the final pair (``signoff run signoff/vortex_atb.toml -j 5 --record``, its GDS
+merged with the partition's ECO result and its timing on that result's views), beside the partition's run::
+
+  FAIL  slack        hold/shift/SS -0.033043 ns, u_regfile.ack$_SDFFE_PP0P_/QN to u_bridge.u_ack_sync.meta$_DFF_P_/D
+  FAIL  electrical   slew/func/SS 1 pins over; u_reduce.g_part[3].u_fifo.g_entry[0].u_icg.u_cell/SE 0.3221 ns
+  SIGNOFF FAIL vortex_atb (not signed off): 26 passed; failed: slack, electrical; open: levels
+
+The same two failures as on route8's views: the partition's new views moved no cluster path across zero. Its
+figures are the ones in ``runs/signoff.csv``. Figures of the final databases by the project's scripts: SLVT share
+1.9% of cells in the partition and 1.5% in the cluster (``make slvt-share``), partition utilization 54.8% with
+the accumulator channel at 59.2% (``make utilization-final``).

@@ -7,9 +7,9 @@ four-way dQ reduction. Each partition keeps one 32-key block resident with its F
 streams 16-row query tiles past it. The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the notes for chip integration are in `doc/integration.rst`.
 
-![atb_part routed, run route8, with the Q/dO column at the core's ends and the spine window between banks 0 and 1](runs/atb_part_routed.png)
+![atb_part routed, run route8 before its ECO round (the round moved 176 cells), with the Q/dO column at the core's ends and the spine window between banks 0 and 1](runs/atb_part_routed.png)
 
-![vortex_atb routed, run top-route9 after its ECO round, with the four partitions' abstracts](runs/vortex_atb_routed.png)
+![vortex_atb routed, run top-route9 after its first ECO round, with the four partitions' abstracts](runs/vortex_atb_routed.png)
 
 ## Targets and measured results
 
@@ -18,7 +18,7 @@ The design is not signed off. Every figure names the run that made it; the flow 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 1.111 ns at SS with OCV | partition route8 at sign-off: -43.2 ps setup at SS inside (dot array into the accumulator adders, 47 endpoints), -25.8 ps hold at FF (`scan_in[7]`, a port net without a buffer); cluster top-route9 after its ECO round at sign-off: setup met, -33.3 ps hold at the partitions' `ft_in_data` pins, whose hold times come from route8's views; flat timing on top-route9 with route8: -43.2 ps setup at SS inside the copies, -56.7 ps hold at SS into the copies' return-bus stations | `runs/signoff.rst`, `runs/flat_timing.rst` |
+| clk_core | 1.111 ns at SS with OCV | partition route8 after its ECO round at sign-off: -36.1 ps setup at SS inside (`beat_kind` into the operand write data, 42 endpoints), -15.0 ps hold at FF (`scan_in[7]` through its new port buffer, 4 endpoints); cluster top-route9 after its second ECO round at sign-off: setup +15.6 ps, func hold +26.1 ps (SS) and +12.5 ps (FF), shift hold -33.0 ps at SS at the hclk handshake; flat timing on that pair: setup -36.1 ps (the partition's), hold -0.1 ps at SS and -11.2 ps at FF into the copies' return-bus stations, -33.0 ps in shift | `runs/signoff.rst`, `runs/flat_timing.rst` |
 | throughput (LANES = 8) | at most 163,840 / 8 + 128 = 20,608 cycles a tile | 20,553 cycles (`FIGURE tile_cycles`) | bench run `workload`, RTL cab10f1 |
 | accumulator stalls on the ragged workload | 0 after the ECO | 96 cycles in the frozen design; 0 on the forwarding patch's RTL (`eco/forwarding.patch`), whose layout ECO has not been routed | bench run `ragged`, frozen RTL and `make change-check-bench` |
 | testbench | every run passes | 11 of 11 runs pass in Verilator | sign-off `bench`, in CI |
@@ -30,37 +30,37 @@ The design is not signed off. Every figure names the run that made it; the flow 
 | SLVT share | at most 25% of cells | 1.8% of cells (1.6% of area) in the partition, 1.5% (1.0%) in the cluster | `make slvt-share` on the final netlists of route8 and top-route9 |
 | cluster outline | aspect about 1.3, channels at most 10 um | 311.36 x 404.64 um, 1.30, channels 4.9 to 8.1 um | run top-floorplan, frozen |
 | partition outline | from 52% utilization | 130.68 x 193.32 um | `runs/outline.rst`, frozen |
-| static IR drop | 1.0% partition, 2.0% top | partition route8 at sign-off: 0.45% (VDD) and 0.44% (VSS); cluster top-route9 at sign-off: ir passes (see `runs/signoff.rst`) | `signoff run`, `runs/early_ir.rst` |
-| sign-off | SIGNOFF PASS at both levels, flat timing | partition route8: SIGNOFF FAIL (slack, clocks, electrical; 25 checks pass, among them routing, lvs, drc, equiv, gatesim, ir and record); cluster top-route9: SIGNOFF FAIL (see `runs/signoff.rst`; macros, routing, lvs, clocks, ir and setup pass) | `runs/signoff.rst` |
+| static IR drop | 1.0% partition, 2.0% top | partition route8 after its ECO round at sign-off: 0.45% (VDD) and 0.44% (VSS); cluster top-route9 after its second ECO round: 1.60% and 1.68% | `signoff run`, `runs/early_ir.rst` |
+| sign-off | SIGNOFF PASS at both levels, flat timing | partition route8 after its ECO round: SIGNOFF FAIL (electrical failed, slack open; 26 checks pass, among them clocks, routing, lvs, drc, equiv, gatesim and ir); cluster top-route9 after its second ECO round: SIGNOFF FAIL (slack in shift, electrical; levels open; 26 checks pass) | `runs/signoff.rst` |
 
 ## Status
 
 The RTL of both levels is complete at full size with LANES = 8 and frozen at commit 32070b3. The cluster
 testbench passes on it with every result compared bit for bit against the reference model, and coverage,
-mutants and the four-state reset check run in CI. Both levels have been taken to GDS and through a whole
-sign-off run in both modes (partition route8, cluster top-route9 after one ECO round). The design is not signed
-off. The partition routes clean, computes as the RTL does (equiv, rtl, gatesim, lvs and drc pass) and meets IR,
-and its scan chains shift on the routed netlist (`make scan-flush-part`: 8 chains, 523 bits compared). The
-cluster routes clean after its ECO round and passes macros, lvs, clocks, IR and setup. The open items are in
-`signoff/pending`, and the faults found by the runs and their fixes are in `doc/design_review.rst` (Findings of
-the closure pass).
+mutants and the four-state reset check run in CI. Both levels have been taken to GDS and through whole sign-off
+runs in both modes (partition route8 after its ECO round, cluster top-route9 after its second ECO round). The
+design is not signed off. The partition routes clean, computes as the RTL does (equiv, rtl, gatesim, lvs and drc
+pass), meets IR and now its clock checks (port skew 32.1 ps against 55.6 ps, clock slew 29.4 ps against 60 ps),
+and its scan chains shift on the routed netlist. The cluster routes clean and passes macros, lvs, drc, clocks,
+IR, setup and hold in func. The open items are in `signoff/pending`, and the faults found by the runs and their
+fixes are in `doc/design_review.rst` (Findings of the closure pass).
 
 Known gaps:
 
-- The partition (route8) misses setup by 43.2 ps at SS inside, from the dot array's sums into the accumulator
-  adders, and hold by 25.8 ps at FF at `scan_in[7]`, a port net without a buffer. Its ECO round repaired both in
-  its estimate (setup +5.0 ps, hold -17.3 ps left) but did not finish its detailed route in the session, so the
-  layout is that of the main route (`runs/eco.rst`).
-- The partition's port skew is 63.3 ps against 55.6 ps at 9 port registers, which lie in a region of the free
-  tree 70 ps after the mean that lends the dot array and the accumulator their setup. Three attempts at the
-  tree did not stay (`runs/atb_part_route.rst`); a branch of their own for the port registers is open. Eight
-  clock pins of a gated leaf read 64.6 ps of slew at TT against 60, and 6 pins exceed the 320 ps slew limit.
-- The cluster's hold at the partitions' `ft_in_data` pins (-33.3 ps) follows from route8's views, whose hold
-  times carry the partition's own unrepaired hold; the cluster's shift round waits for the partition's ECO.
-- Flat timing on the final pair (all four sessions) fails: -43.2 ps of setup inside the copies and -56.7 ps of hold
-  at SS into the copies' return-bus stations, which sit behind a clock gate 116 ps after the cluster's launching
-  registers. The port budgets hold except `scan_out` in func (830.0 ps against 722.1 ps), and both levels' scan
-  chains shift on the routed netlists (`make scan-flush-top`: 8 chains, 533 bits compared).
+- The partition (route8 after its ECO round) misses setup by 36.1 ps at SS inside (42 endpoints) and hold by
+  15.0 ps at FF at `scan_in[7]` through its new port buffer (4 endpoints), and 3 pins exceed the 320 ps slew
+  limit (350 ps). Its ECO repair read +5.0 ps of setup and +3.6 ps of hold before routing; the rerouted nets
+  came back longer than their estimate (`runs/eco.rst`).
+- The port registers' skew and the gated leaf's clock slew now pass by two steps of the ECO stage (a late port
+  register moves to a nearer leaf; a leaf buffer far from its registers moves to them). The tree step itself
+  still builds no branch of their own for the port registers and does not move such a buffer.
+- The cluster misses hold in shift by 33.0 ps at SS at the hclk handshake (`u_bridge.u_ack_sync.meta`,
+  10 endpoints), and one scan-enable pin of a clock gate reads 322.1 ps of slew against 320. A shift round in
+  the flow reads -400.6 ps there, with one corner or two, so it was stopped; why the flow's reading differs
+  from sign-off's was not found. The levels check stays open while the partition fails.
+- Flat timing on the final pair (all four sessions) fails: -36.1 ps of setup inside the copies, hold -0.1 ps at
+  SS and -11.2 ps at FF into the copies' return-bus stations (top-route8's pair: -56.7 ps), and -33.0 ps in shift
+  at the hclk handshake.
 - The forwarding change's layout ECO (`mk/change_eco.mk`) was tried to global route on route6 (2.55% of cells
   changed); its detailed route, final views and layout sign-off have not run. Its partition mutants reach 26 of
   30 with the partition testbench, which the command counts outside a release; by the cluster bench alone, which
@@ -83,7 +83,7 @@ when a tool is missing.
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset check, the partition flow through placement with its checks (constraints in both modes, floorplan, utilization, placed timing), and `signoff run --early` at both levels |
 | `make` | both levels from RTL to GDS and their hand-off views (`part-views`, `top-views`) |
 | `make part-final`, `make top-final` | one level to GDS; the stages between are `-synth`, `-floorplan`, `-place`, `-cts`, `-grt` and `-route` |
-| `make part-eco`, `make top-eco` | timing repair and rerouting of the touched nets on the routed database, in `LEVEL/eco`, whose results become the level's `final.*`; a round that makes the worst slack worse stops (FLW-81), and the cluster's second round repairs hold in shift |
+| `make part-eco`, `make top-eco` | timing repair and rerouting of the touched nets on the routed database, in `LEVEL/eco` (and `LEVEL/eco2` for the cluster's second round), whose results become the level's `final.*`; the partition's round also moves late port registers and far clock leaf buffers and puts delay cells at port-fed hold endpoints, at eight threads; a round that makes the worst slack worse stops (FLW-81) |
 | `make top-grid-check` | the cluster's supply grid alone against the cut spacing rules of the flow's KLayout deck, before placement |
 | `make change-copy`, `make change-check-bench` | the forwarding change's patches applied to a copy of `rtl/` and `tb/` in `build/change/`, and its bench |
 | `make part-change` | the forwarding change as a layout ECO on the partition's routed database, with `scripts/changed_cells` |
