@@ -690,14 +690,20 @@ Findings of the closure pass
        partition views written while it ran read a hold loss that was the
        views'.
      - moderate
-     - The shift round was stopped. Rounds are to be judged with the views
-       that they start from, and the cluster's second round ran on a copy
-       of route8's views: hold at the ``ft_in_data`` pins went from -29.9
-       to +15.0 ps. A shift round with the slow corner alone read -400.6 ps
-       where sign-off reads -33.0 ps, so the cause is not the second
-       corner; it was not found, and the cluster's shift hold at the hclk
-       handshake (``u_bridge.u_ack_sync.meta``) stays open.
-     - ``runs/vortex_atb_route.rst`` (Top-route9), ``runs/eco.rst``.
+     - Rounds are judged with the views that they start from, and the
+       cluster's second round ran on a copy of route8's views: hold at the
+       ``ft_in_data`` pins went from -29.9 to +15.0 ps. The -400.6 ps in
+       shift came from the flow's session, which reads the constraints
+       before the tree is marked built, so that sign-off's constraint
+       helper put every input at 0 against the 500 ps ``hclk`` tree. Fixed
+       in the stage: it reads the constraints again over the extracted tree
+       (``ECO_CONSTRAINTS``), and its reading then equals sign-off's
+       (-33.04 ps). The shift round top-route9-eco3 repaired it to +14.86 ps
+       in the stage's check; it has no sign-off run yet, so the cluster's
+       shift hold stays open.
+     - ``runs/vortex_atb_route.rst`` (Top-route9), ``runs/eco.rst``
+       (Constraints read over the routed tree; Top-route9, rounds in shift
+       and in func).
    * - 13
      - An ECO route that stops on DRT-1231 and starts again keeps its
        half-made wires: route8's round stopped twice and then stayed at
@@ -717,3 +723,24 @@ Findings of the closure pass
      - Open. The round still gains on both sides (setup -43.2 to -36.2 ps,
        hold -25.8 to -15.0 ps), so its result is the partition's layout.
      - The partition's sign-off run of route8 after its ECO round (slack).
+   * - 15
+     - ``repair_design`` in an ECO round leaves the nets of ports that the
+       constraints hold by case analysis, though sign-off judges their
+       slew: the cluster's ``scan_en`` tree reached an ICG's SE pin at
+       322.1 ps at SS after top-route9's second round.
+     - moderate
+     - The stage lifts the case analysis of the ports in
+       ``ECO_FREE_PORTS`` for its slew repair and reads the constraints
+       again after it; the cluster's fourth round found 32 violations and
+       put 57 buffers in 31 nets, and was cut off in its route. Open until
+       a round with it routes and signs off.
+     - ``runs/eco.rst`` (Top-route9, rounds in shift and in func).
+   * - 16
+     - After ``insert_buffer`` the port net that it splits loses its
+       extracted wire, so the estimate of a delay cell at a port-fed
+       endpoint leaves out about 34 ps of wire and reads a larger cell
+       worse than a smaller one.
+     - minor
+     - Open: the estimate errs on the safe side; the partition's second
+       round chooses the cells to a target of 20 ps.
+     - ``runs/eco.rst`` (Constraints read over the routed tree).

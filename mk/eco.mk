@@ -9,41 +9,71 @@ ECO_DIR ?= eco
 ECO_FROM ?= $(ECO_LEVEL)
 ECO_MARKERS ?= $(ECO_LEVEL)/reports/5_route_drc.rpt
 ECO_SDC ?=
+# ECO_MEASURED=1: the round reads the level's constraints again over the routed tree, as sign-off does
+# (flow/lib/eco.tcl), with ECO_SDC in place of the level's own where given. The cluster's two func rounds
+# read the flow's written SDC, as they did when top-route9-eco2 was made; every other round measures.
+# ECO_ROUND_ARGS reaches the round's flow last.
+ECO_MEASURED ?= 1
+ECO_ROUND_ARGS ?=
+# ports whose case analysis the round's slew repair lifts (flow/lib/eco.tcl)
+ECO_FREE_PORTS ?=
+ECO_LEVEL_SDC = $(if $(ECO_SDC),$(ECO_SDC),$(if $(filter top,$(ECO_FLOW)),$(TOP_SDC),$(PART_SDC)))
+ECO_CONSTRAINTS = $(if $(filter 1,$(ECO_MEASURED)),$(CURDIR)/$(ECO_LEVEL_SDC) $(CURDIR)/$(FLOW_LIMITS))
 # the partition's round also mends clock slew at register leaves (60 ps at TT read about 65 at SS in run
 # route8), moves port registers more than 45 ps from the port registers' mean (55.6 ps allowed) to a nearer
 # leaf, and gives the port-fed endpoints that hold repair leaves a delay cell each
 ECO_PART_ARGS = ECO_CLOCK_SLEW_PS=65 ECO_PORT_SKEW_PS=45 ECO_ACCESS_PINS_FILE=$(CURDIR)/flow/atb_part/eco_access_pins.txt
 ECO_HOLD_ARGS = ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L" \
   ECO_HOLD_CELL_TARGET_PS=4
-.PHONY: part-eco top-eco top-eco-rounds eco-run eco-check eco-finish
+.PHONY: part-eco part-eco-rounds top-eco top-eco-rounds eco-run eco-check eco-finish
 
 # the partition's round runs at eight threads, at which its repair and placement repeat exactly and the
 # access pins of flow/atb_part/eco_access_pins.txt were found
 ECO_PART_CORES ?= 8
 part-eco: part-final
 	$(STAGE) $(PART)/stamps/eco.hash $(PART)/eco/6_final.gds \
-	  $(PART)/stamps/final.hash flow/lib/eco.tcl flow/lib/eco_check.tcl mk/eco.mk flow/atb_part/eco_access_pins.txt -- \
-	  $(MAKE) --no-print-directory eco-run ECO_LEVEL=$(PART) ECO_FLOW=part NUM_CORES=$(ECO_PART_CORES)
+	  $(PART)/stamps/final.hash flow/lib/eco.tcl flow/lib/eco_check.tcl mk/eco.mk flow/atb_part/eco_access_pins.txt \
+	  $(PART_SDC_FILES) $(FLOW_LIMITS) -- \
+	  $(MAKE) --no-print-directory part-eco-rounds
+
+# one round, from the main route: it reads the constraints over the routed tree, estimates the nets that it
+# changes from the incremental global route, repairs setup to 20 ps, and gives port-fed endpoints their delay
+# cells first, to 20 ps. Route8's first round, which read the flow's written SDC (port delays counted from
+# reference clock pins chosen at the tree step) on placement estimates, read +5.0 ps of setup and +3.6 ps of
+# hold before its route and -36.1 and -15.0 ps at sign-off after it, and a second round on placement
+# estimates lost setup again (runs/eco.rst, Route8, second round)
+ECO_PART_ROUND_ARGS = SETUP_SLACK_MARGIN=20 ECO_HOLD_CELL_TARGET_PS=20 ECO_HOLD_CELLS_FIRST=1 ECO_PARASITICS=global_routing
+part-eco-rounds:
+	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(PART) ECO_FLOW=part NUM_CORES=$(ECO_PART_CORES) \
+	  ECO_ROUND_ARGS="$(ECO_PART_ROUND_ARGS)"
 
 # the top's ECO reads the partition views of PARTITION_DIR, which may be newer than those
-# that the top was laid out with
-# and a second round in func on the first one's result, which repaired the hold that the partitions' final
-# views ask at their ft_in_data pins (top-route9). A round in shift is not run: the flow's session reads
-# -400 ps of hold in shift where sign-off reads -33 ps, with one corner loaded or two (runs/eco.rst)
+# that the top was laid out with. Two func rounds, then one in shift and one more in func:
+# - eco2 repaired the hold that the partitions' final views ask at their ft_in_data pins (top-route9)
+# - eco3 repairs hold in shift, where the tester clock reaches both trees: u_regfile.ack into
+#   u_bridge.u_ack_sync.meta missed by 33.0 ps at SS at sign-off after eco2. Until the rounds read the
+#   constraints over the routed tree (ECO_MEASURED), a shift round read -400.6 ps there, with every input
+#   at 0 against the 500 ps hclk tree
+# - eco4 reads func again on the partition's final views, with scan_en and scan_mode free for the slew repair
+TOP_SHIFT_SDC := constraints/vortex_atb/shift.sdc
 top-eco: top-final
-	$(STAGE) $(TOP)/stamps/eco.hash $(TOP)/eco2/6_final.gds \
+	$(STAGE) $(TOP)/stamps/eco.hash $(TOP)/eco4/6_final.gds \
 	  $(TOP)/stamps/final.hash flow/lib/eco.tcl flow/lib/eco_check.tcl mk/eco.mk $(TOP_PART_VIEWS) $(PARTITION_DIR)/final.gds \
-	  $(TOP_SDC_FILES) -- \
+	  $(TOP_SDC_FILES) $(FLOW_LIMITS) -- \
 	  $(MAKE) --no-print-directory top-eco-rounds
 
 top-eco-rounds:
-	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(TOP) ECO_FLOW=top
+	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(TOP) ECO_FLOW=top ECO_MEASURED=0
 	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(TOP) ECO_FLOW=top ECO_DIR=eco2 ECO_FROM=$(TOP)/eco \
-	  ECO_MARKERS=$(TOP)/eco/reports/eco_route_drc.rpt
+	  ECO_MARKERS=$(TOP)/eco/reports/eco_route_drc.rpt ECO_MEASURED=0
+	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(TOP) ECO_FLOW=top ECO_DIR=eco3 ECO_FROM=$(TOP)/eco2 \
+	  ECO_MARKERS=$(TOP)/eco2/reports/eco_route_drc.rpt ECO_SDC=$(TOP_SHIFT_SDC)
+	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(TOP) ECO_FLOW=top ECO_DIR=eco4 ECO_FROM=$(TOP)/eco3 \
+	  ECO_MARKERS=$(TOP)/eco3/reports/eco_route_drc.rpt ECO_FREE_PORTS="scan_en scan_mode"
 
 ECO_ORFS = $(if $(filter top,$(ECO_FLOW)),$(ORFS_TOP) DONT_USE_CELLS="$(DONT_USE)",$(ORFS_PART_CORNERS)) \
   RESULTS_DIR=$(CURDIR)/$(ECO_LEVEL)/$(ECO_DIR) LOG_DIR=$(CURDIR)/$(ECO_LEVEL)/$(ECO_DIR)/logs \
-  REPORTS_DIR=$(CURDIR)/$(ECO_LEVEL)/$(ECO_DIR)/reports
+  REPORTS_DIR=$(CURDIR)/$(ECO_LEVEL)/$(ECO_DIR)/reports ECO_CONSTRAINTS="$(strip $(ECO_CONSTRAINTS))"
 
 eco-run:
 	rm -rf $(ECO_LEVEL)/$(ECO_DIR)
@@ -53,7 +83,7 @@ eco-run:
 	cp $(ECO_LEVEL)/$(ECO_DIR)/eco_in.sdc $(ECO_LEVEL)/$(ECO_DIR)/5_route.sdc
 	cp $(ECO_FROM)/6_final.spef $(ECO_LEVEL)/$(ECO_DIR)/eco_in.spef
 	$(ECO_ORFS) ECO_SETUP_ARGS="$(if $(filter top,$(ECO_FLOW)),,-skip_buffer_removal)" ECO_DRC_REPORT=$(CURDIR)/$(ECO_MARKERS) \
-	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L $(if $(filter top,$(ECO_FLOW)),,$(ECO_PART_ARGS)) $(ECO_HOLD_ARGS) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L $(if $(filter top,$(ECO_FLOW)),,$(ECO_PART_ARGS)) $(ECO_HOLD_ARGS) ECO_FREE_PORTS="$(ECO_FREE_PORTS)" $(ECO_ROUND_ARGS) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	  RUN_LOG_NAME_STEM=eco run
 	grep -q '^eco: done' $(ECO_LEVEL)/$(ECO_DIR)/logs/eco.log
 	$(MAKE) --no-print-directory eco-finish ECO_LEVEL=$(ECO_LEVEL) ECO_FLOW=$(ECO_FLOW) ECO_DIR=$(ECO_DIR)

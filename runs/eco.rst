@@ -220,3 +220,91 @@ slow corner alone (``CORNERS=slow``), read -400.6 ps of hold at ``u_bridge.recen
 endpoints, where sign-off reads -33.0 ps at SS and 10 endpoints; it had added 3,681 cells when it was stopped.
 The flow's reading of the shift mode is therefore wrong with one corner too; the cause was not found, and the
 cluster's shift hold at the hclk handshake stays open.
+
+Constraints read over the routed tree
+-------------------------------------
+
+The cause of the shift round's -400.6 ps was found in the flow's own session. The flow's ``load_design`` reads
+the level's SDC before the clock tree is marked built, and sign-off's constraint helper counts every port
+delay from the registers' mean clock arrival only once the tree is marked built: read that way, every input
+of the cluster's shift constraints stood at 0 against a 500 ps ``hclk`` tree, and the worst path was
+``scan_in[0]`` into ``u_bridge.recent_transfer[1]/SI``. The partition's rounds read the flow's written SDC
+instead (``6_final.sdc``), which freezes the reference clock pins chosen at the tree step
+(``u_ds_mul.tag_qq[11]/CLK``, where sign-off measures from ``u_acc_rmw.bank_wdata[324]/CLK``). That is also why
+route8's first round read +16.1 ps at a port-fed hold cell and sign-off -11.5 ps.
+
+The stage now reads the level's constraints and the flow's own limits again after the extraction, with the
+tree marked built (``ECO_CONSTRAINTS``, set by ``ECO_MEASURED=1`` in ``mk/eco.mk``), and the check after the
+route reads them the same way. With them the round's reading before its repair equals sign-off's: route8 after
+its first round -36.15 ps of setup and -15.00 ps of hold, the cluster's shift mode after its second round
+-33.04 ps of hold. The rounds that made the recorded databases (route8's first, the cluster's first two) keep
+reading the flow's SDC (``ECO_MEASURED=0``), so that ``make`` makes them again as they were.
+
+Two more faults in the stage came out of the same readings:
+
+- ``repair_design`` leaves a net that the constraints hold by case analysis, though sign-off judges its slew:
+  the cluster's ``scan_en`` tree reached an ICG's SE pin at 322.1 ps at SS. ``ECO_FREE_PORTS`` names such ports;
+  their case analysis is lifted for the slew repair and the constraints are read again after it.
+- After ``insert_buffer`` the port net that it splits loses its extracted wire (0.6 fF and no wire, where the
+  extraction had about 34 ps of it), so the hold estimate of a delay cell at a port-fed endpoint errs on the
+  safe side, and a larger cell reads worse than a smaller one (the sharper slew at D raises the hold time from
+  0.2 to 4.5 ps). ``est::estimate_parasitic_net`` did not restore it. Open; the cells are chosen to a target
+  of 20 ps in the partition's second round.
+
+The check after the route now stops a round only where a slack got worse by more than 0.5 ps and ends below its
+repair margin (``SETUP_SLACK_MARGIN``, ``HOLD_SLACK_MARGIN``): the cluster's shift round moved the worst shift
+setup from +574.41 to +573.35 ps of a 10 ns tester period while it repaired hold. The check was seen to stop a
+real round (route8's second round, first try, below).
+
+Route8, second round
+--------------------
+
+The logs of the runs in this section and the next were lost with the machine on which they ran; the figures
+are those read off the logs during the runs.
+
+First try (run route8-eco-r2a), on the first round's routed result and extraction, measured constraints,
+placement estimates, setup repaired to 20 ps, and port-fed delay cells after the general hold repair to 20 ps:
+132 cells changed, 46 delay cells, estimate +20.40 ps of setup and -8.94 ps of hold, zero markers after about
+25 minutes of routing. The check stopped it::
+
+  eco_check: setup -36.15 -> -39.49, hold -15.00 -> -11.16
+  [ERROR FLW-0081] the round made the worst setup slack worse: -36.15 -> -39.49
+
+The worst endpoint was the same as the first round's, ``u_acc_rmw.g_adder[2].total_q[19]`` from
+``u_dot_array.mid_sum[12]``, through a long wire behind a BUFx24 (``place11430``, 35 fF, 131 ps to ``_54720_``)
+whose extraction the placement estimate had dropped once another cell on the net changed; the total negative
+slack went from -564 to -417 ps. Hold at ``u_ft_station.out_data[1]/SI`` came back at -11.16 ps, which the
+general repair had read as met. A global-route estimate of the first round's result read -35.73 ps where its
+extraction read -36.15 ps, though single paths still differ (the ``beat_kind`` path: +12.6 ps on the global
+route, +73.6 ps on placement, -36.1 ps extracted).
+
+Second try (run route8-eco-r2b), the same with the changed nets estimated from the incremental global route
+(``ECO_PARASITICS=global_routing``) and the port-fed delay cells first (``ECO_HOLD_CELLS_FIRST=1``): 54 delay
+cells (``u_store.block[167]/SI`` -15.0 to +18.6 ps with an HB4, ``u_ft_station.out_data[1]/SI`` -11.5 to
++20.7 ps), 22 buffers from the general hold repair, 267 cells changed, estimate +7.23 ps of setup and +6.69 ps
+of hold, zero markers after about 30 minutes of routing. The machine was shut down while its final steps ran,
+before its check, so its routed figures are not known.
+
+``make part-eco`` now runs one round from the main route with the second try's settings (measured
+constraints, global-route estimates, setup to 20 ps, port-fed delay cells first to 20 ps), in place of the
+first round on the flow's written SDC: route8's second round showed that the first round's reading was wrong,
+not that two rounds are needed.
+
+Top-route9, rounds in shift and in func (runs top-route9-eco3 and -eco4)
+------------------------------------------------------------------------
+
+The shift round (``ECO_SDC=constraints/vortex_atb/shift.sdc``, measured, six threads, on the second round's
+result and route8-eco4's views) read sign-off's -33.04 ps, repaired 88 hold endpoints with 30 buffers, and routed
+369, 258, 259 and 0 markers in iterations 0 to 3::
+
+  eco_check: setup 574.41 -> 573.35, hold -33.04 -> 14.86
+
+The stage's Tcl was edited while this round ran, and its session went on reading the edited file after
+``eco: done``; it stopped with an error after it had written ``6_1_fill.odb``, and the final steps and the check
+were then run on their own (``make eco-finish``). Files that a running round reads are no longer edited.
+
+The func round after it (``ECO_FREE_PORTS="scan_en scan_mode"``) read +17.35 ps of setup and +14.74 ps of hold,
+found 32 slew violations with the two ports free and put 57 buffers in 31 nets (60 cells changed); the machine
+was shut down in its detailed route (494 markers after iteration 0). Neither round has a sign-off run, and the
+cluster's recorded sign-off stays that of its second round. ``make top-eco`` runs all four rounds; the last two
+have not run from committed files.

@@ -25,12 +25,36 @@ proc eco_report {label} {
 # net whose guides no longer reached its pins (RSZ-0074, 'found route to 1 pins, expected 48'), and
 # crashed in the global router's pin lookup without the incremental mode, so the partition's ECO
 # repairs without removing buffers (ECO_SETUP_ARGS)
+#
+# With ECO_PARASITICS=global_routing the changed nets are estimated from the incremental global route in place
+# of placement's Steiner trees. In route8's second round a placement estimate read +20.4 ps of setup, and the
+# routed result -39.5 ps, on paths from u_dot_array.mid_sum into the accumulator adders whose long wires (130
+# to 174 ps at SS) lost their extraction when another cell on the same nets changed; the global route's estimate of the whole
+# first-round result read -35.7 ps of setup where its extraction read -36.2 ps
 remove_fillers
 global_route -start_incremental
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "global_routing"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_in.spef
+}
+# the level's constraints count their port delays from the registers' mean clock arrival, which the
+# helper measures only once the tree is marked built: read by load_design alone they take ideal clocks
+# (the cluster's shift constraints then put every input at 0 against a 500 ps hclk tree, and the round
+# read -400.6 ps of hold where sign-off read -33.0), and the flow's written SDC keeps the reference
+# pins chosen at the tree step. ECO_CONSTRAINTS names the level's own constraints, read again here over
+# the extracted tree as sign-off reads them
+if {[info exists ::env(ECO_CONSTRAINTS)] && $::env(ECO_CONSTRAINTS) ne ""} {
+  set ::clock_tree_built 1
+  foreach file $::env(ECO_CONSTRAINTS) {
+    source $file
+  }
+  set_propagated_clock [all_clocks]
+  puts "eco: constraints read again over the routed tree: $::env(ECO_CONSTRAINTS)"
 }
 eco_report before
 
@@ -285,76 +309,112 @@ if {[info exists ::env(ECO_PORT_SKEW_PS)] && $::env(ECO_PORT_SKEW_PS) ne ""} {
 
 # slew first: a net of 56 loads near the partition's pin block left 41 pins over the 320 ps limit after
 # the first ECO of run route6, whose repair had only timing in view
+# repair_design leaves the nets of a port that the constraints hold by case analysis, though sign-off judges
+# their slew: the cluster's scan_en tree reached an ICG's SE pin at 322.1 ps at SS (top-route9 after its
+# second round), which a round in either mode found and left. ECO_FREE_PORTS names such ports: their case
+# analysis is lifted for the slew repair and the constraints are read again after it
+set free_ports {}
+if {[info exists ::env(ECO_FREE_PORTS)] && $::env(ECO_FREE_PORTS) ne ""} {
+  if {![info exists ::env(ECO_CONSTRAINTS)] || $::env(ECO_CONSTRAINTS) eq ""} {
+    error "eco: ECO_FREE_PORTS needs ECO_CONSTRAINTS, which restore the case analysis"
+  }
+  set free_ports [get_ports $::env(ECO_FREE_PORTS)]
+  unset_case_analysis $free_ports
+}
 repair_design -slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}] -verbose
+if {[llength $free_ports] > 0} {
+  foreach file $::env(ECO_CONSTRAINTS) {
+    source $file
+  }
+  set_propagated_clock [all_clocks]
+  puts "eco: slew repaired with [llength $free_ports] ports free of case analysis, constraints read again"
+}
 set setup_args [expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : {}}]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose {*}$setup_args
-# hold repair can stop with RSZ-3009 on a driver whose loads it has already moved (u_operand.dot_tag[11]
-# in route8's round); that net is then left alone and repair goes on
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose} message]} {
-    break
+proc eco_hold_repair {} {
+  # hold repair can stop with RSZ-3009 on a driver whose loads it has already moved (u_operand.dot_tag[11]
+  # in route8's round); that net is then left alone and repair goes on
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose} message]} {
+      break
+    }
+    set handle [open $::env(LOG_DIR)/eco.log]
+    set pins [regexp -all -inline {RSZ-3009\] insert_buffer failed on drvr_pin '([^']+)'} [read $handle]]
+    close $handle
+    if {$attempt > 5 || [llength $pins] == 0} {
+      error $message
+    }
+    set pin [lindex $pins end]
+    puts "eco: hold repair stopped at $pin, its net left as it is: $message"
+    set_dont_touch [get_nets -of_objects [get_pins $pin]]
   }
-  set handle [open $::env(LOG_DIR)/eco.log]
-  set pins [regexp -all -inline {RSZ-3009\] insert_buffer failed on drvr_pin '([^']+)'} [read $handle]]
-  close $handle
-  if {$attempt > 5 || [llength $pins] == 0} {
-    error $message
-  }
-  set pin [lindex $pins end]
-  puts "eco: hold repair stopped at $pin, its net left as it is: $message"
-  set_dont_touch [get_nets -of_objects [get_pins $pin]]
 }
 
 # hold repair leaves some endpoints that an input port feeds (u_ft_station.out_data[206]/SI from scan_in[2] at
 # -17.3 ps in route8's round), where a buffer on the long port wire adds little once its estimate replaces the
 # extracted wire. Each such endpoint gets one delay cell at its own pin, the smallest that meets hold with
 # ECO_HOLD_CELL_TARGET_PS to spare while setup keeps SETUP_SLACK_MARGIN; one pass, and no other endpoint
-if {[info exists ::env(ECO_HOLD_CELLS)] && $::env(ECO_HOLD_CELLS) ne ""} {
-  set target [expr {$::env(ECO_HOLD_CELL_TARGET_PS)}]
-  set count 0
-  # the paths are read first, since an edit frees them
-  set ends {}
-  foreach path [find_timing_paths -path_delay min -slack_max $target -group_path_count 200 -endpoint_path_count 1] {
-    set start [get_property $path startpoint]
-    if {[get_property $path slack] < $target && [get_property $start is_port]} {
-      lappend ends [list [get_full_name [get_property $path endpoint]] [get_full_name $start] [get_property $path slack]]
-    }
-  }
-  set index 0
-  foreach item $ends {
-    lassign $item name start slack
-    set end [get_pins $name]
-    if {[get_property $end is_port]} {
-      continue
-    }
-    lassign [[sta::sta_to_db_pin $end] getAvgXY] - x y
-    # names left by an earlier round stay taken
-    while {[$block findInst eco_hold_cell_$index] ne "NULL"} {
-      incr index
-    }
-    set cell [lindex $::env(ECO_HOLD_CELLS) 0]
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
-      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
-      -buffer_name eco_hold_cell_$index -net_name eco_hold_net_$index
-    # the new cell drives the endpoint's net, whatever number insert_buffer appends to the names given
-    set added [[eco_driver [[sta::sta_to_db_pin [get_pins $name]] getNet]] getInst]
-    foreach cell [lrange $::env(ECO_HOLD_CELLS) 1 end] {
-      if {[get_property [get_pins $name] slack_min] >= $target} {
-        break
-      }
-      set previous [[$added getMaster] getName]
-      $added swapMaster [[ord::get_db] findMaster $cell]
-      if {[get_property [get_pins $name] slack_max] < $::env(SETUP_SLACK_MARGIN)} {
-        $added swapMaster [[ord::get_db] findMaster $previous]
-        break
+proc eco_hold_cells {} {
+  upvar #0 block block units units
+  if {[info exists ::env(ECO_HOLD_CELLS)] && $::env(ECO_HOLD_CELLS) ne ""} {
+    set target [expr {$::env(ECO_HOLD_CELL_TARGET_PS)}]
+    set count 0
+    # the paths are read first, since an edit frees them
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max $target -group_path_count 200 -endpoint_path_count 1] {
+      set start [get_property $path startpoint]
+      if {[get_property $path slack] < $target && [get_property $start is_port]} {
+        lappend ends [list [get_full_name [get_property $path endpoint]] [get_full_name $start] [get_property $path slack]]
       }
     }
-    puts [format "eco: hold cell %s (%s) at %s from %s: %.1f to %.1f ps" [$added getName] \
-      [[$added getMaster] getName] $name $start $slack \
-      [get_property [get_pins $name] slack_min]]
-    incr count
+    set index 0
+    foreach item $ends {
+      lassign $item name start slack
+      set end [get_pins $name]
+      if {[get_property $end is_port]} {
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $end] getAvgXY] - x y
+      # names left by an earlier round stay taken
+      while {[$block findInst eco_hold_cell_$index] ne "NULL"} {
+        incr index
+      }
+      set cell [lindex $::env(ECO_HOLD_CELLS) 0]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+        -buffer_name eco_hold_cell_$index -net_name eco_hold_net_$index
+      # the new cell drives the endpoint's net, whatever number insert_buffer appends to the names given
+      set added [[eco_driver [[sta::sta_to_db_pin [get_pins $name]] getNet]] getInst]
+      foreach cell [lrange $::env(ECO_HOLD_CELLS) 1 end] {
+        if {[get_property [get_pins $name] slack_min] >= $target} {
+          break
+        }
+        set previous [[$added getMaster] getName]
+        $added swapMaster [[ord::get_db] findMaster $cell]
+        if {[get_property [get_pins $name] slack_max] < $::env(SETUP_SLACK_MARGIN)} {
+          $added swapMaster [[ord::get_db] findMaster $previous]
+          break
+        }
+      }
+      puts [format "eco: hold cell %s (%s) at %s from %s: %.1f to %.1f ps" [$added getName] \
+        [[$added getMaster] getName] $name $start $slack \
+        [get_property [get_pins $name] slack_min]]
+      incr count
+    }
+    puts "eco: $count hold cells at port-fed endpoints"
   }
-  puts "eco: $count hold cells at port-fed endpoints"
+}
+
+# the port-fed endpoints take their delay cells after the general hold repair, or, with ECO_HOLD_CELLS_FIRST,
+# before it. In route8's second round the general repair read every endpoint met on its estimate (-15.0 ps
+# to +2.8 ps) and u_ft_station.out_data[1]/SI came back at -11.2 ps once routed, while a delay cell at the
+# pin is chosen with the extracted slack ahead of it
+if {[info exists ::env(ECO_HOLD_CELLS_FIRST)] && $::env(ECO_HOLD_CELLS_FIRST)} {
+  eco_hold_cells
+  eco_hold_repair
+} else {
+  eco_hold_repair
+  eco_hold_cells
 }
 
 set changed {}
