@@ -722,7 +722,15 @@ Findings of the closure pass
      - serious
      - Open. The round still gains on both sides (setup -43.2 to -36.2 ps,
        hold -25.8 to -15.0 ps), so its result is the partition's layout.
-     - The partition's sign-off run of route8 after its ECO round (slack).
+       Part of the cause was the round's constraints (closure row 12): the
+       flow's written SDC keeps the tree step's reference pins. A second
+       round on placement estimates lost setup in its route (-36.15 to
+       -39.49 ps); a measured round on global-route estimates on route8r
+       repaired hold (-25.62 to +5.05 ps) and lost setup through its
+       delay cells (-43.16 to -55.57 ps, closure row 16). Both were stopped
+       by the stage's check.
+     - The partition's sign-off run of route8 after its ECO round (slack);
+       ``runs/eco.rst`` (Route8, second round; Route8r).
    * - 15
      - ``repair_design`` in an ECO round leaves the nets of ports that the
        constraints hold by case analysis, though sign-off judges their
@@ -738,9 +746,13 @@ Findings of the closure pass
    * - 16
      - After ``insert_buffer`` the port net that it splits loses its
        extracted wire, so the estimate of a delay cell at a port-fed
-       endpoint leaves out about 34 ps of wire and reads a larger cell
-       worse than a smaller one.
-     - minor
-     - Open: the estimate errs on the safe side; the partition's second
-       round chooses the cells to a target of 20 ps.
-     - ``runs/eco.rst`` (Constraints read over the routed tree).
+       endpoint leaves out the wire (about 34 ps at one endpoint) and does
+       not follow the cell's size.
+     - serious
+     - Open. The estimate errs on the safe side for hold and misleads the
+       choice: on route8r the step climbed to HB4 at
+       ``u_ft_station.out_data[217]/D`` while its estimate stayed at
+       -1.3 ps, and the routed path missed setup by 55.6 ps. The step must
+       stop climbing when the estimate does not improve, or estimate the
+       split net; not yet done.
+     - ``runs/eco.rst`` (Constraints read over the routed tree; Route8r).

@@ -10,8 +10,9 @@ ECO_FROM ?= $(ECO_LEVEL)
 ECO_MARKERS ?= $(ECO_LEVEL)/reports/5_route_drc.rpt
 ECO_SDC ?=
 # ECO_MEASURED=1: the round reads the level's constraints again over the routed tree, as sign-off does
-# (flow/lib/eco.tcl), with ECO_SDC in place of the level's own where given. The cluster's two func rounds
-# read the flow's written SDC, as they did when top-route9-eco2 was made; every other round measures.
+# (flow/lib/eco.tcl), with ECO_SDC in place of the level's own where given. The partition's round and the
+# cluster's two func rounds read the flow's written SDC, as they did when route8-eco4 and top-route9-eco2
+# were made; the cluster's later rounds measure.
 # ECO_ROUND_ARGS reaches the round's flow last.
 ECO_MEASURED ?= 1
 ECO_ROUND_ARGS ?=
@@ -36,16 +37,17 @@ part-eco: part-final
 	  $(PART_SDC_FILES) $(FLOW_LIMITS) -- \
 	  $(MAKE) --no-print-directory part-eco-rounds
 
-# one round, from the main route: it reads the constraints over the routed tree, estimates the nets that it
-# changes from the incremental global route, repairs setup to 20 ps, and gives port-fed endpoints their delay
-# cells first, to 20 ps. Route8's first round, which read the flow's written SDC (port delays counted from
-# reference clock pins chosen at the tree step) on placement estimates, read +5.0 ps of setup and +3.6 ps of
-# hold before its route and -36.1 and -15.0 ps at sign-off after it, and a second round on placement
-# estimates lost setup again (runs/eco.rst, Route8, second round)
-ECO_PART_ROUND_ARGS = SETUP_SLACK_MARGIN=20 ECO_HOLD_CELL_TARGET_PS=20 ECO_HOLD_CELLS_FIRST=1 ECO_PARASITICS=global_routing
+# one round, from the main route, as route8-eco4 was made: the flow's written SDC and placement estimates. A
+# measured round with global-route estimates, setup to 20 ps and port-fed delay cells first (ECO_ROUND_ARGS
+# below) repaired hold on route8r (-25.62 to +5.05 ps) but lost setup in its route (-43.16 to -55.57 ps), and
+# its check stopped it (runs/eco.rst, Route8r)
+ECO_PART_MEASURED ?= 0
+ECO_PART_ROUND_ARGS ?=
+# the measured round's settings: make part-eco ECO_PART_MEASURED=1 ECO_PART_ROUND_ARGS="$(ECO_PART_TRIAL_ARGS)"
+ECO_PART_TRIAL_ARGS = SETUP_SLACK_MARGIN=20 ECO_HOLD_CELL_TARGET_PS=20 ECO_HOLD_CELLS_FIRST=1 ECO_PARASITICS=global_routing
 part-eco-rounds:
 	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(PART) ECO_FLOW=part NUM_CORES=$(ECO_PART_CORES) \
-	  ECO_ROUND_ARGS="$(ECO_PART_ROUND_ARGS)"
+	  ECO_MEASURED=$(ECO_PART_MEASURED) ECO_ROUND_ARGS="$(ECO_PART_ROUND_ARGS)"
 
 # the top's ECO reads the partition views of PARTITION_DIR, which may be newer than those
 # that the top was laid out with. Two func rounds, then one in shift and one more in func:

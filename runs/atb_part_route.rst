@@ -394,3 +394,25 @@ tree built with ``-sink_clustering_levels 2`` (trial     registers within -31.0 
 The dot-array and accumulator paths need the late clock that the region gives them, so a fix has to separate the
 port registers from it, for example a branch of their own built by the tree builder from a separate clock net,
 with a delay at its root matched to the mean. That was not tried.
+
+Route8r: route8 made again from committed files
+------------------------------------------------
+
+The machine on which route8 and its ECO rounds were made was replaced, and with it the work folder. Route8r is
+``make part-final NUM_CORES=6`` from a clean build folder at commit 760d9e9 (flow unchanged since route8). Up to
+the global route it repeats route8 to the printed digit::
+
+  [INFO FLW-0049] 2 registers moved from trunk nets to leaf nets
+  [INFO RSZ-0035] Found 176 fanout violations.
+  [INFO RSZ-0038] Inserted 339 buffers in 180 nets.
+  [INFO FLW-0057] 663 cells of 300 input port chains with delay cells moved onto their registers
+  worst slack max -44.21
+  worst slack min -5.23
+  (repair at global route)   final ... -6.459 ... u_acc_rmw.g_adder\[1\].u_add.total_q\[26\]$_DFF_P_/D
+  (hold repair)              final ... -13.243 ... u_store.block[167]$_DFF_P_/SI
+
+Its detailed route, at the same six threads, did not: markers after iterations 0 to 7 were 24,073, 4,507,
+3,609, 268, 16, 6, 6 and 0 (route8: 17,035, 4,269, 3,360, 257, 13, ..., 0 after 8 iterations), in 2 h 11 min
+with 20.4 GB at the peak (route8: 76 minutes). So the detailed route did not repeat on the replaced machine
+from the same global route at the same thread count; the cause was not looked for. Route8r is a layout of its
+own, with zero markers. Its ECO round is in ``runs/eco.rst`` (Route8r).

@@ -308,3 +308,80 @@ found 32 slew violations with the two ports free and put 57 buffers in 31 nets (
 was shut down in its detailed route (494 markers after iteration 0). Neither round has a sign-off run, and the
 cluster's recorded sign-off stays that of its second round. ``make top-eco`` runs all four rounds; the last two
 have not run from committed files.
+
+Forwarding change, first detailed route (run change-r8r, stopped)
+-----------------------------------------------------------------
+
+``make part-change-route CHANGE_CORES=4 CHANGE_FROM=build/route8r/final.odb``, a trial of the forwarding change's
+layout ECO on route8r's main route (before its ECO round), beside the round. Synthesis of the patched copy took
+268 s. The cones step and its check::
+
+  change_cones: 224 endpoints changed, 8 registers added, 13 removed, 1121 cells added, 325 removed
+  change_cones: 3112 endpoints of other structure, 3112 of them proved equal
+  change_cones: check passed, every endpoint equals the new netlist
+
+The placement step put the new cells among the locked ones, and repair_design added or resized 85 (60 slew
+violations, 71 buffers in 51 nets); 2,593 nets had changed pins and 1,407 lost their wires. Its reading was
+-291.41 ps of setup and -384.82 ps of hold (TNS -63.5 ns), the same worst setup slack as before the new cells
+were placed; the step does not repair timing, and where the miss lies was not read. The detailed route stood
+at 18,802 markers at 40% of its first iteration after 15 minutes, with 17.9 GB, when it was stopped to keep the
+memory for the partition's ECO round. The change's layout ECO therefore still needs a timing repair of its own,
+and its route was not judged.
+
+Route8r: the measured round (run route8r-eco-m, stopped by its check)
+---------------------------------------------------------------------
+
+``make part-eco NUM_CORES=6`` with the stage of commit 3973742, on route8r (``runs/atb_part_route.rst``, Route8r): one round
+with the measured constraints, global-route estimates, setup repaired to 20 ps and the port-fed delay cells
+first, to 20 ps. Its first start died in the first ``insert_buffer``::
+
+  Signal 8 received
+   2# dpl::Opendp::pointOffMacro(dpl::Node const&) in /usr/local/bin/openroad.bin
+   3# dpl::Opendp::legalCellPos(odb::dbInst*) in /usr/local/bin/openroad.bin
+   4# rsz::Resizer::insertBufferPostProcess(odb::dbInst*) in /usr/local/bin/openroad.bin
+
+With global-route estimates the resizer legalizes each new cell at once through the detailed placer's grid, which
+nothing had set up before the port buffer (route8's second tries inserted their first cells after
+``repair_design``, which sets it up). Two scratch sessions on the round's input, one with ``check_placement``
+and one with ``detailed_placement`` ahead of the same ``insert_buffer``, both buffered ``scan_in[7]``; the stage
+now runs ``check_placement`` first in that mode. The second start::
+
+  eco: before
+  worst slack max -43.16
+  worst slack min -25.62
+  tns max -619.38
+  eco: 1 input ports buffered at their registers
+  eco: clock leaf clknet_4_15__leaf_u_acc_rmw.g_bank\[1\].data_clk at 68.1 ps: ... moved ... to its 10 registers' centroid
+  eco: 9 port registers moved to another leaf
+  [INFO RSZ-0034] Found 52 slew violations.
+  [INFO RSZ-0038] Inserted 59 buffers in 43 nets.
+  eco: 60 hold cells at port-fed endpoints
+  [INFO RSZ-0046] Found 81 endpoints with hold violations.
+  eco: 425 cells added, resized or moved
+  worst slack max 17.44
+  worst slack min 6.65
+
+Markers after iterations 0 to 7: 8,861, 1,302, 906, 92, 33, 17, 17, 0 (about 50 minutes at eight threads, 21.7 GB
+at the peak). The check after extraction::
+
+  eco_check: setup -43.16 -> -55.57, hold -25.62 -> 5.05
+  [ERROR FLW-0081] the round made the worst setup slack worse: -43.16 -> -55.57
+
+Hold was repaired everywhere and the total negative setup slack fell from -619.4 to -324.9 ps, but the worst
+setup path is new (a scratch session on the round's result with the same constraints)::
+
+  ft_in_data[217] (in)                      1225.2
+  hold14854/Y (HB4xp67_ASAP7_75t_L)   171.1  1396.3
+  wire2620/Y (BUFx5_ASAP7_75t_L)       99.9  1496.1
+  eco_hold_cell_014782/Y (HB4xp67)    169.4  1665.5
+  u_ft_station.out_data[217]$_DFF_P_/D       1665.6   slack -55.6 (VIOLATED)
+
+The round had logged that cell as ``at u_ft_station.out_data[217]$_DFF_P_/D from ft_in_data[217]: -1.3 to
+-1.3 ps``: the estimate did not move with the cell's size, since the net that ``insert_buffer`` splits loses its
+extracted wire (design review, closure row 16), so the choice climbed to the largest cell, and the setup check of
+each step read the same wireless estimate. Of the 60 delay cells, 27 are HB4. The delay-cell step has to stop
+climbing when the hold estimate does not improve, or estimate the split net; neither was run. The level's
+``final.*`` stayed route8r's main route, and ``make part-eco`` goes back to the round as route8-eco4 was made
+(flow's written SDC, placement estimates), with the measured round's settings kept as
+``ECO_PART_TRIAL_ARGS``. That round was started on route8r (``build/flow/atb_part/eco_r1``); its reading before
+repair is route8's to the digit (-43.16 ps, -23.48 ps).

@@ -91,6 +91,12 @@ foreach inst [$block getInsts] {
 # route, met with the buffer and one round of hold repair)
 set units [$block getDbUnitsPerMicron]
 set port_buffers 0
+# with global-route estimates the resizer legalizes each new cell at once, through the detailed placer's
+# grid, which nothing has set up before this first insert_buffer: the session died on SIGFPE in
+# dpl::Opendp::pointOffMacro (route8r). check_placement sets the grid up and stops on an illegal placement
+if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "global_routing"} {
+  check_placement
+}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK" \

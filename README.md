@@ -49,15 +49,28 @@ Known gaps:
 
 - The partition (route8 after its ECO round) misses setup by 36.1 ps at SS inside (42 endpoints) and hold by
   15.0 ps at FF at `scan_in[7]` through its new port buffer (4 endpoints), and 3 pins exceed the 320 ps slew
-  limit (350 ps). Its ECO repair read +5.0 ps of setup and +3.6 ps of hold before routing; the rerouted nets
-  came back longer than their estimate (`runs/eco.rst`).
+  limit (350 ps). Its ECO repair read +5.0 ps of setup and +3.6 ps of hold before routing: it read the flow's
+  written SDC, whose port delays count from the tree step's reference pins, and its placement estimates
+  dropped long wires (`runs/eco.rst`). The stage can now read the constraints over the routed tree as sign-off
+  does, and estimate from the global route; a measured round on route8r repaired hold (-25.62 to +5.05 ps)
+  but its port-fed delay cells, chosen on an estimate that loses the split port net's wire, cost 55.6 ps of
+  setup, and the stage's check stopped it (`runs/eco.rst`, Route8r).
+- The databases of route8, top-route9 and their ECO rounds were lost with the machine on which they were made.
+  `make part-final` made the partition again (route8r): identical up to the global route, but its detailed route
+  differs (24,073 markers after iteration 0 against 17,035; zero at the end). The sign-off figures above are
+  those of the lost databases; the cluster has not been made again, and `make top-eco`'s shift and last func
+  rounds (`eco3`, `eco4`) have run only on the lost top-route9, the last one cut off in its route.
+- The forwarding change's layout ECO, tried on route8r's main route, read -291.4 ps of setup after placing its
+  cells (its step repairs no timing) and was stopped in its first route iteration (`runs/eco.rst`).
 - The port registers' skew and the gated leaf's clock slew now pass by two steps of the ECO stage (a late port
   register moves to a nearer leaf; a leaf buffer far from its registers moves to them). The tree step itself
   still builds no branch of their own for the port registers and does not move such a buffer.
 - The cluster misses hold in shift by 33.0 ps at SS at the hclk handshake (`u_bridge.u_ack_sync.meta`,
-  10 endpoints), and one scan-enable pin of a clock gate reads 322.1 ps of slew against 320. A shift round in
-  the flow reads -400.6 ps there, with one corner or two, so it was stopped; why the flow's reading differs
-  from sign-off's was not found. The levels check stays open while the partition fails.
+  10 endpoints), and one scan-enable pin of a clock gate reads 322.1 ps of slew against 320. The flow's shift
+  round read -400.6 ps there because its session read the constraints before the tree was marked built; read
+  again over the routed tree it reads -33.04 ps, and the shift round top-route9-eco3 repaired it to +14.86 ps in
+  the stage's check. That round has no sign-off run, and its database was lost. The levels check stays open
+  while the partition fails.
 - Flat timing on the final pair (all four sessions) fails: -36.1 ps of setup inside the copies, hold -0.1 ps at
   SS and -11.2 ps at FF into the copies' return-bus stations (top-route8's pair: -56.7 ps), and -33.0 ps in shift
   at the hclk handshake.
@@ -83,7 +96,7 @@ when a tool is missing.
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset check, the partition flow through placement with its checks (constraints in both modes, floorplan, utilization, placed timing), and `signoff run --early` at both levels |
 | `make` | both levels from RTL to GDS and their hand-off views (`part-views`, `top-views`) |
 | `make part-final`, `make top-final` | one level to GDS; the stages between are `-synth`, `-floorplan`, `-place`, `-cts`, `-grt` and `-route` |
-| `make part-eco`, `make top-eco` | timing repair and rerouting of the touched nets on the routed database, in `LEVEL/eco` (and `LEVEL/eco2` for the cluster's second round), whose results become the level's `final.*`; the partition's round also moves late port registers and far clock leaf buffers and puts delay cells at port-fed hold endpoints, at eight threads; a round that makes the worst slack worse stops (FLW-81) |
+| `make part-eco`, `make top-eco` | timing repair and rerouting of the touched nets on the routed database, in `LEVEL/eco` (and `LEVEL/eco2` to `eco4` for the cluster's later rounds: func, shift, func), whose results become the level's `final.*`; the partition's round also moves late port registers and far clock leaf buffers and puts delay cells at port-fed hold endpoints, at eight threads; `ECO_MEASURED=1` reads the level's constraints again over the routed tree as sign-off does (the cluster's shift and last rounds), and `make part-eco ECO_PART_MEASURED=1 ECO_PART_ROUND_ARGS="..."` runs the partition's measured trial (`ECO_PART_TRIAL_ARGS` in `mk/eco.mk`); a round that makes a worst slack worse and leaves it below its repair margin stops (FLW-81), and `make` with it |
 | `make top-grid-check` | the cluster's supply grid alone against the cut spacing rules of the flow's KLayout deck, before placement |
 | `make change-copy`, `make change-check-bench` | the forwarding change's patches applied to a copy of `rtl/` and `tb/` in `build/change/`, and its bench |
 | `make part-change` | the forwarding change as a layout ECO on the partition's routed database, with `scripts/changed_cells` |
