@@ -331,7 +331,7 @@ and its route was not judged.
 Route8r: the measured round (run route8r-eco-m, stopped by its check)
 ---------------------------------------------------------------------
 
-``make part-eco NUM_CORES=6`` with the stage of commit 3973742, on route8r (``runs/atb_part_route.rst``, Route8r): one round
+``make part-eco NUM_CORES=6`` with the stage of commit 096d818 and its check_placement step (below), on route8r (``runs/atb_part_route.rst``, Route8r): one round
 with the measured constraints, global-route estimates, setup repaired to 20 ps and the port-fed delay cells
 first, to 20 ps. Its first start died in the first ``insert_buffer``::
 

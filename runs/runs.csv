@@ -38,4 +38,4 @@ vortex_atb top-route9 second round on route8's views (flow's check),top-route9-e
 vortex_atb top-route9 round in shift with the slow corner alone (stopped in its repair),top-route9-shift2,e53baf1,ECO,,,-400.6,,not routed,,
 "atb_part route8 made again from committed files on the replaced machine (ECO stage's reading before its repair)",route8r,760d9e9,detailed route,-43.2,-0.619,-25.6,0,0,,
 "forwarding change trial on route8r's main route (stopped in detailed route iteration 0)",change-r8r,096d818,change ECO,-291.4,-63.5,-384.8,,18802 at 40% of iteration 0 (stopped),,
-"atb_part route8r measured ECO round with global-route estimates (stopped by the slack check)",route8r-eco-m,3973742,ECO,-55.6,-0.325,5.1,,0,,
+"atb_part route8r measured ECO round with global-route estimates (stopped by the slack check)",route8r-eco-m,096d818 + check_placement step,ECO,-55.6,-0.325,5.1,,0,,
