@@ -37,17 +37,25 @@ part-eco: part-final
 	  $(PART_SDC_FILES) $(FLOW_LIMITS) -- \
 	  $(MAKE) --no-print-directory part-eco-rounds
 
-# one round, from the main route, as route8-eco4 was made: the flow's written SDC and placement estimates. A
-# measured round with global-route estimates, setup to 20 ps and port-fed delay cells first (ECO_ROUND_ARGS
-# below) repaired hold on route8r (-25.62 to +5.05 ps) but lost setup in its route (-43.16 to -55.57 ps), and
-# its check stopped it (runs/eco.rst, Route8r)
-ECO_PART_MEASURED ?= 0
-ECO_PART_ROUND_ARGS ?=
-# the measured round's settings: make part-eco ECO_PART_MEASURED=1 ECO_PART_ROUND_ARGS="$(ECO_PART_TRIAL_ARGS)"
-ECO_PART_TRIAL_ARGS = SETUP_SLACK_MARGIN=20 ECO_HOLD_CELL_TARGET_PS=20 ECO_HOLD_CELLS_FIRST=1 ECO_PARASITICS=global_routing
+# one round, from the main route, measured as sign-off measures, with global-route estimates, setup repaired
+# to 30 ps and the port-fed endpoints' delay cells chosen from the table below (runs/eco.rst, Route8r). The
+# round as route8-eco4 was made (the flow's written SDC, placement estimates): make part-eco
+# ECO_PART_MEASURED=0 ECO_PART_HOLD_TABLE=0 ECO_PART_ROUND_ARGS=. The measured round with setup to 20 ps and
+# delay cells chosen on estimates repaired hold on route8r (-25.62 to +5.05 ps) but lost setup in its
+# route (-43.16 to -55.57 ps), and its check stopped it
+ECO_PART_MEASURED ?= 1
+ECO_PART_HOLD_TABLE ?= 1
+ECO_PART_ROUND_ARGS ?= SETUP_SLACK_MARGIN=30 ECO_HOLD_CELL_TARGET_PS=10 ECO_PARASITICS=global_routing
+# Delay cells at port-fed endpoints come from a table of each cell's delay at a register's D pin (0.7 fF),
+# the least of rise and fall at the fast corner and the greatest at the slow one, read by report_dcalc on
+# two of each in the routed round route8r-eco-m; setup keeps 30 ps, since the adders' paths that that round
+# repaired to its 20 ps read -7.1 ps once routed
+ECO_HOLD_CELL_DELAYS = HB1xp67_ASAP7_75t_L 11.7 23.1 HB2xp67_ASAP7_75t_L 18.1 40.7 \
+  HB3xp67_ASAP7_75t_L 35.6 83.6 HB4xp67_ASAP7_75t_L 55.4 123.8
+ECO_HOLD_TABLE ?= 0
 part-eco-rounds:
 	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(PART) ECO_FLOW=part NUM_CORES=$(ECO_PART_CORES) \
-	  ECO_MEASURED=$(ECO_PART_MEASURED) ECO_ROUND_ARGS="$(ECO_PART_ROUND_ARGS)"
+	  ECO_MEASURED=$(ECO_PART_MEASURED) ECO_HOLD_TABLE=$(ECO_PART_HOLD_TABLE) ECO_ROUND_ARGS="$(ECO_PART_ROUND_ARGS)"
 
 # the top's ECO reads the partition views of PARTITION_DIR, which may be newer than those
 # that the top was laid out with. Two func rounds, then one in shift and one more in func:
@@ -85,7 +93,8 @@ eco-run:
 	cp $(ECO_LEVEL)/$(ECO_DIR)/eco_in.sdc $(ECO_LEVEL)/$(ECO_DIR)/5_route.sdc
 	cp $(ECO_FROM)/6_final.spef $(ECO_LEVEL)/$(ECO_DIR)/eco_in.spef
 	$(ECO_ORFS) ECO_SETUP_ARGS="$(if $(filter top,$(ECO_FLOW)),,-skip_buffer_removal)" ECO_DRC_REPORT=$(CURDIR)/$(ECO_MARKERS) \
-	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L $(if $(filter top,$(ECO_FLOW)),,$(ECO_PART_ARGS)) $(ECO_HOLD_ARGS) ECO_FREE_PORTS="$(ECO_FREE_PORTS)" $(ECO_ROUND_ARGS) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
+	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L $(if $(filter top,$(ECO_FLOW)),,$(ECO_PART_ARGS)) $(ECO_HOLD_ARGS) \
+	  $(if $(filter 1,$(ECO_HOLD_TABLE)),ECO_HOLD_CELL_DELAYS="$(ECO_HOLD_CELL_DELAYS)") ECO_FREE_PORTS="$(ECO_FREE_PORTS)" $(ECO_ROUND_ARGS) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
 	  RUN_LOG_NAME_STEM=eco run
 	grep -q '^eco: done' $(ECO_LEVEL)/$(ECO_DIR)/logs/eco.log
 	$(MAKE) --no-print-directory eco-finish ECO_LEVEL=$(ECO_LEVEL) ECO_FLOW=$(ECO_FLOW) ECO_DIR=$(ECO_DIR)

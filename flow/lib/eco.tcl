@@ -58,6 +58,32 @@ if {[info exists ::env(ECO_CONSTRAINTS)] && $::env(ECO_CONSTRAINTS) ne ""} {
 }
 eco_report before
 
+# With ECO_HOLD_CELL_DELAYS (a master, its least delay at the fast corner and its greatest at the slow one,
+# in ps, for each of ECO_HOLD_CELLS) the port-fed endpoints under ECO_HOLD_CELL_TARGET_PS are read here, on
+# the extracted parasitics and before any edit, and each later gets the smallest delay cell whose fast delay
+# covers its miss while its slow delay leaves SETUP_SLACK_MARGIN of setup. An estimate after the edit is not
+# used: insert_buffer takes the extracted wire off the net that it splits, and in the measured round on
+# route8r the estimate read -1.3 ps at u_ft_station.out_data[217]/D from HB1 to HB4, and setup repair and hold
+# repair then put two HB4 on paths that had +245 ps of setup and +7.8 ps of hold (routed: -39.4 ps of setup,
+# +142 ps of hold at u_ft_station.out_data[161]/D)
+set ::eco_hold_ends {}
+if {[info exists ::env(ECO_HOLD_CELL_DELAYS)] && $::env(ECO_HOLD_CELL_DELAYS) ne ""} {
+  set target [expr {$::env(ECO_HOLD_CELL_TARGET_PS)}]
+  # the paths' own properties first: reading a pin's setup slack updates the timing and frees the paths
+  set found {}
+  foreach path [find_timing_paths -path_delay min -slack_max $target -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    if {[get_property $path slack] < $target && [get_property $start is_port] && ![get_property $end is_port]} {
+      lappend found [list [get_full_name $end] [get_full_name $start] [get_property $path slack]]
+    }
+  }
+  foreach item $found {
+    lappend ::eco_hold_ends [concat $item [get_property [get_pins [lindex $item 0]] slack_max]]
+  }
+  puts "eco: [llength $::eco_hold_ends] port-fed endpoints under $target ps of hold, read on the extracted parasitics"
+}
+
 # nets that the main route left with a marker
 set marked {}
 if {[info exists ::env(ECO_DRC_REPORT)] && [file exists $::env(ECO_DRC_REPORT)]} {
@@ -360,6 +386,50 @@ proc eco_hold_repair {} {
 # -17.3 ps in route8's round), where a buffer on the long port wire adds little once its estimate replaces the
 # extracted wire. Each such endpoint gets one delay cell at its own pin, the smallest that meets hold with
 # ECO_HOLD_CELL_TARGET_PS to spare while setup keeps SETUP_SLACK_MARGIN; one pass, and no other endpoint
+proc eco_hold_cells_by_table {} {
+  upvar #0 block block units units
+  set target [expr {$::env(ECO_HOLD_CELL_TARGET_PS)}]
+  set table {}
+  foreach {master fast slow} $::env(ECO_HOLD_CELL_DELAYS) {
+    lappend table [list $master $fast $slow]
+  }
+  set pins {}
+  set index 0
+  foreach item $::eco_hold_ends {
+    lassign $item name start slack setup
+    set need [expr {$target - $slack}]
+    set chosen {}
+    foreach entry $table {
+      lassign $entry master fast slow
+      if {$setup - $slow < $::env(SETUP_SLACK_MARGIN)} {
+        break
+      }
+      set chosen $entry
+      if {$fast >= $need} {
+        break
+      }
+    }
+    if {$chosen eq {}} {
+      puts [format "eco: no hold cell at %s from %s: %.1f ps of hold, %.1f ps of setup" $name $start $slack $setup]
+      continue
+    }
+    lassign $chosen master fast slow
+    lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] - x y
+    while {[$block findInst eco_hold_cell_$index] ne "NULL"} {
+      incr index
+    }
+    insert_buffer -buffer_cell $master -load_pins [get_pins $name] \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name eco_hold_cell_$index -net_name eco_hold_net_$index
+    set added [[eco_driver [[sta::sta_to_db_pin [get_pins $name]] getNet]] getInst]
+    puts [format "eco: hold cell %s (%s) at %s from %s: hold %.1f ps, setup %.1f ps extracted; %+.1f ps at the fast corner, %+.1f ps at the slow one" \
+      [$added getName] $master $name $start $slack $setup $fast [expr {-$slow}]]
+    lappend pins $name
+  }
+  puts "eco: [llength $pins] hold cells at port-fed endpoints, chosen from the table"
+  return $pins
+}
+
 proc eco_hold_cells {} {
   upvar #0 block block units units
   if {[info exists ::env(ECO_HOLD_CELLS)] && $::env(ECO_HOLD_CELLS) ne ""} {
@@ -391,13 +461,18 @@ proc eco_hold_cells {} {
         -buffer_name eco_hold_cell_$index -net_name eco_hold_net_$index
       # the new cell drives the endpoint's net, whatever number insert_buffer appends to the names given
       set added [[eco_driver [[sta::sta_to_db_pin [get_pins $name]] getNet]] getInst]
+      # a larger cell is kept only where the estimate moves by a picosecond at least: in the measured round on
+      # route8r the estimate stayed at -1.3 ps from HB1 to HB4 at u_ft_station.out_data[217]/D (the split port
+      # net loses its extracted wire in insert_buffer), and the HB4 chosen on it cost 12 ps of setup once routed
       foreach cell [lrange $::env(ECO_HOLD_CELLS) 1 end] {
-        if {[get_property [get_pins $name] slack_min] >= $target} {
+        set held [get_property [get_pins $name] slack_min]
+        if {$held >= $target} {
           break
         }
         set previous [[$added getMaster] getName]
         $added swapMaster [[ord::get_db] findMaster $cell]
-        if {[get_property [get_pins $name] slack_max] < $::env(SETUP_SLACK_MARGIN)} {
+        if {[get_property [get_pins $name] slack_max] < $::env(SETUP_SLACK_MARGIN)
+            || [get_property [get_pins $name] slack_min] < $held + 1.0} {
           $added swapMaster [[ord::get_db] findMaster $previous]
           break
         }
@@ -415,7 +490,23 @@ proc eco_hold_cells {} {
 # before it. In route8's second round the general repair read every endpoint met on its estimate (-15.0 ps
 # to +2.8 ps) and u_ft_station.out_data[1]/SI came back at -11.2 ps once routed, while a delay cell at the
 # pin is chosen with the extracted slack ahead of it
-if {[info exists ::env(ECO_HOLD_CELLS_FIRST)] && $::env(ECO_HOLD_CELLS_FIRST)} {
+if {[info exists ::env(ECO_HOLD_CELL_DELAYS)] && $::env(ECO_HOLD_CELL_DELAYS) ne ""} {
+  # the general repair leaves the endpoints that took a cell from the table, whose split nets it would read
+  # without their wire: a hold-only false path to them for the repair alone, taken off after it
+  set held [eco_hold_cells_by_table]
+  if {[llength $held] > 0} {
+    set_false_path -hold -to [get_pins $held]
+  }
+  eco_hold_repair
+  if {[llength $held] > 0} {
+    unset_path_exceptions -hold -to [get_pins $held]
+    foreach name $held {
+      if {[get_property [get_pins $name] slack_min] > 1e20} {
+        error "eco: the repair's hold exception at $name stayed"
+      }
+    }
+  }
+} elseif {[info exists ::env(ECO_HOLD_CELLS_FIRST)] && $::env(ECO_HOLD_CELLS_FIRST)} {
   eco_hold_cells
   eco_hold_repair
 } else {
