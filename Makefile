@@ -110,18 +110,20 @@ part-route: part-grt
 	  $(PART)/stamps/grt.hash -- \
 	  $(ORFS_PART_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# final.* hold the main route after this target; part-views puts the ECO round's result there
 part-final: part-route
 	$(STAGE) $(PART)/stamps/final.hash $(PART)/final.gds \
 	  $(PART)/stamps/route.hash $(PART_CONFIG)@finish -- \
 	  $(ORFS_PART_CORNERS) do-finish do-gds
-	cp $(PART)/6_final.odb $(PART)/final.odb
-	cp $(PART)/6_final.gds $(PART)/final.gds
-	cp $(PART)/6_final.spef $(PART)/final.spef
-	cp $(PART)/6_final.v $(PART)/final.v
+	for kind in odb gds spef v; do cp $(PART)/6_final.$$kind $(PART)/final.$$kind; done
 
 # partition views for the top: abstract and one timing view a corner
 PART_CORNERS := slow:WC typical:TC fast:BC
+# part-final leaves the main route in final.*, and the ECO stage puts its round's result there only when it
+# runs, so the round's result is copied again here: without it, the views and a sign-off run of route8r-eco-t
+# read the main route
 part-views: part-eco
+	for kind in odb gds spef v; do cp $(PART_ECO_FINAL)/6_final.$$kind $(PART)/final.$$kind; done
 	$(STAGE) $(PART)/stamps/views.hash $(PART)/atb_part.lef \
 	  $(PART)/final.odb $(PART)/final.spef flow/lib/abstract.tcl flow/lib/timing_model.tcl $(PART_SDC_FILES) -- \
 	  $(MAKE) --no-print-directory part-views-write

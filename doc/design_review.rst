@@ -749,10 +749,17 @@ Findings of the closure pass
        endpoint leaves out the wire (about 34 ps at one endpoint) and does
        not follow the cell's size.
      - serious
-     - Open. The estimate errs on the safe side for hold and misleads the
+     - The estimate errs on the safe side for hold and misleads the
        choice: on route8r the step climbed to HB4 at
        ``u_ft_station.out_data[217]/D`` while its estimate stayed at
-       -1.3 ps, and the routed path missed setup by 55.6 ps. The step must
-       stop climbing when the estimate does not improve, or estimate the
-       split net; not yet done.
-     - ``runs/eco.rst`` (Constraints read over the routed tree; Route8r).
+       -1.3 ps, and the routed path missed setup by 55.6 ps; the general
+       hold repair, on the same estimate, put a second HB4 on paths with
+       +245 ps of setup. The step now reads the port-fed endpoints and
+       their setup slack on the extracted parasitics before any edit and
+       takes each cell from a table of its delay at FF and SS; those
+       endpoints are kept out of the general hold repair, and the
+       climbing choice keeps the smaller cell when its estimate moves by
+       less than 1 ps. Run route8r-eco-t (47 HB1, 1 HB2, 7 HB3, no HB4)
+       read setup -0.06 ps and hold -4.09 ps in the stage's check.
+     - ``runs/eco.rst`` (Constraints read over the routed tree; Route8r;
+       Route8r: delay cells from a table).

@@ -31,21 +31,28 @@ ECO_HOLD_ARGS = ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_
 # the partition's round runs at eight threads, at which its repair and placement repeat exactly and the
 # access pins of flow/atb_part/eco_access_pins.txt were found
 ECO_PART_CORES ?= 8
+PART_ECO_FINAL = $(PART)/eco2
 part-eco: part-final
-	$(STAGE) $(PART)/stamps/eco.hash $(PART)/eco/6_final.gds \
+	$(STAGE) $(PART)/stamps/eco.hash $(PART_ECO_FINAL)/6_final.gds \
 	  $(PART)/stamps/final.hash flow/lib/eco.tcl flow/lib/eco_check.tcl mk/eco.mk flow/atb_part/eco_access_pins.txt \
 	  $(PART_SDC_FILES) $(FLOW_LIMITS) -- \
 	  $(MAKE) --no-print-directory part-eco-rounds
 
-# one round, from the main route, measured as sign-off measures, with global-route estimates, setup repaired
-# to 30 ps and the port-fed endpoints' delay cells chosen from the table below (runs/eco.rst, Route8r). The
-# round as route8-eco4 was made (the flow's written SDC, placement estimates): make part-eco
-# ECO_PART_MEASURED=0 ECO_PART_HOLD_TABLE=0 ECO_PART_ROUND_ARGS=. The measured round with setup to 20 ps and
-# delay cells chosen on estimates repaired hold on route8r (-25.62 to +5.05 ps) but lost setup in its
-# route (-43.16 to -55.57 ps), and its check stopped it
+# two rounds, measured as sign-off measures, with the port-fed endpoints' delay cells chosen from the table
+# below (runs/eco.rst, Route8r: delay cells from a table):
+# - eco, from the main route: global-route estimates and setup repaired to 30 ps (route8r: setup -43.2 ps to
+#   +0.009 ps and hold -25.9 to -4.4 ps at sign-off, and two delay cells' inputs at 342 and 335 ps of slew)
+# - eco2, from eco: placement estimates, since global-route estimates stopped its repair_design on a net
+#   that the first round had made (RSZ-0074, its guides reach one of its two pins), and no setup margin, so
+#   that only the slew pins, the endpoints under the hold target and the one setup endpoint under 0 change
+# The round as route8-eco4 was made (the flow's written SDC, placement estimates): make part-eco-rounds
+# ECO_PART_MEASURED=0 ECO_PART_HOLD_TABLE=0 ECO_PART_ROUND_ARGS= ECO_PART_ROUND2_ARGS=. The measured round
+# with setup to 20 ps and delay cells chosen on estimates repaired hold on route8r (-25.62 to +5.05 ps) but
+# lost setup in its route (-43.16 to -55.57 ps), and its check stopped it
 ECO_PART_MEASURED ?= 1
 ECO_PART_HOLD_TABLE ?= 1
 ECO_PART_ROUND_ARGS ?= SETUP_SLACK_MARGIN=30 ECO_HOLD_CELL_TARGET_PS=10 ECO_PARASITICS=global_routing
+ECO_PART_ROUND2_ARGS ?= SETUP_SLACK_MARGIN=0 ECO_HOLD_CELL_TARGET_PS=10
 # Delay cells at port-fed endpoints come from a table of each cell's delay at a register's D pin (0.7 fF),
 # the least of rise and fall at the fast corner and the greatest at the slow one, read by report_dcalc on
 # two of each in the routed round route8r-eco-m; setup keeps 30 ps, since the adders' paths that that round
@@ -56,30 +63,30 @@ ECO_HOLD_TABLE ?= 0
 part-eco-rounds:
 	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(PART) ECO_FLOW=part NUM_CORES=$(ECO_PART_CORES) \
 	  ECO_MEASURED=$(ECO_PART_MEASURED) ECO_HOLD_TABLE=$(ECO_PART_HOLD_TABLE) ECO_ROUND_ARGS="$(ECO_PART_ROUND_ARGS)"
+	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(PART) ECO_FLOW=part NUM_CORES=$(ECO_PART_CORES) \
+	  ECO_DIR=eco2 ECO_FROM=$(PART)/eco ECO_MARKERS=$(PART)/eco/reports/eco_route_drc.rpt \
+	  ECO_MEASURED=$(ECO_PART_MEASURED) ECO_HOLD_TABLE=$(ECO_PART_HOLD_TABLE) ECO_ROUND_ARGS="$(ECO_PART_ROUND2_ARGS)"
 
-# the top's ECO reads the partition views of PARTITION_DIR, which may be newer than those
-# that the top was laid out with. Two func rounds, then one in shift and one more in func:
-# - eco2 repaired the hold that the partitions' final views ask at their ft_in_data pins (top-route9)
-# - eco3 repairs hold in shift, where the tester clock reaches both trees: u_regfile.ack into
-#   u_bridge.u_ack_sync.meta missed by 33.0 ps at SS at sign-off after eco2. Until the rounds read the
-#   constraints over the routed tree (ECO_MEASURED), a shift round read -400.6 ps there, with every input
-#   at 0 against the 500 ps hclk tree
-# - eco4 reads func again on the partition's final views, with scan_en and scan_mode free for the slew repair
+# the top's ECO reads the partition views of PARTITION_DIR, which may be newer than those that the top was
+# laid out with (top-route10: laid out on route8r's main-route views, its round on route8r-eco-t's). One round,
+# in shift, where the tester clock reaches both trees, measured as sign-off measures, with the delay cells
+# from the table and scan_en and scan_mode free for the slew repair; it also routes the main route's markers
+# (the main route stops at iteration 5). Before it, top-route10 read hold -29.0 ps in shift (u_regfile.ack
+# into u_bridge.u_ack_sync.meta, the hclk handshake) and -3.6 ps in func at u_part_ne/ft_in_data[21], whose
+# paths from emb_e_in_data also take their delay cells in this round. Top-route9 took four rounds (func
+# twice on the flow's SDC, then shift and func measured); the first two read the flow's written SDC, which
+# keeps the tree step's reference pins, and the shift round read -400.6 ps before the constraints were read
+# over the routed tree
 TOP_SHIFT_SDC := constraints/vortex_atb/shift.sdc
 top-eco: top-final
-	$(STAGE) $(TOP)/stamps/eco.hash $(TOP)/eco4/6_final.gds \
+	$(STAGE) $(TOP)/stamps/eco.hash $(TOP)/eco/6_final.gds \
 	  $(TOP)/stamps/final.hash flow/lib/eco.tcl flow/lib/eco_check.tcl mk/eco.mk $(TOP_PART_VIEWS) $(PARTITION_DIR)/final.gds \
 	  $(TOP_SDC_FILES) $(FLOW_LIMITS) -- \
 	  $(MAKE) --no-print-directory top-eco-rounds
 
 top-eco-rounds:
-	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(TOP) ECO_FLOW=top ECO_MEASURED=0
-	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(TOP) ECO_FLOW=top ECO_DIR=eco2 ECO_FROM=$(TOP)/eco \
-	  ECO_MARKERS=$(TOP)/eco/reports/eco_route_drc.rpt ECO_MEASURED=0
-	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(TOP) ECO_FLOW=top ECO_DIR=eco3 ECO_FROM=$(TOP)/eco2 \
-	  ECO_MARKERS=$(TOP)/eco2/reports/eco_route_drc.rpt ECO_SDC=$(TOP_SHIFT_SDC)
-	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(TOP) ECO_FLOW=top ECO_DIR=eco4 ECO_FROM=$(TOP)/eco3 \
-	  ECO_MARKERS=$(TOP)/eco3/reports/eco_route_drc.rpt ECO_FREE_PORTS="scan_en scan_mode"
+	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(TOP) ECO_FLOW=top ECO_SDC=$(TOP_SHIFT_SDC) ECO_HOLD_TABLE=1 \
+	  ECO_FREE_PORTS="scan_en scan_mode" ECO_ROUND_ARGS="ECO_HOLD_CELL_TARGET_PS=10"
 
 ECO_ORFS = $(if $(filter top,$(ECO_FLOW)),$(ORFS_TOP) DONT_USE_CELLS="$(DONT_USE)",$(ORFS_PART_CORNERS)) \
   RESULTS_DIR=$(CURDIR)/$(ECO_LEVEL)/$(ECO_DIR) LOG_DIR=$(CURDIR)/$(ECO_LEVEL)/$(ECO_DIR)/logs \

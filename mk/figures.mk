@@ -107,6 +107,7 @@ corridor:
 
 # utilization of the final partition and its channels
 utilization-final:
+	mkdir -p $(FIGURES)
 	DB=$(PART)/final.odb DESIGN=atb_part openroad -no_init -no_splash -threads 1 -exit scripts/utilization.tcl \
 	  > $(FIGURES)/utilization_final.log 2>&1; status=$$?; grep -E 'utilization|cells' $(FIGURES)/utilization_final.log; \
 	  exit $$status

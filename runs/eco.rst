@@ -385,3 +385,133 @@ climbing when the hold estimate does not improve, or estimate the split net; nei
 (flow's written SDC, placement estimates), with the measured round's settings kept as
 ``ECO_PART_TRIAL_ARGS``. That round was started on route8r (``build/flow/atb_part/eco_r1``); its reading before
 repair is route8's to the digit (-43.16 ps, -23.48 ps).
+
+Route8r: delay cells from a table (run route8r-eco-t)
+-----------------------------------------------------
+
+A scratch session on route8r-eco-m's result, with the level's constraints and the round's SPEF at each corner,
+read the 40 worst setup endpoints: eleven are port registers of the return-bus station
+(``u_ft_station.out_data``), -55.6 to -2.7 ps, and the rest are the accumulator adders (-7.1 ps at worst). The
+same endpoint on route8r's main route and after the round::
+
+  route8r (main route)                            route8r-eco-m
+  ft_in_data[161] (in)              1250.3        ft_in_data[161] (in)                 1226.5
+  wire2682/Y (BUFx5)         55.3   1305.6        hold14882/Y (HB4xp67)         161.5  1388.1
+                                                  wire2682/Y (BUFx5)             91.8  1479.8
+                                                  eco_hold_cell_014812/Y (HB4)  162.9  1642.7
+  out_data[161]/D                   1338.9        out_data[161]/D                      1642.8
+  setup +245.2 ps at SS, hold +7.8 ps at FF       setup -39.4 ps at SS, hold +142.0 ps at FF
+
+Its +7.8 ps of hold lay under the round's 20 ps target for delay cells, and both the general hold repair
+(``hold14882``, at the port) and the delay-cell step (the HB4 at the pin) read its hold on an estimate that had
+lost the split net's wire, so each put an HB4 there; an HB cell costs about twice at SS what it gains at FF. So
+the step now reads the port-fed endpoints under its target once, on the extracted parasitics before any edit,
+with their setup slack, and gives each the smallest delay cell whose delay at FF covers the miss while its delay
+at SS leaves the setup margin, from a table read by ``report_dcalc`` on two cells of each size in
+route8r-eco-m (at a register's D pin, 0.7 fF; least of rise and fall at FF, greatest at SS)::
+
+  cell        FF (ps)   SS (ps)
+  HB1xp67      11.7      23.1
+  HB2xp67      18.1      40.7
+  HB3xp67      35.6      83.6
+  HB4xp67      55.4     123.8
+
+The general hold repair then runs with a hold-only false path to those endpoints, taken off after it (the stage
+stops if one stays), so that it does not buffer them again on the wireless estimate. The climbing choice
+(without a table) now also keeps the smaller cell when the estimate moves by less than 1 ps. Setup is repaired
+to 30 ps, since route8r-eco-m's adders, repaired to its 20 ps, read -7.1 ps once routed, and the delay cells aim
+at 10 ps of hold. Its first start died on SIGSEGV in ``sta::Properties::getProperty(PathEnd*)``: reading a pin's
+setup slack inside the loop over the paths updated the timing and freed them; the paths are now read first.
+The second start, ``make part-eco`` (eight threads) on route8r::
+
+
+  eco: before
+  worst slack max -43.16
+  worst slack min -25.62
+  eco: 55 port-fed endpoints under 10 ps of hold, read on the extracted parasitics
+  eco: 1 input ports buffered at their registers
+  eco: 9 port registers moved to another leaf
+  [INFO RSZ-0034] Found 52 slew violations.
+  [INFO RSZ-0038] Inserted 59 buffers in 43 nets.
+  [INFO RSZ-0094] Found 207 endpoints with setup violations.
+  [INFO RSZ-0051] Resized 397 instances: 96 up, 0 up match, 0 down, 301 VT
+  eco: hold cell eco_hold_cell_014789 (HB3xp67_ASAP7_75t_L) at u_ft_station.out_data[17]$_DFF_P_/D from
+    ft_in_data[17]: hold -19.2 ps, setup 280.4 ps extracted; +35.6 ps at the fast corner, -83.6 ps at the slow one
+  eco: hold cell eco_hold_cell_014796 (HB1xp67_ASAP7_75t_L) at u_ft_station.out_data[217]$_DFF_P_/D from
+    ft_in_data[217]: hold -1.3 ps, setup 262.2 ps extracted; +11.7 ps at the fast corner, -23.1 ps at the slow one
+  eco: 55 hold cells at port-fed endpoints, chosen from the table
+  [INFO RSZ-0046] Found 60 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 6 hold buffers.
+  eco: 526 cells added, resized or moved
+  worst slack max 1.88
+  worst slack min 2.11
+
+Of the 55 delay cells, 7 are HB3, 1 HB2 and 47 HB1; none is HB4. Markers after iterations 0 to 10: 9,800,
+1,278, 1,043, 163, 18, 3, 3, 1, 1, 1, 0 (58 minutes of detailed route at eight threads, 22.5 GB at the peak;
+4,702 s for the stage). The check after extraction::
+
+  eco_check: setup -43.16 -> -0.06, hold -25.62 -> -4.09
+
+The level's ``final.*`` are this round's.
+
+The first sign-off run meant for this round read route8r's main route: ``make part-views`` passed through
+``part-final``, whose recipe copied the main route's ``6_final.*`` over ``final.*`` on every make, while the ECO
+stage copies its own result only when it runs; the run's setup (-43.16 ps, 47 endpoints) and hold (-25.85 ps
+at ``scan_in[7]``) were the main route's to the digit, and it was stopped after its slack group. ``part-views``
+now copies the round's result into ``final.*`` before it writes the views. (A first attempt moved the copy
+inside the final stage; since the stage's hash covers its command, the stage started again and was stopped in
+its report step, and its stamp was written again from the unchanged inputs.)
+
+``signoff run signoff/atb_part.toml -j 6 --record`` on the round's result (48 minutes, started after the
+pending file named this round)::
+
+  PASS  slack: setup/func/SS +0.009 ps (setup_slack_ns 9e-06)
+  OPEN  slack        hold/func/FF -0.00436 ns, ft_in_data[0] to u_ft_station.out_data[0]$_DFF_P_/D; 1 of 15339 endpoints
+  OPEN  electrical   slew/func/SS: 2 pins over; worst eco_hold_cell_014793/A 0.3423 ns, eco_hold_cell_014812/A 0.3351 ns
+  SIGNOFF OPEN atb_part (not signed off): 26 passed; open: slack, electrical
+
+Setup went from -43.2 ps (47 endpoints) to +0.009 ps, and hold from -25.9 ps (11 endpoints at FF) to -4.4 ps at
+one endpoint; IR drop 0.45% (VDD) and 0.44% (VSS), power 144.5 mW, and lvs, drc, equiv, gatesim, clocks and
+routing pass. The miss at ``out_data[0]`` lies on a path that took an HB1 from the table at +1.0 ps extracted before the
+round; in the sign-off path the HB1 gives 28.2 ps at FF, more than the table's 11.7 ps, so the endpoint lost its
+slack elsewhere (its clock or its port delay, which counts from a register near the port registers' mean clock
+arrival; the round moved nine port registers and one gated leaf). Which one was not read. The two slew pins are
+the inputs of delay cells from the table at the far end of long port wires (HB3 at ``out_data[59]``, HB1 at
+``out_data[71]``); the cells were placed after the round's ``repair_design``, so no slew repair saw their input
+nets. Both are left to a second round.
+
+Route8r: the second round (run route8r-eco-t2)
+----------------------------------------------
+
+A second round from the first one's result, with the same measured constraints and table. Its first start
+stopped in ``repair_design``::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'rebuffer14448/Y' and net 'net14447' at
+  grid (24795, 187245): found route to 1 pins, expected 2
+
+``net14447`` was made by the first round, and the guides that the database keeps for it reach one of its two
+pins, so global-route estimates cannot be built for it. The round was started again with placement estimates,
+and with no setup margin, so that only the slew pins, the endpoints under the hold target and the one setup
+endpoint under 0 change::
+
+  eco: before
+  worst slack max -0.06
+  worst slack min -4.09
+  eco: 6 port-fed endpoints under 10 ps of hold, read on the extracted parasitics
+  [INFO RSZ-0034] Found 13 slew violations.
+  [INFO RSZ-0038] Inserted 11 buffers in 11 nets.
+  [INFO RSZ-0094] Found 1 endpoints with setup violations.
+  eco: hold cell eco_hold_cell_014898 (HB2xp67_ASAP7_75t_L) at u_ft_station.out_data[0]$_DFF_P_/D from
+    ft_in_data[0]: hold -4.1 ps, setup 255.3 ps extracted; +18.1 ps at the fast corner, -40.7 ps at the slow one
+  eco: 6 hold cells at port-fed endpoints, chosen from the table
+  [INFO RSZ-0032] Inserted 6 hold buffers.
+  eco: 26 cells added, resized or moved
+
+Markers after iterations 0 to 3: 1,587, 196, 162, 0 (34 minutes of detailed route at eight threads, 22.5 GB at
+the peak). The check::
+
+  eco_check: setup -0.06 -> 6.45, hold -4.09 -> 6.79
+
+``make part-eco`` now runs both rounds (``mk/eco.mk``). The second was run by hand with the arguments that the
+stage now gives it, and the stage's stamp was then written from its unchanged inputs rather than by running the
+first round again.

@@ -39,3 +39,5 @@ vortex_atb top-route9 round in shift with the slow corner alone (stopped in its 
 "atb_part route8 made again from committed files on the replaced machine (ECO stage's reading before its repair)",route8r,760d9e9,detailed route,-43.2,-0.619,-25.6,0,0,,
 "forwarding change trial on route8r's main route (stopped in detailed route iteration 0)",change-r8r,096d818,change ECO,-291.4,-63.5,-384.8,,18802 at 40% of iteration 0 (stopped),,
 "atb_part route8r measured ECO round with global-route estimates (stopped by the slack check)",route8r-eco-m,096d818 + check_placement step,ECO,-55.6,-0.325,5.1,,0,,
+"atb_part route8r measured ECO round, delay cells from a table (sign-off figures)",route8r-eco-t,e2cdcba,ECO,0.0,0.0,-4.4,,0,7665.7,54.9
+"vortex_atb made again from committed files on route8r's main-route views, no ECO (scratch STA in func; shift hold -29.0 ps)",top-route10,d0a0497,detailed route,18.8,0.0,-3.6,0,19 (iteration cap 5),,
