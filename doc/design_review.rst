@@ -720,17 +720,22 @@ Findings of the closure pass
        -15.0 ps: the rerouted nets come back longer than their estimate,
        and hold cells at port-fed endpoints gain less than estimated.
      - serious
-     - Open. The round still gains on both sides (setup -43.2 to -36.2 ps,
-       hold -25.8 to -15.0 ps), so its result is the partition's layout.
-       Part of the cause was the round's constraints (closure row 12): the
+     - Part of the cause was the round's constraints (closure row 12): the
        flow's written SDC keeps the tree step's reference pins. A second
        round on placement estimates lost setup in its route (-36.15 to
        -39.49 ps); a measured round on global-route estimates on route8r
        repaired hold (-25.62 to +5.05 ps) and lost setup through its
        delay cells (-43.16 to -55.57 ps, closure row 16). Both were stopped
-       by the stage's check.
-     - The partition's sign-off run of route8 after its ECO round (slack);
-       ``runs/eco.rst`` (Route8, second round; Route8r).
+       by the stage's check. The partition's ECO is now two measured
+       rounds, setup repaired to 30 ps in the first, delay cells from a
+       table: after the first, sign-off read setup +0.009 ps and hold
+       -4.4 ps at one endpoint with two slew pins at 342 and 335 ps; the
+       second read +6.45/+6.79 ps in its check, and its sign-off run gives
+       SIGNOFF PASS (setup +6.4 ps at SS, hold +6.4 ps at FF). Closed
+       for the partition.
+     - ``runs/eco.rst`` (Route8, second round; Route8r; Route8r: delay
+       cells from a table; the second round); the partition's sign-off
+       run of route8r-eco-t2 (``runs/signoff.rst``).
    * - 15
      - ``repair_design`` in an ECO round leaves the nets of ports that the
        constraints hold by case analysis, though sign-off judges their
@@ -763,3 +768,18 @@ Findings of the closure pass
        read setup -0.06 ps and hold -4.09 ps in the stage's check.
      - ``runs/eco.rst`` (Constraints read over the routed tree; Route8r;
        Route8r: delay cells from a table).
+   * - 17
+     - The ECO stage places its delay cells after its slew repair, so no
+       repair sees their nets: after the partition's first table round
+       two delay cells' inputs read 342 and 335 ps of slew at SS, and
+       after the cluster's shift round 28 outputs of HB1 and HB2 cells at
+       the partitions' ``ft_in_data`` pins read up to 455 ps (6 over the
+       capacitance limit).
+     - serious
+     - Open for the cluster. In the partition a second round repaired the
+       two pins (route8r-eco-t2 signs off). The stage must repair slew
+       after its delay cells, or give a delay cell at a macro pin a
+       stronger drive or a place at its driver; neither was run.
+     - ``runs/eco.rst`` (Route8r: delay cells from a table; the second
+       round); ``runs/signoff.rst`` (Top-route10 after its ECO round: a
+       limited run).

@@ -195,3 +195,29 @@ other than a macro, the partition or a physical cell has no Liberty cell.
 ``make figures-selftest`` runs the bad inputs in ``tests/cases/figures/`` (a boundary table of one row, and a
 netlist with a cell of no library, on LVT and SLVT libraries) and each is seen to fail with its own message.
 The SLVT "missing netlist" case of the section above has no output quoted and was not repeated.
+
+Final partition after its ECO rounds (route8r-eco-t2)
+-----------------------------------------------------
+
+On the partition's final database after its two ECO rounds (route8r-eco-t2, the stage of commit 448f3a1), in
+the working tree of that commit. ``make utilization-final``::
+
+  cells 58284, logic_cells 49482 (no buffers or ties), flops 7045, buffers and ties 8802, taps 4278, macros 13
+  core_area_um2 24774.3, macro_area_um2 10573.7, utilization_pct 54.9
+  accumulator channel x 17.26 to 37.78: 2100.7 um2 of cells on 3537.0 um2 of rows, utilization_pct 59.4
+  lane channel x 73.50 to 111.68: 4494.6 um2 of cells on 6953.1 um2 of rows, utilization_pct 64.6
+
+``make slvt-share`` (the partition's final netlist; the cluster's is top-route10's main route, before its
+ECO)::
+
+  cells 58284, slvt 1305 (2.2%)
+  cell_area_um2 7667.7, slvt 174.7 (2.3%)
+  slvt_share atb_part: pass
+  cells 47197, slvt 669 (1.4%)
+  cell_area_um2 6615.5, slvt 60.8 (0.9%)
+  slvt_share vortex_atb: pass
+
+The first ECO round's setup repair swapped the threshold of 301 cells, part of the partition's 1,305 SLVT
+cells. ``make scan-flush-part`` on the same netlist: ``PASS
+atb_part, 8 chains`` (945 cycles, 523 bits compared). The port budgets against the cluster's paths were not
+taken again: they need flat timing on the cluster's final database, whose ECO round had not ended.

@@ -41,3 +41,5 @@ vortex_atb top-route9 round in shift with the slow corner alone (stopped in its 
 "atb_part route8r measured ECO round with global-route estimates (stopped by the slack check)",route8r-eco-m,096d818 + check_placement step,ECO,-55.6,-0.325,5.1,,0,,
 "atb_part route8r measured ECO round, delay cells from a table (sign-off figures)",route8r-eco-t,e2cdcba,ECO,0.0,0.0,-4.4,,0,7665.7,54.9
 "vortex_atb made again from committed files on route8r's main-route views, no ECO (scratch STA in func; shift hold -29.0 ps)",top-route10,d0a0497,detailed route,18.8,0.0,-3.6,0,19 (iteration cap 5),,
+"atb_part route8r second measured ECO round (sign-off figures, SIGNOFF PASS)",route8r-eco-t2,448f3a1,ECO,6.4,0.0,6.4,,0,7667.7,54.9
+"vortex_atb top-route10 ECO round in shift (sign-off run limited to six groups: slack, clocks, routing and levels pass, electrical fails)",top-route10-eco,448f3a1,ECO,18.8,0.0,2.7,,0,,

@@ -355,3 +355,63 @@ The same two failures as on route8's views: the partition's new views moved no c
 figures are the ones in ``runs/signoff.csv``. Figures of the final databases by the project's scripts: SLVT share
 1.9% of cells in the partition and 1.5% in the cluster (``make slvt-share``), partition utilization 54.8% with
 the accumulator channel at 59.2% (``make utilization-final``).
+
+Route8r after its ECO rounds: the partition signed off
+-------------------------------------------------------
+
+Three runs of ``signoff run signoff/atb_part.toml -j 6 --record`` on route8r (``runs/eco.rst``):
+
+- On what was meant to be the first round's result, the run read route8r's main route, because ``part-final``
+  copied it over ``final.*`` on every make: setup -43.2 ps at SS (47 endpoints, from ``u_dot_array.mid_sum[59]``
+  into ``u_acc_rmw.g_adder[3]``), hold -25.9 ps at FF (``scan_in[7]`` into ``u_store.block[167]/SI``, 11
+  endpoints), 6 slew pins over 320 ps at SS (worst 371.7 ps). It was stopped after its slack group.
+- On the first round's result (route8r-eco-t), 48 minutes::
+
+    OPEN  electrical   slew/func/SS: 2 pins over; worst eco_hold_cell_014793/A 0.3423 ns, eco_hold_cell_014812/A 0.3351 ns
+    OPEN  slack        hold/func/FF -0.00436 ns, ft_in_data[0] to u_ft_station.out_data[0]$_DFF_P_/D; 1 of 15339 endpoints
+    SIGNOFF OPEN atb_part (not signed off): 26 passed; open: slack, electrical
+
+  with setup +0.009 ps at SS, IR drop 0.45% (VDD) and 0.44% (VSS) and power 144.5 mW.
+- On the second round's result (route8r-eco-t2), first with the two pending rows still in place: slack and
+  electrical failed only on ``nothing fails under the pending row ...: remove the row``, and the run was stopped.
+  With the rows taken out, the record run (44 minutes, beside the cluster's ECO round)::
+
+    PASS  electrical   ...
+    PASS  slack        ...
+    figures: ... setup_slack_ns=0.006445 hold_slack_ns=0.00644 timed_endpoints=31464 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS atb_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  The worst setup path runs from ``u_dot_array.mid_sum[37]`` into ``u_acc_rmw.g_adder[1].u_add.total_q[24]``
+  (+6.4 ps at SS), the worst hold path from ``u_operand.dot_tag[11]`` to ``scan_out[3]`` (+6.4 ps at FF, both
+  modes). IR drop 0.45% (VDD) and 0.44% (VSS), power 144.5 mW, cell area 7,667.7 um2. Its figures are the
+  partition's rows in ``runs/signoff.csv``.
+
+Top-route10 after its ECO round: a limited run
+-----------------------------------------------
+
+``signoff run signoff/vortex_atb.toml -j 8 --only parasitics,slack,electrical,routing,clocks,levels`` on the
+cluster after its shift round (top-route10-eco; ``runs/vortex_atb_route.rst``), with the partition views and
+GDS of route8r-eco-t2. A run limited so gives no verdict; the whole run (with drc, lvs and the rest) was not
+made in this state for lack of time::
+
+  PASS  parasitics   3 of 3 items passed
+  OPEN  electrical   5 of 13 items passed
+          fail slew/func/SS: 28 pins over; worst eco_hold_cell_010875/Y 0.4553 ns (at most 0.32), eco_hold_cell_010868/Y 0.4545 ns
+          fail capacitance/func/SS: 6 pins over; worst eco_hold_cell_010875/Y 24.87 fF (at most 23.04), ...
+  FAIL  slack        36 of 37 items passed
+          fail pending/*: nothing fails under the pending row vortex_atb:slack: remove the row
+  PASS  routing      6 of 6 items passed
+  PASS  clocks       13 of 13 items passed
+  FAIL  levels       1 of 2 items passed
+          fail pending/*: nothing fails under the pending row vortex_atb:levels: remove the row
+  figures: wire_length_um=3.8483e+05 period_ns=1.111 setup_slack_ns=0.018814 hold_slack_ns=0.002677
+
+Setup (+18.8 ps) and hold (+2.7 ps) pass in both modes at every corner, and the levels check passes now that
+the partition signs off: the shift round mended the hclk handshake (-33.0 ps on
+top-route9 after its second round, -29.0 ps on top-route10 before its round). The slack and levels rows were taken out of
+``signoff/pending``. Every slew and capacitance pin over its limit is the output of an HB1 or HB2 delay cell
+that the round put at a partition's ``ft_in_data`` pin (``eco_hold_cell_010875`` at ``u_part_ne/ft_in_data[68]``,
+HB1). The worst of them drive 24.9 fF, so they stand well away from the pins that they feed, though the round
+asked for each at its pin's location (their placement was not read), and the round's slew repair ran before
+the cells were placed. The next round must repair slew after its delay cells, or give a macro pin's delay
+cell a stronger drive or a place at its driver; neither was run.

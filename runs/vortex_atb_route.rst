@@ -305,3 +305,62 @@ A second round in shift, started on route8's views before the partition's own EC
 repair: the flow's two-corner session read -449 ps of hold in shift, where a session with the fast corner alone
 reads -34.4 ps, all of it at the partitions' ``ft_in_data`` pins, and the round had added 4,815 cells. Those pins
 wait for the partition's ECO, whose views set their hold times.
+
+Top-route10: the cluster made again on route8r's views
+-------------------------------------------------------
+
+The databases of top-route9 and its rounds were lost with the machine. ``make top-final NUM_CORES=6`` from the
+committed files (commit d0a0497 for every file that the cluster's flow reads), on route8r's main-route views
+(``make part-views-write`` on route8r before its ECO), beside the partition's ECO rounds:
+
+=====================================  ============================================
+figure                                 top-route10
+=====================================  ============================================
+global placement                       4 min 54 s
+tree step                              4 min 2 s: 960 hold endpoints, 1,529 hold
+                                       buffers; worst setup +31.2 ps, hold +14.9 ps
+global route                           8 min 31 s, no overflow (21.7% of the
+                                       resources), 471,550 um; 146 hold buffers
+detailed route (cap: iteration 5)      131 min at six threads (beside the
+                                       partition's rounds), 14.8 GB; markers
+                                       13,678 / 1,804 / 1,527 / 79 / 19 / 19
+final report                           8 min 27 s
+=====================================  ============================================
+
+The 19 markers are 12 M3 spacing, 4 shorts and 3 rechecks. A scratch session on the final database with the
+level's constraints read over the routed tree and the SPEF at each corner read, in func, setup +18.8 ps
+(``u_reduce.g_part[3].u_fifo.g_entry[0].u_icg.u_cell/ENA``) and hold -3.6 ps at ``u_part_ne/ft_in_data[21]``,
+whose hold time comes from the partition's view; in shift, hold -29.0 ps at ``u_bridge.u_ack_sync.meta`` from
+``u_regfile.ack`` (the hclk handshake, as on top-route9) and -15.1 to -11.3 ps at ``u_bridge.ahb_rdata``. Its
+``report_check_types -max_slew -violators`` listed no pin in func; it does not judge nets held by case
+analysis, where top-route9's slew miss lay (``scan_en`` at a clock gate's SE pin).
+
+The cluster's ECO round on top-route10 (run top-route10-eco)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One round in shift, measured as sign-off measures, on the partition views of route8r-eco-t (the partition's
+first round; its second round's views were written while this round ran), with the delay cells from the
+table and ``scan_en`` and ``scan_mode`` free for the slew repair (``make eco-run ECO_LEVEL=build/flow/vortex_atb
+ECO_FLOW=top NUM_CORES=6 ECO_SDC=constraints/vortex_atb/shift.sdc ECO_HOLD_TABLE=1 ECO_FREE_PORTS="scan_en
+scan_mode" ECO_ROUND_ARGS="ECO_HOLD_CELL_TARGET_PS=10"``, which ``make top-eco`` now runs)::
+
+  eco: before
+  worst slack max 572.81
+  worst slack min -29.03
+  eco: 156 port-fed endpoints under 10 ps of hold, read on the extracted parasitics
+  eco: 14 nets with a marker of the main route
+  [INFO RSZ-0034] Found 29 slew violations.
+  [INFO RSZ-0038] Inserted 52 buffers in 27 nets.
+  eco: slew repaired with 2 ports free of case analysis, constraints read again
+  eco: 156 hold cells at port-fed endpoints, chosen from the table
+  [INFO RSZ-0046] Found 113 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 113 hold buffers.
+  eco: 323 cells added, resized or moved
+
+The 156 port-fed endpoints are the partitions' ``ft_in_data`` and ``ft_in_valid`` pins fed by ``emb_e_in_*``
+and ``emb_w_in_*`` (139 HB1, 16 HB2, 1 HB3, at ``u_part_ne/ft_in_data[21]``); the table's setup check read the
+shift mode's setup slack there, so their cost to func setup was not checked in the round. Markers after
+iterations 0 to 7: 1,274, 599, 592, 7, 4, 3, 3, 0 (92 minutes of detailed route at six threads beside the
+partition's runs, 16.4 GB). The check, in shift, with the partition's second-round views::
+
+  eco_check: setup 572.81 -> 572.90, hold -29.03 -> 3.39
