@@ -483,3 +483,30 @@ partition's views (+12.5 ps), which is near the 23 ps that a timing view's clock
 netlist; the views are written without a driving cell, so the remaining cause is not known. ``make port-budgets
 FLAT_OUT=build/figures/flat_final`` fails as before on one group, ``scan_out[1]`` of ``u_part_ne`` in func at SS
 (829.3 ps used against 722.1 ps).
+
+The final pair of route8r-eco-t2 and top-route10-eco
+----------------------------------------------------
+
+``make flat-timing FLAT_JOBS=4`` on the partition after its two ECO rounds and the cluster after its shift round
+(about 30 minutes, beside the cluster's limited sign-off run), then ``make port-budgets``::
+
+  func slow:  setup wns 6.4 ps (u_part_ne/u_dot_array.mid_sum[37] into u_part_ne/u_acc_rmw.g_adder[1]), hold wns 9.8 ps
+    FAIL: u_part_se: clock pin at 209.9 to 242.0 ps, outside the window of 215 to 275 ps at slow
+    FAIL: u_part_sw: clock pin at 209.0 to 241.0 ps, outside the window of 215 to 275 ps at slow
+  func fast:  setup wns 161.2 ps, hold wns -6.9 ps, 4 failing endpoints, worst emb_w_in_data[205] to
+              u_part_nw/u_ft_station.out_data[205]$_DFF_P_/D
+    FAIL: u_part_se: clock pin at 129.3 to 147.8 ps, outside the window of 130 to 190 ps at fast
+    FAIL: u_part_sw: clock pin at 128.5 to 146.8 ps, outside the window of 130 to 190 ps at fast
+  shift slow: setup wns 563.0 ps, hold wns 9.8 ps; the same two clock-pin failures
+  shift fast: hold wns -6.9 ps at the same 4 endpoints; the same two clock-pin failures
+  flat_timing: fail
+  func slow u_part_ne output scan_out* scan_out[1] used 820.4 ps, budget 722.1 ps, margin -38.2 ps
+  FAIL: 1 port groups over their budget
+  port_budgets: fail
+
+Setup is met flat (+6.4 ps, the partition's own path) and the shift handshake is met. Three things fail: hold
+by 6.9 ps at FF from ``emb_w_in_data`` into the return-bus stations of ``u_part_nw`` (4 endpoints), which the
+cluster's sign-off, timed with the partition's views, reads met (+2.7 ps at its worst); the clock pins of the
+two southern copies, which arrive up to 6 ps before the window that the partition's constraints assume at SS
+and 1.5 ps before it at FF; and the scan output ``scan_out[1]`` of ``u_part_ne`` at SS in func, 38.2 ps over its
+budget. None was repaired in this state.

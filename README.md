@@ -18,7 +18,7 @@ The design is not signed off. Every figure names the run that made it; the flow 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 1.111 ns at SS with OCV | partition route8r after its two ECO rounds (route8r-eco-t2) at sign-off: setup +6.4 ps at SS (`u_dot_array.mid_sum[37]` into the accumulator adder `g_adder[1]`), hold +6.4 ps at FF (`u_operand.dot_tag[11]` to `scan_out[3]`), in func and shift; cluster top-route10 (made again on route8r's main-route views), scratch STA before its ECO round: func setup +18.8 ps, hold -3.6 ps at `u_part_ne/ft_in_data[21]`, shift hold -29.0 ps at the hclk handshake; after its one ECO round in shift (top-route10-eco), a sign-off run limited to parasitics, slack, electrical, routing, clocks and levels (no verdict): setup +18.8 ps and hold +2.7 ps, met in both modes at every corner, clocks, routing and the levels check pass, and 28 delay-cell outputs are over the slew limit; the last sign-off run of the cluster is top-route9 after its second ECO round (database lost): setup +15.6 ps, shift hold -33.0 ps; flat timing on the final pair had not ended when these records were written | `runs/signoff.rst`, `runs/eco.rst`, `runs/vortex_atb_route.rst` |
+| clk_core | 1.111 ns at SS with OCV | partition route8r after its two ECO rounds (route8r-eco-t2) at sign-off: setup +6.4 ps at SS (`u_dot_array.mid_sum[37]` into the accumulator adder `g_adder[1]`), hold +6.4 ps at FF (`u_operand.dot_tag[11]` to `scan_out[3]`), in func and shift; cluster top-route10 (made again on route8r's main-route views), scratch STA before its ECO round: func setup +18.8 ps, hold -3.6 ps at `u_part_ne/ft_in_data[21]`, shift hold -29.0 ps at the hclk handshake; after its one ECO round in shift (top-route10-eco), a sign-off run limited to parasitics, slack, electrical, routing, clocks and levels (no verdict): setup +18.8 ps and hold +2.7 ps, met in both modes at every corner, clocks, routing and the levels check pass, and 28 delay-cell outputs are over the slew limit; the last sign-off run of the cluster is top-route9 after its second ECO round (database lost): setup +15.6 ps, shift hold -33.0 ps; flat timing on the final pair (route8r-eco-t2, top-route10-eco): setup +6.4 ps, hold -6.9 ps at FF into `u_part_nw`'s return-bus station (4 endpoints), two copies' clock pins up to 6 ps early | `runs/signoff.rst`, `runs/eco.rst`, `runs/vortex_atb_route.rst`, `runs/flat_timing.rst` |
 | throughput (LANES = 8) | at most 163,840 / 8 + 128 = 20,608 cycles a tile | 20,553 cycles (`FIGURE tile_cycles`) | bench run `workload`, RTL cab10f1 |
 | accumulator stalls on the ragged workload | 0 after the ECO | 96 cycles in the frozen design; 0 on the forwarding patch's RTL (`eco/forwarding.patch`), whose layout ECO has not been routed | bench run `ragged`, frozen RTL and `make change-check-bench` |
 | testbench | every run passes | 11 of 11 runs pass in Verilator | sign-off `bench`, in CI |
@@ -53,8 +53,12 @@ Known gaps:
   at every corner, but 28 pins over the 320 ps slew limit (worst 455.3 ps) and 6 over the capacitance limit:
   the outputs of the delay cells that the round put at the partitions' `ft_in_data` pins, placed after its
   slew repair. A whole sign-off run of the cluster has not been made in this state.
-- Flat timing, the port budgets against the cluster's paths and the cluster's scan flush were started on the
-  final pair (route8r-eco-t2 and top-route10-eco) and had not ended when these records were written. The last flat timing (route8 and top-route9 after their rounds) failed (`runs/flat_timing.rst`).
+- Flat timing on the final pair (route8r-eco-t2 and top-route10-eco) fails: setup is met (+6.4 ps) and the
+  shift handshake too, but hold misses by 6.9 ps at FF from `emb_w_in_data` into `u_part_nw`'s return-bus
+  station (4 endpoints; the cluster's sign-off with the partition views reads +2.7 ps), the clock pins of
+  `u_part_se` and `u_part_sw` arrive up to 6 ps before the partition's window, and `make port-budgets` finds
+  `scan_out[1]` of `u_part_ne` 38.2 ps over its budget at SS (`runs/flat_timing.rst`). The cluster's scan
+  flush on the final pair had not ended when these records were written. The last flat timing (route8 and top-route9 after their rounds) failed (`runs/flat_timing.rst`).
 - The partition's two ECO rounds were made on route8r, the partition made again from committed files on the
   replaced machine; `make part-eco` now runs both (`mk/eco.mk`). The second round ran by hand with the arguments
   that the stage gives it, and its stamp was then written from its unchanged inputs (`runs/eco.rst`).
