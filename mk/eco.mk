@@ -79,14 +79,36 @@ part-eco-rounds:
 # over the routed tree
 TOP_SHIFT_SDC := constraints/vortex_atb/shift.sdc
 top-eco: top-final
-	$(STAGE) $(TOP)/stamps/eco.hash $(TOP)/eco/6_final.gds \
+	$(STAGE) $(TOP)/stamps/eco.hash $(TOP)/eco3/6_final.gds \
 	  $(TOP)/stamps/final.hash flow/lib/eco.tcl flow/lib/eco_check.tcl mk/eco.mk $(TOP_PART_VIEWS) $(PARTITION_DIR)/final.gds \
 	  $(TOP_SDC_FILES) $(FLOW_LIMITS) -- \
 	  $(MAKE) --no-print-directory top-eco-rounds
 
+# The second round, from the first, mends what the first left for sign-off and flat timing (top-route10-eco):
+# a buffer at each partition pin that a delay cell drives (28 slew and 6 capacitance misses), delay cells to
+# 25 ps of hold at port-fed endpoints (flat timing read 15 ps less than the cluster's sign-off at
+# u_part_nw/ft_in_data[205]: -6.9 against +8.0 ps at FF), one more BUFx2 in the southern copies' trunk row
+# (their clock pins 6 ps before the partition's window at SS), and the lockup latch of u_part_ne's chain 1
+# moved into the middle of its chain of buffers (scan_out[1] 38.2 ps over its budget)
+# the first round ran at the flow's six threads, the later ones at eight
+ECO_TOP_CORES ?= 8
+TOP_ECO_ROUND2_ARGS ?= ECO_HOLD_CELL_TARGET_PS=25 ECO_MACRO_PIN_BUFFER=BUFx2_ASAP7_75t_L ECO_MACRO_PIN_BUFFER_SLOW_PS=40 \
+  ECO_CLOCK_DELAY_PINS=partition_clock_row_0/A ECO_CLOCK_DELAY_CELL=BUFx2_ASAP7_75t_L ECO_LOCKUP_SPLIT=scan_lockup_u_part_se_1
+# The third round, from the second: the lockup latches of u_part_ne's other chains crossing to u_part_se
+# (0 and 2 to 6) move as the second round moved chain 1's, since their ports were 7 to 21.5 ps over the
+# budget once scan_out[1] kept its own, and each moved latch takes the nearest leaf of its tree (the second
+# round left chain 1's latch on its old leaf 134 um away: 118.8 ps of clock slew at TT)
+TOP_ECO_ROUND3_ARGS ?= ECO_HOLD_CELL_TARGET_PS=25 ECO_MACRO_PIN_BUFFER=BUFx2_ASAP7_75t_L ECO_MACRO_PIN_BUFFER_SLOW_PS=40 \
+  ECO_CLOCK_RECONNECT=scan_lockup_u_part_se_1 ECO_LOCKUP_SPLIT="$(foreach chain,0 2 3 4 5 6,scan_lockup_u_part_se_$(chain))"
 top-eco-rounds:
 	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(TOP) ECO_FLOW=top ECO_SDC=$(TOP_SHIFT_SDC) ECO_HOLD_TABLE=1 \
 	  ECO_FREE_PORTS="scan_en scan_mode" ECO_ROUND_ARGS="ECO_HOLD_CELL_TARGET_PS=10"
+	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(TOP) ECO_FLOW=top ECO_SDC=$(TOP_SHIFT_SDC) ECO_HOLD_TABLE=1 \
+	  ECO_DIR=eco2 ECO_FROM=$(TOP)/eco ECO_MARKERS=$(TOP)/eco/reports/eco_route_drc.rpt NUM_CORES=$(ECO_TOP_CORES) \
+	  ECO_FREE_PORTS="scan_en scan_mode" ECO_ROUND_ARGS="$(TOP_ECO_ROUND2_ARGS)"
+	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(TOP) ECO_FLOW=top ECO_SDC=$(TOP_SHIFT_SDC) ECO_HOLD_TABLE=1 \
+	  ECO_DIR=eco3 ECO_FROM=$(TOP)/eco2 ECO_MARKERS=$(TOP)/eco2/reports/eco_route_drc.rpt NUM_CORES=$(ECO_TOP_CORES) \
+	  ECO_FREE_PORTS="scan_en scan_mode" ECO_ROUND_ARGS='$(TOP_ECO_ROUND3_ARGS)'
 
 ECO_ORFS = $(if $(filter top,$(ECO_FLOW)),$(ORFS_TOP) DONT_USE_CELLS="$(DONT_USE)",$(ORFS_PART_CORNERS)) \
   RESULTS_DIR=$(CURDIR)/$(ECO_LEVEL)/$(ECO_DIR) LOG_DIR=$(CURDIR)/$(ECO_LEVEL)/$(ECO_DIR)/logs \

@@ -34,14 +34,18 @@ proc eco_report {label} {
 remove_fillers
 global_route -start_incremental
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "global_routing"} {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
+# estimates first, then the extracted parasitics over them at each corner
+proc eco_parasitics {} {
+  if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "global_routing"} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_in.spef
+  }
 }
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_in.spef
-}
+eco_parasitics
 # the level's constraints count their port delays from the registers' mean clock arrival, which the
 # helper measures only once the tree is marked built: read by load_design alone they take ideal clocks
 # (the cluster's shift constraints then put every input at 0 against a 500 ps hclk tree, and the round
@@ -176,6 +180,185 @@ proc eco_driver {net} {
   }
   return ""
 }
+# ECO_CLOCK_DELAY_PINS: each named load pin of a clock net gets one ECO_CLOCK_DELAY_CELL ahead of it, placed
+# at its driver. The cluster's trunk row for the two southern copies (partition_clock_row_0 behind six BUFx2)
+# put their clock pins at 209.0 to 242.0 ps at SS and 128.5 to 147.8 ps at FF in flat timing of top-route10-eco,
+# before the window of 215 to 275 and 130 to 190 ps that the partition's constraints assume, and 21 ps (SS) and
+# 27 ps (FF) ahead of the northern copies; one more BUFx2 (about 21 ps at SS) brings them level
+set eco_clock_delays 0
+if {[info exists ::env(ECO_CLOCK_DELAY_PINS)] && $::env(ECO_CLOCK_DELAY_PINS) ne ""} {
+  foreach name $::env(ECO_CLOCK_DELAY_PINS) {
+    set pin [get_pins $name]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[$net getSigType] ne "CLOCK"} {
+      error "eco: $name is not on a clock net"
+    }
+    lassign [[[eco_driver $net] getInst] getLocation] x y
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_DELAY_CELL) -load_pins $pin \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name eco_clock_delay_$eco_clock_delays -net_name eco_clock_delay_net_$eco_clock_delays
+    set added [[eco_driver [[sta::sta_to_db_pin [get_pins $name]] getNet]] getInst]
+    [[sta::sta_to_db_pin [get_pins $name]] getNet] setSigType CLOCK
+    puts [format "eco: clock delay cell %s (%s) ahead of %s, clock arrival there now %.1f ps (latest)" [$added getName] \
+      $::env(ECO_CLOCK_DELAY_CELL) $name [get_property [get_pins $name] arrival_max_rise]]
+    incr eco_clock_delays
+  }
+}
+
+# ECO_LOCKUP_SPLIT: each named lockup latch moves into the middle of the buffer chain that drives its D pin,
+# and the chain's second half then drives the latch's old load. The chain from u_part_ne's scan_out[1] to
+# scan_lockup_u_part_se_1 crosses the cluster (four buffers, 162 ps at SS), and flat timing of top-route10-eco
+# put that port 38.2 ps over the partition's scan_out budget; the latch's far side (into u_part_se's scan_in[1])
+# had over 100 ps of its budget left
+proc eco_buffer_chain {net} {
+  # single-load buffers back from a net towards its first driver that is not a buffer
+  set chain {}
+  while {1} {
+    set driver [eco_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+      break
+    }
+    set chain [linsert $chain 0 $inst]
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+# the gate or port above a clock net and its chain of buffers
+proc eco_tree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [eco_driver $net]
+    if {$driver eq ""} {
+      return "port:[$net getName]"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return "cell:[$inst getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# a moved clocked cell takes the nearest leaf of its own tree: the latch that the cluster's second round moved
+# 134 um kept its leaf (clknet_leaf_158_clk_core_regs, beside u_part_se), and its clock pin read 118.8 ps of
+# slew at TT against 60 in the sign-off run of top-route10-eco2. The leaf is one of the same root (the same gate
+# or port above a chain of buffers), with fewer than 16 register pins, whose driver stands nearest the cell and
+# within 40 um; ECO_CLOCK_RECONNECT names cells that need only this
+proc eco_clock_reconnect {inst} {
+  upvar #0 block block units units
+  set clock [$inst findITerm CLK]
+  set old [$clock getNet]
+  set root [eco_tree_root $old]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $old} {
+      continue
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sinks [eco_register_clock_pins $net]
+    if {[llength $sinks] == 0 || [llength $sinks] >= 16} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best ne "" && $distance >= $best_distance} {
+      continue
+    }
+    if {[eco_tree_root $net] ne $root} {
+      continue
+    }
+    set best $net
+    set best_distance $distance
+  }
+  if {$best eq "" || $best_distance > 40 * $units} {
+    error "eco: no leaf of [$old getName]'s tree within 40 um of [$inst getName]"
+  }
+  $clock disconnect
+  $clock connect $best
+  puts [format "eco: %s clocked from %s, %.1f um away, in place of %s" [$inst getName] [$best getName] \
+    [expr {$best_distance / double($units)}] [$old getName]]
+  return [list $old $best]
+}
+set eco_moved_cells {}
+set eco_rewired_nets {}
+if {[info exists ::env(ECO_CLOCK_RECONNECT)] && $::env(ECO_CLOCK_RECONNECT) ne ""} {
+  foreach name $::env(ECO_CLOCK_RECONNECT) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no cell $name to clock again"
+    }
+    lappend eco_rewired_nets {*}[eco_clock_reconnect $inst]
+    lappend eco_moved_cells $inst
+  }
+}
+if {[info exists ::env(ECO_LOCKUP_SPLIT)] && $::env(ECO_LOCKUP_SPLIT) ne ""} {
+  foreach name $::env(ECO_LOCKUP_SPLIT) {
+    set latch [$block findInst $name]
+    if {$latch eq "NULL"} {
+      error "eco: no lockup latch $name"
+    }
+    set d [$latch findITerm D]
+    set q [$latch findITerm Q]
+    set chain [eco_buffer_chain [$d getNet]]
+    set count [llength $chain]
+    if {$count < 2} {
+      error "eco: $name has $count buffers ahead of it, too few to split"
+    }
+    set half [expr {($count + 1) / 2}]
+    set middle [lindex $chain [expr {$half - 1}]]
+    set next [lindex $chain $half]
+    set last [lindex $chain end]
+    set net_a [[$middle findITerm Y] getNet]
+    set net_c [$d getNet]
+    set net_q [$q getNet]
+    [$next findITerm A] disconnect
+    $d disconnect
+    $d connect $net_a
+    $q disconnect
+    set index 0
+    while {[$block findNet eco_lockup_net_$index] ne "NULL"} {
+      incr index
+    }
+    set net_n [odb::dbNet_create $block eco_lockup_net_$index]
+    $q connect $net_n
+    [$next findITerm A] connect $net_n
+    [$last findITerm Y] disconnect
+    [$last findITerm Y] connect $net_q
+    if {[$net_c getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net_c getWire]
+    }
+    odb::dbNet_destroy $net_c
+    lassign [$latch getLocation] x0 y0
+    lassign [$middle getLocation] x y
+    $latch setPlacementStatus PLACED
+    $latch setLocation $x $y
+    lappend eco_moved_cells $latch
+    lappend eco_rewired_nets $net_a $net_n $net_q {*}[eco_clock_reconnect $latch]
+    puts [format "eco: lockup latch %s moved from %.2f %.2f to %.2f %.2f, after %s (%d of %d buffers), %s now drives its old load" \
+      $name [expr {$x0 / double($units)}] [expr {$y0 / double($units)}] [expr {$x / double($units)}] \
+      [expr {$y / double($units)}] [$middle getName] $half $count [$last getName]]
+  }
+}
+
+# the resizer stopped on these edits once a clock pin moved to another net (EST-0104, inconsistent
+# parasitics state, in repair_design of the cluster's third round): the parasitics are then set up again as
+# at the start, estimates first and the extracted ones over them, so that only the rewired nets keep an
+# estimate or a stale extraction until the round's route
+if {[llength $eco_moved_cells] > 0} {
+  eco_parasitics
+  puts "eco: parasitics set up again after [llength $eco_moved_cells] moved or reclocked cells"
+}
+
 if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
   set limit [expr {$::env(ECO_CLOCK_SLEW_PS)}]
   foreach net [$block getNets] {
@@ -222,21 +405,6 @@ if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
 # (at the session's worst corner) moves to the nearest leaf of its own tree (the same gate or port above a
 # chain of buffers) within 25 um whose registers lie within half of that of the mean, and that has room for it
 # (fewer than 16 registers)
-proc eco_tree_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [eco_driver $net]
-    if {$driver eq ""} {
-      return "port:[$net getName]"
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {![string match BUF* $master] && ![string match INV* $master]} {
-      return "cell:[$inst getName]"
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
 proc eco_mean_arrival {pins} {
   set sum 0
   set count 0
@@ -382,6 +550,26 @@ proc eco_hold_repair {} {
   }
 }
 
+# ECO_MACRO_PIN_BUFFER: a delay cell that drives a hardened block's pin gets a buffer at the pin. The cluster's
+# round top-route10-eco put HB1 and HB2 cells at the partitions' ft_in_data pins, whose 24 fF (the pin and the
+# wire inside the partition) took 28 of their outputs to 333 to 455 ps of slew at SS, over the 320 ps limit, and
+# six over the HB1's 23.04 fF; the round's repair_design had run before them
+proc eco_macro_pin_buffer_cell {} {
+  return [expr {[info exists ::env(ECO_MACRO_PIN_BUFFER)] ? $::env(ECO_MACRO_PIN_BUFFER) : ""}]
+}
+set ::eco_macro_pin_buffers 0
+proc eco_macro_pin_buffer {name} {
+  upvar #0 block block units units
+  lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] - x y
+  while {[$block findInst eco_macro_pin_buffer_$::eco_macro_pin_buffers] ne "NULL"} {
+    incr ::eco_macro_pin_buffers
+  }
+  insert_buffer -buffer_cell [eco_macro_pin_buffer_cell] -load_pins [get_pins $name] \
+    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+    -buffer_name eco_macro_pin_buffer_$::eco_macro_pin_buffers -net_name eco_macro_pin_net_$::eco_macro_pin_buffers
+  incr ::eco_macro_pin_buffers
+}
+
 # hold repair leaves some endpoints that an input port feeds (u_ft_station.out_data[206]/SI from scan_in[2] at
 # -17.3 ps in route8's round), where a buffer on the long port wire adds little once its estimate replaces the
 # extracted wire. Each such endpoint gets one delay cell at its own pin, the smallest that meets hold with
@@ -399,9 +587,16 @@ proc eco_hold_cells_by_table {} {
     lassign $item name start slack setup
     set need [expr {$target - $slack}]
     set chosen {}
+    # at a hardened block's pin the delay cell drives a buffer that drives the pin (eco_macro_pin_buffer)
+    set extra 0
+    set at_block [[[sta::sta_to_db_pin [get_pins $name]] getInst] getMaster]
+    set at_block [expr {[$at_block isBlock] && [eco_macro_pin_buffer_cell] ne ""}]
+    if {$at_block} {
+      set extra [expr {$::env(ECO_MACRO_PIN_BUFFER_SLOW_PS)}]
+    }
     foreach entry $table {
       lassign $entry master fast slow
-      if {$setup - $slow < $::env(SETUP_SLACK_MARGIN)} {
+      if {$setup - $slow - $extra < $::env(SETUP_SLACK_MARGIN)} {
         break
       }
       set chosen $entry
@@ -424,6 +619,9 @@ proc eco_hold_cells_by_table {} {
     set added [[eco_driver [[sta::sta_to_db_pin [get_pins $name]] getNet]] getInst]
     puts [format "eco: hold cell %s (%s) at %s from %s: hold %.1f ps, setup %.1f ps extracted; %+.1f ps at the fast corner, %+.1f ps at the slow one" \
       [$added getName] $master $name $start $slack $setup $fast [expr {-$slow}]]
+    if {$at_block} {
+      eco_macro_pin_buffer $name
+    }
     lappend pins $name
   }
   puts "eco: [llength $pins] hold cells at port-fed endpoints, chosen from the table"
@@ -514,6 +712,30 @@ if {[info exists ::env(ECO_HOLD_CELL_DELAYS)] && $::env(ECO_HOLD_CELL_DELAYS) ne
   eco_hold_cells
 }
 
+# delay cells left by an earlier round at a hardened block's pin get their buffer too
+if {[eco_macro_pin_buffer_cell] ne ""} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver [eco_driver $net]
+      if {$driver ne "" && [string match HB* [[[$driver getInst] getMaster] getName]]} {
+        lappend found [get_full_name [eco_sta_pin $iterm]]
+      }
+    }
+  }
+  foreach name $found {
+    eco_macro_pin_buffer $name
+  }
+  puts "eco: [llength $found] more block pins driven by a delay cell buffered; $::eco_macro_pin_buffers block pin buffers in all"
+}
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -522,7 +744,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-foreach inst $clock_cells {
+foreach inst [concat $clock_cells $eco_moved_cells] {
   if {[lsearch -exact $changed $inst] < 0} {
     lappend changed $inst
   }
@@ -617,7 +839,7 @@ proc inst_nets {insts} {
 # only the touched and the marked nets lose their wires. Route7's first round also rerouted the nets of the
 # 2,107 cells beside its 170 changed ones, to forestall DRT-1231, and its port paths came out with longer
 # wires (setup -42.3 to -92.4 ps at opi_data into beat_data); the loop below handles DRT-1231 where it occurs
-set touched [concat $marked [inst_nets $changed] $clock_nets]
+set touched [concat $marked [inst_nets $changed] $clock_nets $eco_rewired_nets]
 set destroyed [destroy_wires $touched]
 puts "eco: wires of $destroyed nets destroyed, on [llength $changed] changed cells and [llength $marked] marked nets (the repair has already taken the wires off the nets that it changed)"
 global_route -end_incremental
