@@ -776,10 +776,70 @@ Findings of the closure pass
        the partitions' ``ft_in_data`` pins read up to 455 ps (6 over the
        capacitance limit).
      - serious
-     - Open for the cluster. In the partition a second round repaired the
-       two pins (route8r-eco-t2 signs off). The stage must repair slew
-       after its delay cells, or give a delay cell at a macro pin a
-       stronger drive or a place at its driver; neither was run.
+     - In the partition a second round repaired the two pins
+       (route8r-eco-t2 signs off). In the cluster the stage now puts a
+       buffer at each hardened block pin that a delay cell drives
+       (``ECO_MACRO_PIN_BUFFER``), both for the cells that it chooses from
+       the table and for those left by an earlier round; the cluster's
+       second round (top-route10-eco2) put 163 such buffers, and
+       the cluster's electrical check passed in the whole sign-off runs of
+       its second and third rounds (top-route10-eco3: SIGNOFF PASS).
+       Closed.
      - ``runs/eco.rst`` (Route8r: delay cells from a table; the second
-       round); ``runs/signoff.rst`` (Top-route10 after its ECO round: a
-       limited run).
+       round); ``runs/vortex_atb_route.rst`` (The cluster's second ECO
+       round); ``runs/signoff.rst`` (Top-route10 after its second ECO
+       round).
+   * - 18
+     - The cluster's trunk row of the two southern copies
+       (``partition_clock_row_0``, behind six BUFx2 that the tree step
+       chose on placement estimates at 20 ps a stage) put their clock pins
+       21 ps (SS) and 27 ps (FF) ahead of the northern copies' once routed,
+       and up to 6 ps before the window that the partition's constraints
+       assume (flat timing of top-route10-eco: 209.0 ps against 215 ps at
+       SS, 128.5 against 130 ps at FF).
+     - moderate
+     - The cluster's second ECO round put one more BUFx2 ahead of the row
+       (``ECO_CLOCK_DELAY_PINS``): flat timing then reads the southern pins
+       at 225.5 to 260.9 ps at SS and 137.7 to 158.2 ps at FF, inside the
+       window. The tree step (``flow/vortex_atb/cts_post.tcl``) still
+       balances the rows on placement estimates without the measured
+       correction that its top delay line has; not changed, since no run
+       of the tree step could be made to check it.
+     - ``runs/flat_timing.rst`` (The final pair of route8r-eco-t2 and
+       top-route10-eco2).
+   * - 19
+     - Every scan chain of ``u_part_ne`` crosses the cluster to a lockup
+       latch beside ``u_part_se``, through a chain of repeaters, so the
+       bit from ``scan_out`` reaches the latch later than the partition's
+       budget allows (65% of the period): ``scan_out[1]`` 38.2 ps over at SS
+       on top-route10-eco, and once that latch moved, ``scan_out[6]`` 21.5 ps
+       over, six chains in all.
+     - minor
+     - The stage can move a lockup latch into the middle of the repeater
+       chain ahead of it (``ECO_LOCKUP_SPLIT``), which in the second round
+       took ``scan_out[1]`` within its budget (required time 794.4 to
+       917.8 ps at its first cluster pin). That latch kept its old clock
+       leaf 134 um away, and its clock pin read 118.8 ps of slew at TT
+       (sign-off's clocks check failed); a moved latch now takes the
+       nearest leaf of its tree. The third round moved the latches of
+       chains 0 and 2 to 6 and clocked all seven from nearby leaves.
+       ``make port-budgets`` on flat timing of top-route10-eco3 passes,
+       the closest group ``scan_out[7]`` of ``u_part_ne`` at +15.2 ps.
+     - ``runs/flat_timing.rst`` (The final pair of route8r-eco-t2 and
+       top-route10-eco2); ``make port-budgets``.
+   * - 20
+     - At the return bus's inputs flat timing reads hold 15 to 18 ps
+       worse than the cluster's own timing with the partition's views
+       (``u_part_nw/ft_in_data[205]``: -6.9 against +8.0 ps at FF on
+       top-route10-eco; ``u_part_ne/ft_in_data[154]``: +2.1 against
+       +20.3 ps on top-route10-eco2), so the cluster's sign-off alone
+       passed a path that misses.
+     - serious
+     - The cluster's second round takes the port-fed endpoints to 25 ps of
+       hold against the views (``ECO_HOLD_CELL_TARGET_PS``), and flat
+       timing then passes (+1.9 ps at worst). The cause of the difference
+       was not isolated; the stations' registers sit behind a clock gate,
+       and the views reduce the path inside the partition to one hold arc
+       at the pin. Flat timing stays the deciding check for these pins.
+     - ``runs/flat_timing.rst`` (The final pair of route8r-eco-t2 and
+       top-route10-eco2).

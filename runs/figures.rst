@@ -221,3 +221,14 @@ The first ECO round's setup repair swapped the threshold of 301 cells, part of t
 cells. ``make scan-flush-part`` on the same netlist: ``PASS
 atb_part, 8 chains`` (945 cycles, 523 bits compared). The port budgets against the cluster's paths were not
 taken again: they need flat timing on the cluster's final database, whose ECO round had not ended.
+
+Final cluster after its ECO rounds (top-route10-eco3)
+-----------------------------------------------------
+
+With the partition's final database (route8r-eco-t2) and the cluster's after its third round (top-route10-eco3,
+commit 25a9a05): ``make slvt-share`` gives the cluster 47,910 cells, 669 SLVT (1.4%; 60.8 of 6,671.2 um2,
+0.9%), pass; ``make scan-flush-top`` gives ``PASS vortex_atb, 8 chains`` (2,659 s of simulation); ``make
+port-budgets`` on the flat timing of that pair passes for every port group, the closest ``scan_out[7]`` of
+``u_part_ne`` (766.9 ps used, +15.2 ps) (``runs/flat_timing.rst``). On the second round's result
+(top-route10-eco2) the same budgets had failed at ``scan_out[6]`` of ``u_part_ne`` (-21.5 ps), and the scan
+flush had passed.

@@ -510,3 +510,75 @@ cluster's sign-off, timed with the partition's views, reads met (+2.7 ps at its 
 two southern copies, which arrive up to 6 ps before the window that the partition's constraints assume at SS
 and 1.5 ps before it at FF; and the scan output ``scan_out[1]`` of ``u_part_ne`` at SS in func, 38.2 ps over its
 budget. None was repaired in this state.
+
+The final pair of route8r-eco-t2 and top-route10-eco2
+-----------------------------------------------------
+
+``make flat-timing FLAT_JOBS=4`` on the partition after its two ECO rounds and the cluster after its second
+round (top-route10-eco2, ``runs/vortex_atb_route.rst``), about 30 minutes, then ``make port-budgets``::
+
+  func slow:  setup wns 6.4 ps (u_part_ne/u_dot_array.mid_sum[37] into u_part_ne/u_acc_rmw.g_adder[1]), hold wns 9.8 ps
+    clock window: u_part_se pin at 226.4 to 260.9 ps, 11.4 and 14.1 ps inside
+    clock window: u_part_sw pin at 225.5 to 259.9 ps, 10.5 and 15.1 ps inside
+  func fast:  setup wns 209.0 ps, hold wns 2.1 ps (emb_e_in_data[154] into u_part_ne/u_ft_station.out_data[154])
+    clock window: u_part_se pin at 138.6 to 158.2 ps, 8.6 and 31.8 ps inside
+    clock window: u_part_sw pin at 137.7 to 157.3 ps, 7.7 and 32.7 ps inside
+  shift slow: setup wns 563.2 ps, hold wns 9.8 ps
+  shift fast: setup wns 786.5 ps, hold wns 1.9 ps (the same path as func fast)
+  flat_timing: pass
+  func slow u_part_ne output scan_out* scan_out[6] used 803.7 ps, budget 722.1 ps, margin -21.5 ps
+  FAIL: 1 port groups over their budget
+  port_budgets: fail
+
+Flat timing passes in both modes at both corners, every crossing direction found a path, and every copy's
+clock pin lies inside the window of the partition's constraints. The round's extra trunk buffer moved the
+southern copies' pins by 16.5 ps at SS and 10 ps at FF (from 209.9 and 129.3 ps at their earliest). Hold into
+the northern copies' return-bus stations is met by 1.9 ps at its worst (it was -6.9 ps): at
+``u_part_ne/ft_in_data[154]`` the cluster's own timing with the partition's views reads +20.3 ps at FF in func,
+so flat timing reads 18 ps less there than the views do (15 ps at ``ft_in_data[205]`` before the round). The
+cause of that difference was not isolated; the stations' registers sit behind a clock gate, and the views
+reduce the path inside the partition to one hold arc at the pin.
+
+The port budgets still fail, on another port of the same copy. ``scan_out[1]`` of ``u_part_ne``, whose latch
+the round moved, now keeps its budget (required time at its first cluster pin 917.8 ps, against 794.4 before);
+but every other chain of that copy also crosses the cluster to a lockup latch beside ``u_part_se``, and six of
+them were over their budget already, hidden behind ``scan_out[1]`` in the worst-pin report (required times
+811.1 to 825.4 ps at their first cluster pin, so 7 to 21.5 ps over). Only ``scan_out[7]`` keeps its budget
+(+24 ps). The fix is the same move for the latches of chains 0 and 2 to 6 (``ECO_LOCKUP_SPLIT``); it needs
+one more round and was not run. These are chain paths that only shift uses at the tester's period; flat timing meets them in both
+modes at both corners (no failing endpoint in any session), so the miss is against the partition's budget, not
+against the clock.
+
+The final pair of route8r-eco-t2 and top-route10-eco3
+-----------------------------------------------------
+
+``make flat-timing FLAT_JOBS=3`` on the partition after its two ECO rounds and the cluster after its third
+round (top-route10-eco3, ``runs/vortex_atb_route.rst``), about 55 minutes beside the cluster's sign-off run and
+scan flush, then ``make port-budgets``:
+
+==============  ==========================================  ================================================
+session         setup                                       hold
+==============  ==========================================  ================================================
+func, slow      +6.4 ps (the partition's own,               +9.8 ps (inside ``u_part_se``, from an SRAM's
+                ``mid_sum[37]`` into ``total_q[24]``)       ``rd_out[46]`` into ``u_operand.y_word[238]``)
+func, fast      +220.1 ps                                   +2.6 ps (inside the cluster,
+                                                            ``u_reduce.g_element[0].u_west.aligned_q[3]``
+                                                            into a dQ FIFO entry's SI)
+shift, slow     +563.9 ps                                   +9.8 ps
+shift, fast     +786.4 ps                                   +2.6 ps
+==============  ==========================================  ================================================
+
+::
+
+  clock window: u_part_se pin at 226.4 to 260.9 ps, 11.4 and 14.1 ps inside   (slow)
+  clock window: u_part_sw pin at 225.5 to 259.9 ps, 10.5 and 15.1 ps inside   (slow)
+  clock window: u_part_se pin at 138.6 to 158.3 ps, 8.6 and 31.7 ps inside    (fast)
+  clock window: u_part_sw pin at 137.7 to 157.3 ps, 7.7 and 32.7 ps inside    (fast)
+  flat_timing: pass
+  port_budgets: pass
+
+Flat timing passes in both modes at both corners, with every crossing direction found and every copy's clock
+pin inside the partition's window; the return bus's hold into the northern copies is met by 3.4 ps (``u_part_nw``)
+and 4.0 ps (``u_part_ne``) at FF. The port budgets pass for every group: the closest is ``scan_out[7]`` of
+``u_part_ne`` (766.9 ps used, +15.2 ps), then the northern copies' ``ft_in_data[48]`` (+53.2 ps); the six chains
+whose latches the third round moved are within their budgets.

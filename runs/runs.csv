@@ -43,3 +43,5 @@ vortex_atb top-route9 round in shift with the slow corner alone (stopped in its 
 "vortex_atb made again from committed files on route8r's main-route views, no ECO (scratch STA in func; shift hold -29.0 ps)",top-route10,d0a0497,detailed route,18.8,0.0,-3.6,0,19 (iteration cap 5),,
 "atb_part route8r second measured ECO round (sign-off figures, SIGNOFF PASS)",route8r-eco-t2,448f3a1,ECO,6.4,0.0,6.4,,0,7667.7,54.9
 "vortex_atb top-route10 ECO round in shift (sign-off run limited to six groups: slack, clocks, routing and levels pass, electrical fails)",top-route10-eco,448f3a1,ECO,18.8,0.0,2.7,,0,,
+"vortex_atb top-route10 second ECO round in shift (whole sign-off run: SIGNOFF FAIL on one clock pin, the moved latch's; flat timing passes)",top-route10-eco2,working tree before 25a9a05,ECO,18.7,0.0,2.7,,0,6667.7,
+"vortex_atb top-route10 third ECO round in shift (SIGNOFF PASS; flat timing and port budgets pass)",top-route10-eco3,25a9a05,ECO,18.8,0.0,2.6,,0,6671.2,

@@ -415,3 +415,57 @@ HB1). The worst of them drive 24.9 fF, so they stand well away from the pins tha
 asked for each at its pin's location (their placement was not read), and the round's slew repair ran before
 the cells were placed. The next round must repair slew after its delay cells, or give a macro pin's delay
 cell a stronger drive or a place at its driver; neither was run.
+
+Top-route10 after its second ECO round: the whole run
+------------------------------------------------------
+
+``signoff run signoff/vortex_atb.toml -j 8 --record --out build/signoff/vortex_atb_final`` on the cluster after
+its second round (top-route10-eco2, ``runs/vortex_atb_route.rst``), with the partition views and GDS of
+route8r-eco-t2 and an empty ``signoff/pending`` (the electrical row taken out before the run, since a scratch
+session on the round's database found no slew, capacitance or fanout pin over its limit in func). 73 minutes,
+beside the third round's repair and route::
+
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  FAIL  clocks       11 of 13 items passed
+          fail slew/func/TT: 118.83 ps (at most 60), scan_lockup_u_part_se_1/CLK; 1 of 7396 pins over
+          fail slew/shift/TT: 118.83 ps (at most 60), scan_lockup_u_part_se_1/CLK; 1 of 7396 pins over
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  ir           2 of 2 items passed (1.60% on VDD at u_part_se, 1.68% on VSS at u_part_sw, at most 2)
+  figures: ... power_mw=587.06 period_ns=1.111 setup_slack_ns=0.018726 hold_slack_ns=0.002704 ...
+  SIGNOFF FAIL vortex_atb (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The round's delay-cell buffers mended every slew and capacitance pin, and setup (+18.7 ps) and hold (+2.7 ps)
+stay met in both modes at every corner. The one failure is the round's own: the lockup latch that it moved
+134 um north into its repeater chain kept its clock leaf (``clknet_leaf_158_clk_core_regs``, beside
+``u_part_se``), so its clock pin sits at the end of a long wire. The stage now clocks a moved cell from the
+nearest leaf of its own tree (``eco_clock_reconnect`` in ``flow/lib/eco.tcl``), and the third round does so
+for this latch and the six that it moves.
+
+Top-route10 after its third ECO round: SIGNOFF PASS
+----------------------------------------------------
+
+``signoff run signoff/vortex_atb.toml -j 10 --record --out build/signoff/vortex_atb_eco3`` on the cluster after
+its third round (top-route10-eco3, ``runs/vortex_atb_route.rst``), with the partition views and GDS of
+route8r-eco-t2 and an empty ``signoff/pending``; 59 minutes, beside flat timing and the cluster's scan flush::
+
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       13 of 13 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  levels       1 of 1 items passed
+  PASS  goals        3 of 3 items passed
+  figures: ... cell_area_um2=6671.2 wire_length_um=3.862e+05 power_mw=587.06 period_ns=1.111
+    setup_slack_ns=0.018762 hold_slack_ns=0.002597 timed_endpoints=35373 exceptions=10 ...
+  SIGNOFF PASS vortex_atb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +18.8 ps at SS (``u_reduce.drain_part[0]`` into a dQ FIFO clock gate's enable), hold +2.6 ps at FF
+(``u_reduce.g_element[0].u_west.aligned_q[3]`` into a dQ FIFO entry's SI), in func and shift at every corner;
+the worst clock slew is 41.2 ps at TT (60 allowed), port skew 29.9 ps on clk_core (55.6 allowed); IR drop 1.60%
+(VDD, over ``u_part_se``) and 1.68% (VSS, over ``u_part_sw``), power 587.1 mW. The run's figures are the
+cluster's rows in ``runs/signoff.csv``. With the partition's run of route8r-eco-t2, both levels give SIGNOFF PASS
+on their final databases.

@@ -364,3 +364,94 @@ iterations 0 to 7: 1,274, 599, 592, 7, 4, 3, 3, 0 (92 minutes of detailed route 
 partition's runs, 16.4 GB). The check, in shift, with the partition's second-round views::
 
   eco_check: setup 572.81 -> 572.90, hold -29.03 -> 3.39
+
+The cluster's second ECO round (run top-route10-eco2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second round in shift from the first one's result, on the partition views of route8r-eco-t2, run at eight
+threads with the arguments that ``make top-eco`` gives it (``mk/eco.mk``, ``TOP_ECO_ROUND2_ARGS``). It mends
+what the first round left for sign-off and flat timing:
+
+- a ``BUFx2`` at each partition pin that a delay cell drives, since the first round's HB1 and HB2 cells at the
+  ``ft_in_data`` pins drove the pin's 24 fF at up to 455 ps of slew (``ECO_MACRO_PIN_BUFFER``);
+- delay cells to 25 ps of hold at the port-fed endpoints, since flat timing read 15 ps less than the cluster's
+  own timing at ``u_part_nw/ft_in_data[205]`` (-6.9 ps against +8.0 ps at FF in func);
+- one more ``BUFx2`` ahead of ``partition_clock_row_0``, the trunk row of the two southern copies, whose clock
+  pins arrived 21 ps (SS) and 27 ps (FF) before the northern copies' and up to 6 ps before the partition's
+  window (``ECO_CLOCK_DELAY_PINS``);
+- the lockup latch ``scan_lockup_u_part_se_1`` moved into the middle of the chain of four buffers that carries
+  ``u_part_ne``'s ``scan_out[1]`` across the cluster to it, since that port used 38.2 ps more than its budget
+  (``ECO_LOCKUP_SPLIT``).
+
+From its log::
+
+  eco: before
+  worst slack max 572.90
+  worst slack min 3.39
+  eco: 143 port-fed endpoints under 25 ps of hold, read on the extracted parasitics
+  eco: clock delay cell eco_clock_delay_011035 (BUFx2_ASAP7_75t_L) ahead of partition_clock_row_0/A, clock arrival there now 210.4 ps (latest)
+  eco: lockup latch scan_lockup_u_part_se_1 moved from 171.83 95.58 to 172.37 229.23, after wire7140 (2 of 4 buffers), wire8668 now drives its old load
+  [INFO RSZ-0034] Found 45 slew violations.
+  [INFO RSZ-0039] Resized 42 instances.
+  [INFO RSZ-0038] Inserted 4 buffers in 3 nets.
+  eco: slew repaired with 2 ports free of case analysis, constraints read again
+  eco: 143 hold cells at port-fed endpoints, chosen from the table
+  [INFO RSZ-0046] Found 27 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 27 hold buffers.
+  eco: 31 more block pins driven by a delay cell buffered; 163 block pin buffers in all
+  eco: 381 cells added, resized or moved
+
+The 143 delay cells are 126 HB1, 15 HB2 and 2 HB3 (the HB3 at ``ft_in_data[205]`` of both northern copies, at
++3.4 and +4.0 ps in shift); 132 stand at partition pins and take a buffer each, and 11 at the cluster's own
+registers (``ahb_wdata`` and ``scan_in`` into the bridge). The table's setup check read the shift mode's slack;
+in func the ``ft_in_data`` pins keep at least 277 ps of setup at SS before the round (top-route10-eco), more
+than the 124 ps that an HB3 and its buffer take there. Markers after iterations 0 to 5: 474, 314, 303, 1, 1, 0
+(64 minutes of detailed route at eight threads, 16.8 GB at the peak). The check, in shift::
+
+  eco_check: setup 572.90 -> 572.75, hold 3.39 -> 14.85
+
+Flat timing on this round's result passed in both modes at both corners, with the southern copies' clock pins
+inside the partition's window; the port budgets then found ``scan_out[6]`` of ``u_part_ne`` 21.5 ps over, since
+its other chains also cross to latches beside ``u_part_se`` (``runs/flat_timing.rst``). The cluster's scan
+flush on this round's netlist passed (``make scan-flush-top``: ``PASS vortex_atb, 8 chains``, 2,599 s of
+simulation). Its whole sign-off run failed on one clock pin, the moved latch's, which had kept its old leaf
+(``runs/signoff.rst``).
+
+The cluster's third ECO round (run top-route10-eco3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A third round in shift from the second, with ``make top-eco``'s arguments (``TOP_ECO_ROUND3_ARGS``): the lockup
+latches of ``u_part_ne``'s chains 0 and 2 to 6 move into the middle of their repeater chains as chain 1's did,
+each moved latch and chain 1's take the nearest leaf of their tree, and the port-fed endpoints are taken to
+25 ps of hold again. Its first start stopped in ``repair_design``::
+
+  [ERROR EST-0104] inconsistent parasitics state
+  Error: eco.tcl, 524 EST-0104
+
+after the clock pins had moved to other nets. The stage now sets the parasitics up again after such edits, as
+at its start (estimates, then the extracted SPEF at each corner); the second start ran through. (The stage's
+text was then tidied, with the same steps: the parasitics' setup became one procedure, and a copy of the tree
+root search was dropped.) From its log::
+
+  eco: before
+  worst slack max 572.75
+  worst slack min 14.85
+  eco: 29 port-fed endpoints under 25 ps of hold, read on the extracted parasitics
+  eco: scan_lockup_u_part_se_1 clocked from clknet_leaf_123_clk_core_regs, 3.6 um away, in place of clknet_leaf_158_clk_core_regs
+  eco: scan_lockup_u_part_se_0 clocked from clknet_leaf_123_clk_core_regs, 3.3 um away, in place of clknet_leaf_158_clk_core_regs
+  eco: lockup latch scan_lockup_u_part_se_0 moved from 172.75 97.20 to 172.37 229.77, after wire7141 (2 of 4 buffers), wire8666 now drives its old load
+  ... (the same for chains 2 to 6; chains 4 to 6 take clknet_leaf_132_clk_core_regs, 7.7 to 8.5 um away)
+  eco: parasitics set up again after 7 moved or reclocked cells
+  eco: 29 hold cells at port-fed endpoints, chosen from the table
+  eco: 0 more block pins driven by a delay cell buffered; 25 block pin buffers in all
+  eco: 61 cells added, resized or moved
+
+The 29 delay cells are HB1, 25 of them at partition pins with a buffer each, at endpoints that the second
+round's delay cells had left under 25 ps once routed.
+
+Markers after iterations 0 to 3: 383, 252, 250, 0 (70 minutes of detailed route at eight threads, the first
+half beside the second round's sign-off run; 16.9 GB at the peak). The check, in shift::
+
+  eco_check: setup 572.75 -> 572.87, hold 14.85 -> 15.03
+
+``make slvt-share`` on its netlist: 47,910 cells, 669 SLVT (1.4%), pass.

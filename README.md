@@ -9,16 +9,16 @@ streams 16-row query tiles past it. The specification is `doc/plan.rst`, the por
 
 ![atb_part routed, run route8r after its two ECO rounds (route8r-eco-t2), with the Q/dO column at the core's ends and the spine window between banks 0 and 1](runs/atb_part_routed.png)
 
-![vortex_atb routed, run top-route10 after its ECO round, with the four partitions' abstracts](runs/vortex_atb_routed.png)
+![vortex_atb routed, run top-route10 after its three ECO rounds (top-route10-eco3), with the four partitions' abstracts](runs/vortex_atb_routed.png)
 
 ## Targets and measured results
 
-The design is not signed off. Every figure names the run that made it; the flow runs are listed in
+Both levels are signed off (partition route8r-eco-t2, cluster top-route10-eco3), by runs on their final databases; the forwarding change (ECO) is not. Every figure names the run that made it; the flow runs are listed in
 `runs/runs.csv` and described in `runs/`. The RTL is frozen at commit 32070b3 (`runs/rtl_freeze.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 1.111 ns at SS with OCV | partition route8r after its two ECO rounds (route8r-eco-t2) at sign-off: setup +6.4 ps at SS (`u_dot_array.mid_sum[37]` into the accumulator adder `g_adder[1]`), hold +6.4 ps at FF (`u_operand.dot_tag[11]` to `scan_out[3]`), in func and shift; cluster top-route10 (made again on route8r's main-route views), scratch STA before its ECO round: func setup +18.8 ps, hold -3.6 ps at `u_part_ne/ft_in_data[21]`, shift hold -29.0 ps at the hclk handshake; after its one ECO round in shift (top-route10-eco), a sign-off run limited to parasitics, slack, electrical, routing, clocks and levels (no verdict): setup +18.8 ps and hold +2.7 ps, met in both modes at every corner, clocks, routing and the levels check pass, and 28 delay-cell outputs are over the slew limit; the last sign-off run of the cluster is top-route9 after its second ECO round (database lost): setup +15.6 ps, shift hold -33.0 ps; flat timing on the final pair (route8r-eco-t2, top-route10-eco): setup +6.4 ps, hold -6.9 ps at FF into `u_part_nw`'s return-bus station (4 endpoints), two copies' clock pins up to 6 ps early | `runs/signoff.rst`, `runs/eco.rst`, `runs/vortex_atb_route.rst`, `runs/flat_timing.rst` |
+| clk_core | 1.111 ns at SS with OCV | partition route8r after its two ECO rounds (route8r-eco-t2) at sign-off: setup +6.4 ps at SS (`u_dot_array.mid_sum[37]` into the accumulator adder `g_adder[1]`), hold +6.4 ps at FF (`u_operand.dot_tag[11]` to `scan_out[3]`), in func and shift; cluster top-route10 after its three ECO rounds in shift (top-route10-eco3) at sign-off: setup +18.8 ps at SS (`u_reduce.drain_part[0]` into a dQ FIFO clock gate's enable), hold +2.6 ps at FF (`u_reduce.g_element[0].u_west.aligned_q[3]` into a dQ FIFO entry's SI), met in func and shift at every corner; flat timing on the final pair (route8r-eco-t2, top-route10-eco3): setup +6.4 ps (inside a copy) and hold +2.6 ps in both modes at both corners, every copy's clock pin inside the partition's window | `runs/signoff.rst`, `runs/vortex_atb_route.rst`, `runs/flat_timing.rst` |
 | throughput (LANES = 8) | at most 163,840 / 8 + 128 = 20,608 cycles a tile | 20,553 cycles (`FIGURE tile_cycles`) | bench run `workload`, RTL cab10f1 |
 | accumulator stalls on the ragged workload | 0 after the ECO | 96 cycles in the frozen design; 0 on the forwarding patch's RTL (`eco/forwarding.patch`), whose layout ECO has not been routed | bench run `ragged`, frozen RTL and `make change-check-bench` |
 | testbench | every run passes | 11 of 11 runs pass in Verilator | sign-off `bench`, in CI |
@@ -27,41 +27,44 @@ The design is not signed off. Every figure names the run that made it; the flow 
 | four-state reset | no unknown control output after reset | 1,875 samples, none unknown | `make fourstate`, in CI |
 | partition size | 27,000 cells planned (limit file: 54,000) | 52,604 cells after synthesis (7,053 flops) | run route2, `make part-synth` |
 | partition utilization | 52% at the start | 51.9% placed; 54.9% final (accumulator channel 59.4%, lane channel 64.6%) | `make utilization-final` on route8r-eco-t2 |
-| SLVT share | at most 25% of cells | 2.2% of cells (2.3% of area) in the partition, 1.4% (0.9%) in the cluster | `make slvt-share` on the final netlists of route8r-eco-t2 and top-route10 before its ECO round |
+| SLVT share | at most 25% of cells | 2.2% of cells (2.3% of area) in the partition, 1.4% (0.9%) in the cluster | `make slvt-share` on the final netlists of route8r-eco-t2 and top-route10-eco3 |
 | cluster outline | aspect about 1.3, channels at most 10 um | 311.36 x 404.64 um, 1.30, channels 4.9 to 8.1 um | run top-floorplan, frozen |
 | partition outline | from 52% utilization | 130.68 x 193.32 um | `runs/outline.rst`, frozen |
-| static IR drop | 1.0% partition, 2.0% top | partition route8r-eco-t2 at sign-off: 0.45% (VDD) and 0.44% (VSS); cluster top-route9 after its second ECO round (database lost): 1.60% and 1.68% | `signoff run`, `runs/early_ir.rst` |
-| sign-off | SIGNOFF PASS at both levels, flat timing | partition route8r-eco-t2: SIGNOFF PASS (28 checks pass, among them slack, electrical, clocks, routing, lvs, drc, equiv, gatesim and ir); cluster top-route10 after its ECO round: a run limited to six groups (no verdict), slack, clocks, routing and levels pass and electrical fails (28 slew pins, 6 capacitance pins); top-route9 after its second ECO round (database lost): SIGNOFF FAIL (slack in shift, electrical; levels open; 26 checks pass) | `runs/signoff.rst` |
+| static IR drop | 1.0% partition, 2.0% top | partition route8r-eco-t2 at sign-off: 0.45% (VDD) and 0.44% (VSS); cluster top-route10-eco3 at sign-off: 1.60% (VDD) and 1.68% (VSS) | `signoff run`, `runs/early_ir.rst` |
+| sign-off | SIGNOFF PASS at both levels, flat timing | partition route8r-eco-t2: SIGNOFF PASS (28 checks pass, among them slack, electrical, clocks, routing, lvs, drc, equiv, gatesim and ir); cluster top-route10-eco3: SIGNOFF PASS (29 checks pass, among them slack, electrical, clocks, routing, lvs, drc, equiv, gatesim, ir and levels); flat timing: pass in both modes at both corners (`make flat-timing`); port budgets: pass (`make port-budgets`, closest `scan_out[7]` of `u_part_ne` at +15.2 ps) | `runs/signoff.rst`, `runs/flat_timing.rst` |
 
 ## Status
 
 The RTL of both levels is complete at full size with LANES = 8 and frozen at commit 32070b3. The cluster
 testbench passes on it with every result compared bit for bit against the reference model, and coverage,
-mutants and the four-state reset check run in CI. The partition is signed off: route8r after its two ECO rounds (route8r-eco-t2) gives SIGNOFF PASS, with setup and hold met by 6.4 ps, and its scan chains shift on its final netlist. The cluster was made again in this state
-(top-route10, on route8r's main-route views) with one ECO round in shift, and is not signed off: a sign-off run
-limited to six groups found its timing met and 28 slew pins over the limit; its last whole sign-off run
-(top-route9 after its second ECO round, database lost) failed on shift hold and one slew pin. The open items are
-in `signoff/pending`, and the faults found by the runs and their fixes are in `doc/design_review.rst`
-(Findings of the closure pass).
+mutants and the four-state reset check run in CI. The partition is signed off: route8r after its two ECO rounds
+(route8r-eco-t2) gives SIGNOFF PASS, with setup and hold met by 6.4 ps, and its scan chains shift on its final
+netlist. The cluster, made again in this state (top-route10, on route8r's main-route views) and taken through
+three ECO rounds in shift, gives SIGNOFF PASS (top-route10-eco3: setup +18.8 ps, hold +2.6 ps, IR 1.60%/1.68%), and flat timing of the
+final pair, the port budgets and the scan flush of both levels pass. Both levels are thus signed off, each by its
+own run on its final database; `make signoff` from a clean checkout has not been run in one piece (the cluster's
+main route and rounds were made on earlier views, see Known gaps). The open items are in `signoff/pending`, and the faults found by the runs
+and their fixes are in `doc/design_review.rst` (Findings of the closure pass).
 
 Known gaps:
 
-- The cluster is not signed off. Top-route10's main route stops at iteration 5 with 19 markers, and a scratch
-  session read hold -29.0 ps in shift at the hclk handshake (`u_bridge.u_ack_sync.meta`) and -3.6 ps in func
-  at `u_part_ne/ft_in_data[21]`. Its one ECO round in shift (top-route10-eco) routed to zero markers, and a sign-off run
-  limited to parasitics, slack, electrical, routing, clocks and levels found setup and hold met in both modes
-  at every corner, but 28 pins over the 320 ps slew limit (worst 455.3 ps) and 6 over the capacitance limit:
-  the outputs of the delay cells that the round put at the partitions' `ft_in_data` pins, placed after its
-  slew repair. A whole sign-off run of the cluster has not been made in this state.
-- Flat timing on the final pair (route8r-eco-t2 and top-route10-eco) fails: setup is met (+6.4 ps) and the
-  shift handshake too, but hold misses by 6.9 ps at FF from `emb_w_in_data` into `u_part_nw`'s return-bus
-  station (4 endpoints; the cluster's sign-off with the partition views reads +2.7 ps), the clock pins of
-  `u_part_se` and `u_part_sw` arrive up to 6 ps before the partition's window, and `make port-budgets` finds
-  `scan_out[1]` of `u_part_ne` 38.2 ps over its budget at SS (`runs/flat_timing.rst`). The cluster's scan
-  flush on the final pair had not ended when these records were written. The last flat timing (route8 and top-route9 after their rounds) failed (`runs/flat_timing.rst`).
+- The cluster's database comes from top-route10, whose main route was made on route8r's main-route views and stops
+  at iteration 5 with 19 markers, and from three ECO rounds in shift on the views of the partition's first and
+  second rounds (`runs/vortex_atb_route.rst`). `make` from a clean checkout would lay the cluster out again on the
+  final partition views, and that run has not been made. The cluster's three rounds and the partition's second
+  were run one by one with the arguments that the stages give them.
+- The cluster's own timing with the partition's views reads hold 15 to 18 ps better at the return bus's inputs than
+  flat timing does (`doc/design_review.rst`, closure row 20); the cause was not isolated, so the cluster's rounds
+  take those pins to 25 ps against the views and flat timing decides them (+3.4 ps at its worst).
+- The cluster's tree step balances the partitions' trunk rows on placement estimates; once routed, the southern row
+  arrived 21 ps early, and an ECO buffer mends it (closure row 18). The tree step itself is unchanged.
 - The partition's two ECO rounds were made on route8r, the partition made again from committed files on the
   replaced machine; `make part-eco` now runs both (`mk/eco.mk`). The second round ran by hand with the arguments
-  that the stage gives it, and its stamp was then written from its unchanged inputs (`runs/eco.rst`).
+  that the stage gives it, and its stamp was then written from its unchanged inputs (`runs/eco.rst`). The stage's
+  later steps for the cluster (block-pin buffers, the clock delay cell, the latch moves and their clock leaves) act
+  only through variables that the partition's rounds do not set, and the partition's stamp was written again from
+  the edited files without running its rounds; the cluster's three rounds were also run one by one with the
+  arguments that `make top-eco` gives them, and the cluster's stage has no stamp in this build.
 - The forwarding change's layout ECO, tried on route8r's main route, read -291.4 ps of setup after placing its
   cells (its step repairs no timing) and was stopped in its first route iteration (`runs/eco.rst`); it has not
   run on the signed-off partition, and `signoff/atb_part_eco.toml` and `signoff/vortex_atb_eco.toml` have no run.
@@ -88,7 +91,7 @@ when a tool is missing.
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset check, the partition flow through placement with its checks (constraints in both modes, floorplan, utilization, placed timing), and `signoff run --early` at both levels |
 | `make` | both levels from RTL to GDS and their hand-off views (`part-views`, `top-views`) |
 | `make part-final`, `make top-final` | one level to GDS; the stages between are `-synth`, `-floorplan`, `-place`, `-cts`, `-grt` and `-route` |
-| `make part-eco`, `make top-eco` | timing repair and rerouting of the touched nets on the routed database, measured as sign-off measures (the level's constraints read again over the routed tree), in `LEVEL/eco` (and `LEVEL/eco2` for the partition's second round), whose results become the level's `final.*` (`make part-views` copies the partition's there); the partition's rounds also move late port registers and far clock leaf buffers, and both levels put delay cells at port-fed hold endpoints, chosen from a table of each cell's delay at FF and SS (`ECO_HOLD_CELL_DELAYS` in `mk/eco.mk`); the partition's rounds run at eight threads, the cluster's one round is in shift with `scan_en` and `scan_mode` free for the slew repair; a round that makes a worst slack worse and leaves it below its repair margin stops (FLW-81), and `make` with it |
+| `make part-eco`, `make top-eco` | timing repair and rerouting of the touched nets on the routed database, measured as sign-off measures (the level's constraints read again over the routed tree), in `LEVEL/eco` (and `LEVEL/eco2`, `LEVEL/eco3` for later rounds), whose results become the level's `final.*` (`make part-views` copies the partition's there); the partition's rounds also move late port registers and far clock leaf buffers, and both levels put delay cells at port-fed hold endpoints, chosen from a table of each cell's delay at FF and SS (`ECO_HOLD_CELL_DELAYS` in `mk/eco.mk`); the partition's rounds run at eight threads; the cluster's three rounds are in shift with `scan_en` and `scan_mode` free for the slew repair, and its second and third put a buffer at each partition pin that a delay cell drives, take port-fed endpoints to 25 ps of hold, delay the southern copies' trunk row by one buffer and move the lockup latches of `u_part_ne`'s chains into their repeater chains, each clocked from the nearest leaf (`mk/eco.mk`); a round that makes a worst slack worse and leaves it below its repair margin stops (FLW-81), and `make` with it |
 | `make top-grid-check` | the cluster's supply grid alone against the cut spacing rules of the flow's KLayout deck, before placement |
 | `make change-copy`, `make change-check-bench` | the forwarding change's patches applied to a copy of `rtl/` and `tb/` in `build/change/`, and its bench |
 | `make part-change` | the forwarding change as a layout ECO on the partition's routed database, with `scripts/changed_cells` |
