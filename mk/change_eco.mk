@@ -4,14 +4,18 @@
 CHANGE_FROM ?= $(PART)/final.odb
 CHANGE_PART ?= $(CHANGE)/atb_part
 CHANGE_SYNTH ?= $(CHANGE)/synth
-CHANGE_CORES ?= 4
+CHANGE_CORES ?= 8
 CHANGE_ROUTE_END_ITERATION ?= 64
 # the specification's bound on the cells that the change may touch, in percent of the placed ones
 CHANGE_LIMIT_PCT ?= 4
+# the new cones' repair on placement estimates: setup with the margin that the partition's first ECO round
+# keeps (its adders repaired to 20 ps read -7.1 ps once routed), hold to 15 ps at the fast corner
+CHANGE_SETUP_MARGIN_PS ?= 30
+CHANGE_HOLD_MARGIN_PS ?= 15
 CHANGE_VERILOG = $(patsubst rtl/%,$(CURDIR)/$(CHANGE)/rtl/%,$(PART_VERILOG))
 
 .PHONY: part-change part-change-synth part-change-cones part-change-place part-change-route part-change-count \
-  part-change-views top-change
+  part-change-views top-change flat-timing-eco
 
 ORFS_CHANGE_SYNTH = $(ORFS_PART) DONT_USE_CELLS="$(SYNTH_DONT_USE)" NUM_CORES=$(CHANGE_CORES) \
   WORK_HOME=$(CURDIR)/$(CHANGE_SYNTH) RESULTS_DIR=$(CURDIR)/$(CHANGE_SYNTH) \
@@ -36,7 +40,9 @@ CHANGE_CONES = CHANGE_LIBERTY="$(PART_LIBS)" CHANGE_INSERTED_PORTS="scan_out*" \
 ORFS_CHANGE = $(ORFS_PART_CORNERS) NUM_CORES=$(CHANGE_CORES) WORK_HOME=$(CURDIR)/$(CHANGE_PART) \
   RESULTS_DIR=$(CURDIR)/$(CHANGE_PART) LOG_DIR=$(CURDIR)/$(CHANGE_PART)/logs \
   REPORTS_DIR=$(CURDIR)/$(CHANGE_PART)/reports OBJECTS_DIR=$(CURDIR)/$(CHANGE_PART)/objects \
-  CHANGE_EDITS=$(CURDIR)/$(CHANGE_PART)/change_edits.tcl CHANGE_ROUTE_END_ITERATION=$(CHANGE_ROUTE_END_ITERATION)
+  CHANGE_EDITS=$(CURDIR)/$(CHANGE_PART)/change_edits.tcl CHANGE_ROUTE_END_ITERATION=$(CHANGE_ROUTE_END_ITERATION) \
+  CHANGE_CONSTRAINTS="$(CURDIR)/$(PART_SDC) $(CURDIR)/$(FLOW_LIMITS)" \
+  CHANGE_SETUP_MARGIN_PS=$(CHANGE_SETUP_MARGIN_PS) CHANGE_HOLD_MARGIN_PS=$(CHANGE_HOLD_MARGIN_PS)
 
 part-change: part-change-count
 
@@ -79,13 +85,24 @@ part-change-count: part-change-route
 part-change-views: part-change-route
 	$(MAKE) --no-print-directory part-views-write PART=$(CHANGE_PART)
 
-# the cluster keeps its signed-off layout; only its GDS takes the changed partition's
+# the cluster keeps its signed-off layout (its last ECO round's result); only its GDS takes the changed
+# partition's
 CHANGE_TOP ?= $(CHANGE)/vortex_atb
 top-change: part-change-views
 	rm -rf $(CHANGE_TOP)
 	mkdir -p $(CHANGE_TOP)/logs $(CHANGE_TOP)/reports
-	for kind in odb def v sdc spef; do cp $(TOP)/6_final.$$kind $(CHANGE_TOP)/6_final.$$kind; done
+	for kind in odb def v sdc spef; do cp $(TOP_ECO_FINAL)/6_final.$$kind $(CHANGE_TOP)/6_final.$$kind; done
 	$(ORFS_TOP) DONT_USE_CELLS="$(DONT_USE)" PARTITION_DIR=$(CURDIR)/$(CHANGE_PART) WORK_HOME=$(CURDIR)/$(CHANGE_TOP) \
 	  RESULTS_DIR=$(CURDIR)/$(CHANGE_TOP) LOG_DIR=$(CURDIR)/$(CHANGE_TOP)/logs REPORTS_DIR=$(CURDIR)/$(CHANGE_TOP)/reports \
 	  OBJECTS_DIR=$(CURDIR)/$(CHANGE_TOP)/objects do-gds
 	for kind in odb gds spef v; do cp $(CHANGE_TOP)/6_final.$$kind $(CHANGE_TOP)/final.$$kind; done
+	$(MAKE) --no-print-directory top-views-write TOP=$(CHANGE_TOP) PARTITION_DIR=$(CURDIR)/$(CHANGE_PART)
+
+# flat timing of the changed cluster, the four copies all the changed partition, and the partition's
+# port budgets against its paths
+FLAT_ECO_OUT ?= $(FIGURES)/flat_eco
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(FLAT_ECO_OUT) \
+	  FLAT_TOP_NETLIST=$(CHANGE_TOP)/final.v FLAT_PART_NETLIST=$(CHANGE_PART)/final.v \
+	  FLAT_TOP_SPEF=$(CHANGE_TOP)/final.spef FLAT_PART_SPEF=$(CHANGE_PART)/final.spef
+	$(MAKE) --no-print-directory port-budgets FLAT_OUT=$(FLAT_ECO_OUT)

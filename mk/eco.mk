@@ -32,6 +32,8 @@ ECO_HOLD_ARGS = ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_
 # access pins of flow/atb_part/eco_access_pins.txt were found
 ECO_PART_CORES ?= 8
 PART_ECO_FINAL = $(PART)/eco2
+# the cluster's last ECO round, whose result the cluster signs off
+TOP_ECO_FINAL = $(TOP)/eco3
 part-eco: part-final
 	$(STAGE) $(PART)/stamps/eco.hash $(PART_ECO_FINAL)/6_final.gds \
 	  $(PART)/stamps/final.hash flow/lib/eco.tcl flow/lib/eco_check.tcl mk/eco.mk flow/atb_part/eco_access_pins.txt \
@@ -79,7 +81,7 @@ part-eco-rounds:
 # over the routed tree
 TOP_SHIFT_SDC := constraints/vortex_atb/shift.sdc
 top-eco: top-final
-	$(STAGE) $(TOP)/stamps/eco.hash $(TOP)/eco3/6_final.gds \
+	$(STAGE) $(TOP)/stamps/eco.hash $(TOP_ECO_FINAL)/6_final.gds \
 	  $(TOP)/stamps/final.hash flow/lib/eco.tcl flow/lib/eco_check.tcl mk/eco.mk $(TOP_PART_VIEWS) $(PARTITION_DIR)/final.gds \
 	  $(TOP_SDC_FILES) $(FLOW_LIMITS) -- \
 	  $(MAKE) --no-print-directory top-eco-rounds

@@ -24,6 +24,18 @@ proc frozen_parasitics {} {
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 frozen_parasitics
+# the level's constraints count their port delays from the registers' mean clock arrival, which their
+# helper measures only once the tree is marked built: read by load_design alone they take ideal clocks,
+# and run change-r8r read -291.4 ps of setup and -320.5 ps of hold before any edit. CHANGE_CONSTRAINTS
+# names them, read again here over the extracted tree as the ECO stage and sign-off read them
+if {[info exists ::env(CHANGE_CONSTRAINTS)] && $::env(CHANGE_CONSTRAINTS) ne ""} {
+  set ::clock_tree_built 1
+  foreach file $::env(CHANGE_CONSTRAINTS) {
+    source $file
+  }
+  set_propagated_clock [all_clocks]
+  puts "change: constraints read again over the routed tree: $::env(CHANGE_CONSTRAINTS)"
+}
 change_report "before, on the frozen parasitics"
 
 # pins of every net before the edits
@@ -63,13 +75,29 @@ detailed_placement
 
 # the copied cones load the registers that they read without the buffers that synthesis and the
 # flow gave them (d_bank[1] of run route6 drove 527 pins, 2.5 ns late): repair_design buffers the
-# new nets, and leaves timing to the timing ECO (make part-eco) that follows
+# new nets, and repair_timing mends their slack
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 frozen_parasitics
 repair_design -slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
+change_report "after the new cells' placement and repair_design"
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
+# the new cones' timing: setup to CHANGE_SETUP_MARGIN_PS and hold to CHANGE_HOLD_MARGIN_PS, on the
+# frozen extraction and placement estimates for the new nets, with buffers kept as the partition's ECO
+# rounds keep them; the routed result then goes to a timing round of the ECO stage for what is left
+if {[info exists ::env(CHANGE_SETUP_MARGIN_PS)] && $::env(CHANGE_SETUP_MARGIN_PS) ne ""} {
+  repair_timing -setup -setup_margin $::env(CHANGE_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal
+  change_report "after setup repair"
+}
+if {[info exists ::env(CHANGE_HOLD_MARGIN_PS)] && $::env(CHANGE_HOLD_MARGIN_PS) ne ""} {
+  if {[catch {repair_timing -hold -hold_margin $::env(CHANGE_HOLD_MARGIN_PS)} message]} {
+    puts "change: hold repair stopped: $message"
+  }
+  change_report "after hold repair"
+}
 set repaired 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -78,7 +106,7 @@ foreach inst [$block getInsts] {
     incr repaired
   }
 }
-puts "change: $repaired cells added or resized by repair_design"
+puts "change: $repaired cells added or resized by repair_design and repair_timing"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
