@@ -272,19 +272,15 @@ VDD and VSS are its M6 straps. The cluster therefore crosses a partition on M7 o
 Before and after the forwarding change
 --------------------------------------
 
-The forwarding change is an ECO on the routed partition, made by ``mk/change_eco.mk`` in a folder of its own.
-``make part-change`` writes the changed partition's layout, netlist and SPEF into ``build/change/atb_part/``, and
-``make part-change-views`` its abstract and Liberty beside them as ``part-views`` writes the frozen ones. ``make
-top-change`` keeps the cluster's layout and writes only a new GDS with the changed partition into
-``build/change/vortex_atb/``, so the cluster's netlist and SPEF after the change equal the frozen ones. The
-constraints are the same in both stages.
-
-No target writes the cluster's abstract, Liberty and hand-off SDC after the change yet, so ``make handoff`` fails on
-those files even after ``make top-change``. ``make top-views-write TOP=build/change/vortex_atb
-PARTITION_DIR=$PWD/build/change/atb_part`` would write them as the frozen ones are written, and it has not been run.
-The flat timing of the changed pair is ``make flat-timing FLAT_OUT=build/figures/flat_eco`` with
-``FLAT_PART_NETLIST``, ``FLAT_PART_SPEF``, ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_SPEF`` set to the ``final.v`` and
-``final.spef`` of those two folders, which has not been run either.
+The forwarding change is an ECO on the routed partition, made by ``mk/change_layout.mk`` in a folder of its own.
+``make part-change`` writes the changed partition's layout, netlist and SPEF into ``build/change/atb_part/`` and
+counts the changed cells against the frozen database. ``make part-change-views`` writes its abstract and Liberty
+beside them, as ``part-views`` writes the frozen ones. ``make top-change`` keeps the cluster's layout, writes a new
+GDS with the changed partition into ``build/change/vortex_atb/`` and then the cluster's abstract, Liberty and
+hand-off SDC from the changed partition's views. The cluster's netlist and SPEF after the change therefore equal
+the frozen ones, and the constraints are the same in both stages. ``make flat-timing-eco`` times the changed pair
+flat, with all four copies on the changed partition, into ``build/figures/flat_eco/``, and checks the partition's
+port budgets against those paths.
 
 Estimates
 =========

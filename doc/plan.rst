@@ -748,8 +748,10 @@ modules. The five survivors of the cluster bench are in logic that the
 change did not touch. The partition bench catches one of them, the
 tile-last flag of the dQ words (``key_row == 4'd15 && key_run_end`` stuck
 at 1 in ``key_tile_last``), which sets ``rso_last`` on every dQ word at
-eight lanes. The other four cannot change an output in any sequence that the
-top sends:
+eight lanes. The cluster bench cannot check the flag at the partition's
+ports instead, because the sign-off fails a bench that reaches inside the
+design, so this survivor stays at a release. The other four cannot change an
+output in any sequence that the top sends:
 
 ======================================  ===========================================================
 mutant                                  why no input reaches it
@@ -770,6 +772,16 @@ hold of ``row_lo[49]`` inverted         Bit 4 of row 9's first key flips in each
 ``key_b_go`` without its valid bit      Its sums come only in cycles without a valid key update,
                                         and no key fold, result word or tree level takes them.
 ======================================  ===========================================================
+
+Neither survivor of the control draw changes a result word.
+``drain_start`` without its ``tile_loaded`` term differs only when a DRAIN
+arrives while a tile is loaded, and the top sends DRAIN only after every dQ
+word of the pass has left the cluster. With ``group_hi`` written for every
+group at each valid row, every group takes the upper key of the last one, so
+group mode also visits keys above the causal diagonal, whose P and dS are
++0.0. Those updates add a zero and leave every word as it was. Only the dV
+and dK phases of a tile that crosses the diagonal grow longer, and no bench
+run times such a tile.
 
 Top units
 =========

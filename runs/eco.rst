@@ -328,6 +328,49 @@ at 18,802 markers at 40% of its first iteration after 15 minutes, with 17.9 GB, 
 memory for the partition's ECO round. The change's layout ECO therefore still needs a timing repair of its own,
 and its route was not judged.
 
+Forwarding change on the signed-off partition (run change-t2, stopped)
+----------------------------------------------------------------------
+
+``make part-change-route`` at commit dad6739 (``CHANGE_CORES=8``), from route8r-eco-t2, the signed-off partition.
+The step now reads the partition's constraints again over the routed tree, as the ECO stage does: change-r8r had
+read them by ``load_design`` alone, on ideal clocks, which explains its -291.4 ps before any edit. The cones
+step gave the same edits as before (1,121 cells added, 325 removed, 8 registers added and 13 removed), and the
+equivalence check of the edited database against the new netlist passed. The placement step's readings::
+
+  change: before, on the frozen parasitics              setup +6.45 ps   hold +6.79 ps
+  change: after the new cells' placement and repair_design   -123.45        -56.76
+  change: after setup repair                                   +26.69        -11.91
+  change: after hold repair                                    +19.99         +6.79
+  change: 438 cells added or resized by repair_design and repair_timing
+
+The worst setup path after placement ran from ``core_rst_n`` through four placement buffers and an HB4 delay cell
+into a new AO22 before ``u_acc_rmw.bank_we[0]``, and the new cones' paths took most of the other misses. After
+the repair, 3,206 nets had changed pins and 1,697 lost their wires. The incremental global route of those nets
+finished with an overflow of 10,984 (M3 3,021, M5 4,578), where the main route of the same partition had none,
+and the detailed route did not converge:
+
+=========  ==========  =========
+iteration  markers     time
+=========  ==========  =========
+0          62,628      30 min
+1          26,331      28 min
+2          23,827      14 min
+3          22,701 at 90%  46 min
+=========  ==========  =========
+
+It was stopped in its fourth iteration, with 21.5 GB at the peak. The partition's own main route, from a global
+route of every net, had started at 24,073 markers and reached none after eight iterations in 2 h 4 min. Shorts on
+every layer from M2 to M6 (9,591 on M3 alone at iteration 0) show wires laid through the overflowed gcells, not
+only at the new cells' pins.
+
+Of the 1,514 new cells, 649 stood in one 20 um square after legalization, since each is put at the mean of its
+nets' cells. A trial with three sites of placement padding on each new cell (``build/change_pad``, not kept)
+gave an overflow of 10,627 in the same incremental route, so the packing is not what overflows. The change's
+route now takes the wires off every signal net and routes them again from a fresh global route with the level's
+own arguments, the placement of every unchanged cell kept (``CHANGE_ROUTE_ALL`` in ``mk/change_layout.mk``).
+That departs from a route of the touched nets alone, and the frozen check of the changed partition keeps its
+ports, pins, pin order, outline and placement, not its wires.
+
 Route8r: the measured round (run route8r-eco-m, stopped by its check)
 ---------------------------------------------------------------------
 

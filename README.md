@@ -94,8 +94,10 @@ when a tool is missing.
 | `make part-eco`, `make top-eco` | timing repair and rerouting of the touched nets on the routed database, measured as sign-off measures (the level's constraints read again over the routed tree), in `LEVEL/eco` (and `LEVEL/eco2`, `LEVEL/eco3` for later rounds), whose results become the level's `final.*` (`make part-views` copies the partition's there); the partition's rounds also move late port registers and far clock leaf buffers, and both levels put delay cells at port-fed hold endpoints, chosen from a table of each cell's delay at FF and SS (`ECO_HOLD_CELL_DELAYS` in `mk/eco.mk`); the partition's rounds run at eight threads; the cluster's three rounds are in shift with `scan_en` and `scan_mode` free for the slew repair, and its second and third put a buffer at each partition pin that a delay cell drives, take port-fed endpoints to 25 ps of hold, delay the southern copies' trunk row by one buffer and move the lockup latches of `u_part_ne`'s chains into their repeater chains, each clocked from the nearest leaf (`mk/eco.mk`); a round that makes a worst slack worse and leaves it below its repair margin stops (FLW-81), and `make` with it |
 | `make top-grid-check` | the cluster's supply grid alone against the cut spacing rules of the flow's KLayout deck, before placement |
 | `make change-copy`, `make change-check-bench` | the forwarding change's patches applied to a copy of `rtl/` and `tb/` in `build/change/`, and its bench |
-| `make part-change` | the forwarding change as a layout ECO on the partition's routed database, with `scripts/changed_cells` |
-| `make signoff` | `make`, then `signoff run` at both levels and the project's own scripts; fails unless each level gives SIGNOFF PASS |
+| `make part-change` | the forwarding change as a layout ECO on the partition's signed-off database (`mk/change_layout.mk`): the patched RTL synthesized, the changed registers' fan-in cones copied in, the new cells placed among the locked ones and their timing repaired, the touched nets routed; then the changed cells counted against the frozen database (`scripts/changed_cells`, 4% at most) |
+| `make part-change-views`, `make top-change`, `make flat-timing-eco` | the changed partition's views, the cluster's GDS and views with the changed partition, and flat timing of the changed pair with the port budgets |
+| `make signoff` | `make`, the forwarding change, then `signoff run` at both levels before and after the change and the project's own scripts; fails unless each level gives SIGNOFF PASS |
+| `make release` | `signoff run --release` at the four levels |
 | `make flat-timing` | both levels' final netlists and parasitics in one timing run, each mode and corner, with the crossing and boundary tables |
 | `make handoff`, `make handoff-frozen` | the hand-off to chip integration in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels before and after the forwarding change (`handoff-frozen`: before only), the budgets, the flat timing reports and a manifest of sizes and SHA-256; copies what the flow built and fails on a missing view (`doc/integration.rst`, Hand-off views) |
 | `make scan-flush-part`, `make scan-flush-top` | scan shift through every chain of a level's netlist in Icarus |
