@@ -843,3 +843,21 @@ Findings of the closure pass
        at the pin. Flat timing stays the deciding check for these pins.
      - ``runs/flat_timing.rst`` (The final pair of route8r-eco-t2 and
        top-route10-eco2).
+   * - 21
+     - The forwarding change's layout did not route. Its incremental
+       global route overflowed by 10,984 and its detailed route stood at
+       22,701 markers in the fourth iteration (run change-t2); a global
+       route of every net on the changed placement left overflow after
+       30 extra iterations and took the non-default rule off
+       ``u_acc_rmw``'s clock trunks (change-t2-all). The 256 forwarding
+       muxes that read ``u_acc_rmw.bank_wdata`` lengthen those 512 nets
+       from 1,902 to 14,424 um in all, through the band between the
+       accumulator banks where the overflow lies.
+     - serious
+     - Open. The change's step now reads the constraints over the routed
+       tree and repairs the new cones' timing (+20.0/+6.8 ps before
+       route). The fix to try forwards from a copy of the write-back word
+       that is loaded from the same sum and placed by the adder, judged at
+       global route. It changes the patch, so its review cases and bench
+       runs are made again.
+     - ``runs/eco.rst`` (Forwarding change on the signed-off partition).

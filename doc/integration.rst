@@ -339,7 +339,8 @@ Until the forwarding change is in the layout, a ragged workload stalls the lanes
 Status
 ------
 
-The block is not signed off. The partition of run route8 and the cluster of run top-route9 (after its first ECO
-round) have all their frozen views, written by ``make part-views-write`` and ``make top-views-write``. None of the
-views after the change exists, so ``make handoff`` fails and ``make handoff-frozen`` is the hand-off that can run.
-The table of targets against measured results in the README gives the state of each check.
+Both levels are signed off on their final databases: the partition of route8r after its two ECO rounds
+(route8r-eco-t2) and the cluster of top-route10 after its three (top-route10-eco3). Their views are written by
+``make part-views-write`` and ``make top-views-write``, and ``make handoff-frozen`` collects them. The forwarding
+change is not in the layout (README, Known gaps), so the views after the change do not exist and ``make handoff``
+fails on them.

@@ -365,11 +365,32 @@ only at the new cells' pins.
 
 Of the 1,514 new cells, 649 stood in one 20 um square after legalization, since each is put at the mean of its
 nets' cells. A trial with three sites of placement padding on each new cell (``build/change_pad``, not kept)
-gave an overflow of 10,627 in the same incremental route, so the packing is not what overflows. The change's
-route now takes the wires off every signal net and routes them again from a fresh global route with the level's
-own arguments, the placement of every unchanged cell kept (``CHANGE_ROUTE_ALL`` in ``mk/change_layout.mk``).
-That departs from a route of the touched nets alone, and the frozen check of the changed partition keeps its
-ports, pins, pin order, outline and placement, not its wires.
+spread them (no 10 um bin above 77% of cell area, against 84% in that square without it), but gave an overflow
+of 10,627 in the same incremental route.
+
+Routing every signal net again from a fresh global route, with the placement kept (run change-t2-all, commit
+3409416), did not help. The level's own global route of the routed partition had removed its overflow in 10
+extra iterations (3 min 44 s); on the changed partition, with or without the padding, 30 extra iterations left
+overflow, and the router then took the non-default rule off ``u_acc_rmw``'s data clock trunks
+(``clknet_0_u_acc_rmw.g_bank[1].data_clk`` first, GRT-0273) and started again. Both were stopped after 65
+minutes in global route, and the option was not kept.
+
+The congestion report of the padded trial after 10 extra iterations (``-congestion_report_file``) puts 5,969
+of overflow in 3,798 gcells, most of it in a band at y = 90 to 130 um between the west edge and x = 40 um, and
+names ``u_acc_rmw.bank_wdata`` nets in 4,271 of the entries. The change gives each of those 512 nets new loads::
+
+                        nets   pins    HPWL
+  route8r-eco-t2        512    1,024   1,902 um
+  after the change      512    1,280   14,424 um
+
+The 256 new loads are the forwarding muxes that take the write-back word into the D register, 235 of them in the
+20 um square above. The write-data registers sit beside their SRAMs' pins, those of banks 1 and 3 at y = 40 to
+80 um and those of banks 0 and 2 at y = 140 to 170 um, so the words of banks 1 and 3 run 40 to 80 um north
+through the band to reach the muxes. The cones cannot be placed so that this goes away, since
+every forwarding mux needs both the write-data register and the D register. The next try forwards from a copy
+of the write-back word that is loaded with ``bank_wdata`` from the same sum and placed by the adder, which
+changes the patch, its review and its bench runs, and is judged at global route before any detailed route.
+
 
 Route8r: the measured round (run route8r-eco-m, stopped by its check)
 ---------------------------------------------------------------------

@@ -46,3 +46,4 @@ vortex_atb top-route9 round in shift with the slow corner alone (stopped in its 
 "vortex_atb top-route10 second ECO round in shift (whole sign-off run: SIGNOFF FAIL on one clock pin, the moved latch's; flat timing passes)",top-route10-eco2,working tree before 25a9a05,ECO,18.7,0.0,2.7,,0,6667.7,
 "vortex_atb top-route10 third ECO round in shift (SIGNOFF PASS; flat timing and port budgets pass)",top-route10-eco3,25a9a05,ECO,18.8,0.0,2.6,,0,6671.2,
 "forwarding change on route8r-eco-t2, incremental route of the touched nets (stopped in detailed route iteration 3)",change-t2,dad6739,change ECO,20.0,0.0,6.8,10984,22701 at 90% of iteration 3 (stopped),,
+"forwarding change on route8r-eco-t2, every signal net routed again (stopped in global route)",change-t2-all,3409416,change ECO,20.0,0.0,6.8,overflow left after 30 extra iterations,not routed,,

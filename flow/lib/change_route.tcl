@@ -5,25 +5,6 @@ load_design change_grt.odb change_grt.sdc
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# every signal net routed again
-# The incremental route of the touched nets (3,206 of them, 1,514 new cells) overflowed its global route by
-# 10,984 and stood at 22,701 markers in its fourth iteration of detailed route (run change-t2), where the
-# partition's main route from its own global route started at 24,073 and reached none. The placement stays.
-if {[info exists ::env(CHANGE_ROUTE_ALL)] && $::env(CHANGE_ROUTE_ALL) == 1} {
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "change: wires of $destroyed nets destroyed, every signal net routed again"
-  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
-    source $::env(PRE_GLOBAL_ROUTE_TCL)
-  }
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-}
-
 # a pin beside a new cell can lose its access points though its own net kept its wires: the router
 # then stops with DRT-1231 and names the pin, whose cell's nets lose their wires for a second try
 proc change_route {} {
