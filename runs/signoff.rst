@@ -469,3 +469,19 @@ the worst clock slew is 41.2 ps at TT (60 allowed), port skew 29.9 ps on clk_cor
 (VDD, over ``u_part_se``) and 1.68% (VSS, over ``u_part_sw``), power 587.1 mW. The run's figures are the
 cluster's rows in ``runs/signoff.csv``. With the partition's run of route8r-eco-t2, both levels give SIGNOFF PASS
 on their final databases.
+
+Release bars on the frozen design
+---------------------------------
+
+``signoff run signoff/atb_part.toml --release -j 4`` and ``signoff run signoff/vortex_atb.toml --release -j 4``
+at commit dad6739 (the configurations and RTL as at e81b1f1), on route8r-eco-t2 and top-route10-eco3 and the
+partition views written from route8r-eco-t2, each with its own ``--out`` under ``build/release/``::
+
+  SIGNOFF PASS atb_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS vortex_atb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures equal those of the whole runs above (partition setup +6.4 ps, hold +6.4 ps, power 144.5 mW; cluster
+setup +18.8 ps, hold +2.6 ps, power 587.1 mW), and the record check passed at both levels. The partition run
+took 66 minutes and the cluster run 2 h 1 min (its drc 1 h 58 min, at 4 cores beside the change's runs).
+The changed levels, ``atb_part_eco`` and ``vortex_atb_eco``, have no layout and no release run
+(``runs/eco.rst``), so release 1.0 is not declared.

@@ -13,7 +13,7 @@ streams 16-row query tiles past it. The specification is `doc/plan.rst`, the por
 
 ## Targets and measured results
 
-Both levels are signed off (partition route8r-eco-t2, cluster top-route10-eco3), by runs on their final databases; the forwarding change (ECO) is not. Every figure names the run that made it; the flow runs are listed in
+Both levels are signed off (partition route8r-eco-t2, cluster top-route10-eco3), by runs on their final databases, and both pass the command's release bars (`signoff run --release`); the forwarding change (ECO) is not in the layout, so release 1.0 is not declared. Every figure names the run that made it; the flow runs are listed in
 `runs/runs.csv` and described in `runs/`. The RTL is frozen at commit 32070b3 (`runs/rtl_freeze.rst`).
 
 | target | specification | measured | run |
@@ -31,7 +31,7 @@ Both levels are signed off (partition route8r-eco-t2, cluster top-route10-eco3),
 | cluster outline | aspect about 1.3, channels at most 10 um | 311.36 x 404.64 um, 1.30, channels 4.9 to 8.1 um | run top-floorplan, frozen |
 | partition outline | from 52% utilization | 130.68 x 193.32 um | `runs/outline.rst`, frozen |
 | static IR drop | 1.0% partition, 2.0% top | partition route8r-eco-t2 at sign-off: 0.45% (VDD) and 0.44% (VSS); cluster top-route10-eco3 at sign-off: 1.60% (VDD) and 1.68% (VSS) | `signoff run`, `runs/early_ir.rst` |
-| sign-off | SIGNOFF PASS at both levels, flat timing | partition route8r-eco-t2: SIGNOFF PASS (28 checks pass, among them slack, electrical, clocks, routing, lvs, drc, equiv, gatesim and ir); cluster top-route10-eco3: SIGNOFF PASS (29 checks pass, among them slack, electrical, clocks, routing, lvs, drc, equiv, gatesim, ir and levels); flat timing: pass in both modes at both corners (`make flat-timing`); port budgets: pass (`make port-budgets`, closest `scan_out[7]` of `u_part_ne` at +15.2 ps) | `runs/signoff.rst`, `runs/flat_timing.rst` |
+| sign-off | SIGNOFF PASS at both levels, flat timing | partition route8r-eco-t2: SIGNOFF PASS (28 checks pass, among them slack, electrical, clocks, routing, lvs, drc, equiv, gatesim and ir); cluster top-route10-eco3: SIGNOFF PASS (29 checks pass, among them slack, electrical, clocks, routing, lvs, drc, equiv, gatesim, ir and levels); flat timing: pass in both modes at both corners (`make flat-timing`); port budgets: pass (`make port-budgets`, closest `scan_out[7]` of `u_part_ne` at +15.2 ps); release bars: SIGNOFF PASS at both levels (`signoff run --release`, commit dad6739) | `runs/signoff.rst`, `runs/flat_timing.rst` |
 
 ## Status
 
