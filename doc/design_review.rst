@@ -855,9 +855,12 @@ Findings of the closure pass
        accumulator banks where the overflow lies.
      - serious
      - Open. The change's step now reads the constraints over the routed
-       tree and repairs the new cones' timing (+20.0/+6.8 ps before
-       route). The fix to try forwards from a copy of the write-back word
-       that is loaded from the same sum and placed by the adder, judged at
-       global route. It changes the patch, so its review cases and bench
-       runs are made again.
-     - ``runs/eco.rst`` (Forwarding change on the signed-off partition).
+       tree and repairs the new cones' timing. The patch forwards from
+       ``write_word``, a copy of the write word loaded from the same sum,
+       and keeps the read word as a net of its own so that the frozen read
+       mux stays (change-t4): the ``bank_wdata`` nets keep their frozen
+       length, 2,607 nets change, and the incremental global route's
+       overflow falls from 10,984 to 2,065. The bench passes on it at both
+       levels. The overflow must reach zero before the detailed route.
+     - ``runs/eco.rst`` (Forwarding change on the signed-off partition;
+       Forwarding from a copy of the write-back word).

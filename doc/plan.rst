@@ -582,8 +582,9 @@ distance         source of the old word          how
 ===============  ==============================  ===================================================
 2 cycles         H, the adder's own output       the A1 operand of each adder is the sum word,
                                                  selected by a register per adder (``hold_select``)
-4 cycles         W, the bank's write register    the D register ``old_word`` loads the write-data
-                                                 register of the bank instead of the macro output
+4 cycles         W, a copy of the write word     the D register ``old_word`` loads ``write_word``,
+                                                 which holds the sum that W writes, instead of the
+                                                 macro output
 any other        the bank                        the macro read, as in the frozen design
 ===============  ==============================  ===================================================
 
@@ -614,11 +615,20 @@ it in the forwarding design.
 register                  function
 ========================  =====================================================================
 ``r_forward_write``       the update at R takes its old word from W
-``d_forward_write``       the same at D, selecting the bank's write-data register for ``old_word``
+``d_forward_write``       the same at D, selecting ``write_word`` for ``old_word``
+``write_word[127:0]``     the sum at H, loaded with the banks' write-data registers, for the W path
 ``r_forward_hold``        the update at R takes its old word from H (LANES = 16 only)
 ``d_forward_hold``        the same at D (LANES = 16 only)
 ``hold_select[3:0]``      one copy per adder of the H select at A1 (LANES = 16 only)
 ========================  =====================================================================
+
+``write_word`` is loaded from the same sum in the same cycle as the write-data
+register of the bank that H writes, so it holds the word that a W forward
+needs. It is a copy of its own because the write-data registers sit at their
+SRAMs' pins and reading them at D stretched their 512 nets across the banks
+(the layout ECO, run change-t2). The read word ``read_word`` is kept as a net
+of its own, so that synthesis leaves the frozen read mux in place and the
+layout ECO adds only the forwarding mux after it.
 
 The other registers of ``atb_acc_rmw`` keep their names. In ``atb_part_seq``
 the registers ``history_valid``, ``history_word``, ``history_bank``,
@@ -741,6 +751,12 @@ frozen RTL on the ``forwarding`` cases  the ``revisit`` run passes, with 32, 64 
                                         pass with no stall and no assertion (outside sign-off)
 writes two cycles late (patched copy)   the write-bound assertion fails in the ``forwarding`` run
 ======================================  ===========================================================
+
+The patch took ``write_word`` and ``read_word`` after these runs. ``make
+change-check-bench`` passed on it (cluster: 16 of 16 bench items; partition:
+15 of 15), while the mutants, coverage, the frozen RTL's run on the
+``forwarding`` cases, the 16-lane build and the late-write check were not run
+again.
 
 The mutants are drawn only from ``atb_acc_rmw``, ``atb_part_seq`` and the
 partition's top module, because the configuration keeps the unchanged

@@ -60,12 +60,25 @@ diff -ruN a/rtl/part/atb_acc_rmw.v b/rtl/part/atb_acc_rmw.v
    reg [127:0] old_word;
  
    wire old_clk;
-@@ -230,7 +243,40 @@
+@@ -229,8 +242,53 @@
+     .gclk    (old_clk)
    );
  
++  // The sum forwarded from W comes from a copy beside the adders. The write registers sit at
++  // their banks' pins, and reading them at D stretched their nets across the banks.
++  reg [127:0] write_word;
++
++  always @(posedge clk)
++    if (h_valid)
++      write_word <= sum_word;
++
++  // The read word keeps a net of its own, so that the ECO finds the frozen read mux and adds the
++  // forwarding mux after it instead of a new copy.
++  (* keep *) wire [127:0] read_word = bank_rdata[128*d_bank +: 128];
++
    always @(posedge old_clk)
 -    old_word <= bank_rdata[128*d_bank +: 128];
-+    old_word <= d_forward_write ? bank_wdata[128*d_bank +: 128] : bank_rdata[128*d_bank +: 128];
++    old_word <= d_forward_write ? write_word : read_word;
 +
 +  // forwarding from H, one select per adder as for the group select
 +  wire [3:0] hold_go;
@@ -102,7 +115,7 @@ diff -ruN a/rtl/part/atb_acc_rmw.v b/rtl/part/atb_acc_rmw.v
  
    // group update vector; at eight lanes it arrives in two halves
    wire         group_in = mid_valid && mid_tag[1:0] == MODE_GROUP;
-@@ -413,7 +459,7 @@
+@@ -413,7 +471,7 @@
      add_go = key_in ? ((LANES == 8) ? 4'b0011 : 4'b1111) : 4'b0000;
      for (lane = 0; lane < 4; lane = lane + 1)
        if (group_go[lane]) begin
@@ -111,7 +124,7 @@ diff -ruN a/rtl/part/atb_acc_rmw.v b/rtl/part/atb_acc_rmw.v
          add_b[32*lane +: 32] = update[32*lane +: 32];
          add_go[lane] = 1'b1;
        end
-@@ -498,7 +544,31 @@
+@@ -498,7 +556,31 @@
        assert (key_a_go[0] == (key_in && !key_first) && key_b_go[0] == (key_in && !key_empty) &&
                chunk_go[0] == level1_go && pair_go[0] == level2_go && quad_go[0] == level3_go)
          else $error("atb_acc_rmw: operand select decoded ahead does not match the array tag");

@@ -387,9 +387,48 @@ The 256 new loads are the forwarding muxes that take the write-back word into th
 20 um square above. The write-data registers sit beside their SRAMs' pins, those of banks 1 and 3 at y = 40 to
 80 um and those of banks 0 and 2 at y = 140 to 170 um, so the words of banks 1 and 3 run 40 to 80 um north
 through the band to reach the muxes. The cones cannot be placed so that this goes away, since
-every forwarding mux needs both the write-data register and the D register. The next try forwards from a copy
-of the write-back word that is loaded with ``bank_wdata`` from the same sum and placed by the adder, which
-changes the patch, its review and its bench runs, and is judged at global route before any detailed route.
+every forwarding mux needs both the write-data register and the D register.
+
+Forwarding from a copy of the write-back word (runs change-t3 and change-t4)
+----------------------------------------------------------------------------
+
+The patch now forwards from ``write_word``, a 128-bit register loaded from ``sum_word`` whenever H holds a valid
+update, in place of ``bank_wdata`` of the D stage's bank. At the cycle of the forward the write register of that
+bank was loaded from the same sum in the same cycle, so the D register takes the same word; the bench's
+assertions hold it (``atb_acc_rmw: sum forwarded from W for another word``). ``make change-check-bench`` passed
+on it (cluster: design 14 of 14, bench 16 of 16 items; partition: 14 of 14, 15 of 15).
+
+Change-t3, the copy alone: the ``bank_wdata`` nets kept their 1,024 pins and 1,902 um, but the cones step found
+a mux before the old next state at only 6 of 73 endpoints (134 of 199 before), since synthesis folded the
+forwarding select into the bank read mux, and copied that mux as well: 1,795 cells added and 1,132 removed,
+2,301 new cells after repair (6.2% with the 666 that the repair changed, over the 4%), 4,827 nets with changed
+pins, and an incremental global route of 400,542 um with an overflow of 37,208. Stopped before detailed route.
+
+Change-t4 keeps the read word as a net of its own (``(* keep *) wire read_word``), so that synthesis leaves the
+frozen read mux in place: 983 cells added and 250 removed, 136 registers added (the copy and the 8 of before).
+The bench passed on it again (the same items as above), and the check of the edited database against the new
+netlist passed (3,059 endpoints proved equal). The placement step::
+
+  change: before, on the frozen parasitics                  setup +6.45 ps    hold +6.79 ps
+  change: after the new cells' placement and repair_design   -129.87          -83.23
+  change: after setup repair                                   +22.76          -70.14
+  change: after hold repair                                     +4.47           +6.79
+  change: 585 cells added or resized by repair_design and repair_timing
+  change: 2607 nets with changed pins, wires of 1210 destroyed
+
+==================  ==========  ==========  ===========
+run                 nets        wire        overflow
+==================  ==========  ==========  ===========
+change-t2           3,206       221,824 um  10,984
+change-t3           4,827       400,542 um  37,208
+change-t4           2,607       175,909 um  2,065
+==================  ==========  ==========  ===========
+
+The ``bank_wdata`` nets keep their frozen pins and length, and the overflow falls to a fifth, with 765 of it on
+M5 and 634 on M3. The changed cells come to about 1,818 of 58,284 (3.1%) before route, counted from the step's
+lines and not yet by ``scripts/changed_cells``, which needs the routed result. Setup after the hold repair
+(+4.47 ps) is below the step's 30 ps margin. The detailed route was not started: the overflow is not yet zero,
+and the session had no time left for a route of about two hours.
 
 
 Route8r: the measured round (run route8r-eco-m, stopped by its check)

@@ -69,10 +69,12 @@ Known gaps:
   step reads +6.45/+6.79 ps before the edits and +20.0/+6.8 ps after placing and repairing the new cones (1,514
   cells), but the route does not converge: the incremental route of the 3,206 touched nets stood at 22,701
   markers in its fourth iteration (run change-t2), and a global route of every net on the changed placement kept
-  its overflow (change-t2-all). The 256 forwarding muxes that read `u_acc_rmw.bank_wdata` stretch those nets
-  from 1,902 to 14,424 um through the band between the accumulator banks (`runs/eco.rst`, design review closure
-  row 21). `signoff/atb_part_eco.toml` and `signoff/vortex_atb_eco.toml` are complete but have no layout to
-  judge, and `make signoff`, `make release` and `make handoff` stop at the change.
+  its overflow (change-t2-all). The 256 forwarding muxes that read `u_acc_rmw.bank_wdata` stretched those nets
+  from 1,902 to 14,424 um through the band between the accumulator banks. The patch now forwards from a copy of
+  the write word and keeps the frozen read mux (change-t4): the bench passes on it, and the incremental global
+  route's overflow falls to 2,065, not yet zero, so its detailed route has not been run (`runs/eco.rst`, design
+  review closure row 21). `signoff/atb_part_eco.toml` and `signoff/vortex_atb_eco.toml` are complete but have no
+  layout to judge, and `make signoff`, `make release` and `make handoff` stop at the change.
 - The port registers' skew and the gated leaf's clock slew pass by two steps of the ECO stage (a late port
   register moves to a nearer leaf; a leaf buffer far from its registers moves to them). The tree step itself
   still builds no branch of their own for the port registers and does not move such a buffer.
