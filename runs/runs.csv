@@ -48,4 +48,4 @@ vortex_atb top-route9 round in shift with the slow corner alone (stopped in its 
 "forwarding change on route8r-eco-t2, incremental route of the touched nets (stopped in detailed route iteration 3)",change-t2,dad6739,change ECO,20.0,0.0,6.8,10984,22701 at 90% of iteration 3 (stopped),,
 "forwarding change on route8r-eco-t2, every signal net routed again (stopped in global route)",change-t2-all,3409416,change ECO,20.0,0.0,6.8,overflow left after 30 extra iterations,not routed,,
 "forwarding change from a copy of the write word, read mux folded by synthesis (stopped before detailed route)",change-t3,working tree,change ECO,4.5,0.0,6.8,37208,not routed,,
-"forwarding change from a copy of the write word, read word kept (stopped before detailed route)",change-t4,working tree,change ECO,4.5,0.0,6.8,2065,not routed,,
+"forwarding change from a copy of the write word, read word kept (stopped before detailed route)",change-t4,097f6e3,change ECO,4.5,0.0,6.8,2065,not routed,,
