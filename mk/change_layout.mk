@@ -64,8 +64,9 @@ part-change-place: part-change-cones
 	  CHANGE_REPORT=$(CHANGE_PART)/change_check.json $(CHANGE_CONES) 2>&1 | tee $(CHANGE_PART)/logs/change_check.log
 	grep -q '^change_cones: check passed' $(CHANGE_PART)/logs/change_check.log
 
-# detailed route, fill, and the flow's final report and GDS
-part-change-route-run: part-change-place
+# detailed route, fill, and the flow's final report and GDS; CHANGE_REUSE_PLACE=1 routes the placement
+# that the folder holds, without placing again (the stage's hash does not read the variable)
+part-change-route-run: $(if $(filter 1,$(CHANGE_REUSE_PLACE)),,part-change-place)
 	$(ORFS_CHANGE) RUN_SCRIPT=$(CURDIR)/flow/lib/change_route.tcl RUN_LOG_NAME_STEM=change_route run
 	grep -q '^change: done' $(CHANGE_PART)/logs/change_route.log
 	$(ORFS_CHANGE) do-6_final.sdc do-6_report do-gds

@@ -430,6 +430,50 @@ lines and not yet by ``scripts/changed_cells``, which needs the routed result. S
 (+4.47 ps) is below the step's 30 ps margin. The detailed route was not started: the overflow is not yet zero,
 and the session had no time left for a route of about two hours.
 
+Forwarding change: new cells placed by their own nets (run change-t5)
+---------------------------------------------------------------------
+
+The global router writes its congestion into the database as markers; read from change-t4's
+``change_grt.odb``, 1,168 of them (836 vertical, 332 horizontal) lie in two spots, x 20 to 50 um by y 90 to 110
+um and x 20 to 40 um by y 150 to 170 um. The new cells there::
+
+  bin (um)    new cells   of them                                   cell area in the bin
+  30, 90      166         105 AO21x1, 48 NOR2x1, buffers            43%
+  30, 160     147         97 OA21x2, 36 NAND2x1, buffers            57%
+  20, 160      72         48 NAND2x1, 19 OA21x2                     64%
+
+These are the forwarding muxes of the D register, one for each bit, whose loads (``old_word``) lie from y 36 to
+122 um and whose ``write_word`` registers lie at x 70 to 90 um. The cones step put each new cell at the mean of
+the cells on its nets, and a new net's cells count there as they are placed: the forwarding selects, with 20 to
+128 muxes on each, pulled every mux to the selects' common mean in the step's three passes, so that the
+placement was dense in cells but not in area, and their nets crossed the routed wires there. A net with more
+than eight cells (``CHANGE_PLACE_FANOUT`` in ``flow/lib/change_cones.py``) now gives no position, unless a cell
+has no other net; each mux then sits between its own read bit, its ``old_word`` register and its ``write_word``
+bit. The incremental route also writes its congestion report (``reports/change_congestion.rpt``), which a route
+without overflow leaves out.
+
+Change-t5, the same patch and synthesis as change-t4 (commit 097f6e3): the cones step gave the same 983 cells
+added and 250 removed, 136 registers added, and the check of the edited database passed (3,059 endpoints proved
+equal). The placement step::
+
+  change: before, on the frozen parasitics                  setup +6.45 ps    hold +6.79 ps
+  change: after the new cells' placement and repair_design    -37.32           -92.32
+  change: after setup repair                                   +30.01           -70.49
+  change: after hold repair                                     +6.36           +6.79
+  change: 600 cells added or resized by repair_design and repair_timing
+  change: 2703 nets with changed pins, wires of 1213 destroyed
+
+==================  ==========  ==========  ===========
+run                 nets        wire        overflow
+==================  ==========  ==========  ===========
+change-t4           2,607       175,909 um  2,065
+change-t5           2,703       80,225 um   0
+==================  ==========  ==========  ===========
+
+Setup before repair is 92 ps better than change-t4's. The step's last reading (setup +12.65 ps, hold -89.95 ps)
+takes the frozen extraction for nets whose pins changed, which the reader reports as not connected
+(STA-1651), so it is not a figure of the layout; the routed result's is.
+
 
 Route8r: the measured round (run route8r-eco-m, stopped by its check)
 ---------------------------------------------------------------------

@@ -16,6 +16,8 @@ SYMMETRIC = re.compile(r"^(N?AND|N?OR|XN?OR|MAJI?)\d*$")
 # and-or cells: a term's pins swap, and so do terms of one size
 TERMS = re.compile(r"^(AOI?|OAI?)\d+$")
 SCAN_PINS = {"CLK", "SE", "SI"}
+# nets with more cells than this give a new cell no position (see "location" below)
+CHANGE_PLACE_FANOUT = 8
 
 
 def function_of(master):
@@ -750,12 +752,28 @@ def main():
     for (inst_name, pin), old_net, net in rewires:
         if inst_name:
             anchors[net].append((frozen.insts[inst_name]["x"], frozen.insts[inst_name]["y"]))
+    # a net with many cells on it (a forwarding select, an enable) gives no position: averaged in with
+    # the positions of its other new cells, it drew 154 of run change-t4's new cells into one 10 um bin,
+    # whose nets then overflowed the incremental global route there; such nets count only for a cell
+    # that has no other
+    cells_on_net = collections.Counter()
+    for cell, master, connections, _ in created_cells:
+        for net in set(connections.values()):
+            cells_on_net[net] += 1
+    def wide(net):
+        frozen_cells = len(frozen.loads.get(net, [])) + (1 if frozen.drivers.get(net) else 0)
+        return cells_on_net[net] + frozen_cells > CHANGE_PLACE_FANOUT
+
     places = {}
     for _ in range(3):
         for cell, master, connections, _ in reversed(created_cells):
             points = []
             for net in connections.values():
-                points += located(net) + anchors.get(net, [])
+                if not wide(net):
+                    points += located(net) + anchors.get(net, [])
+            if not points:
+                for net in connections.values():
+                    points += located(net) + anchors.get(net, [])
             if points:
                 places[cell] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
                 for net in connections.values():

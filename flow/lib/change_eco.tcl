@@ -141,7 +141,8 @@ close $handle
 # with the level's own arguments, which allow the overflow that the main route left: without them
 # the incremental route of run route6's change was still ripping up, and taking the clock trunks'
 # rules off, after 35 minutes
-global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS) \
+  -congestion_report_file $::env(REPORTS_DIR)/change_congestion.rpt
 global_connect
 
 # nets that the removed cells leave empty go only now: destroyed while the global router tracks
