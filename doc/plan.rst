@@ -754,9 +754,29 @@ writes two cycles late (patched copy)   the write-bound assertion fails in the `
 
 The patch took ``write_word`` and ``read_word`` after these runs. ``make
 change-check-bench`` passed on it (cluster: 16 of 16 bench items; partition:
-15 of 15), while the mutants, coverage, the frozen RTL's run on the
-``forwarding`` cases, the 16-lane build and the late-write check were not run
-again.
+15 of 15). On the same patch (commit 097f6e3, run from commit ad0672d),
+``make change-check-mutants CHANGE_JOBS=4`` and ``make change-check-coverage
+CHANGE_JOBS=4`` gave:
+
+======================================  ===========================================================
+run                                     result
+======================================  ===========================================================
+cluster mutants                         pass, 2 of 2 items (1,236 s)
+partition mutants, both benches         pass, 26 of 30 caught over all drawn mutants (86.7%) and
+                                        18 of 20 in control logic (90%); 25 of 30 (83.3%) by the
+                                        cluster bench alone, which binds at a release (730 s)
+cluster coverage                        pass, lines 99.5% (1,573 of 1,581), branches 98.7% (815 of
+                                        826)
+partition coverage                      pass, lines 99.7% (1,167 of 1,171), branches 99.0% (590 of
+                                        596); 99.7% and 99.0% by the cluster bench alone
+======================================  ===========================================================
+
+The survivors are those of before the patch changed (below): four of the
+overall draw and two of the control draw with both benches, and the tile-last
+flag of the dQ words, which only the partition bench catches (mutant 22,
+``test=tiles,part=1,seed=2,ready=100``), as a fifth by the cluster bench
+alone. The frozen RTL's run on the ``forwarding`` cases, the 16-lane build
+and the late-write check were not run again on this patch.
 
 The mutants are drawn only from ``atb_acc_rmw``, ``atb_part_seq`` and the
 partition's top module, because the configuration keeps the unchanged
