@@ -13,6 +13,8 @@ CHANGE_LIMIT_PCT ?= 4
 # keeps (its adders repaired to 20 ps read -7.1 ps once routed), hold to 15 ps at the fast corner
 CHANGE_SETUP_MARGIN_PS ?= 30
 CHANGE_HOLD_MARGIN_PS ?= 15
+# free sites on each side of every cell that the change places (flow/lib/change_eco.tcl)
+CHANGE_PAD_SITES ?= 2
 CHANGE_VERILOG = $(patsubst rtl/%,$(CURDIR)/$(CHANGE)/rtl/%,$(PART_VERILOG))
 
 .PHONY: part-change-synth part-change-cones part-change-place part-change-route part-change-route-run
@@ -42,7 +44,8 @@ ORFS_CHANGE = $(ORFS_PART_CORNERS) NUM_CORES=$(CHANGE_CORES) WORK_HOME=$(CURDIR)
   REPORTS_DIR=$(CURDIR)/$(CHANGE_PART)/reports OBJECTS_DIR=$(CURDIR)/$(CHANGE_PART)/objects \
   CHANGE_EDITS=$(CURDIR)/$(CHANGE_PART)/change_edits.tcl CHANGE_ROUTE_END_ITERATION=$(CHANGE_ROUTE_END_ITERATION) \
   CHANGE_CONSTRAINTS="$(CURDIR)/$(PART_SDC) $(CURDIR)/$(FLOW_LIMITS)" \
-  CHANGE_SETUP_MARGIN_PS=$(CHANGE_SETUP_MARGIN_PS) CHANGE_HOLD_MARGIN_PS=$(CHANGE_HOLD_MARGIN_PS)
+  CHANGE_SETUP_MARGIN_PS=$(CHANGE_SETUP_MARGIN_PS) CHANGE_HOLD_MARGIN_PS=$(CHANGE_HOLD_MARGIN_PS) \
+  CHANGE_PAD_SITES=$(CHANGE_PAD_SITES)
 
 part-change-cones: part-change-synth
 	rm -rf $(CHANGE_PART)

@@ -474,6 +474,82 @@ Setup before repair is 92 ps better than change-t4's. The step's last reading (s
 takes the frozen extraction for nets whose pins changed, which the reader reports as not connected
 (STA-1651), so it is not a figure of the layout; the routed result's is.
 
+Its detailed route (``make part-change-route CHANGE_REUSE_PLACE=1``, eight threads) read 18,160 and 3,393
+markers after iterations 0 and 1, and stopped in iteration 2 with::
+
+  [ERROR DRT-1231] Pin u_operand.y_word\[29\]$_DFF_P_/SE does not have access point
+  change: DRT-1231 at 1 pins, wires of 5 nets destroyed
+
+The route step's second try began with the first one's 2,927 markers and read 21,114, 6,320, 5,538, 3,755,
+3,468, 3,353, 3,144, 3,124, 3,116 and 3,037 after iterations 0 to 9, with three to four minutes of each
+iteration at two to three threads' load (few worker regions left), mostly on M2 and M3::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+  CutSpcTbl            0      0      0      0     79      0     38      0     59      0
+  EOL                  0     65      0     89      0     25      0     13      0      1
+  Metal Spacing       35    112      0    385      0     40      0     16      0      1
+  Short                0    575     20    567      5     65      2     94      0      3
+  eolKeepOut           0    366      0    294      0    120      0     69      0      3
+
+It was stopped there, with no marker report (the router writes it at its end), so the markers' places were not
+read. The new cells' placement, read in 5 um bins from ``change_grt.odb``: the fullest bin, x 30 to 35 um and y 140 to 145 um, holds 54 new cells
+(40 NAND2, 33 OA21, 28 NOR2, 34 HB4 of the hold repair over the 8 by 14 um around it) at 99% of its area, and
+the bins beside it in x 30 to 35 um, y 125 to 165 um, stand at 76 to 83%. That is the channel between
+accumulator banks 0 and 2 (x 17.3 to 37.8 um), beside bank 2's pin edge, and the likeliest place of the
+markers. The detailed placer puts each new
+cell in the nearest free sites, so a bin that was nearly full before is filled to the last site. The step now
+pads every cell that it places by two sites on each side (``CHANGE_PAD_SITES``), so that the new cells leave
+room between them, and the route writes its markers after every iteration (``-drc_report_iter_step 1``).
+
+Forwarding change: padding, and the registers' place (runs change-t6, change-t7 and change-t8)
+----------------------------------------------------------------------------------------------
+
+Change-t6 (two sites of padding) and change-t7 (four, in a folder of its own, ``CHANGE_PART=build/t7/atb_part``)
+placed the same cells with no overflow (81,472 and 83,875 um of wire). The fullest 5 um bin of the channel fell
+from 99% to 92% and 87%, and the other bins there stayed at 76 to 87%. Both were routed side by side (eight
+and six threads); after iteration 0 they read 18,422 and 18,331 markers, and change-t6 read 3,227 after
+iteration 1, against change-t5's 3,393. Its marker report of that iteration, in 10 um bins::
+
+  bin (um)   markers        bin (um)   markers
+  20, 90     278            80, 100    129
+  20, 80     250            80, 80     126
+  30, 90     177            30, 80      99
+  30, 120    167            90, 90      97
+  20, 100    165            30, 100     91
+  20, 120    146            30, 110     88
+
+  Short M3 613, Short M2 579, EolKeepOut M2 432, Metal Spacing M3 408, EolKeepOut M3 222
+
+Most lie in the channel west of accumulator banks 2 and 3 (x 17.3 to 37.8 um, y 60 to 140 um), and the second
+group at x 80 to 100 um, y 80 to 100 um, where the sources name the new ``write_word`` registers. Those 128
+registers stood at x 74 to 96 um, 55 um east of the muxes that they load and of the cells that drive them:
+the cones step placed a new register by the database's cells on its input nets, and the nets of
+``write_word`` hold only new cells, so each went to the middle of the die (inside the K/V banks) and the
+detailed placer moved it east of them, onto the clock leaf nearest there. Each then had a D net and a QN
+net across accumulator bank 2, 256 nets that came down into the channel. Padding did not change that, and
+both routes were stopped in iteration 2.
+
+A register is now placed among the cells on all of its nets, new ones included, leaving out nets with more
+than eight cells, and takes the clock leaf nearest to that place. Change-t8 put the ``write_word`` registers
+at x 10 to 72 um, most in the channel at y 110 to 150 um. Its placement step::
+
+  change: after the new cells' placement and repair_design   setup -70.34   hold -77.91
+  change: after setup repair                                   +30.09        -36.97
+  change: after hold repair                                     +6.63         +6.79
+  change: 478 cells added or resized by repair_design and repair_timing
+  change: 2677 nets with changed pins, wires of 1260 destroyed
+
+==================  ==========  ==========  ===========  =======================
+run                 nets        wire        overflow     repair cells
+==================  ==========  ==========  ===========  =======================
+change-t5           2,703       80,225 um   0            600
+change-t6           2,706       81,472 um   0            605
+change-t7           2,696       83,875 um   0            597
+change-t8           2,677       54,445 um   0            478
+==================  ==========  ==========  ===========  =======================
+
+The channel is fuller with the registers in it (five of its 5 um bins at 87 to 95%).
+
 
 Route8r: the measured round (run route8r-eco-m, stopped by its check)
 ---------------------------------------------------------------------

@@ -49,4 +49,7 @@ vortex_atb top-route9 round in shift with the slow corner alone (stopped in its 
 "forwarding change on route8r-eco-t2, every signal net routed again (stopped in global route)",change-t2-all,3409416,change ECO,20.0,0.0,6.8,overflow left after 30 extra iterations,not routed,,
 "forwarding change from a copy of the write word, read mux folded by synthesis (stopped before detailed route)",change-t3,working tree,change ECO,4.5,0.0,6.8,37208,not routed,,
 "forwarding change from a copy of the write word, read word kept (stopped before detailed route)",change-t4,097f6e3,change ECO,4.5,0.0,6.8,2065,not routed,,
-"forwarding change, new cells placed by their own nets (detailed route running)",change-t5,working tree,change ECO,6.4,0.0,6.8,0,not routed,,
+"forwarding change, new cells placed by their own nets (detailed route stopped at iteration 11)",change-t5,ad0672d,change ECO,6.4,0.0,6.8,0,3037,,
+"forwarding change, new cells padded by two sites (stopped in detailed route iteration 2)",change-t6,ad0672d,change ECO,6.6,0.0,6.8,0,3227,,
+"forwarding change, new cells padded by four sites (stopped in detailed route iteration 1)",change-t7,ad0672d,change ECO,6.7,0.0,6.8,0,18331,,
+"forwarding change, registers placed by their own nets (detailed route running)",change-t8,working tree,change ECO,6.6,0.0,6.8,0,not routed,,

@@ -822,7 +822,15 @@ def main():
     for name in added_registers:
         inst = new.insts[name]
         master = scan_twin(inst["master"], frozen.db)
-        d_points = [p for n in register_inputs[name].values() for p in located(n)]
+        outputs = [p for p, (d, n) in inst["pins"].items() if d == "OUTPUT" and n in new_register_nets]
+        # a register sits among the cells on its own nets, new cells included, and takes the clock leaf
+        # nearest to them: placed by the database's cells alone, run change-t6's 128 write_word registers,
+        # whose nets hold only new cells, went to the middle of the die and were legalized at x 74 to 96 um,
+        # 55 um from the muxes that they load, and the detailed route's markers gathered on both ends
+        nets = list(register_inputs[name].values()) + [new_register_nets[inst["pins"][p][1]] for p in outputs]
+        d_points = [p for n in nets if not wide(n) for p in located(n) + anchors.get(n, [])]
+        if not d_points:
+            d_points = [p for n in nets for p in located(n) + anchors.get(n, [])]
         x = sum(p[0] for p in d_points) // len(d_points) if d_points else frozen.block.getBBox().xMax() // 2
         y = sum(p[1] for p in d_points) // len(d_points) if d_points else frozen.block.getBBox().yMax() // 2
         root = clock_root(new, inst["pins"]["CLK"][1])
@@ -836,7 +844,6 @@ def main():
         lines.append("[$inst findITerm CLK] connect [$block findNet %s]" % tcl(nearest_pins["CLK"][1]))
         for pin, net in sorted(register_inputs[name].items()):
             lines.append("[$inst findITerm %s] connect [$block findNet %s]" % (tcl(pin), tcl(net)))
-        outputs = [p for p, (d, n) in inst["pins"].items() if d == "OUTPUT" and n in new_register_nets]
         for pin in outputs:
             lines.append("[$inst findITerm %s] connect [$block findNet %s]" % (tcl(pin), tcl(new_register_nets[inst["pins"][pin][1]])))
         if master.startswith("SDFH"):

@@ -71,6 +71,27 @@ if {[info exists ::env(PIN_BLOCK_TCL)] && $::env(PIN_BLOCK_TCL) ne ""} {
   source $::env(PIN_BLOCK_TCL)
   pad_pin_block
 }
+# the cells that may move keep CHANGE_PAD_SITES free sites on each side: unpadded, run change-t5 filled
+# the channel between accumulator banks 0 and 2 to 99% of its area in a 5 um bin (54 new cells, 34 of the
+# hold repair's HB4 beside them), and its detailed route stood at about 3,100 markers, M2 and M3 shorts
+# and spacing, from its fourth iteration to its eleventh
+proc pad_movable {} {
+  if {![info exists ::env(CHANGE_PAD_SITES)] || $::env(CHANGE_PAD_SITES) <= 0} {
+    return
+  }
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names] > 0} {
+    set_placement_padding -instances [get_cells $names] \
+      -left $::env(CHANGE_PAD_SITES) -right $::env(CHANGE_PAD_SITES)
+  }
+  puts "change: [llength $names] movable cells padded by $::env(CHANGE_PAD_SITES) sites on each side"
+}
+pad_movable
 detailed_placement
 
 # the copied cones load the registers that they read without the buffers that synthesis and the
@@ -107,6 +128,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "change: $repaired cells added or resized by repair_design and repair_timing"
+pad_movable
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -9,6 +9,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # then stops with DRT-1231 and names the pin, whose cell's nets lose their wires for a second try
 proc change_route {} {
   return [catch {detailed_route -output_drc $::env(REPORTS_DIR)/change_route_drc.rpt \
+                   -drc_report_iter_step 1 \
                    -droute_end_iter $::env(CHANGE_ROUTE_END_ITERATION) -verbose 1} message]
 }
 if {[change_route]} {
