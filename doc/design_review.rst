@@ -861,6 +861,15 @@ Findings of the closure pass
        mux stays (change-t4): the ``bank_wdata`` nets keep their frozen
        length, 2,607 nets change, and the incremental global route's
        overflow falls from 10,984 to 2,065. The bench passes on it at both
-       levels. The overflow must reach zero before the detailed route.
+       levels. The cones step then placed each new cell and register among
+       the cells on its own nets, leaving out nets with more than eight
+       cells (the selects had drawn 154 muxes into one bin, and the
+       ``write_word`` registers had gone 55 um east of their loads): the
+       global route has no overflow, and change-t8 routed to 0 markers
+       with 2.93% of the cells changed. Its setup reads -61.4 ps with the
+       flow's extraction, so a timing round and the sign-off runs of both
+       changed levels remain.
      - ``runs/eco.rst`` (Forwarding change on the signed-off partition;
-       Forwarding from a copy of the write-back word).
+       Forwarding from a copy of the write-back word; Forwarding change:
+       new cells placed by their own nets; Forwarding change: padding,
+       and the registers' place).

@@ -333,7 +333,7 @@ The cell counts exceed the plan's estimates. Synthesis of the complete partition
 plan's 27,000, and unit synthesis of the top's own logic 29,400 against 17,000 (specification, Levels and
 instances). The outline is sized from the partition's synthesis, not from the plan's estimate.
 
-Until the forwarding change is in the layout, a ragged workload stalls the lanes, 96 cycles in the testbench's
+Until the forwarding change is signed off, a ragged workload stalls the lanes, 96 cycles in the testbench's
 ``ragged`` run of the frozen design.
 
 Status
@@ -342,5 +342,6 @@ Status
 Both levels are signed off on their final databases: the partition of route8r after its two ECO rounds
 (route8r-eco-t2) and the cluster of top-route10 after its three (top-route10-eco3). Their views are written by
 ``make part-views-write`` and ``make top-views-write``, and ``make handoff-frozen`` collects them. The forwarding
-change is not in the layout (README, Known gaps), so the views after the change do not exist and ``make handoff``
-fails on them.
+change is routed (run change-t8) but not signed off, and its setup reads -61.4 ps before a timing round (README,
+Known gaps), so the views after the change are not hand-off views yet, and ``make handoff`` has not been run on
+them.

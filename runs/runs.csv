@@ -52,4 +52,4 @@ vortex_atb top-route9 round in shift with the slow corner alone (stopped in its 
 "forwarding change, new cells placed by their own nets (detailed route stopped at iteration 11)",change-t5,ad0672d,change ECO,6.4,0.0,6.8,0,3037,,
 "forwarding change, new cells padded by two sites (stopped in detailed route iteration 2)",change-t6,ad0672d,change ECO,6.6,0.0,6.8,0,3227,,
 "forwarding change, new cells padded by four sites (stopped in detailed route iteration 1)",change-t7,ad0672d,change ECO,6.7,0.0,6.8,0,18331,,
-"forwarding change, registers placed by their own nets (detailed route running)",change-t8,working tree,change ECO,6.6,0.0,6.8,0,not routed,,
+"forwarding change, registers placed by their own nets, routed (own reading, flow extraction)",change-t8,85e46ce,change ECO,-61.4,-1.363,7.3,0,0,,

@@ -13,14 +13,14 @@ streams 16-row query tiles past it. The specification is `doc/plan.rst`, the por
 
 ## Targets and measured results
 
-Both levels are signed off (partition route8r-eco-t2, cluster top-route10-eco3), by runs on their final databases, and both pass the command's release bars (`signoff run --release`); the forwarding change (ECO) is not in the layout, so release 1.0 is not declared. Every figure names the run that made it; the flow runs are listed in
+Both levels are signed off (partition route8r-eco-t2, cluster top-route10-eco3), by runs on their final databases, and both pass the command's release bars (`signoff run --release`); the forwarding change (ECO) is routed (change-t8) but reads -61.4 ps of setup with the flow's extraction and is not signed off, so release 1.0 is not declared. Every figure names the run that made it; the flow runs are listed in
 `runs/runs.csv` and described in `runs/`. The RTL is frozen at commit 32070b3 (`runs/rtl_freeze.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clk_core | 1.111 ns at SS with OCV | partition route8r after its two ECO rounds (route8r-eco-t2) at sign-off: setup +6.4 ps at SS (`u_dot_array.mid_sum[37]` into the accumulator adder `g_adder[1]`), hold +6.4 ps at FF (`u_operand.dot_tag[11]` to `scan_out[3]`), in func and shift; cluster top-route10 after its three ECO rounds in shift (top-route10-eco3) at sign-off: setup +18.8 ps at SS (`u_reduce.drain_part[0]` into a dQ FIFO clock gate's enable), hold +2.6 ps at FF (`u_reduce.g_element[0].u_west.aligned_q[3]` into a dQ FIFO entry's SI), met in func and shift at every corner; flat timing on the final pair (route8r-eco-t2, top-route10-eco3): setup +6.4 ps (inside a copy) and hold +2.6 ps in both modes at both corners, every copy's clock pin inside the partition's window | `runs/signoff.rst`, `runs/vortex_atb_route.rst`, `runs/flat_timing.rst` |
 | throughput (LANES = 8) | at most 163,840 / 8 + 128 = 20,608 cycles a tile | 20,553 cycles (`FIGURE tile_cycles`) | bench run `workload`, RTL cab10f1 |
-| accumulator stalls on the ragged workload | 0 after the ECO | 96 cycles in the frozen design; 0 on the forwarding patch's RTL (`eco/forwarding.patch`), whose layout ECO has not routed (runs change-t2, change-t2-all) | bench run `ragged`, frozen RTL and `make change-check-bench` |
+| accumulator stalls on the ragged workload | 0 after the ECO | 96 cycles in the frozen design; 0 on the forwarding patch's RTL (`eco/forwarding.patch`), whose layout is routed (change-t8) but not yet signed off | bench run `ragged`, frozen RTL and `make change-check-bench` |
 | testbench | every run passes | 11 of 11 runs pass in Verilator | sign-off `bench`, in CI |
 | coverage | 90% of lines and branches | cluster 99.5% lines, 98.5% branches; partition 99.5%, 98.8% | sign-off `coverage`, RTL cab10f1, in CI |
 | mutants | 85% of 30, 70% of 20 in control | cluster 26 of 30, 18 of 20; partition 30 of 30, 19 of 20 | sign-off `mutants`, RTL cab10f1, in CI |
@@ -65,16 +65,18 @@ Known gaps:
   only through variables that the partition's rounds do not set, and the partition's stamp was written again from
   the edited files without running its rounds; the cluster's three rounds were also run one by one with the
   arguments that `make top-eco` gives them, and the cluster's stage has no stamp in this build.
-- The forwarding change is not in the layout, so release 1.0 is not declared. On the signed-off partition its
-  step reads +6.45/+6.79 ps before the edits and +20.0/+6.8 ps after placing and repairing the new cones (1,514
-  cells), but the route does not converge: the incremental route of the 3,206 touched nets stood at 22,701
-  markers in its fourth iteration (run change-t2), and a global route of every net on the changed placement kept
-  its overflow (change-t2-all). The 256 forwarding muxes that read `u_acc_rmw.bank_wdata` stretched those nets
-  from 1,902 to 14,424 um through the band between the accumulator banks. The patch now forwards from a copy of
-  the write word and keeps the frozen read mux (change-t4): the bench passes on it, and the incremental global
-  route's overflow falls to 2,065, not yet zero, so its detailed route has not been run (`runs/eco.rst`, design
-  review closure row 21). `signoff/atb_part_eco.toml` and `signoff/vortex_atb_eco.toml` are complete but have no
-  layout to judge, and `make signoff`, `make release` and `make handoff` stop at the change.
+- The forwarding change is routed but not signed off, so release 1.0 is not declared. The patch forwards from a
+  copy of the write word and keeps the frozen read mux (change-t4), and the cones step now places a new cell or
+  register among the cells on its own nets, leaving out nets with more than eight cells (the forwarding selects
+  had drawn 154 muxes into one 10 um bin, and the 128 `write_word` registers had gone 55 um east of their
+  muxes). On the signed-off partition, run change-t8 then routed to 0 markers in 12 iterations, with no
+  global-route overflow, and changes 2.93% of the placed cells (1,418 added, 250 removed, 39 resized; limit 4%,
+  `make part-change-count`). Its setup reads -61.4 ps at SS (hold +7.3 ps) in a session with the flow's
+  extraction, so it needs a timing round of the ECO stage, which was started and is not recorded; no sign-off run
+  of `atb_part_eco` or `vortex_atb_eco`, no flat timing of the changed pair and no `make handoff` after the change
+  have been made (`runs/eco.rst`, design review closure row 21). Earlier tries: change-t2 and change-t2-all
+  (forwarding from `bank_wdata`) did not route; change-t5 to change-t7 routed to about 3,100 markers and were
+  stopped.
 - The port registers' skew and the gated leaf's clock slew pass by two steps of the ECO stage (a late port
   register moves to a nearer leaf; a leaf buffer far from its registers moves to them). The tree step itself
   still builds no branch of their own for the port registers and does not move such a buffer.
