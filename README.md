@@ -72,7 +72,7 @@ Known gaps:
   muxes). On the signed-off partition, run change-t8 then routed to 0 markers in 12 iterations, with no
   global-route overflow, and changes 2.93% of the placed cells (1,418 added, 250 removed, 39 resized; limit 4%,
   `make part-change-count`). Its setup reads -61.4 ps at SS (hold +7.3 ps) in a session with the flow's
-  extraction, so it needs a timing round of the ECO stage, which was started and is not recorded; no sign-off run
+  extraction, at the accumulator's sum registers, which drive the added forwarding loads directly; a timing round of the ECO stage repaired it to +18.9/+7.2 ps on estimates, and its route has no recorded result yet; no sign-off run
   of `atb_part_eco` or `vortex_atb_eco`, no flat timing of the changed pair and no `make handoff` after the change
   have been made (`runs/eco.rst`, design review closure row 21). Earlier tries: change-t2 and change-t2-all
   (forwarding from `bank_wdata`) did not route; change-t5 to change-t7 routed to about 3,100 markers and were
