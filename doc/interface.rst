@@ -217,7 +217,8 @@ START). ``ahb_rdata`` is valid in the last cycle of an OKAY read. At other
 times its value is not specified, because its register takes no reset.
 
 An ERROR takes two cycles, the first with ``ahb_readyout`` low and the
-second with it high, with ``ahb_resp`` = 1 in both.
+second with it high, with ``ahb_resp`` = 1 in both. It follows one or more
+wait states with ``ahb_resp`` = 0.
 
 Return bus
 ==========
@@ -233,7 +234,9 @@ is lost, repeated or reordered at any time in functional mode. In
 Resets
 ======
 
-Both clocks must run while either reset is low.
+Both clocks must run while either reset is low. Either clock may stop while
+both resets are high. A pass or a transfer that needs it then waits until it
+runs again.
 
 =====================================  ====================================================
 reset                                  minimum time low
@@ -257,7 +260,11 @@ registers except SEQ_END     reset values                  unchanged            
 pass in progress             abandoned                     continues                     abandoned
 dK and dV                    cleared in 256 cycles after   unchanged                     cleared
                              the reset, ready = 0 until
-                             then
+                             then, and 1 from the 263rd
+                             ``clk_core`` edge after
+                             ``core_rst_n`` rises (the
+                             264th when the rise meets a
+                             clock edge)
 ``op_tready``                low from the reset until the  unchanged                     as core reset alone
                              next START
 result stream                ``res_tvalid`` low during     unchanged                     as core reset alone
@@ -296,6 +303,8 @@ reset.
 - A write that ends with ERROR has no lasting effect on a reset register. A
   write to ``SEQ_END`` that reached the core before the reset may have
   taken effect, and one that did not has none.
+- A transfer captured while the bridge is in reset is judged when it is
+  served, not at its address phase.
 
 Transfers during the clear that follows the reset end with OKAY. START is
 ignored until ``STATUS.ready`` is 1.
@@ -383,7 +392,9 @@ port                dir    width  meaning
 ``rso_data``        out    128    four FP32 values, element e at ``[32e+31:32e]``
 ``ctl_index``       in     2      partition index p, a constant from the top
 ``sts_tile_ready``  out    1      one-cycle pulse, one tile credit
-``sts_busy``        out    1      high during the clear, tile work and the drain, 1 in reset
+``sts_busy``        out    1      high during the clear, from a tile's DESC to its last partial
+                                  word, and during a drain, 1 in reset. The block load leaves it
+                                  low.
 ``sts_stall``       out    1      high in each cycle of an accumulator stall
 ==================  =====  =====  ================================================================
 
@@ -478,6 +489,10 @@ k = 0 to 31 and quad q = 0 to 15 as word 16k + q, with ``rso_last`` on the
 512th, and writes +0.0 into each dK or dV word after reading it. The top
 takes the drained words of partitions 0 to 3 in that order, so the others
 wait on ``rso_ready`` meanwhile.
+
+A DRAIN beat may arrive in any cycle after the last beat of the block load or
+of the partition's last tile. The partition starts the drain once that tile
+and any earlier drain have finished.
 
 ``rso_ready`` is a grant with two cycles of latency. ``rso_valid`` is high
 in cycle t only if ``rso_ready`` was high in cycle t - 2, and every word

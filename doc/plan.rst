@@ -43,8 +43,9 @@ the cluster.
 The offsets table ``SEQ_END[k]`` (k = 0 to 63) holds the cumulative end of
 each sequence. Sequence k covers rows ``SEQ_END[k-1]`` to ``SEQ_END[k] - 1``,
 with ``SEQ_END[-1] = 0``. ``SEQ_COUNT`` sequences are used, and
-``L = SEQ_END[SEQ_COUNT - 1]``. The table must be nondecreasing, and the
-behaviour is unspecified otherwise. Empty sequences are allowed.
+``L = SEQ_END[SEQ_COUNT - 1]``. Entries 0 to ``SEQ_COUNT`` - 1 must be
+nondecreasing, and the behaviour is unspecified otherwise. Later entries are
+not read. Empty sequences are allowed.
 
 A pass is set up by the key block base KB (a multiple of 128), the first
 tile ``TILE_FIRST`` and the tile count ``TILE_COUNT``. Partition p holds
@@ -244,8 +245,8 @@ Reduction (top)
    ``dQ = (p0 + p1) + (p2 + p3)`` with p0 from nw, p1 from sw, p2 from ne and
    p3 from se. A partition that is not active for the tile contributes +0.0.
 
-Because every accumulation starts from +0.0, a partial dQ, a dK word and a dV
-word are never -0.0. A masked pair still enters the group and key sums as a
+A word is -0.0 only where a sum was flushed to a negative zero (Special
+values). A masked pair still enters the group and key sums as a
 +0.0 factor. An infinite or NaN operand of a valid row or key therefore makes
 the sum NaN even where the pair itself is masked, as 0 x inf does.
 
