@@ -196,4 +196,4 @@ ci-early: part-place top-netlist
 	signoff run signoff/atb_part.toml --early $(PART)/3_place.odb --out build/ci/atb_part.early
 	signoff run signoff/vortex_atb.toml --early $(TOP)/synth.v --out build/ci/vortex_atb.early
 
-ci: ci-signoff fourstate part-flow-checks check-floorplan utilization part-timing ci-early
+ci: ci-signoff fourstate reset-order-selftest part-flow-checks check-floorplan utilization part-timing ci-early

@@ -147,6 +147,57 @@ Icarus resolves an unknown condition of an ``if`` to the else branch, so the
 run can miss an unknown that such a branch hides. It does not stream a tile,
 so the outputs are checked at rest and during register accesses only.
 
+Reset order
+===========
+
+A reset synchronizer asserts its output asynchronously, so the output can
+fall at any point of its clock's period. Where the output reaches
+synchronous logic through gates (a synchronous reset, a D input, a load
+enable or a clock-gate enable), two flops can see the assertion at
+different edges, and timing analysis does not order the arrivals, because
+OpenSTA does not time the clear-to-output arc by default. Synchronous logic
+must therefore take a reset from a register of its own on the
+synchronizer's clock, as ``part_reset`` does for the partitions. Only
+output ports may be gated by the synchronizer output itself.
+
+``scripts/reset_order`` (``make reset-order``) checks this on the files of
+``TOP_VERILOG``. Yosys reads them with the slang reader, with ``atb_part``
+and the SRAM and clock-gate models of ``tb/models`` as black boxes, and
+flattens the design into coarse cells (``proc``, ``flatten``,
+``opt_clean``, then ``opt_dff`` so that reset and enable pins are named).
+From the output of each ``atb_rst_sync`` instance the script follows
+combinational cells bit by bit. It lists every flop, latch, memory and
+black-box input pin that the output reaches, and every output port. It
+accepts the synchronizer's own flops, a flop on the synchronizer's clock
+whose D input is the output itself, and output ports, which it lists as
+gated outputs. Every other endpoint is reported with its pins and fails the
+check. The script also fails when Yosys is missing, fails or runs past
+300 s, when no synchronizer instance is found, when a cell has an unknown
+type or no pin directions, and when an output reaches nothing.
+
+``make reset-order-selftest`` runs the check on the two cases in
+``tests/cases/reset_order``. In ``bad.v`` the synchronizer output is the
+synchronous reset of one flop, the load enable of an 8-bit register and
+part of a clock-gate enable, and the check must fail and name all three.
+In ``good.v`` the flop and the register take a registered copy, the output only
+gates an output port, and the check must pass. The selftest also runs the
+check without Yosys, with a synchronizer name that has no instance and with
+a module missing, each of which must fail.
+
+On the RTL of commit 7e50ba9, ``make reset-order`` failed in 3 s of wall
+time with 67 endpoints (555 bits). From ``bus_reset_n`` it reached
+7 registers of the AHB bridge: ``req``, ``state`` and ``capture_valid`` at
+their reset, enable and D pins, ``capture_in_reset`` at its D pin, and the
+43 payload flops ``req_index``, ``req_write`` and ``req_wdata`` at their
+load enable. From ``core_reset_n`` it reached 59 registers of the register
+block, descriptor builder, tile scheduler, operand spine and dQ reduction
+and the partition status registers, and the write enables of the register
+block's stall counters (a memory of 4 x 32 bits). ``part_reset`` and
+``u_regfile.core_up`` are retiming registers, and ``ahb_readyout`` and
+``ahb_resp`` are gated outputs. ``make ci`` runs the selftest but not yet
+the check itself, which fails on this RTL. ``make reset-order-selftest``
+passed.
+
 Coverage
 ========
 

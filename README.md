@@ -101,7 +101,7 @@ when a tool is missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset check, the partition flow through placement with its checks (constraints in both modes, floorplan, utilization, placed timing), and `signoff run --early` at both levels |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset check, the reset-order check's selftest, the partition flow through placement with its checks (constraints in both modes, floorplan, utilization, placed timing), and `signoff run --early` at both levels |
 | `make` | both levels from RTL to GDS and their hand-off views (`part-views`, `top-views`) |
 | `make part-final`, `make top-final` | one level to GDS; the stages between are `-synth`, `-floorplan`, `-place`, `-cts`, `-grt` and `-route` |
 | `make part-eco`, `make top-eco` | timing repair and rerouting of the touched nets on the routed database, measured as sign-off measures (the level's constraints read again over the routed tree), in `LEVEL/eco` (and `LEVEL/eco2`, `LEVEL/eco3` for later rounds), whose results become the level's `final.*` (`make part-views` copies the partition's there); the partition's rounds also move late port registers and far clock leaf buffers, and both levels put delay cells at port-fed hold endpoints, chosen from a table of each cell's delay at FF and SS (`ECO_HOLD_CELL_DELAYS` in `mk/eco.mk`); the partition's rounds run at eight threads; the cluster's three rounds are in shift with `scan_en` and `scan_mode` free for the slew repair, and its second and third put a buffer at each partition pin that a delay cell drives, take port-fed endpoints to 25 ps of hold, delay the southern copies' trunk row by one buffer and move the lockup latches of `u_part_ne`'s chains into their repeater chains, each clocked from the nearest leaf (`mk/eco.mk`); a round that makes a worst slack worse and leaves it below its repair margin stops (FLW-81), and `make` with it |
@@ -116,6 +116,8 @@ when a tool is missing.
 | `make scan-flush-part`, `make scan-flush-top` | scan shift through every chain of a level's netlist in Icarus |
 | `make port-budgets`, `make slvt-share`, `make utilization-final`, `make stall-figure`, `make early-ir`, `make corridor` | the figures that sign-off does not measure (`runs/figures.rst`) |
 | `make figures-selftest`, `make scan-flush-selftest`, `make fourstate-selftest`, `make handoff-selftest` | each of the project's checks on bad inputs, which must fail |
+| `make reset-order` | each reset synchronizer's output traced through the cluster RTL's logic (the partition and SRAMs as black boxes) to the flops, memories, clock-gate enables and black-box inputs that it reaches, which fails unless each is the synchronizer's own flop or a register on its clock that takes the output itself, and lists the output ports that it reaches as gated outputs |
+| `make reset-order-selftest` | the reset-order check on `tests/cases/reset_order/`, where a synchronizer output into a synchronous reset, a load enable and a clock-gate enable must fail, a registered copy with a gated output port must pass, and a missing Yosys, synchronizer or module must fail |
 | `python3 model/gen_cases.py` | regenerates the testbench vectors in `tests/cases/` from the reference model |
 
 `build/` is a work folder. A stage is redone when the content of its inputs or its command line changes, the
@@ -128,10 +130,10 @@ thread count (`NUM_CORES`) included, since routing results depend on it.
 | `rtl/` | Verilog: `lib` (wrappers for SRAMs, clock gates, synchronizers), `arith` (Booth multipliers, FP32 adders, SiLU and dS units, dot-product array), `part` (the partition), `top` (the cluster) |
 | `tb/` | the cluster testbench and behavioural models of the three SRAM macros |
 | `model/` | the bit-exact reference model and the vector generator |
-| `tests/cases/` | generated vectors, one folder per testbench case, and the bad inputs of the figure scripts (`figures/`) |
+| `tests/cases/` | generated vectors, one folder per testbench case, the bad inputs of the figure scripts (`figures/`) and the cases of the reset-order check (`reset_order/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the implementation flow: a small Tcl library and per-block setup, floorplan, pin, power-grid and clock files |
 | `signoff/` | sign-off configurations, the specification's limits and the list of open items |
-| `scripts/` | the project's own checks and figures (floorplan, utilization, scan flush, four-state reset, flat timing, port budgets, SLVT share, IR, corridor, bump sources, layout picture, hand-off manifest) |
+| `scripts/` | the project's own checks and figures (floorplan, utilization, scan flush, four-state reset, reset order, flat timing, port budgets, SLVT share, IR, corridor, bump sources, layout picture, hand-off manifest) |
 | `doc/` | specification, interface, integration notes, port budgets and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
