@@ -56,7 +56,7 @@ ORFS_TOP = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: all part-views part-views-write pictures part-synth part-floorplan part-place part-flow-checks check-floorplan \
-  utilization part-timing ci ci-signoff ci-early clean-part
+  utilization part-timing ci ci-signoff ci-early ci-change-signoff ci-change-early clean-part
 
 all: part-views top-views
 
@@ -196,4 +196,19 @@ ci-early: part-place top-netlist
 	signoff run signoff/atb_part.toml --early $(PART)/3_place.odb --out build/ci/atb_part.early
 	signoff run signoff/vortex_atb.toml --early $(TOP)/synth.v --out build/ci/vortex_atb.early
 
-ci: ci-signoff fourstate reset-order-selftest part-flow-checks check-floorplan utilization part-timing ci-early
+# the forwarding change's levels on the patched copy; CI lays out no changed partition, so --early
+# reads the patched RTL's netlists
+CHANGE_LEVELS := atb_part_eco vortex_atb_eco
+ci-change-signoff: change-copy
+	set -e; for level in $(CHANGE_LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out build/ci/$$level; \
+	done
+
+# the patched synthesis runs at CI's thread count, not at the eight of the change's layout
+ci-change-early: CHANGE_CORES = $(NUM_CORES)
+ci-change-early: part-change-synth change-top-netlist
+	signoff run signoff/atb_part_eco.toml --early $(CHANGE_SYNTH)/synth.v --out build/ci/atb_part_eco.early
+	signoff run signoff/vortex_atb_eco.toml --early $(CHANGE_TOP_NETLIST)/synth.v --out build/ci/vortex_atb_eco.early
+
+ci: ci-signoff ci-change-signoff fourstate reset-order-selftest part-flow-checks check-floorplan utilization \
+  part-timing ci-early ci-change-early

@@ -36,3 +36,12 @@ change-check-coverage: change-copy
 change-check-mutants: change-copy
 	signoff run signoff/vortex_atb_eco.toml --only mutants -j $(CHANGE_JOBS) --out $(CHANGE)/signoff_mutants
 	signoff run signoff/atb_part_eco.toml --only mutants -j $(CHANGE_JOBS) --out $(CHANGE)/signoff_mutants_part
+
+# the cluster's netlist of the patched copy, which CI's --early reads; like top-netlist, it takes no more of
+# the partition than its ports
+CHANGE_TOP_NETLIST := $(CHANGE)/top_netlist
+.PHONY: change-top-netlist
+change-top-netlist: change-rtl
+	$(MAKE) --no-print-directory top-netlist TOP=$(CHANGE_TOP_NETLIST) \
+	  TOP_VERILOG="$(patsubst rtl/%,$(CHANGE)/rtl/%,$(TOP_VERILOG))" \
+	  TOP_NETLIST_SOURCES="$(patsubst rtl/%,$(CHANGE)/rtl/%,$(TOP_NETLIST_SOURCES))"

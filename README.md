@@ -20,10 +20,10 @@ Both levels are signed off (partition route8r-eco-t2, cluster top-route10-eco3),
 |---|---|---|---|
 | clk_core | 1.111 ns at SS with OCV | partition route8r after its two ECO rounds (route8r-eco-t2) at sign-off: setup +6.4 ps at SS (`u_dot_array.mid_sum[37]` into the accumulator adder `g_adder[1]`), hold +6.4 ps at FF (`u_operand.dot_tag[11]` to `scan_out[3]`), in func and shift; cluster top-route10 after its three ECO rounds in shift (top-route10-eco3) at sign-off: setup +18.8 ps at SS (`u_reduce.drain_part[0]` into a dQ FIFO clock gate's enable), hold +2.6 ps at FF (`u_reduce.g_element[0].u_west.aligned_q[3]` into a dQ FIFO entry's SI), met in func and shift at every corner; flat timing on the final pair (route8r-eco-t2, top-route10-eco3): setup +6.4 ps (inside a copy) and hold +2.6 ps in both modes at both corners, every copy's clock pin inside the partition's window | `runs/signoff.rst`, `runs/vortex_atb_route.rst`, `runs/flat_timing.rst` |
 | throughput (LANES = 8) | at most 163,840 / 8 + 128 = 20,608 cycles a tile | 20,553 cycles (`FIGURE tile_cycles`) | bench run `workload`, RTL cab10f1 |
-| accumulator stalls on the ragged workload | 0 after the ECO | 96 cycles in the frozen design; 0 on the forwarding patch's RTL (`eco/forwarding.patch`), whose layout is routed (change-t8) but not yet signed off | bench run `ragged`, frozen RTL and `make change-check-bench` |
-| testbench | every run passes | 11 of 11 runs pass in Verilator | sign-off `bench`, in CI |
-| coverage | 90% of lines and branches | cluster 99.5% lines, 98.5% branches; partition 99.5%, 98.8% | sign-off `coverage`, RTL cab10f1, in CI |
-| mutants | 85% of 30, 70% of 20 in control | cluster 26 of 30, 18 of 20; partition 30 of 30, 19 of 20 | sign-off `mutants`, RTL cab10f1, in CI |
+| accumulator stalls on the ragged workload | 0 after the ECO | 96 cycles in the frozen design; 0 on the forwarding patch's RTL (`eco/forwarding.patch`), whose layout is routed (change-t8) but not yet signed off | bench run `ragged`, frozen RTL and `make change-check-bench`, both in CI |
+| testbench | every run passes | 11 of 11 runs pass in Verilator | sign-off `bench`, in CI before and after the forwarding change |
+| coverage | 90% of lines and branches | cluster 99.5% lines, 98.5% branches; partition 99.5%, 98.8% | sign-off `coverage`, RTL cab10f1, in CI before and after the forwarding change |
+| mutants | 85% of 30, 70% of 20 in control | cluster 26 of 30, 18 of 20; partition 30 of 30, 19 of 20 | sign-off `mutants`, RTL cab10f1, in CI before and after the forwarding change |
 | four-state reset | no unknown control output after reset | 1,875 samples, none unknown | `make fourstate`, in CI |
 | partition size | 27,000 cells planned (limit file: 54,000) | 52,604 cells after synthesis (7,053 flops) | run route2, `make part-synth` |
 | partition utilization | 52% at the start | 51.9% placed; 54.9% final (accumulator channel 59.4%, lane channel 64.6%) | `make utilization-final` on route8r-eco-t2 |
@@ -101,7 +101,7 @@ when a tool is missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset check, the reset-order check's selftest, the partition flow through placement with its checks (constraints in both modes, floorplan, utilization, placed timing), and `signoff run --early` at both levels |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, and at `atb_part_eco` and `vortex_atb_eco` on the copy that the forwarding change's patches make (`make change-copy`, which fails on a hunk that does not apply exactly), the four-state reset check, the reset-order check's selftest, the partition flow through placement with its checks (constraints in both modes, floorplan, utilization, placed timing), and `signoff run --early` at the four levels; CI lays out no changed partition, so the changed levels' early runs read the netlists of the patched RTL (`make part-change-synth` and `make change-top-netlist`) |
 | `make` | both levels from RTL to GDS and their hand-off views (`part-views`, `top-views`) |
 | `make part-final`, `make top-final` | one level to GDS; the stages between are `-synth`, `-floorplan`, `-place`, `-cts`, `-grt` and `-route` |
 | `make part-eco`, `make top-eco` | timing repair and rerouting of the touched nets on the routed database, measured as sign-off measures (the level's constraints read again over the routed tree), in `LEVEL/eco` (and `LEVEL/eco2`, `LEVEL/eco3` for later rounds), whose results become the level's `final.*` (`make part-views` copies the partition's there); the partition's rounds also move late port registers and far clock leaf buffers, and both levels put delay cells at port-fed hold endpoints, chosen from a table of each cell's delay at FF and SS (`ECO_HOLD_CELL_DELAYS` in `mk/eco.mk`); the partition's rounds run at eight threads; the cluster's three rounds are in shift with `scan_en` and `scan_mode` free for the slew repair, and its second and third put a buffer at each partition pin that a delay cell drives, take port-fed endpoints to 25 ps of hold, delay the southern copies' trunk row by one buffer and move the lockup latches of `u_part_ne`'s chains into their repeater chains, each clocked from the nearest leaf (`mk/eco.mk`); a round that makes a worst slack worse and leaves it below its repair margin stops (FLW-81), and `make` with it |
