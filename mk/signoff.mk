@@ -6,7 +6,7 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_SCRIPTS := fourstate scan-flush-part scan-flush-top flat-timing port-budgets slvt-share \
   stall-figure early-ir top-clock-report flat-timing-eco
 # both levels before and after the forwarding change
-SIGNOFF_ALL_LEVELS := $(SIGNOFF_LEVELS) atb_part_eco vortex_atb_eco
+SIGNOFF_ALL_LEVELS = $(SIGNOFF_LEVELS) atb_part_eco vortex_atb_eco
 
 # the changed cells' count comes first, since it writes the list that the changed partition's frozen
 # check reads
