@@ -17,7 +17,12 @@ Every run starts with both resets at their minimum length from a random
 state. Throughout a run the bench checks the AHB-Lite and AXI4-Stream rules,
 the return bus against a copy of its input, the quiet outputs during and
 after a core reset, ``STATUS`` during each pass, and every ``STALLp``
-register against the model's count at the end of a pass.
+register against the model's count at the end of a pass. At every
+``clk_core`` edge of a core reset after power-up, the first included, no
+beat may move on either stream and neither ``op_tready`` nor ``res_tvalid``
+may be high. An ERROR must take its two cycles at every ``hclk`` edge after
+power-up, ``hresetn`` low or not, and ``ahb_readyout`` may be low during
+``hresetn`` only while a transfer is in its data phase.
 
 ================  ============  ==================================================================
 run               case          purpose
@@ -36,8 +41,14 @@ run               case          purpose
 ``extreme``       extreme       special operands, overflow through ``inv_n`` = 2^124, infinite V,
                                 and the corner pass described below
 ``core_reset``    small         core reset during the block load, the dQ output and the drain, and
-                                in every cycle of a register access
-``ahb_reset``     small         ``hresetn`` in every cycle of a register access, idle and in a pass
+                                in every cycle of a register access; falls inside a cycle in which
+                                an operand beat or a dQ beat moves, with the source holding its
+                                beat through the reset
+``ahb_reset``     small         ``hresetn`` in every cycle of a register access, idle and in a pass;
+                                a manager on its own reset whose transfer is sampled from before
+                                the fall of ``hresetn`` to after its synchronizer lets go, with
+                                IDLE behind it, and one whose data phase is open when ``hresetn``
+                                falls
 ``both_resets``   small         both resets together, as ``core_reset``
 ``backpressure``  small         operand gaps of 40% and ``res_tready`` high 35% of the time, with
                                 long stalls
@@ -58,6 +69,14 @@ design,bench``) passed all eleven runs on the RTL of commit cab10f1, with
 ``tile_cycles`` 20,553, ``lanes`` 8 and ``acc_stalls`` 96. The runs took 43 s
 together on a loaded machine, above the 40 s that the sign-off command
 advises for the bench.
+
+The RTL of commit 7e50ba9 fails ``core_reset``, ``ahb_reset`` and
+``both_resets`` on the reset checks above. A core reset that falls inside a
+cycle leaves ``op_tready`` or ``res_tvalid`` high at its first edge, so a
+beat moves in the reset. A transfer captured while ``hresetn`` is low and
+then dropped ends with OKAY and has no effect, and a transfer whose data
+phase is open when ``hresetn`` falls ends with OKAY at once, a read with the
+previous read's data and a write sometimes lost.
 
 At power-up the assertions inside the partitions are switched off until the
 resets are released. The register that carries the reset to the partitions

@@ -85,9 +85,12 @@ module vortex_atb_tb;
   wire          emb_e_out_valid;
   wire  [263:0] emb_e_out_data;
 
-  // the manager is reset by hresetn like the block, so it drives IDLE at once
-  assign ahb_sel = manager_sel & hresetn;
-  assign ahb_trans = hresetn ? manager_trans : IDLE;
+  // the manager is reset by hresetn like the block, so it drives IDLE at once. The capture tests
+  // take a manager on a reset of its own instead, which goes on driving while hresetn is low
+  bit           manager_own_reset;
+
+  assign ahb_sel = manager_sel & (hresetn | manager_own_reset);
+  assign ahb_trans = (hresetn | manager_own_reset) ? manager_trans : IDLE;
   assign ahb_ready = ahb_readyout;
 
   vortex_atb dut (
@@ -429,12 +432,16 @@ module vortex_atb_tb;
   int source_position;
   int source_stop;
   int source_flip;
+  // a source on a reset of its own keeps its beat offered through a core reset
+  bit source_own_reset;
 
   always @(posedge clk_core or negedge core_rst_n) begin : operand_source
     int next;
     if (!core_rst_n) begin
-      source_valid <= 1'b0;
-      source_position <= source_stop;
+      if (!source_own_reset) begin
+        source_valid <= 1'b0;
+        source_position <= source_stop;
+      end
     end else if (source_taken != source_command) begin
       source_taken <= source_command;
       source_position <= source_begin;
@@ -597,18 +604,30 @@ module vortex_atb_tb;
   bit   error_first_seen;
   int   readyout_low_run;
 
+  bit   data_phase_open;
+
   always @(posedge hclk) begin : ahb_protocol
     if (!hresetn) begin
-      if (hclk_low_edges >= readyout_grace && ahb_readyout !== 1'b1)
-        report_error("ahb_readyout low during hresetn");
+      if (hclk_low_edges >= readyout_grace && ahb_readyout !== 1'b1 && !data_phase_open)
+        report_error("ahb_readyout low during hresetn with no transfer in its data phase");
       hclk_low_edges = hclk_low_edges + 1;
-      error_first_seen = 0;
       readyout_low_run = 0;
     end else if (hresetn_sampled) begin
       hclk_low_edges = 0;
       readyout_grace = 1;
       if (ahb_readyout === 1'bx || ahb_resp === 1'bx)
         report_error("ahb_readyout or ahb_resp unknown");
+      if (ahb_readyout !== 1'b1)
+        readyout_low_run = readyout_low_run + 1;
+      else
+        readyout_low_run = 0;
+      if (readyout_low_run == 200)
+        report_error("ahb_readyout low for 200 hclk cycles");
+    end
+
+    // A transfer in its data phase when hresetn falls, or one captured in the reset, may end with
+    // ERROR while hresetn is low, so the two cycles are judged at every edge after power-up.
+    if (readyout_grace == 1) begin
       if (error_first_seen) begin
         if (ahb_resp !== 1'b1 || ahb_readyout !== 1'b1)
           report_error($sformatf("ERROR response lost its second cycle: resp %b readyout %b", ahb_resp,
@@ -620,13 +639,11 @@ module vortex_atb_tb;
         if (ahb_resp === 1'b1 && ahb_readyout === 1'b0)
           error_first_seen = 1;
       end
-      if (ahb_readyout !== 1'b1)
-        readyout_low_run = readyout_low_run + 1;
-      else
-        readyout_low_run = 0;
-      if (readyout_low_run == 200)
-        report_error("ahb_readyout low for 200 hclk cycles");
     end
+
+    // data phase on the bus
+    if (ahb_readyout === 1'b1)
+      data_phase_open = ahb_sel === 1'b1 && ahb_trans[1] === 1'b1;
   end
 
   always @(posedge hclk)
@@ -840,6 +857,48 @@ module vortex_atb_tb;
   task automatic hclk_edges(input int count);
     repeat (count) @(posedge hclk);
   endtask
+
+  // a time in [from, to) for a reset to fall, 50 ps or more from every clock edge, as is its rise
+  // length later; the search begins at start and wraps round to from
+  function automatic real reset_time_in(input real from, input real to, input real start, input real length);
+    real t;
+    t = start;
+    repeat (2) begin
+      while (t < to) begin
+        if (edge_distance(t) >= 0.05 && edge_distance(t + length) >= 0.05)
+          return t;
+        t = t + 0.007;
+      end
+      t = from;
+    end
+    return -1.0;
+  endfunction
+
+  // Stream beats at the edges of a core reset. No beat may move at any of them, the first included,
+  // and neither op_tready nor res_tvalid may be high. The power-up reset is left to reset_quiet,
+  // because the port flops are random up to its first edge.
+  bit core_powered;
+  int stream_reset_edges;
+
+  always @(posedge clk_core) begin : reset_transfers
+    if (!core_rst_n && core_powered) begin
+      stream_reset_edges = stream_reset_edges + 1;
+      if (source_valid === 1'b1 && op_tready === 1'b1)
+        report_error($sformatf("operand beat %0d of the source taken at clk_core edge %0d of a core reset, %0.3f ns after core_rst_n fell",
+                               source_position - source_begin, stream_reset_edges, $realtime - core_fall_time));
+      else if (stream_reset_edges == 1 && op_tready !== 1'b0)
+        report_error($sformatf("op_tready %b at clk_core edge 1 of a core reset, %0.3f ns after core_rst_n fell",
+                               op_tready, $realtime - core_fall_time));
+      if (res_tvalid === 1'b1 && res_tready === 1'b1)
+        report_error($sformatf("result beat (user %0d, last %b, data %h) sent at clk_core edge %0d of a core reset, %0.3f ns after core_rst_n fell",
+                               res_tuser, res_tlast, res_tdata, stream_reset_edges, $realtime - core_fall_time));
+      else if (stream_reset_edges == 1 && res_tvalid !== 1'b0)
+        report_error($sformatf("res_tvalid %b at clk_core edge 1 of a core reset, %0.3f ns after core_rst_n fell",
+                               res_tvalid, $realtime - core_fall_time));
+    end else begin
+      stream_reset_edges = 0;
+    end
+  end
 
   // the access that follows the end of a reset
   bit          first_done;
@@ -1097,6 +1156,7 @@ module vortex_atb_tb;
     $asserton;
     core_rst_n = 1'b1;
     hresetn = 1'b1;
+    core_powered = 1;
     core_rise_time = $realtime;
     bridge_rise_time = $realtime;
     kb_value = random_kb();
@@ -1372,6 +1432,10 @@ module vortex_atb_tb;
       cut_pass(0, bridge, CUT_DQ, 1'b0);
       if (!bridge)
         cut_pass(0, bridge, CUT_DRAIN, 1'b0);
+      cut_streams(0, bridge, 1'b0, 0.2);
+      cut_streams(0, bridge, 1'b0, 0.5);
+      cut_streams(0, bridge, 1'b0, 0.8);
+      cut_streams(0, bridge, 1'b1, bridge ? 0.7 : 0.3);
       sweep_handshake(core, bridge, 1'b1, 1'b1, what);
       sweep_handshake(core, bridge, 1'b0, 1'b1, what);
       wait_status(STATUS_READY | STATUS_BUSY, STATUS_READY, 600, {what, ": clear after the sweep"});
@@ -1383,6 +1447,8 @@ module vortex_atb_tb;
       sweep_handshake(core, bridge, 1'b1, 1'b1, {what, " while idle"});
       sweep_handshake(core, bridge, 1'b0, 1'b1, {what, " while idle"});
       expect_register(REG_TILE_FIRST, 32'h0000_0123, "hresetn must leave core registers alone");
+      capture_sweep();
+      open_phase_sweep();
       program_pass(0, 1'b1);
       start_pass(0);
       sweep_handshake(core, bridge, 1'b0, 1'b0, {what, " during a pass"});
@@ -1393,6 +1459,402 @@ module vortex_atb_tb;
       if (finished)
         finish_pass(0, STATUS_READY);
     end
+  endtask
+
+  task automatic expect_table(input string what);
+    int i;
+    batch_clear();
+    for (int e = 0; e < 64; e++)
+      if (seq_end_known[e])
+        batch_read_word(REG_SEQ_END + 4*e);
+    batch_run();
+    i = 0;
+    for (int e = 0; e < 64; e++)
+      if (seq_end_known[e]) begin
+        if (!batch_done[i] || batch_resp[i] !== 1'b0 || batch_rdata[i] !== {16'h0, seq_end_shadow[e]})
+          report_error($sformatf("%s: SEQ_END[%0d] reads %h (resp %b), expected %h", what, e, batch_rdata[i],
+                                 batch_resp[i], seq_end_shadow[e]));
+        i = i + 1;
+      end
+  endtask
+
+  // one transfer from a manager on a reset of its own, which holds its data phase open until the
+  // slave ends it, whatever hresetn does; IDLE follows it on the bus
+  bit          single_sampled;
+  real         single_sample_time;
+  bit          single_done;
+  real         single_end_time;
+  logic        single_resp;
+  logic [31:0] single_rdata;
+  logic        single_before_readyout;
+  logic        single_before_resp;
+
+  task automatic single_transfer(input bit write, input logic [11:0] offset, input logic [31:0] value,
+                                 input bit unselected, input int limit);
+    int   edges;
+    logic last_readyout;
+    logic last_resp;
+    single_sampled = 0;
+    single_done = 0;
+    single_resp = 1'bx;
+    single_rdata = 32'hx;
+    single_before_readyout = 1'bx;
+    single_before_resp = 1'bx;
+    #(DRIVE_SKEW);
+    manager_sel = 1'b1;
+    manager_trans = NONSEQ;
+    manager_write = write;
+    manager_size = WORD;
+    manager_burst = SINGLE;
+    manager_addr = BLOCK_BASE | offset;
+    manager_prot = 4'b0011;
+
+    // address phase
+    edges = 0;
+    while (!single_sampled && edges < limit) begin
+      @(posedge hclk);
+      edges = edges + 1;
+      if (ahb_readyout === 1'b1) begin
+        single_sampled = 1;
+        single_sample_time = $realtime;
+        last_readyout = ahb_readyout;
+        last_resp = ahb_resp;
+      end
+    end
+    #(DRIVE_SKEW);
+    manager_wdata = value;
+    manager_sel = !unselected;
+    manager_trans = unselected ? NONSEQ : IDLE;
+    manager_write = 1'b0;
+    if (!single_sampled)
+      return;
+
+    // data phase
+    edges = 0;
+    while (!single_done && edges < limit) begin
+      @(posedge hclk);
+      edges = edges + 1;
+      if (ahb_readyout === 1'b1) begin
+        single_done = 1;
+        single_end_time = $realtime;
+        single_resp = ahb_resp;
+        single_rdata = ahb_rdata;
+        single_before_readyout = last_readyout;
+        single_before_resp = last_resp;
+      end
+      last_readyout = ahb_readyout;
+      last_resp = ahb_resp;
+    end
+  endtask
+
+  function automatic int edge_from_fall(input real t);
+    return int'($floor((t - bridge_fall_time) / hclk_period + 1.0e-6)) + 1;
+  endfunction
+
+  function automatic string single_ending();
+    if (!single_done)
+      return "";
+    return $sformatf("ended at edge %0d with ahb_resp %b (the edge before: ahb_readyout %b ahb_resp %b)",
+                     edge_from_fall(single_end_time), single_resp, single_before_readyout, single_before_resp);
+  endfunction
+
+  // Transfers sampled while the bridge is held in reset, from just before hresetn falls to just
+  // after its synchronizer lets go, with IDLE behind them. KB holds 0x80 and the write carries 0x100.
+  // A write sampled in the reset ends OKAY and takes effect, or ends with a two-cycle ERROR and has
+  // none; one sampled before the fall may take effect either way. An OKAY read returns KB.
+  int capture_okay;
+  int capture_error;
+  int capture_faults;
+
+  task automatic capture_case(input int sample, input bit write, input bit unselected);
+    localparam logic [31:0] OLD_KB = 32'h0000_0080;
+    localparam logic [31:0] NEW_KB = 32'h0000_0100;
+    real         t0;
+    real         fall;
+    real         length;
+    logic [31:0] kb;
+    int          errors;
+    string       action;
+    string       idle;
+    string       what;
+
+    action = "read";
+    if (write)
+      action = "write of 00000100";
+    idle = "IDLE";
+    if (unselected)
+      idle = "unselected";
+    write_register(REG_KB, OLD_KB);
+    expect_register(REG_KB, OLD_KB, "capture set-up");
+    expect_register(REG_ID, ID_VALUE, "capture set-up");
+    errors = error_count;
+
+    // edge 1 is the first with hresetn low, three edges after t0
+    manager_own_reset = 1;
+    @(posedge hclk);
+    t0 = $realtime;
+    length = bridge_reset_min_ps * 1.0e-3;
+    fall = reset_time_in(t0 + 2.1 * hclk_period, t0 + 2.9 * hclk_period,
+                         t0 + (2.1 + 0.8 * random_fraction(2)) * hclk_period, length);
+    if (fall < 0.0) begin
+      report_error("capture: no time for hresetn clear of the clock edges");
+      manager_own_reset = 0;
+      return;
+    end
+    fork
+      begin
+        #(fall - $realtime);
+        reset_pulse(1'b0, 1'b1);
+      end
+      begin
+        hclk_edges(sample + 1);
+        single_transfer(write, REG_KB, NEW_KB, unselected, 64);
+      end
+    join
+    hclk_edges(4);
+    manager_own_reset = 0;
+
+    what = $sformatf("hresetn capture: %s to KB (%s behind it) sampled at hclk edge %0d, hresetn low at edges 1 to %0d",
+                     action, idle,
+                     single_sampled ? edge_from_fall(single_sample_time) : sample,
+                     edge_from_fall(bridge_rise_time) - 1);
+    read_register(REG_KB, kb);
+    if (!single_sampled) begin
+      report_error({what, ": address phase never sampled"});
+    end else if (!single_done) begin
+      report_error({what, ": data phase never ended"});
+    end else if (single_resp === 1'b1 && (single_before_readyout !== 1'b0 || single_before_resp !== 1'b1)) begin
+      report_error($sformatf("%s: %s, an ERROR without its first cycle", what, single_ending()));
+    end else if (single_resp !== 1'b0 && single_resp !== 1'b1) begin
+      report_error($sformatf("%s: %s, unknown response", what, single_ending()));
+    end else if (write) begin
+      if (single_resp === 1'b0 && kb !== NEW_KB)
+        report_error($sformatf("%s: %s, KB reads %h: an OKAY write must take effect", what, single_ending(), kb));
+      else if (single_resp === 1'b1 && edge_from_fall(single_sample_time) >= 1 && kb !== OLD_KB)
+        report_error($sformatf("%s: %s, KB reads %h: a write sampled in the reset and refused must have no effect",
+                               what, single_ending(), kb));
+      else if (kb !== OLD_KB && kb !== NEW_KB)
+        report_error($sformatf("%s: %s, KB reads %h, neither %h nor %h", what, single_ending(), kb, OLD_KB, NEW_KB));
+    end else begin
+      if (single_resp === 1'b0 && single_rdata !== OLD_KB)
+        report_error($sformatf("%s: %s, ahb_rdata %h: an OKAY read must return KB's %h", what, single_ending(),
+                               single_rdata, OLD_KB));
+      else if (kb !== OLD_KB)
+        report_error($sformatf("%s: KB reads %h after a read, expected %h", what, kb, OLD_KB));
+    end
+    if (single_done && single_resp === 1'b0)
+      capture_okay = capture_okay + 1;
+    if (single_done && single_resp === 1'b1)
+      capture_error = capture_error + 1;
+    if (error_count != errors)
+      capture_faults = capture_faults + 1;
+  endtask
+
+  task automatic capture_sweep();
+    int cases;
+    capture_okay = 0;
+    capture_error = 0;
+    capture_faults = 0;
+    cases = 0;
+    for (int sample = -1; sample <= int'(bridge_reset_min_ps / hclk_period_ps) + 3; sample++)
+      for (int kind = 0; kind < 2; kind++) begin
+        capture_case(sample, kind == 0, (sample + kind) % 2 != 0);
+        cases = cases + 1;
+      end
+    expect_register(REG_TILE_FIRST, 32'h0000_0123, "hresetn capture sweep must leave TILE_FIRST alone");
+    expect_table("hresetn capture sweep");
+    $display("hresetn capture sweep: %0d transfers, %0d OKAY, %0d ERROR, %0d broke a rule", cases, capture_okay,
+             capture_error, capture_faults);
+  endtask
+
+  // Transfers in their data phase when hresetn falls. INV_N holds a random value and the bridge's
+  // read data holds ID. OKAY is for a write that a later read finds and for a read that returns
+  // INV_N; a transfer that the bridge does not complete ends with a two-cycle ERROR, and a write
+  // so ended may have taken effect. INV_N reads old or new, and the other registers keep theirs.
+  int open_okay;
+  int open_error;
+  int open_faults;
+
+  task automatic open_phase_case(input int slot, input real fraction, input bit write);
+    real         t0;
+    real         fall;
+    real         length;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    int          errors;
+    int          ending;
+    string       action;
+    string       response;
+    string       what;
+
+    old_value = random_word(2);
+    new_value = ~old_value;
+    write_register(REG_INV_N, old_value);
+    expect_register(REG_ID, ID_VALUE, "data phase set-up");
+    errors = error_count;
+
+    // the address phase is sampled at t0 + 1 period, edge N
+    manager_own_reset = 1;
+    @(posedge hclk);
+    t0 = $realtime;
+    length = bridge_reset_min_ps * 1.0e-3;
+    fall = reset_time_in(t0 + (1.1 + slot) * hclk_period, t0 + (1.9 + slot) * hclk_period,
+                         t0 + (1.1 + slot + 0.8 * fraction) * hclk_period, length);
+    if (fall < 0.0) begin
+      report_error("data phase: no time for hresetn clear of the clock edges");
+      manager_own_reset = 0;
+      return;
+    end
+    fork
+      begin
+        #(fall - $realtime);
+        reset_pulse(1'b0, 1'b1);
+      end
+      single_transfer(write, REG_INV_N, new_value, slot % 2 != 0, 64);
+    join
+    hclk_edges(4);
+    manager_own_reset = 0;
+
+    ending = single_done ? int'(($floor((single_end_time - single_sample_time) / hclk_period + 0.5))) : -1;
+    action = "read";
+    if (write)
+      action = $sformatf("write of %h over %h", new_value, old_value);
+    response = "OKAY";
+    if (single_resp === 1'b1)
+      response = "ERROR";
+    what = $sformatf("hresetn in a data phase: %s to INV_N sampled at edge N, hresetn fell %0.3f ns after edge N+%0d and rose after edge N+%0d",
+                     action,
+                     fall - single_sample_time - slot * hclk_period, slot,
+                     int'($floor((bridge_rise_time - single_sample_time) / hclk_period)));
+    read_register(REG_INV_N, value);
+    if (!single_sampled || single_sample_time > t0 + 1.5 * hclk_period) begin
+      report_error({what, ": address phase not sampled at edge N"});
+    end else if (!single_done) begin
+      report_error({what, ": data phase never ended"});
+    end else if (single_resp === 1'b1 && (single_before_readyout !== 1'b0 || single_before_resp !== 1'b1)) begin
+      report_error($sformatf("%s: ERROR at edge N+%0d without its first cycle (the edge before: ahb_readyout %b ahb_resp %b)",
+                             what, ending, single_before_readyout, single_before_resp));
+    end else if (single_resp !== 1'b0 && single_resp !== 1'b1) begin
+      report_error($sformatf("%s: unknown response at edge N+%0d", what, ending));
+    end else if (write) begin
+      if (single_resp === 1'b0 && value !== new_value)
+        report_error($sformatf("%s: OKAY at edge N+%0d, INV_N reads %h: an OKAY write must have been performed",
+                               what, ending, value));
+      else if (value !== old_value && value !== new_value)
+        report_error($sformatf("%s: %s at edge N+%0d, INV_N reads %h, neither old nor new", what, response,
+                               ending, value));
+    end else begin
+      if (single_resp === 1'b0 && single_rdata !== old_value)
+        report_error($sformatf("%s: OKAY at edge N+%0d with ahb_rdata %h: an OKAY read must return INV_N's %h",
+                               what, ending, single_rdata, old_value));
+      else if (value !== old_value)
+        report_error($sformatf("%s: INV_N reads %h after a read, expected %h", what, value, old_value));
+    end
+    expect_register(REG_KB, 32'h0000_0d80, {what, ": KB must be left alone"});
+    expect_register(REG_SEQ_COUNT, 32'h0000_0005, {what, ": SEQ_COUNT must be left alone"});
+    expect_register(REG_TILE_FIRST, 32'h0000_0123, {what, ": TILE_FIRST must be left alone"});
+    expect_register(REG_TILE_COUNT, 32'h0000_0007, {what, ": TILE_COUNT must be left alone"});
+    if (single_done && single_resp === 1'b0)
+      open_okay = open_okay + 1;
+    if (single_done && single_resp === 1'b1)
+      open_error = open_error + 1;
+    if (error_count != errors)
+      open_faults = open_faults + 1;
+  endtask
+
+  task automatic open_phase_sweep();
+    int cases;
+    open_okay = 0;
+    open_error = 0;
+    open_faults = 0;
+    cases = 0;
+    write_register(REG_KB, 32'h0000_0d80);
+    write_register(REG_SEQ_COUNT, 32'h0000_0005);
+    write_register(REG_TILE_COUNT, 32'h0000_0007);
+    for (int slot = 0; slot < 6; slot++)
+      for (int third = 0; third < 3; third++)
+        for (int kind = 0; kind < 2; kind++) begin
+          open_phase_case(slot, (third + random_fraction(2)) / 3.0, kind == 0);
+          cases = cases + 1;
+        end
+    expect_table("hresetn data phase sweep");
+    $display("hresetn data phase sweep: %0d transfers, %0d OKAY, %0d ERROR, %0d broke a rule", cases, open_okay,
+             open_error, open_faults);
+  endtask
+
+  // Core resets that fall inside a clk_core cycle at whose end a beat would move. The source is on
+  // a reset of its own and offers a beat in every cycle. On the result side a stall first fills
+  // the result buffers, so that the sink then takes a beat in every cycle.
+  task automatic cut_streams(input int k, input bit bridge, input bit result_side, input real fraction);
+    int     saved_gap;
+    int     saved_ready;
+    longint start;
+    int     moved;
+    real    fall;
+    string  reset;
+    string  stream;
+    string  what;
+
+    reset = "core reset";
+    if (bridge)
+      reset = "both resets";
+    stream = "a block load beat moves";
+    if (result_side)
+      stream = "a dQ beat moves";
+    what = $sformatf("%s at %0.2f of a cycle in which %s", reset, fraction, stream);
+    saved_gap = gap_percent;
+    saved_ready = ready_percent;
+    gap_percent = 0;
+    ready_percent = 100;
+    source_own_reset = 1;
+    program_pass(k, 1'b1);
+    start_pass(k);
+
+    // the edge before the cycle of the fall
+    start = cycle;
+    moved = 0;
+    if (!result_side) begin
+      while (cycle - start < 20000 && !(moved >= 32 && source_position - source_begin >= 256)) begin
+        @(posedge clk_core);
+        moved = (source_valid === 1'b1 && op_tready === 1'b1) ? moved + 1 : 0;
+      end
+    end else begin
+      while (cycle - start < 60000 && sink_position - sink_begin < 64)
+        @(posedge clk_core);
+      long_stall_left = 400;
+      while (long_stall_left > 0)
+        @(posedge clk_core);
+      while (cycle - start < 60000 && moved < 2) begin
+        @(posedge clk_core);
+        moved = (res_tvalid === 1'b1 && res_tready === 1'b1) ? moved + 1 : 0;
+      end
+    end
+    if (cycle - start >= (result_side ? 60000 : 20000))
+      report_error({what, ": the stream never moved a beat in every cycle"});
+
+    fall = reset_time_in($realtime + 0.1 * core_period, $realtime + 0.9 * core_period,
+                         $realtime + fraction * core_period, core_reset_min_ps * 1.0e-3);
+    if (fall < 0.0) begin
+      report_error({what, ": no time for the reset clear of the clock edges"});
+    end else begin
+      #(fall - $realtime);
+      reset_pulse(1'b1, bridge);
+    end
+
+    // withdraw the offered beat
+    source_own_reset = 0;
+    source_begin = source_end;
+    source_command = source_command + 1;
+    gap_percent = saved_gap;
+    ready_percent = saved_ready;
+
+    // accesses within 8 hclk cycles of the core reset's end may end either way
+    hclk_edges(12);
+    wait_status(STATUS_READY | STATUS_BUSY, STATUS_READY, 600, {what, ": clear after the reset"});
+    if (!source_idle() || !sink_idle())
+      report_error({what, ": streams not abandoned"});
+    $display("%s at cycle %0d checked", what, cycle);
   endtask
 
   task automatic test_protocol();
@@ -1592,6 +2054,7 @@ module vortex_atb_tb;
     manager_prot = 4'b0011;
     manager_wdata = 32'h0;
     manager_busy = 0;
+    manager_own_reset = 0;
     batch_length = 0;
     source_begin = 0;
     source_end = 0;
@@ -1600,6 +2063,7 @@ module vortex_atb_tb;
     source_position = 0;
     source_stop = 0;
     source_flip = -1;
+    source_own_reset = 0;
     frame_flip_offset = -1;
     sink_begin = 0;
     sink_end = 0;
@@ -1616,6 +2080,9 @@ module vortex_atb_tb;
     core_low_edges = 0;
     core_release_edges = 0;
     hclk_low_edges = 0;
+    data_phase_open = 0;
+    core_powered = 0;
+    stream_reset_edges = 0;
     // the capture flops start unknown, so ahb_readyout may be low until the
     // third hclk edge of the power-up reset
     readyout_grace = 3;
