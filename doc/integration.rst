@@ -53,7 +53,9 @@ Resets
 ------
 
 Both resets are asynchronous and active low. Each has its own synchronizer in the block, so the chip can drive
-them from any domain. Both clocks must run while either reset is low.
+them from any domain. The block's logic takes each reset from a register after its synchronizer, and only
+``op_tready`` and ``res_tvalid`` fall with the synchronizer output itself. Both clocks must run while either reset
+is low.
 
 ===============  ================================================  ============================================
 reset            minimum time low                                  resets

@@ -245,12 +245,18 @@ reset                                  minimum time low
 ``hresetn``                            8 ``hclk`` cycles
 =====================================  ====================================================
 
-The core minimum covers its synchronizer, the register that carries the
-reset on to the partitions, and the core's reset state reaching the bridge
-through one ``clk_core`` register and two ``hclk`` flops, so that an
-outstanding transfer ends with ERROR and its request returns to zero. The
-``hresetn`` minimum covers its synchronizer and the handshake's return to
-zero.
+Each reset passes a two-flop synchronizer that asserts its output at once
+and releases it on its own clock. The synchronous logic takes the reset from
+a register after the synchronizer, so every register sees the assertion at
+the same clock edge, the first or second after the reset falls. Only
+``op_tready`` and ``res_tvalid`` follow the synchronizer output directly.
+
+The core minimum covers its synchronizer, the registers that carry the
+reset on to the partitions and the spine, and the core's reset state
+reaching the bridge through two ``clk_core`` registers and two ``hclk``
+flops, so that an outstanding transfer ends with ERROR and its request
+returns to zero. The ``hresetn`` minimum covers its synchronizer, its
+register and the handshake's return to zero.
 
 ===========================  ============================  ============================  ===========================
 item                         ``core_rst_n`` alone          ``hresetn`` alone             both
@@ -265,10 +271,12 @@ dK and dV                    cleared in 256 cycles after   unchanged            
                              ``core_rst_n`` rises (the
                              264th when the rise meets a
                              clock edge)
-``op_tready``                low from the reset until the  unchanged                     as core reset alone
-                             next START
-result stream                ``res_tvalid`` low during     unchanged                     as core reset alone
-                             the reset and the clear, a
+``op_tready``                low from the fall of          unchanged                     as core reset alone
+                             ``core_rst_n`` until the next
+                             START
+result stream                ``res_tvalid`` low from the   unchanged                     as core reset alone
+                             fall of ``core_rst_n`` to the
+                             end of the clear, a
                              packet in flight is cut
                              without ``res_tlast`` and
                              the rest of the pass is lost
@@ -312,23 +320,32 @@ ignored until ``STATUS.ready`` is 1.
 AHB-Lite against hresetn
 ------------------------
 
-- While ``hresetn`` is low, ``ahb_resp`` is OKAY and ``ahb_readyout`` is
-  high unless a transfer has been captured in the reset (see below). A read
-  in progress is abandoned. After power-up ``ahb_readyout`` can be low until
-  the third ``hclk`` edge of the reset, because the capture register starts
-  in an unknown state.
+The bridge sees ``hresetn`` through its synchronizer and one more ``hclk``
+register. It is in reset at every ``hclk`` edge from the second after
+``hresetn`` falls to the third after it rises, and its responses change
+only at ``hclk`` edges.
+
+- A transfer whose data phase is open when the bridge enters reset ends
+  with ERROR, unless the core's acknowledge has already been seen, in which
+  case it ends with OKAY. A read that ends with ERROR returns no data. A
+  write that ends with ERROR and had reached the core may have taken
+  effect, and one that had not has none.
 - A write that had been handed to the core when ``hresetn`` fell either
   completes with its own address and data or has no effect. It never writes
   a mixture of old and new bits or another register.
-- A transfer whose address phase is sampled while the bridge is held in
-  reset (while ``hresetn`` is low and for two ``hclk`` edges after it rises)
-  is captured, and ``ahb_readyout`` is low in its data phase. It is served
-  once the bridge leaves reset. A transfer sampled in the first two cycles
-  after ``hresetn`` rises is therefore always served.
+- A transfer whose address phase is sampled while the bridge is in reset is
+  captured, and ``ahb_readyout`` is low in its data phase. It is served once
+  the bridge leaves reset, unless it is dropped first. A transfer sampled at
+  the first, second or third ``hclk`` edge after ``hresetn`` rises is
+  therefore always served.
 - While the bridge is in reset, a captured transfer is dropped at the third
-  consecutive ``hclk`` edge at which no transfer is on the bus. Its data
-  phase then ends with OKAY and it has no effect. This can happen only to a
-  transfer sampled while ``hresetn`` is still low.
+  consecutive ``hclk`` edge with no transfer on the bus (``ahb_sel`` = 0, or
+  ``ahb_trans`` IDLE or BUSY). Its data phase then ends with ERROR, and it
+  has no effect.
+- With no data phase open, ``ahb_readyout`` is high and ``ahb_resp`` OKAY
+  while ``hresetn`` is low. After power-up they can take any value until the
+  fifth ``hclk`` edge of the reset, because the bridge's state and capture
+  register start unknown.
 - After ``hresetn`` the bridge raises no request until the core's
   acknowledge of an earlier request has returned to zero, which can add wait
   states to the first transfer.

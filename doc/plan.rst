@@ -95,8 +95,10 @@ uncertainty and 8 ps of hold uncertainty.
 ``core_rst_n`` and ``hresetn`` are asynchronous and active low. Each has its
 own synchronizer in the top, which asserts at once and deasserts after two
 edges of its clock. Every other flop that has a reset takes it synchronously
-from a synchronizer, because no scan flop of the kit has an asynchronous
-reset. The partition's ``core_rst_n`` input is the synchronized core reset.
+from a register after a synchronizer, because no scan flop of the kit has an
+asynchronous reset and the synchronizer output falls between clock edges.
+The partition's ``core_rst_n`` input is the core reset after such a
+register.
 The visible behaviour of each reset is specified in the interface document.
 
 Arithmetic
@@ -838,11 +840,15 @@ module                        function
 ``atb_result_port``           result stream, four entries
 ============================  ================================================================
 
-Every ``clk_core`` register of the top takes the synchronized core reset.
-The partitions take it one register later, from a flop without reset, so
-that the synchronizer output does not have to reach the partitions in the
-same cycle as the spine logic. The partitions' status outputs are
-registered once more in the top.
+Every ``clk_core`` register of the top takes the core reset from a flop
+without reset after the synchronizer, and the partitions from a second such
+flop, so that the synchronizer output does not have to reach them in the
+same cycle as the spine logic. The bridge takes ``hresetn`` from one such
+flop on ``hclk``. Every register therefore sees a reset's assertion at one
+clock edge. Only ``op_tready`` and ``res_tvalid`` are gated by the core
+synchronizer's output itself, so that no stream beat moves at the first edge
+of a core reset. The partitions' status outputs are registered once more in
+the top.
 
 Bridge and register file
 ------------------------
@@ -850,7 +856,7 @@ Bridge and register file
 The AHB-Lite bridge moves each word transfer to the register file by a
 four-phase request and acknowledge handshake, each side waiting for the
 other's return to zero. The core's reset state is a ``clk_core`` register
-loaded from the synchronized core reset, and it reaches the bridge through
+loaded from the spine's core reset, and it reaches the bridge through
 two ``hclk`` flops before any bridge logic, on both of its edges. The
 synchronizers of the request, the acknowledge and the core state take no
 reset, so that after either reset they show the true state of the other
@@ -859,11 +865,13 @@ cycle, the transfer ends with ERROR.
 
 The payload registers take no reset and load only while request and
 acknowledge are both low. The address-phase register takes no reset either,
-so a transfer sampled while the bridge is still held by its synchronizer is
-kept and served. While the bridge is in reset the captured transfer is
-dropped at the third consecutive ``hclk`` edge without a transfer on the
-bus, which also clears a random state after power-up that would otherwise
-hold ``ahb_readyout`` low.
+so a transfer sampled while the bridge is held in reset is kept and served
+after it. While the bridge is in reset, a data phase that began before the
+reset ends with ERROR, and a captured transfer is dropped with ERROR at the
+third consecutive ``hclk`` edge without a transfer on the bus, which also
+clears a random state after power-up that would otherwise hold
+``ahb_readyout`` low. The responses are decoded from the bridge's state
+alone, so they change only at ``hclk`` edges.
 
 The offsets table is 64 rows of 16 flops without reset, each row behind its
 own clock gate. Its read port is shared by AHB-Lite reads and the

@@ -203,19 +203,11 @@ gates an output port, and the check must pass. The selftest also runs the
 check without Yosys, with a synchronizer name that has no instance and with
 a module missing, each of which must fail.
 
-On the RTL of commit 7e50ba9, ``make reset-order`` failed in 3 s of wall
-time with 67 endpoints (555 bits). From ``bus_reset_n`` it reached
-7 registers of the AHB bridge: ``req``, ``state`` and ``capture_valid`` at
-their reset, enable and D pins, ``capture_in_reset`` at its D pin, and the
-43 payload flops ``req_index``, ``req_write`` and ``req_wdata`` at their
-load enable. From ``core_reset_n`` it reached 59 registers of the register
-block, descriptor builder, tile scheduler, operand spine and dQ reduction
-and the partition status registers, and the write enables of the register
-block's stall counters (a memory of 4 x 32 bits). ``part_reset`` and
-``u_regfile.core_up`` are retiming registers, and ``ahb_readyout`` and
-``ahb_resp`` are gated outputs. ``make ci`` runs the selftest but not yet
-the check itself, which fails on this RTL. ``make reset-order-selftest``
-passed.
+``make reset-order`` runs in CI. On the RTL of this revision it passes in
+3 s with no unordered endpoint. Each synchronizer output reaches only the
+registers that retime it (``spine_reset`` and ``part_reset`` on
+``clk_core``, ``bridge_reset`` on ``hclk``) and the gated outputs
+``op_tready`` and ``res_tvalid``.
 
 Coverage
 ========

@@ -36,3 +36,25 @@ level                        die (um)              core and notes
 
 The partition's memory stacks now have 0.54 um between memories (the floorplan of commit baea4a9), which moves
 no outline: the columns grow from 168.0 to 169.62 um inside the same core.
+
+Cluster reset handling
+----------------------
+
+The top's reset handling changed after the freeze, for four faults that the testbench and the reset-order check
+showed. The partition's RTL is unchanged, so the partition stays frozen at commit 32070b3 and the forwarding
+patches apply as before.
+
+- The AHB-Lite bridge took ``bus_reset_n``, which its synchronizer asserts between ``hclk`` edges, into its
+  request, state and payload registers, so at the edge of an assertion the request could rise while only some
+  payload flops loaded. ``make reset-order`` reported 7 registers of the bridge and 60 endpoints of the spine
+  reached this way (67 endpoints, 555 bits). Each synchronizer output now feeds only registers that retime it
+  (``bridge_reset``, ``spine_reset`` and ``part_reset``), and the check reports none.
+- A transfer captured while the bridge was in reset and then dropped ended with OKAY and had no effect, and a
+  transfer whose data phase was open when ``hresetn`` fell ended with OKAY, a read with the previous read's
+  data and a write sometimes lost. Both now end with a two-cycle ERROR, and the bridge's responses are decoded
+  from its state alone.
+- ``op_tready`` and ``res_tvalid`` kept their value into the first ``clk_core`` edge of a core reset, so a beat
+  could move while the core was in reset. Both are now gated by the core synchronizer's output.
+
+The cluster's layout and sign-off (top-route10-eco3) were made on the RTL before this change and do not stand
+for it.

@@ -2083,9 +2083,9 @@ module vortex_atb_tb;
     data_phase_open = 0;
     core_powered = 0;
     stream_reset_edges = 0;
-    // the capture flops start unknown, so ahb_readyout may be low until the
-    // third hclk edge of the power-up reset
-    readyout_grace = 3;
+    // the bridge's state and capture flops start unknown, so ahb_readyout may
+    // be low until the fifth hclk edge of the power-up reset
+    readyout_grace = 5;
     error_first_seen = 0;
     readyout_low_run = 0;
     reset_rises = 0;

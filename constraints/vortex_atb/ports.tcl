@@ -60,7 +60,8 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 # resets
 # core_rst_n and hresetn are asynchronous and reach only the clear pins of their own two-flop synchronizers,
 # so recovery is bounded to one core period without clock latency, and removal is not checked because the
-# synchronizer releases its output on its own clock edge
+# synchronizer releases its output on its own clock edge. the synchronizer output, which falls between edges,
+# feeds only the registers that retime it for the synchronous logic and the op_tready and res_tvalid gates
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]
 # each reset is launched on its own clock outside the cluster, so that check_setup finds every input

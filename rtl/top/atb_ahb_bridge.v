@@ -61,9 +61,9 @@ module atb_ahb_bridge (
   assign transfer = ahb_sel & ahb_trans[1];
 
   // address phase
-  // the capture has no reset, so a transfer sampled while the synchronizer still holds the bridge is kept.
-  // in reset it is dropped once the master has driven no transfer for two edges, which also clears a
-  // random power-up state that would otherwise hold ahb_readyout low
+  // the capture has no reset, so a transfer sampled while the bridge is held in reset is kept and
+  // served after it. in reset it is dropped once the master has driven no transfer for three edges,
+  // which also clears a random power-up state that would otherwise hold ahb_readyout low
   always @(posedge hclk) begin
     recent_transfer <= {recent_transfer[0], transfer};
   end
@@ -86,10 +86,27 @@ module atb_ahb_bridge (
   end
 
   // transfer state
+  // in reset an open data phase ends with ERROR, at once if it began before the reset and at its drop if
+  // it was captured in the reset
   always @(posedge hclk) begin
     if (!bus_rst_n) begin
-      state <= IDLE;
       req <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (capture_valid && (!capture_in_reset || (!transfer && recent_transfer == 2'b00))) begin
+            state <= ERROR;
+          end
+        end
+        WAIT: begin
+          state <= ERROR;
+        end
+        ERROR: begin
+          state <= CLOSE;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
     end else begin
       case (state)
         IDLE: begin
@@ -143,11 +160,9 @@ module atb_ahb_bridge (
   end
 
   // responses
-  assign ahb_readyout = !bus_rst_n ? ~(capture_valid & capture_in_reset) :
-                        (state == IDLE) ? ~capture_valid :
-                        (state == DONE) | (state == CLOSE);
+  assign ahb_readyout = (state == IDLE) ? ~capture_valid : (state == DONE) | (state == CLOSE);
 
-  assign ahb_resp = bus_rst_n & ((state == ERROR) | (state == CLOSE));
+  assign ahb_resp = (state == ERROR) | (state == CLOSE);
 
   assign ahb_rdata = rdata;
 

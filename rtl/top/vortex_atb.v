@@ -45,6 +45,10 @@ module vortex_atb (
   wire         core_reset_n;
   wire         bus_reset_n;
 
+  reg          spine_reset;
+  wire         spine_rst_n;
+  reg          bridge_reset;
+  wire         bridge_rst_n;
   reg          part_reset;
   wire         part_rst_n;
 
@@ -87,6 +91,8 @@ module vortex_atb (
   wire         busy;
   wire         ready;
   wire         frame_error_set;
+  wire         operand_ready;
+  wire         result_valid;
 
   // partition status
   wire [3:0]   sts_tile_ready;
@@ -134,17 +140,31 @@ module vortex_atb (
     .rst_out_n (bus_reset_n)
   );
 
-  // the partitions take their reset one cycle later through a register of its own, so that the
-  // synchronizer output does not have to reach them in the same cycle as the spine logic
+  // registered resets
+  // each synchronizer asserts its output between edges, so the synchronous logic takes only these
+  // copies, and every register sees the assertion at the same edge. the partitions have their own
+  // copy, so that the synchronizer output does not have to reach them in the same cycle as the spine
   always @(posedge clk_core) begin
+    spine_reset <= core_reset_n;
     part_reset <= core_reset_n;
   end
 
+  always @(posedge hclk) begin
+    bridge_reset <= bus_reset_n;
+  end
+
+  assign spine_rst_n = spine_reset | scan_mode;
   assign part_rst_n = part_reset | scan_mode;
+  assign bridge_rst_n = bridge_reset | scan_mode;
+
+  // stream handshakes
+  // both fall with the synchronizer output, so that no beat moves at the first edge of a core reset
+  assign op_tready = operand_ready & core_reset_n;
+  assign res_tvalid = result_valid & core_reset_n;
 
   atb_ahb_bridge u_bridge (
     .hclk         (hclk),
-    .bus_rst_n    (bus_reset_n),
+    .bus_rst_n    (bridge_rst_n),
     .ahb_sel      (ahb_sel),
     .ahb_addr     (ahb_addr),
     .ahb_trans    (ahb_trans),
@@ -166,7 +186,7 @@ module vortex_atb (
 
   atb_regfile u_regfile (
     .clk             (clk_core),
-    .rst_n           (core_reset_n),
+    .rst_n           (spine_rst_n),
     .test_en         (scan_en),
     .req             (req),
     .req_index       (req_index),
@@ -192,7 +212,7 @@ module vortex_atb (
 
   atb_desc_builder u_desc_builder (
     .clk          (clk_core),
-    .rst_n        (core_reset_n),
+    .rst_n        (spine_rst_n),
     .start        (start),
     .key_block    (key_block),
     .seq_count    (seq_count),
@@ -209,7 +229,7 @@ module vortex_atb (
 
   atb_tile_scheduler u_scheduler (
     .clk              (clk_core),
-    .rst_n            (core_reset_n),
+    .rst_n            (spine_rst_n),
     .start            (start),
     .key_block        (key_block),
     .inv_n            (inv_n),
@@ -221,7 +241,7 @@ module vortex_atb (
     .desc_take        (desc_take),
     .op_tvalid        (op_tvalid),
     .op_tlast         (op_tlast),
-    .op_tready        (op_tready),
+    .op_tready        (operand_ready),
     .beat_inject      (beat_inject),
     .beat_inject_data (beat_inject_data),
     .beat_valid       (beat_valid),
@@ -242,10 +262,10 @@ module vortex_atb (
 
   atb_operand_spine u_spine (
     .clk              (clk_core),
-    .rst_n            (core_reset_n),
+    .rst_n            (spine_rst_n),
     .test_en          (scan_en),
     .op_tdata         (op_tdata),
-    .op_tready        (op_tready),
+    .op_tready        (operand_ready),
     .beat_inject      (beat_inject),
     .beat_inject_data (beat_inject_data),
     .beat_valid       (beat_valid),
@@ -259,7 +279,7 @@ module vortex_atb (
 
   atb_dq_reduce u_reduce (
     .clk         (clk_core),
-    .rst_n       (core_reset_n),
+    .rst_n       (spine_rst_n),
     .test_en     (scan_en),
     .tile_push   (tile_push),
     .tile_active (tile_active),
@@ -273,7 +293,7 @@ module vortex_atb (
     .rso_last    (rso_last),
     .rso_data    (rso_data),
     .res_tdata   (res_tdata),
-    .res_tvalid  (res_tvalid),
+    .res_tvalid  (result_valid),
     .res_tready  (res_tready),
     .res_tlast   (res_tlast),
     .res_tuser   (res_tuser)
@@ -281,7 +301,7 @@ module vortex_atb (
 
   // partition status, one register stage on the spine
   always @(posedge clk_core) begin
-    if (!core_reset_n) begin
+    if (!spine_rst_n) begin
       tile_ready <= 4'b0000;
       part_busy <= 4'b1111;
       stall <= 4'b0000;
