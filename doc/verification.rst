@@ -18,7 +18,7 @@ state. Throughout a run the bench checks the AHB-Lite and AXI4-Stream rules,
 the return bus against a copy of its input, the quiet outputs during and
 after a core reset, ``STATUS`` during each pass, and every ``STALLp``
 register against the model's count at the end of a pass. At every
-``clk_core`` edge of a core reset after power-up, the first included, no
+``clk_core`` edge of a core reset, the first included, no
 beat may move on either stream and neither ``op_tready`` nor ``res_tvalid``
 may be high. An ERROR must take its two cycles at every ``hclk`` edge after
 power-up, ``hresetn`` low or not, and ``ahb_readyout`` may be low during
@@ -64,19 +64,9 @@ The ``workload`` run fails when the interval between full tiles differs from
 change of the pipeline then shows in the bench, and the throughput figures of
 the documents must be updated with it.
 
-``make verify-bench`` (``signoff run signoff/vortex_atb.toml --only
-design,bench``) passed all eleven runs on the RTL of commit cab10f1, with
-``tile_cycles`` 20,553, ``lanes`` 8 and ``acc_stalls`` 96. The runs took 43 s
-together on a loaded machine, above the 40 s that the sign-off command
-advises for the bench.
-
-The RTL of commit 7e50ba9 fails ``core_reset``, ``ahb_reset`` and
-``both_resets`` on the reset checks above. A core reset that falls inside a
-cycle leaves ``op_tready`` or ``res_tvalid`` high at its first edge, so a
-beat moves in the reset. A transfer captured while ``hresetn`` is low and
-then dropped ends with OKAY and has no effect, and a transfer whose data
-phase is open when ``hresetn`` falls ends with OKAY at once, a read with the
-previous read's data and a write sometimes lost.
+The sign-off ``bench`` group (``make verify-bench`` runs it) passed all
+eleven runs on the RTL of commit 3dadb86, with ``tile_cycles`` 20,553,
+``lanes`` 8 and ``acc_stalls`` 96.
 
 At power-up the assertions inside the partitions are switched off until the
 resets are released. The register that carries the reset to the partitions

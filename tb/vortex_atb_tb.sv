@@ -874,14 +874,13 @@ module vortex_atb_tb;
     return -1.0;
   endfunction
 
-  // Stream beats at the edges of a core reset. No beat may move at any of them, the first included,
-  // and neither op_tready nor res_tvalid may be high. The power-up reset is left to reset_quiet,
-  // because the port flops are random up to its first edge.
-  bit core_powered;
+  // stream beats at the edges of a core reset
+  // no beat may move at any of them, the first included, and neither op_tready nor res_tvalid may be
+  // high there, in the power-up reset too
   int stream_reset_edges;
 
   always @(posedge clk_core) begin : reset_transfers
-    if (!core_rst_n && core_powered) begin
+    if (!core_rst_n) begin
       stream_reset_edges = stream_reset_edges + 1;
       if (source_valid === 1'b1 && op_tready === 1'b1)
         report_error($sformatf("operand beat %0d of the source taken at clk_core edge %0d of a core reset, %0.3f ns after core_rst_n fell",
@@ -1156,7 +1155,6 @@ module vortex_atb_tb;
     $asserton;
     core_rst_n = 1'b1;
     hresetn = 1'b1;
-    core_powered = 1;
     core_rise_time = $realtime;
     bridge_rise_time = $realtime;
     kb_value = random_kb();
@@ -2081,7 +2079,6 @@ module vortex_atb_tb;
     core_release_edges = 0;
     hclk_low_edges = 0;
     data_phase_open = 0;
-    core_powered = 0;
     stream_reset_edges = 0;
     // the bridge's state and capture flops start unknown, so ahb_readyout may
     // be low until the fifth hclk edge of the power-up reset

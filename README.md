@@ -13,8 +13,8 @@ streams 16-row query tiles past it. The specification is `doc/plan.rst`, the por
 
 ## Targets and measured results
 
-Both levels are signed off (partition route8r-eco-t2, cluster top-route10-eco3), by runs on their final databases, and both pass the command's release bars (`signoff run --release`); the forwarding change (ECO) is routed (change-t8) but reads -61.4 ps of setup with the flow's extraction and is not signed off, so release 1.0 is not declared. Every figure names the run that made it; the flow runs are listed in
-`runs/runs.csv` and described in `runs/`. The RTL is frozen at commit 32070b3 (`runs/rtl_freeze.rst`).
+The partition is signed off (route8r-eco-t2) and passes the command's release bars (`signoff run --release`). The cluster was signed off as top-route10-eco3 on its RTL before the reset handling changed at commit 3dadb86; it has not been laid out again since, so its layout figures below are of the earlier RTL and the cluster is not signed off at this revision. The forwarding change (ECO) is routed (change-t8) but reads -61.4 ps of setup with the flow's extraction and is not signed off, so release 1.0 is not declared. Every figure names the run that made it; the flow runs are listed in
+`runs/runs.csv` and described in `runs/`. The partition's RTL is frozen at commit 32070b3, and the top's RTL changed after the freeze at commit 3dadb86 (`runs/rtl_freeze.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -35,18 +35,29 @@ Both levels are signed off (partition route8r-eco-t2, cluster top-route10-eco3),
 
 ## Status
 
-The RTL of both levels is complete at full size with LANES = 8 and frozen at commit 32070b3. The cluster
-testbench passes on it with every result compared bit for bit against the reference model, and coverage,
-mutants and the four-state reset check run in CI. The partition is signed off: route8r after its two ECO rounds
+The RTL of both levels is complete at full size with LANES = 8. The partition's RTL is frozen at commit
+32070b3; the top's reset handling changed at commit 3dadb86, where every register takes a reset from a register
+after its synchronizer, the AHB-Lite bridge ends a data phase that a reset interrupts with ERROR, and
+`op_tready` and `res_tvalid` fall with the core reset. The cluster testbench passes on this RTL with every
+result compared bit for bit against the reference model, and coverage, mutants, the four-state reset check and
+the reset-order check run in CI. The partition is signed off: route8r after its two ECO rounds
 (route8r-eco-t2) gives SIGNOFF PASS, with setup and hold met by 6.4 ps, and its scan chains shift on its final
-netlist. The cluster, made again in this state (top-route10, on route8r's main-route views) and taken through
-three ECO rounds in shift, gives SIGNOFF PASS (top-route10-eco3: setup +18.8 ps, hold +2.6 ps, IR 1.60%/1.68%), and flat timing of the
-final pair, the port budgets and the scan flush of both levels pass. Both levels are thus signed off, each by its
-own run on its final database; `make signoff` from a clean checkout has not been run in one piece (the cluster's
-main route and rounds were made on earlier views, see Known gaps). The open items are in `signoff/pending`, and the faults found by the runs
+netlist. The cluster, made on the earlier top RTL (top-route10, on route8r's main-route views) and taken through
+three ECO rounds in shift, gave SIGNOFF PASS (top-route10-eco3: setup +18.8 ps, hold +2.6 ps, IR 1.60%/1.68%), and flat timing of that
+pair, the port budgets and the scan flush of both levels passed. The cluster with the reset change has not yet
+been laid out or signed off, and `make signoff` from a clean checkout has not been run in one piece (see Known
+gaps). The open items are in `signoff/pending`, and the faults found by the runs
 and their fixes are in `doc/design_review.rst` (Findings of the closure pass).
 
 Known gaps:
+
+- The cluster has not been laid out with the reset change of commit 3dadb86, so no sign-off run, flat timing or
+  hand-off stands for the cluster's current RTL, before or after the forwarding change. The reset crossing
+  entries of both cluster configurations now name the synchronizer flops as the raw resets' only loads, and
+  that narrower entry has not been judged on a layout. The machine's work folder was replaced once more; `make
+  part-final` made the partition again from committed files at six threads and repeated route8r's detailed
+  route marker for marker (24,073, 4,507, ..., 268, 16, 6, 6, 0), and the cluster's layout on the new RTL was
+  started on those main-route views (`runs/vortex_atb_route.rst`).
 
 - The cluster's database comes from top-route10, whose main route was made on route8r's main-route views and stops
   at iteration 5 with 19 markers, and from three ECO rounds in shift on the views of the partition's first and
