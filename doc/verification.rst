@@ -211,8 +211,8 @@ branches without exclusions.
 ==========  ======================  ==================  =========================================
 level       lines                   branches            run
 ==========  ======================  ==================  =========================================
-cluster     99.5% (1,586 of 1,594)  98.5% (815 of 827)  ``--only coverage``, RTL of commit cab10f1
-partition   99.5% (1,178 of 1,184)  98.8% (590 of 597)  ``--only coverage``, RTL of commit cab10f1
+cluster     99.5% (1,596 of 1,604)  98.6% (819 of 831)  ``--only coverage``, RTL of commit 3dadb86
+partition   99.5% (1,178 of 1,184)  98.8% (590 of 597)  ``--only coverage``, RTL of commit 3dadb86
 ==========  ======================  ==================  =========================================
 
 The points that no run reaches are listed in ``coverage/uncovered.txt`` of
@@ -242,8 +242,8 @@ Mutants are drawn and judged by the sign-off command
 ==========  ================  =================  ========================================
 level       all (bar 85%)     control (bar 70%)  run
 ==========  ================  =================  ========================================
-cluster     26 of 30 (86.7%)  18 of 20 (90%)     ``--only mutants``, RTL of commit cab10f1
-partition   30 of 30 (100%)   19 of 20 (95%)     ``--only mutants``, RTL of commit cab10f1
+cluster     26 of 30 (86.7%)  18 of 20 (90%)     ``--only mutants``, RTL of commit 3dadb86
+partition   30 of 30 (100%)   19 of 20 (95%)     ``--only mutants``, RTL of commit 3dadb86
 ==========  ================  =================  ========================================
 
 The command replaced two control mutants of the cluster that its proof found
@@ -294,7 +294,7 @@ and the P/dS store's busy stuck at 0 lets the partition leave its wait
 phases 12 cycles a tile earlier. Both leave every result as it is and change only the workload's
 interval (20,554 and 20,541 cycles), which its exact check catches.
 
-The coverage and mutant figures come from runs on the RTL of commit cab10f1
+The coverage and mutant figures come from a CI run (``.ci/run``) on the RTL of commit 3dadb86
 with the testbench and vectors of this revision.
 
 Not run
