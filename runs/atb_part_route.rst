@@ -416,3 +416,9 @@ Its detailed route, at the same six threads, did not: markers after iterations 0
 with 20.4 GB at the peak (route8: 76 minutes). So the detailed route did not repeat on the replaced machine
 from the same global route at the same thread count; the cause was not looked for. Route8r is a layout of its
 own, with zero markers. Its ECO round is in ``runs/eco.rst`` (Route8r).
+
+The work folder was replaced once more, and ``make part-final`` (six threads, the partition's files unchanged
+since route8r) made the partition again on the new machine. This time the detailed route repeated route8r's
+marker for marker (24,073, 4,507, ..., 268, 16, 6, 6, 0, in 1 h 37 min with 20.0 GB at the peak), and the first
+ECO round read the same slack before its repair (setup -43.16 ps, hold -25.62 ps) and changed the same 526
+cells, so the remade database is taken to be route8r.

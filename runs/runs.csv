@@ -53,3 +53,5 @@ vortex_atb top-route9 round in shift with the slow corner alone (stopped in its 
 "forwarding change, new cells padded by two sites (stopped in detailed route iteration 2)",change-t6,ad0672d,change ECO,6.6,0.0,6.8,0,3227,,
 "forwarding change, new cells padded by four sites (stopped in detailed route iteration 1)",change-t7,ad0672d,change ECO,6.7,0.0,6.8,0,18331,,
 "forwarding change, registers placed by their own nets, routed (own reading, flow extraction)",change-t8,85e46ce,change ECO,-61.4,-1.363,7.3,0,0,,
+"atb_part route8r made a second time from committed files on a replaced machine (markers and first ECO reading as route8r)",route8r-remake,2b42b05,detailed route,-43.2,-0.619,-25.6,0,0,,
+"vortex_atb on the reset change (RTL 3dadb86), on route8r's main-route views (global route; make top-timing)",top-route11,3dadb86,global route,5.8,0.0,10.7,0,not routed,,

@@ -455,3 +455,27 @@ half beside the second round's sign-off run; 16.9 GB at the peak). The check, in
   eco_check: setup 572.75 -> 572.87, hold 14.85 -> 15.03
 
 ``make slvt-share`` on its netlist: 47,910 cells, 669 SLVT (1.4%), pass.
+
+Top-route11: the cluster on the reset change
+--------------------------------------------
+
+The machine's work folder was replaced again, and the cluster's RTL changed at commit 3dadb86 (the resets are
+retimed after their synchronizers, ``runs/rtl_freeze.rst``), so the cluster was laid out anew, as top-route10
+was: ``make top-final`` at six threads on the main-route views of the partition made again from committed files
+(``make part-views-write`` on its ``final.*`` before the ECO rounds, in a folder of its own named by
+``PARTITION_DIR``), beside the partition's ECO rounds. The flow's files are those of commit 3dadb86.
+
+=====================================  ============================================  ============================================
+figure                                 top-route10                                   top-route11
+=====================================  ============================================  ============================================
+global placement                       4 min 54 s                                    5 min 46 s
+tree step                              4 min 2 s: 960 hold endpoints, 1,529 hold     4 min 45 s: 1,115 hold endpoints, 1,726 hold
+                                       buffers; worst setup +31.2 ps, hold +14.9 ps  buffers; worst setup +5.4 ps, hold +14.9 ps
+global route                           8 min 31 s, no overflow (21.7% of the         11 min 55 s, no overflow (21.9% of the
+                                       resources), 471,550 um; 146 hold buffers      resources), 473,538 um; 369 hold buffers
+=====================================  ============================================  ============================================
+
+``make top-timing TOP_TIMING_STAGE=grt`` on the global route, one corner a session: setup +5.8 ps at SS and hold
++10.7 ps at FF, no violation at either corner. The worst setup paths run from ``u_reduce.u_tile_fifo.entry[0]``
+and ``u_reduce.drain_part[0]`` into the first partial FIFO's entries, in the dQ reduction, which the reset change
+does not touch; top-route10's worst path at sign-off ended there too.
