@@ -1,12 +1,27 @@
-# the forwarding change after its layout: the changed cells' count, the partition's views, the cluster
-# with the changed partition, and flat timing of that cluster
-.PHONY: part-change part-change-count part-change-views top-change top-change-write flat-timing-eco
+# the forwarding change after its layout: its timing round, the changed cells' count, the partition's
+# views, the cluster with the changed partition, and flat timing of that cluster
+.PHONY: part-change part-change-eco part-change-count part-change-views top-change top-change-write flat-timing-eco
 
 part-change: part-change-count
 
+# the timing round on the routed change, as the partition's ECO rounds measure, whose result becomes the
+# changed partition's final.*. change-t8's setup read -61.4 ps at the accumulator's sum registers, which
+# drive the added forwarding loads directly. The round repairs on placement estimates, since global-route
+# estimates stopped its repair_design on a net of the change (RSZ-0074), with the partition's 30 ps of
+# setup margin
+CHANGE_ECO_ARGS ?= SETUP_SLACK_MARGIN=30 ECO_HOLD_CELL_TARGET_PS=10
+part-change-eco: part-change-route
+	$(STAGE) $(CHANGE)/stamps/eco.hash $(CHANGE_PART)/eco/6_final.gds \
+	  $(CHANGE)/stamps/layout.hash flow/lib/eco.tcl flow/lib/eco_check.tcl mk/eco.mk mk/change_eco.mk \
+	  flow/atb_part/eco_access_pins.txt $(PART_SDC_FILES) $(FLOW_LIMITS) -- \
+	  $(MAKE) --no-print-directory eco-run ECO_LEVEL=$(CHANGE_PART) ECO_FLOW=part ECO_FROM=$(CHANGE_PART) \
+	    ECO_MARKERS=$(CHANGE_PART)/reports/change_route_drc.rpt NUM_CORES=$(CHANGE_CORES) ECO_MEASURED=1 \
+	    ECO_HOLD_TABLE=1 ECO_ROUND_ARGS="$(CHANGE_ECO_ARGS)"
+	for kind in odb def gds spef v; do cp $(CHANGE_PART)/eco/6_final.$$kind $(CHANGE_PART)/final.$$kind; done
+
 # the changed cells' share, and the list of those that sign-off's frozen check passes by, which its
 # configuration includes from signoff/
-part-change-count: part-change-route
+part-change-count: part-change-eco
 	scripts/changed_cells $(CHANGE_FROM) $(CHANGE_PART)/final.odb $(CHANGE_LIMIT_PCT) \
 	  $(CHANGE_PART)/frozen_except.toml $(CHANGE_PART)/change_cones.json > $(CHANGE_PART)/changed_cells.txt; \
 	  status=$$?; cat $(CHANGE_PART)/changed_cells.txt; \
@@ -14,7 +29,7 @@ part-change-count: part-change-route
 	  exit $$status
 
 # the changed partition's views for the cluster, as part-views writes the frozen one's
-part-change-views: part-change-route
+part-change-views: part-change-eco
 	$(STAGE) $(CHANGE)/stamps/views.hash $(CHANGE_PART)/atb_part.lef \
 	  $(CHANGE_PART)/final.odb $(CHANGE_PART)/final.spef flow/lib/abstract.tcl flow/lib/timing_model.tcl $(PART_SDC_FILES) -- \
 	  $(MAKE) --no-print-directory part-views-write PART=$(CHANGE_PART)

@@ -83,7 +83,7 @@ Known gaps:
   muxes). On the signed-off partition, run change-t8 then routed to 0 markers in 12 iterations, with no
   global-route overflow, and changes 2.93% of the placed cells (1,418 added, 250 removed, 39 resized; limit 4%,
   `make part-change-count`). Its setup reads -61.4 ps at SS (hold +7.3 ps) in a session with the flow's
-  extraction, at the accumulator's sum registers, which drive the added forwarding loads directly; a timing round of the ECO stage repaired it to +18.9/+7.2 ps on estimates, and its route has no recorded result yet; no sign-off run
+  extraction, at the accumulator's sum registers, which drive the added forwarding loads directly; a timing round of the ECO stage repaired it to +18.9/+7.2 ps on estimates; that round is now the stage `make part-change-eco`, whose routed result has not been recorded; no sign-off run
   of `atb_part_eco` or `vortex_atb_eco`, no flat timing of the changed pair and no `make handoff` after the change
   have been made (`runs/eco.rst`, design review closure row 21). Earlier tries: change-t2 and change-t2-all
   (forwarding from `bank_wdata`) did not route; change-t5 to change-t7 routed to about 3,100 markers and were
@@ -118,7 +118,7 @@ when a tool is missing.
 | `make part-eco`, `make top-eco` | timing repair and rerouting of the touched nets on the routed database, measured as sign-off measures (the level's constraints read again over the routed tree), in `LEVEL/eco` (and `LEVEL/eco2`, `LEVEL/eco3` for later rounds), whose results become the level's `final.*` (`make part-views` copies the partition's there); the partition's rounds also move late port registers and far clock leaf buffers, and both levels put delay cells at port-fed hold endpoints, chosen from a table of each cell's delay at FF and SS (`ECO_HOLD_CELL_DELAYS` in `mk/eco.mk`); the partition's rounds run at eight threads; the cluster's three rounds are in shift with `scan_en` and `scan_mode` free for the slew repair, and its second and third put a buffer at each partition pin that a delay cell drives, take port-fed endpoints to 25 ps of hold, delay the southern copies' trunk row by one buffer and move the lockup latches of `u_part_ne`'s chains into their repeater chains, each clocked from the nearest leaf (`mk/eco.mk`); a round that makes a worst slack worse and leaves it below its repair margin stops (FLW-81), and `make` with it |
 | `make top-grid-check` | the cluster's supply grid alone against the cut spacing rules of the flow's KLayout deck, before placement |
 | `make change-copy`, `make change-check-bench` | the forwarding change's patches applied to a copy of `rtl/` and `tb/` in `build/change/`, and its bench |
-| `make part-change` | the forwarding change as a layout ECO on the partition's signed-off database (`mk/change_layout.mk`): the patched RTL synthesized, the changed registers' fan-in cones copied in, the new cells placed among the locked ones and their timing repaired, the touched nets routed; then the changed cells counted against the frozen database (`scripts/changed_cells`, 4% at most) |
+| `make part-change` | the forwarding change as a layout ECO on the partition's signed-off database (`mk/change_layout.mk`): the patched RTL synthesized, the changed registers' fan-in cones copied in, the new cells placed among the locked ones and their timing repaired, the touched nets routed, then a timing round of the ECO stage on the routed change (`make part-change-eco`); then the changed cells counted against the frozen database (`scripts/changed_cells`, 4% at most) |
 | `make part-change-views`, `make top-change`, `make flat-timing-eco` | the changed partition's views, the cluster's GDS and views with the changed partition, and flat timing of the changed pair with the port budgets |
 | `make signoff` | `make`, the forwarding change, then `signoff run` at both levels before and after the change and the project's own scripts; fails unless each level gives SIGNOFF PASS |
 | `make release` | `signoff run --release` at the four levels |
