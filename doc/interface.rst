@@ -251,7 +251,7 @@ a register after the synchronizer, so every register sees the assertion at
 the same clock edge, the first or second after the reset falls. Only
 ``op_tready`` and ``res_tvalid`` follow the synchronizer output directly.
 
-The core minimum covers its synchronizer, the registers that carry the
+The core minimum covers its synchronizer, the register that carries the
 reset on to the partitions and the spine, and the core's reset state
 reaching the bridge through two ``clk_core`` registers and two ``hclk``
 flops, so that an outstanding transfer ends with ERROR and its request

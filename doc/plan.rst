@@ -840,11 +840,9 @@ module                        function
 ``atb_result_port``           result stream, four entries
 ============================  ================================================================
 
-Every ``clk_core`` register of the top takes the core reset from a flop
-without reset after the synchronizer, and the partitions from a second such
-flop, so that the synchronizer output does not have to reach them in the
-same cycle as the spine logic. The bridge takes ``hresetn`` from one such
-flop on ``hclk``. Every register therefore sees a reset's assertion at one
+Every ``clk_core`` register of the top and the partitions takes the core
+reset from one flop without reset after the synchronizer, and the bridge
+takes ``hresetn`` from one such flop on ``hclk``. Every register therefore sees a reset's assertion at one
 clock edge. Only ``op_tready`` and ``res_tvalid`` are gated by the core
 synchronizer's output itself, so that no stream beat moves at the first edge
 of a core reset. The partitions' status outputs are registered once more in

@@ -166,7 +166,7 @@ enable or a clock-gate enable), two flops can see the assertion at
 different edges, and timing analysis does not order the arrivals, because
 OpenSTA does not time the clear-to-output arc by default. Synchronous logic
 must therefore take a reset from a register of its own on the
-synchronizer's clock, as ``part_reset`` does for the partitions. Only
+synchronizer's clock. Only
 output ports may be gated by the synchronizer output itself.
 
 ``scripts/reset_order`` (``make reset-order``) checks this on the files of
@@ -195,8 +195,8 @@ a module missing, each of which must fail.
 
 ``make reset-order`` runs in CI. On the RTL of this revision it passes in
 3 s with no unordered endpoint. Each synchronizer output reaches only the
-registers that retime it (``spine_reset`` and ``part_reset`` on
-``clk_core``, ``bridge_reset`` on ``hclk``) and the gated outputs
+register that retimes it (``spine_reset`` on ``clk_core``,
+``bridge_reset`` on ``hclk``) and the gated outputs
 ``op_tready`` and ``res_tvalid``.
 
 Coverage

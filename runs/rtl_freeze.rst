@@ -48,7 +48,7 @@ patches apply as before.
   request, state and payload registers, so at the edge of an assertion the request could rise while only some
   payload flops loaded. ``make reset-order`` reported 7 registers of the bridge and 60 endpoints of the spine
   reached this way (67 endpoints, 555 bits). Each synchronizer output now feeds only registers that retime it
-  (``bridge_reset``, ``spine_reset`` and ``part_reset``), and the check reports none.
+  (``bridge_reset`` on ``hclk``, ``spine_reset`` on ``clk_core`` for the spine and the partitions), and the check reports none.
 - A transfer captured while the bridge was in reset and then dropped ended with OKAY and had no effect, and a
   transfer whose data phase was open when ``hresetn`` fell ended with OKAY, a read with the previous read's
   data and a write sometimes lost. Both now end with a two-cycle ERROR, and the bridge's responses are decoded

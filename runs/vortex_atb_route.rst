@@ -463,7 +463,9 @@ The machine's work folder was replaced again, and the cluster's RTL changed at c
 retimed after their synchronizers, ``runs/rtl_freeze.rst``), so the cluster was laid out anew, as top-route10
 was: ``make top-final`` at six threads on the main-route views of the partition made again from committed files
 (``make part-views-write`` on its ``final.*`` before the ECO rounds, in a folder of its own named by
-``PARTITION_DIR``), beside the partition's ECO rounds. The flow's files are those of commit 3dadb86.
+``PARTITION_DIR``), beside the partition's ECO rounds. The flow's files are those of commit 3dadb86. The RTL of
+that commit retimed the core reset twice, for the spine and for the partitions, and synthesis merged the two
+registers into one (``part_reset``); the RTL has since kept only the one, ``spine_reset``.
 
 =====================================  ============================================  ============================================
 figure                                 top-route10                                   top-route11

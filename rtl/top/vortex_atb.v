@@ -49,8 +49,6 @@ module vortex_atb (
   wire         spine_rst_n;
   reg          bridge_reset;
   wire         bridge_rst_n;
-  reg          part_reset;
-  wire         part_rst_n;
 
   // bridge and register file
   wire         req;
@@ -141,12 +139,11 @@ module vortex_atb (
   );
 
   // registered resets
-  // each synchronizer asserts its output between edges, so the synchronous logic takes only these
-  // copies, and every register sees the assertion at the same edge. the partitions have their own
-  // copy, so that the synchronizer output does not have to reach them in the same cycle as the spine
+  // each synchronizer asserts its output between edges, so the synchronous logic of the spine, the
+  // partitions and the bridge takes only these copies, and every register sees the assertion at the
+  // same edge
   always @(posedge clk_core) begin
     spine_reset <= core_reset_n;
-    part_reset <= core_reset_n;
   end
 
   always @(posedge hclk) begin
@@ -154,7 +151,6 @@ module vortex_atb (
   end
 
   assign spine_rst_n = spine_reset | scan_mode;
-  assign part_rst_n = part_reset | scan_mode;
   assign bridge_rst_n = bridge_reset | scan_mode;
 
   // stream handshakes
@@ -315,7 +311,7 @@ module vortex_atb (
   // partitions
   atb_part u_part_nw (
     .clk_core       (clk_core),
-    .core_rst_n     (part_rst_n),
+    .core_rst_n     (spine_rst_n),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .scan_in        (8'd0),
@@ -339,7 +335,7 @@ module vortex_atb (
 
   atb_part u_part_sw (
     .clk_core       (clk_core),
-    .core_rst_n     (part_rst_n),
+    .core_rst_n     (spine_rst_n),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .scan_in        (8'd0),
@@ -363,7 +359,7 @@ module vortex_atb (
 
   atb_part u_part_ne (
     .clk_core       (clk_core),
-    .core_rst_n     (part_rst_n),
+    .core_rst_n     (spine_rst_n),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .scan_in        (8'd0),
@@ -387,7 +383,7 @@ module vortex_atb (
 
   atb_part u_part_se (
     .clk_core       (clk_core),
-    .core_rst_n     (part_rst_n),
+    .core_rst_n     (spine_rst_n),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .scan_in        (8'd0),
