@@ -65,7 +65,7 @@ change of the pipeline then shows in the bench, and the throughput figures of
 the documents must be updated with it.
 
 The sign-off ``bench`` group (``make verify-bench`` runs it) passed all
-eleven runs on the RTL of commit 3dadb86, with ``tile_cycles`` 20,553,
+eleven runs on the RTL of commit fe9d3f7, with ``tile_cycles`` 20,553,
 ``lanes`` 8 and ``acc_stalls`` 96.
 
 At power-up the assertions inside the partitions are switched off until the
@@ -211,7 +211,7 @@ branches without exclusions.
 ==========  ======================  ==================  =========================================
 level       lines                   branches            run
 ==========  ======================  ==================  =========================================
-cluster     99.5% (1,596 of 1,604)  98.6% (819 of 831)  ``--only coverage``, RTL of commit 3dadb86
+cluster     99.5% (1,595 of 1,603)  98.6% (819 of 831)  ``--only coverage``, RTL of commit fe9d3f7
 partition   99.5% (1,178 of 1,184)  98.8% (590 of 597)  ``--only coverage``, RTL of commit 3dadb86
 ==========  ======================  ==================  =========================================
 
@@ -242,7 +242,7 @@ Mutants are drawn and judged by the sign-off command
 ==========  ================  =================  ========================================
 level       all (bar 85%)     control (bar 70%)  run
 ==========  ================  =================  ========================================
-cluster     26 of 30 (86.7%)  18 of 20 (90%)     ``--only mutants``, RTL of commit 3dadb86
+cluster     26 of 30 (86.7%)  18 of 20 (90%)     ``--only mutants``, RTL of commit fe9d3f7
 partition   30 of 30 (100%)   19 of 20 (95%)     ``--only mutants``, RTL of commit 3dadb86
 ==========  ================  =================  ========================================
 
@@ -294,7 +294,8 @@ and the P/dS store's busy stuck at 0 lets the partition leave its wait
 phases 12 cycles a tile earlier. Both leave every result as it is and change only the workload's
 interval (20,554 and 20,541 cycles), which its exact check catches.
 
-The coverage and mutant figures come from a CI run (``.ci/run``) on the RTL of commit 3dadb86
+The partition's coverage and mutant figures come from a CI run (``.ci/run``) on the RTL of commit 3dadb86,
+and the cluster's from sign-off runs on the RTL of commit fe9d3f7, each
 with the testbench and vectors of this revision.
 
 Not run

@@ -21,9 +21,9 @@ The partition is signed off (route8r-eco-t2) and passes the command's release ba
 | clk_core | 1.111 ns at SS with OCV | partition route8r after its two ECO rounds (route8r-eco-t2) at sign-off: setup +6.4 ps at SS (`u_dot_array.mid_sum[37]` into the accumulator adder `g_adder[1]`), hold +6.4 ps at FF (`u_operand.dot_tag[11]` to `scan_out[3]`), in func and shift; cluster top-route10 after its three ECO rounds in shift (top-route10-eco3) at sign-off: setup +18.8 ps at SS (`u_reduce.drain_part[0]` into a dQ FIFO clock gate's enable), hold +2.6 ps at FF (`u_reduce.g_element[0].u_west.aligned_q[3]` into a dQ FIFO entry's SI), met in func and shift at every corner; flat timing on the final pair (route8r-eco-t2, top-route10-eco3): setup +6.4 ps (inside a copy) and hold +2.6 ps in both modes at both corners, every copy's clock pin inside the partition's window | `runs/signoff.rst`, `runs/vortex_atb_route.rst`, `runs/flat_timing.rst` |
 | throughput (LANES = 8) | at most 163,840 / 8 + 128 = 20,608 cycles a tile | 20,553 cycles (`FIGURE tile_cycles`) | bench run `workload`, RTL cab10f1 |
 | accumulator stalls on the ragged workload | 0 after the ECO | 96 cycles in the frozen design; 0 on the forwarding patch's RTL (`eco/forwarding.patch`), whose layout is routed (change-t8) but not yet signed off | bench run `ragged`, frozen RTL and `make change-check-bench`, both in CI |
-| testbench | every run passes | 11 of 11 runs pass in Verilator (12 of 12 with the forwarding change) | sign-off `bench`, RTL 3dadb86, in CI before and after the forwarding change |
-| coverage | 90% of lines and branches | cluster 99.5% lines, 98.6% branches; partition 99.5%, 98.8%; with the forwarding change 99.5%, 98.7% and 99.7%, 99.0% | sign-off `coverage`, RTL 3dadb86 and testbench of commit 10efb0b, `.ci/run`, in CI before and after the forwarding change |
-| mutants | 85% of 30, 70% of 20 in control | cluster 26 of 30, 18 of 20; partition 30 of 30, 19 of 20; with the forwarding change 26 of 30, 18 of 20 and 26 of 30, 19 of 20 | sign-off `mutants`, RTL 3dadb86 and testbench of commit 10efb0b, `.ci/run`, in CI before and after the forwarding change |
+| testbench | every run passes | 11 of 11 runs pass in Verilator (12 of 12 with the forwarding change) | sign-off `bench`, RTL fe9d3f7, in CI before and after the forwarding change |
+| coverage | 90% of lines and branches | cluster 99.5% lines, 98.6% branches; partition 99.5%, 98.8%; with the forwarding change 99.5%, 98.7% and 99.7%, 99.0% | sign-off `coverage`, cluster levels on RTL fe9d3f7, partition levels by `.ci/run` on RTL 3dadb86 (the partition's RTL unchanged since), in CI before and after the forwarding change |
+| mutants | 85% of 30, 70% of 20 in control | cluster 26 of 30, 18 of 20; partition 30 of 30, 19 of 20; with the forwarding change 26 of 30, 18 of 20 and 26 of 30, 19 of 20 | sign-off `mutants`, cluster levels on RTL fe9d3f7, partition levels by `.ci/run` on RTL 3dadb86 (the partition's RTL unchanged since), in CI before and after the forwarding change |
 | four-state reset | no unknown control output after reset | 1,875 samples, none unknown | `make fourstate`, in CI |
 | partition size | 27,000 cells planned (limit file: 54,000) | 52,604 cells after synthesis (7,053 flops) | run route2, `make part-synth` |
 | partition utilization | 52% at the start | 51.9% placed; 54.9% final (accumulator channel 59.4%, lane channel 64.6%) | `make utilization-final` on route8r-eco-t2 |
