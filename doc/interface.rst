@@ -272,11 +272,11 @@ dK and dV                    cleared in 256 cycles after   unchanged            
                              264th when the rise meets a
                              clock edge)
 ``op_tready``                low from the fall of          unchanged                     as core reset alone
-                             ``core_rst_n`` until the next
-                             START
+                             ``core_rst_n`` until the
+                             next START
 result stream                ``res_tvalid`` low from the   unchanged                     as core reset alone
-                             fall of ``core_rst_n`` to the
-                             end of the clear, a
+                             fall of ``core_rst_n`` to
+                             the end of the clear, a
                              packet in flight is cut
                              without ``res_tlast`` and
                              the rest of the pass is lost

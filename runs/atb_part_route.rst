@@ -421,4 +421,7 @@ The work folder was replaced once more, and ``make part-final`` (six threads, th
 since route8r) made the partition again on the new machine. This time the detailed route repeated route8r's
 marker for marker (24,073, 4,507, ..., 268, 16, 6, 6, 0, in 1 h 37 min with 20.0 GB at the peak), and the first
 ECO round read the same slack before its repair (setup -43.16 ps, hold -25.62 ps) and changed the same 526
-cells, so the remade database is taken to be route8r.
+cells. ``make part-views`` then ran both ECO rounds at eight threads and repeated route8r-eco-t and
+route8r-eco-t2 to the printed digit (markers 9,800, 1,278, ... and 1,587, 196, 162, 0; ``eco_check: setup -0.06
+-> 6.45, hold -4.09 -> 6.79``), so the remade final database is taken to be route8r-eco-t2's. No sign-off run
+was made on it in this folder.

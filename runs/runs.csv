@@ -55,3 +55,5 @@ vortex_atb top-route9 round in shift with the slow corner alone (stopped in its 
 "forwarding change, registers placed by their own nets, routed (own reading, flow extraction)",change-t8,85e46ce,change ECO,-61.4,-1.363,7.3,0,0,,
 "atb_part route8r made a second time from committed files on a replaced machine (markers and first ECO reading as route8r)",route8r-remake,2b42b05,detailed route,-43.2,-0.619,-25.6,0,0,,
 "vortex_atb on the reset change (RTL 3dadb86), on route8r's main-route views (global route; make top-timing)",top-route11,3dadb86,global route,5.8,0.0,10.7,0,not routed,,
+"vortex_atb on the reset change (RTL 3dadb86), routed on route8r's main-route views, no ECO (make top-timing in func; crossings pass)",top-route11,3dadb86,detailed route,-15.1,-0.735,-2.5,0,11 (iteration cap 5),,
+"atb_part route8r-eco-t2 made again by make part-views on route8r-remake (eco_check as route8r-eco-t2; no sign-off run)",route8r-eco-t2-remake,2b42b05,ECO,6.45,0.0,6.79,,0,,

@@ -481,3 +481,30 @@ global route                           8 min 31 s, no overflow (21.7% of the    
 +10.7 ps at FF, no violation at either corner. The worst setup paths run from ``u_reduce.u_tile_fifo.entry[0]``
 and ``u_reduce.drain_part[0]`` into the first partial FIFO's entries, in the dQ reduction, which the reset change
 does not touch; top-route10's worst path at sign-off ended there too.
+
+Its detailed route, capped at iteration 5 as top-route10's, left 11 markers after 1 h 38 min at six threads (15.4 GB
+at the peak), and the final report took 8 minutes:
+
+=========  ========================================  ========================================
+iteration  top-route10                               top-route11
+=========  ========================================  ========================================
+0 to 5     13,678 / 1,804 / 1,527 / 79 / 19 / 19     14,070 / 2,006 / 1,549 / 95 / 11 / 11
+=========  ========================================  ========================================
+
+``make top-timing TOP_TIMING_STAGE=final`` on its database and SPEF, in func with the main-route views, one
+corner a session::
+
+  slow: worst slack max -15.1, 122 setup endpoints, tns -734.7
+        u_reduce.drain_part[0] -> u_reduce.g_part[0].u_fifo.g_entry[0].value[119]
+  fast: worst slack min -2.5, 47 hold endpoints
+        emb_e_in_data[37] -> u_part_ne (the partition's input hold from its view)
+
+Top-route10, at the same stage, read setup +18.8 ps and hold -3.6 ps in func, with its hold misses at the same
+partition's return-bus inputs. The setup misses lie in the dQ reduction's first partial FIFO, which the reset
+change does not touch, and are for the ECO rounds, which this database has not had yet.
+
+``signoff run signoff/vortex_atb.toml --only crossings`` on this database (the partition's views of the remade
+route8r-eco-t2): pass, 6 of 6. The raw resets reach only the flops of their synchronizers, which the narrowed
+reset entry names (``crossings.tsv``: ``core_rst_n`` into ``u_core_rst_sync.meta`` and ``.sync``, ``hresetn``
+into ``u_bus_rst_sync.meta`` and ``.sync``). No other sign-off check was run on it.
+

@@ -56,8 +56,9 @@ Known gaps:
   entries of both cluster configurations now name the synchronizer flops as the raw resets' only loads, and
   that narrower entry has not been judged on a layout. The machine's work folder was replaced once more; `make
   part-final` made the partition again from committed files at six threads and repeated route8r's detailed
-  route marker for marker (24,073, 4,507, ..., 268, 16, 6, 6, 0), and the cluster's layout on the new RTL was
-  started on those main-route views (`runs/vortex_atb_route.rst`).
+  route marker for marker (24,073, 4,507, ..., 268, 16, 6, 6, 0); `make part-views` repeated its two ECO
+  rounds to the printed digit (`runs/atb_part_route.rst`). The cluster's layout on the new RTL was started on the
+  main-route views, as top-route10's was (`runs/vortex_atb_route.rst`).
 
 - The cluster's database comes from top-route10, whose main route was made on route8r's main-route views and stops
   at iteration 5 with 19 markers, and from three ECO rounds in shift on the views of the partition's first and
