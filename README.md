@@ -51,13 +51,15 @@ and their fixes are in `doc/design_review.rst` (Findings of the closure pass).
 
 Known gaps:
 
-- The cluster has not been laid out with the reset change of commit 3dadb86, so no sign-off run, flat timing or
-  hand-off stands for the cluster's current RTL, before or after the forwarding change. The reset crossing
-  entries of both cluster configurations now name the synchronizer flops as the raw resets' only loads, and
-  that narrower entry has not been judged on a layout. The machine's work folder was replaced once more; `make
+- The cluster has not been laid out to sign-off with the reset change of commit 3dadb86, so no sign-off run, flat
+  timing or hand-off stands for the cluster's current RTL, before or after the forwarding change. Its new layout,
+  top-route11, is routed (11 markers at the iteration cap) and reads setup -15.1 ps and hold -2.5 ps in func
+  before any ECO round; its crossings pass with the reset entries that now name the synchronizer flops as the
+  raw resets' only loads. Its RTL had two equal reset registers, which synthesis merged and the RTL has since
+  made one. The machine's work folder was replaced once more; `make
   part-final` made the partition again from committed files at six threads and repeated route8r's detailed
   route marker for marker (24,073, 4,507, ..., 268, 16, 6, 6, 0); `make part-views` repeated its two ECO
-  rounds to the printed digit (`runs/atb_part_route.rst`). The cluster's layout on the new RTL was started on the
+  rounds to the printed digit (`runs/atb_part_route.rst`). The cluster's layout on the new RTL was made on the
   main-route views, as top-route10's was (`runs/vortex_atb_route.rst`).
 
 - The cluster's database comes from top-route10, whose main route was made on route8r's main-route views and stops
