@@ -508,3 +508,4 @@ route8r-eco-t2): pass, 6 of 6. The raw resets reach only the flops of their sync
 reset entry names (``crossings.tsv``: ``core_rst_n`` into ``u_core_rst_sync.meta`` and ``.sync``, ``hresetn``
 into ``u_bus_rst_sync.meta`` and ``.sync``). No other sign-off check was run on it.
 
+``runs/vortex_atb_route11.png`` is this database, drawn by ``make top-picture PICTURE_DB=final.odb``.
