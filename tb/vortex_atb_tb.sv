@@ -1625,6 +1625,10 @@ module vortex_atb_tb;
       report_error($sformatf("%s: %s, an ERROR without its first cycle", what, single_ending()));
     end else if (single_resp !== 1'b0 && single_resp !== 1'b1) begin
       report_error($sformatf("%s: %s, unknown response", what, single_ending()));
+    end else if (single_resp === 1'b1 && edge_from_fall(single_sample_time) >= edge_from_fall(bridge_rise_time)
+                 && edge_from_fall(single_sample_time) <= edge_from_fall(bridge_rise_time) + 2) begin
+      report_error($sformatf("%s: %s, a transfer sampled in the first three edges after hresetn rises must be served",
+                             what, single_ending()));
     end else if (write) begin
       if (single_resp === 1'b0 && kb !== NEW_KB)
         report_error($sformatf("%s: %s, KB reads %h: an OKAY write must take effect", what, single_ending(), kb));
