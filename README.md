@@ -13,7 +13,7 @@ streams 16-row query tiles past it. The specification is `doc/plan.rst`, the por
 
 ## Targets and measured results
 
-The partition is signed off (route8r-eco-t2) and passes the command's release bars (`signoff run --release`). The cluster was signed off as top-route10-eco3 on its RTL before the reset handling changed at commit 3dadb86; it has not been laid out again since, so its layout figures below are of the earlier RTL and the cluster is not signed off at this revision. The forwarding change (ECO) is routed (change-t8) but reads -61.4 ps of setup with the flow's extraction and is not signed off, so release 1.0 is not declared. Every figure names the run that made it; the flow runs are listed in
+The partition is signed off (route8r-eco-t2) and passes the command's release bars (`signoff run --release`). The cluster was signed off as top-route10-eco3 on its RTL before the reset handling changed at commit 3dadb86; it has been routed again since (top-route11) but not taken through its ECO rounds or signed off, so its layout figures below are of the earlier RTL and the cluster is not signed off at this revision. The forwarding change (ECO) is routed (change-t8) but reads -61.4 ps of setup with the flow's extraction and is not signed off, so release 1.0 is not declared. Every figure names the run that made it; the flow runs are listed in
 `runs/runs.csv` and described in `runs/`. The partition's RTL is frozen at commit 32070b3, and the top's RTL changed after the freeze at commit 3dadb86 (`runs/rtl_freeze.rst`).
 
 | target | specification | measured | run |
@@ -44,8 +44,8 @@ the reset-order check run in CI. The partition is signed off: route8r after its 
 (route8r-eco-t2) gives SIGNOFF PASS, with setup and hold met by 6.4 ps, and its scan chains shift on its final
 netlist. The cluster, made on the earlier top RTL (top-route10, on route8r's main-route views) and taken through
 three ECO rounds in shift, gave SIGNOFF PASS (top-route10-eco3: setup +18.8 ps, hold +2.6 ps, IR 1.60%/1.68%), and flat timing of that
-pair, the port budgets and the scan flush of both levels passed. The cluster with the reset change has not yet
-been laid out or signed off, and `make signoff` from a clean checkout has not been run in one piece (see Known
+pair, the port budgets and the scan flush of both levels passed. The cluster with the reset change is routed
+(top-route11) but has had no ECO round or sign-off run, and `make signoff` from a clean checkout has not been run in one piece (see Known
 gaps). The open items are in `signoff/pending`, and the faults found by the runs
 and their fixes are in `doc/design_review.rst` (Findings of the closure pass).
 
