@@ -8,12 +8,14 @@ part-change: part-change-count
 # changed partition's final.*. change-t8's setup read -61.4 ps at the accumulator's sum registers, which
 # drive the added forwarding loads directly. The round repairs on placement estimates, since global-route
 # estimates stopped its repair_design on a net of the change (RSZ-0074), with the partition's 30 ps of
-# setup margin
-CHANGE_ECO_ARGS ?= SETUP_SLACK_MARGIN=30 ECO_HOLD_CELL_TARGET_PS=10
+# setup margin. Its own list of pins without an access point (flow/atb_part/change_access_pins.txt) takes the
+# place of the partition's
+CHANGE_ECO_ARGS ?= SETUP_SLACK_MARGIN=30 ECO_HOLD_CELL_TARGET_PS=10 \
+  ECO_ACCESS_PINS_FILE=$(CURDIR)/flow/atb_part/change_access_pins.txt
 part-change-eco: part-change-route
 	$(STAGE) $(CHANGE)/stamps/eco.hash $(CHANGE_PART)/eco/6_final.gds \
 	  $(CHANGE)/stamps/layout.hash flow/lib/eco.tcl flow/lib/eco_check.tcl mk/eco.mk mk/change_eco.mk \
-	  flow/atb_part/eco_access_pins.txt $(PART_SDC_FILES) $(FLOW_LIMITS) -- \
+	  flow/atb_part/change_access_pins.txt $(PART_SDC_FILES) $(FLOW_LIMITS) -- \
 	  $(MAKE) --no-print-directory eco-run ECO_LEVEL=$(CHANGE_PART) ECO_FLOW=part ECO_FROM=$(CHANGE_PART) \
 	    ECO_MARKERS=$(CHANGE_PART)/reports/change_route_drc.rpt NUM_CORES=$(CHANGE_CORES) ECO_MEASURED=1 \
 	    ECO_HOLD_TABLE=1 ECO_ROUND_ARGS="$(CHANGE_ECO_ARGS)"

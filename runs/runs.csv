@@ -57,3 +57,5 @@ vortex_atb top-route9 round in shift with the slow corner alone (stopped in its 
 "vortex_atb on the reset change (RTL 3dadb86), on route8r's main-route views (global route; make top-timing)",top-route11,3dadb86,global route,5.8,0.0,10.7,0,not routed,,
 "vortex_atb on the reset change (RTL 3dadb86), routed on route8r's main-route views, no ECO (make top-timing in func; crossings pass)",top-route11,3dadb86,detailed route,-15.1,-0.735,-2.5,0,11 (iteration cap 5),,
 "atb_part route8r-eco-t2 made again by make part-views on route8r-remake (eco_check as route8r-eco-t2; no sign-off run)",route8r-eco-t2-remake,2b42b05,ECO,6.45,0.0,6.79,,0,,
+"atb_part route8r-eco-t2 made again (route8r-eco-t2-remake): signoff run, SIGNOFF PASS (29 checks)",route8r-eco-t2-remake,b09a7d2,sign-off,6.4,0.0,6.4,,0,,
+"vortex_atb on RTL fe9d3f7, laid out on the partition's final views (make top-final), no ECO (make top-timing in func)",top-route12,b09a7d2,detailed route,2.4,0.0,-0.1,0,15 (iteration cap 5),,

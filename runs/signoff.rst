@@ -485,3 +485,25 @@ setup +18.8 ps, hold +2.6 ps, power 587.1 mW), and the record check passed at bo
 took 66 minutes and the cluster run 2 h 1 min (its drc 1 h 58 min, at 4 cores beside the change's runs).
 The changed levels, ``atb_part_eco`` and ``vortex_atb_eco``, have no layout and no release run
 (``runs/eco.rst``), so release 1.0 is not declared.
+
+The partition made again from committed files (route8r-eco-t2-remake)
+----------------------------------------------------------------------
+
+``signoff run signoff/atb_part.toml --out build/signoff/part-remake`` at commit b09a7d2, on the partition that
+``make part-final`` and ``make part-views`` made again from committed files on the replaced machine
+(route8r-remake and its two rounds, ``runs/atb_part_route.rst``), with an empty ``signoff/pending``; 44 minutes at
+the command's default parallelism, beside the cluster's and the change's detailed routes::
+
+  PASS  slack        36 of 36 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  gatesim      22 of 22 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  ir           2 of 2 items passed
+  figures: ... power_mw=144.52 period_ns=1.111 setup_slack_ns=0.006445 hold_slack_ns=0.00644
+    timed_endpoints=31464 exceptions=4 excepted_endpoints=0
+  SIGNOFF PASS atb_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +6.4 ps at SS (``u_dot_array.mid_sum[37]`` into ``u_acc_rmw.g_adder[1].u_add.total_q[24]``) and hold +6.4 ps
+at FF (``u_operand.dot_tag[11]`` to ``scan_out[3]``), in func and shift: the figures of route8r-eco-t2's run above,
+to the printed digit.

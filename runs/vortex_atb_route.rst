@@ -509,3 +509,56 @@ reset entry names (``crossings.tsv``: ``core_rst_n`` into ``u_core_rst_sync.meta
 into ``u_bus_rst_sync.meta`` and ``.sync``). No other sign-off check was run on it.
 
 ``runs/vortex_atb_route11.png`` is this database, drawn by ``make top-picture PICTURE_DB=final.odb``.
+
+Top-route12: the cluster on RTL fe9d3f7 and the partition's final views
+-----------------------------------------------------------------------
+
+``make top-final`` at six threads at commit b09a7d2 (RTL of fe9d3f7, one core-reset register after the
+synchronizer, ``spine_reset``), on the partition's final views (``PARTITION_DIR`` at its default, the views of
+route8r-eco-t2 as ``make part-views`` wrote them), as ``make`` lays the cluster out from a clean checkout.
+Top-route10 and top-route11 were laid out on the main-route views instead. The partition, the floorplan, the
+tree and the flow's files are those of top-route11.
+
+=====================================  ============================================  ============================================
+figure                                 top-route11                                   top-route12
+=====================================  ============================================  ============================================
+global placement                       5 min 46 s                                    5 min 18 s
+tree step                              4 min 45 s: 1,115 hold endpoints, 1,726 hold  4 min 1 s: 1,122 hold endpoints, 1,494 hold
+                                       buffers; worst setup +5.4 ps, hold +14.9 ps   buffers; worst setup +5.2 ps, hold +14.8 ps
+global route                           11 min 55 s, no overflow (21.9% of the        7 min 17 s, no overflow (21.8% of the
+                                       resources), 473,538 um; 369 hold buffers      resources), 473,271 um; 96 hold buffers
+detailed route, iterations 0 to 5      14,070 / 2,006 / 1,549 / 95 / 11 / 11         13,552 / 1,904 / 1,682 / 69 / 20 / 15
+                                       (1 h 38 min)                                  (1 h 42 min, 15.1 GB at the peak)
+=====================================  ============================================  ============================================
+
+``make top-timing TOP_TIMING_STAGE=final`` on its database and SPEF, in func, one corner a session::
+
+  slow: worst slack max 2.4, 0 setup violations
+  fast: worst slack min -0.1, 1 hold violation
+
+Top-route11's setup misses in the dQ reduction's first partial FIFO (-15.1 ps, 122 endpoints) are gone: the
+path from ``u_reduce.drain_part[0]`` now ends at a FIFO clock gate's enable with +2.4 ps.
+
+``make flat-timing FLAT_OUT=build/figures/flat_r12`` on its final netlist and SPEF with route8r-eco-t2's, before
+any ECO round:
+
+=========  ==================================================================  ==================================================================
+session    setup                                                               hold
+=========  ==================================================================  ==================================================================
+func SS    +2.4 ps (``u_reduce.drain_part[0]`` to a FIFO clock gate's ENA)     +8.6 ps
+func FF    +159.2 ps                                                           -9.8 ps at 179 endpoints (``emb_w_in_data[157]`` into ``u_part_nw``)
+shift SS   +622.9 ps                                                           -26.1 ps at 2 endpoints (``u_regfile.core_up`` into
+                                                                               ``u_bridge.u_core_up_sync.meta``)
+shift FF   +825.0 ps                                                           -10.9 ps at 185 endpoints (``u_bridge.req`` into
+                                                                               ``u_regfile.u_req_sync.meta``)
+=========  ==================================================================  ==================================================================
+
+The partitions' clock pins at FF: the northern copies at 148.3 to 168.7 ps, the southern at 130.5 to 149.1 ps,
+0.5 ps inside the window of 130 to 190 ps that the partition's constraints assume and 18 ps ahead of the northern
+ones, as in top-route10. Each lockup latch of ``u_part_ne``'s chains 0 to 6 stands beside ``u_part_se`` behind
+four buffers from its ``scan_out`` port, as in top-route10, whose scan_out ports were then 7 to 38.2 ps over the
+partition's budget.
+
+``make port-budgets FLAT_OUT=build/figures/flat_r12`` on that flat timing: fail, one port group over its budget,
+``u_part_ne``'s ``scan_out[0]`` in func at SS (811.4 ps against 722.1 ps allowed, 29.3 ps over); every other group
+within its budget.
