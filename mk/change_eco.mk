@@ -9,8 +9,10 @@ part-change: part-change-count
 # drive the added forwarding loads directly. The round repairs on placement estimates, since global-route
 # estimates stopped its repair_design on a net of the change (RSZ-0074), with the partition's 30 ps of
 # setup margin. Its own list of pins without an access point (flow/atb_part/change_access_pins.txt) takes the
-# place of the partition's
-CHANGE_ECO_ARGS ?= SETUP_SLACK_MARGIN=30 ECO_HOLD_CELL_TARGET_PS=10 \
+# place of the partition's, and a leaf over the slew limit with more than 22 registers, the frozen tree's
+# largest, is split rather than moved (flow/lib/eco.tcl, ECO_CLOCK_SPLIT_SINKS): the change's cones had put
+# 53 registers on one leaf, and the moved leaf missed hold by 31.9 ps in run change-r8-eco
+CHANGE_ECO_ARGS ?= SETUP_SLACK_MARGIN=30 ECO_HOLD_CELL_TARGET_PS=10 ECO_CLOCK_SPLIT_SINKS=22 \
   ECO_ACCESS_PINS_FILE=$(CURDIR)/flow/atb_part/change_access_pins.txt
 part-change-eco: part-change-route
 	$(STAGE) $(CHANGE)/stamps/eco.hash $(CHANGE_PART)/eco/6_final.gds \

@@ -562,3 +562,30 @@ partition's budget.
 ``make port-budgets FLAT_OUT=build/figures/flat_r12`` on that flat timing: fail, one port group over its budget,
 ``u_part_ne``'s ``scan_out[0]`` in func at SS (811.4 ps against 722.1 ps allowed, 29.3 ps over); every other group
 within its budget.
+
+The cluster's ECO round on top-route12 (run top-route12-eco)
+------------------------------------------------------------
+
+``make top-eco`` at commit f12703e: one round at eight threads, in shift, measured over the routed tree, with the
+arguments of ``mk/eco.mk`` (``TOP_ECO_ROUND_ARGS``). Before it, in shift: setup +616.58 ps, hold -26.06 ps. What
+it did, from its log::
+
+  eco: 153 port-fed endpoints under 25 ps of hold, read on the extracted parasitics
+  eco: 12 nets with a marker of the main route
+  eco: clock delay cell eco_clock_delay_010701 (BUFx2_ASAP7_75t_L) ahead of partition_clock_row_0/A, clock
+    arrival there now 212.8 ps (latest)
+  eco: lockup latch scan_lockup_u_part_se_0 moved from 172.75 96.93 to 172.37 231.39, after wire7162 (2 of 4
+    buffers), wire8728 now drives its old load
+  ... (chains 1 to 6 alike, each latch clocked from a leaf 1.5 to 7.1 um away)
+  [INFO RSZ-0034] Found 26 slew violations.
+  [INFO RSZ-0038] Inserted 47 buffers in 24 nets.
+  eco: 153 hold cells at port-fed endpoints, chosen from the table
+  eco: 0 more block pins driven by a delay cell buffered; 147 block pin buffers in all
+  [INFO RSZ-0046] Found 73 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 75 hold buffers.
+  eco: 433 cells added, resized or moved
+
+Markers after iterations 0 to 6: 1,427, 652, 624, 12, 6, 6, 0 (67 minutes of detailed route at eight threads,
+23.3 GB at the peak, beside the change's round; 84 minutes for the whole round). The check, in shift::
+
+  eco_check: setup 616.58 -> 616.37, hold -26.06 -> 12.72

@@ -359,6 +359,64 @@ if {[llength $eco_moved_cells] > 0} {
   puts "eco: parasitics set up again after [llength $eco_moved_cells] moved or reclocked cells"
 }
 
+# ECO_CLOCK_SPLIT_SINKS: a leaf over the slew limit with more register pins than this is split instead of
+# moved. The forwarding change's cones step hangs each new register on the leaf of the nearest register of
+# the frozen tree, and clknet_leaf_18_clk_core_regs went from 7 registers to 53 (run change-r8): its buffer
+# then took 78.7 ps at FF once its round had moved it, against about 22 ps at the other leaves, and its
+# registers missed hold by up to 31.9 ps. The pins are sorted along the wider side of their box and cut
+# into as few even groups as keep each within the count (the frozen tree's largest leaf drives 22); each
+# group past the first gets a copy of the buffer on the same input net, and each buffer stands at its
+# group's centroid
+proc eco_clock_split {net inst sinks worst} {
+  upvar #0 block block units units clock_cells clock_cells clock_nets clock_nets
+  set cap $::env(ECO_CLOCK_SPLIT_SINKS)
+  set count [llength $sinks]
+  set groups [expr {($count + $cap - 1) / $cap}]
+  set points {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] - x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set points [lsort -integer -index $index $points]
+  set input [[$inst findITerm A] getNet]
+  lappend clock_nets $net $input
+  for {set group 0} {$group < $groups} {incr group} {
+    set first [expr {$group * $count / $groups}]
+    set last [expr {($group + 1) * $count / $groups - 1}]
+    set members [lrange $points $first $last]
+    if {$group == 0} {
+      set buffer $inst
+    } else {
+      set suffix 0
+      while {[$block findInst eco_clock_split_$suffix] ne "NULL"} {
+        incr suffix
+      }
+      set buffer [odb::dbInst_create $block [$inst getMaster] eco_clock_split_$suffix]
+      set leaf [odb::dbNet_create $block eco_clock_split_net_$suffix]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $leaf
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      lappend clock_nets $leaf
+    }
+    set x [expr {round([tcl::mathop::+ 0 {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
+    set y [expr {round([tcl::mathop::+ 0 {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
+    $buffer setPlacementStatus PLACED
+    $buffer setLocation $x $y
+    lappend clock_cells $buffer
+    puts [format "eco: clock leaf %s at %.1f ps: %s drives %d of its %d registers from their centroid %.2f %.2f" \
+      [$net getName] $worst [$buffer getName] [llength $members] $count [expr {$x / double($units)}] \
+      [expr {$y / double($units)}]]
+  }
+}
+
 if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
   set limit [expr {$::env(ECO_CLOCK_SLEW_PS)}]
   foreach net [$block getNets] {
@@ -386,6 +444,11 @@ if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
       continue
     }
     set inst [$driver getInst]
+    if {[info exists ::env(ECO_CLOCK_SPLIT_SINKS)] && $::env(ECO_CLOCK_SPLIT_SINKS) ne ""
+        && [llength $sinks] > $::env(ECO_CLOCK_SPLIT_SINKS)} {
+      eco_clock_split $net $inst $sinks $worst
+      continue
+    }
     lassign [$inst getLocation] x0 y0
     set x [expr {round($xs / double([llength $sinks]))}]
     set y [expr {round($ys / double([llength $sinks]))}]
