@@ -118,7 +118,7 @@ when a tool is missing.
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, and at `atb_part_eco` and `vortex_atb_eco` on the copy that the forwarding change's patches make (`make change-copy`, which fails on a hunk that does not apply exactly), the four-state reset check, the reset-order check and its selftest, the partition flow through placement with its checks (constraints in both modes, floorplan, utilization, placed timing), and `signoff run --early` at the four levels; CI lays out no changed partition, so the changed levels' early runs read the netlists of the patched RTL (`make part-change-synth` and `make change-top-netlist`) |
 | `make` | both levels from RTL to GDS and their hand-off views (`part-views`, `top-views`) |
 | `make part-final`, `make top-final` | one level to GDS; the stages between are `-synth`, `-floorplan`, `-place`, `-cts`, `-grt` and `-route` |
-| `make part-eco`, `make top-eco` | timing repair and rerouting of the touched nets on the routed database, measured as sign-off measures (the level's constraints read again over the routed tree), in `LEVEL/eco` (and `LEVEL/eco2`, `LEVEL/eco3` for later rounds), whose results become the level's `final.*` (`make part-views` copies the partition's there); the partition's rounds also move late port registers and far clock leaf buffers, and both levels put delay cells at port-fed hold endpoints, chosen from a table of each cell's delay at FF and SS (`ECO_HOLD_CELL_DELAYS` in `mk/eco.mk`); the partition's rounds run at eight threads; the cluster's three rounds are in shift with `scan_en` and `scan_mode` free for the slew repair, and its second and third put a buffer at each partition pin that a delay cell drives, take port-fed endpoints to 25 ps of hold, delay the southern copies' trunk row by one buffer and move the lockup latches of `u_part_ne`'s chains into their repeater chains, each clocked from the nearest leaf (`mk/eco.mk`); a round that makes a worst slack worse and leaves it below its repair margin stops (FLW-81), and `make` with it |
+| `make part-eco`, `make top-eco` | timing repair and rerouting of the touched nets on the routed database, measured as sign-off measures (the level's constraints read again over the routed tree), in `LEVEL/eco` (and `LEVEL/eco2` for the partition's second round), whose results become the level's `final.*` (`make part-views` copies the partition's there); the partition's rounds also move late port registers and far clock leaf buffers, and both levels put delay cells at port-fed hold endpoints, chosen from a table of each cell's delay at FF and SS (`ECO_HOLD_CELL_DELAYS` in `mk/eco.mk`); the partition's rounds run at eight threads; the cluster's one round is in shift with `scan_en` and `scan_mode` free for the slew repair, puts a buffer at each partition pin that a delay cell drives, takes port-fed endpoints to 25 ps of hold, delays the southern copies' trunk row by one buffer and moves the lockup latches of `u_part_ne`'s chains into their repeater chains, each clocked from the nearest leaf (`mk/eco.mk`; the three rounds that made top-route10-eco3 are `make top-eco-rounds-route10`, which neither `make` nor CI runs); a leaf over the slew limit moves to its registers' centroid, or, in the forwarding change's round, is split under copies of its buffer once it drives more than 22 registers; a round that makes a worst slack worse and leaves it below its repair margin stops (FLW-81), and `make` with it |
 | `make top-grid-check` | the cluster's supply grid alone against the cut spacing rules of the flow's KLayout deck, before placement |
 | `make change-copy`, `make change-check-bench` | the forwarding change's patches applied to a copy of `rtl/` and `tb/` in `build/change/`, and its bench |
 | `make part-change` | the forwarding change as a layout ECO on the partition's signed-off database (`mk/change_layout.mk`): the patched RTL synthesized, the changed registers' fan-in cones copied in, the new cells placed among the locked ones and their timing repaired, the touched nets routed, then a timing round of the ECO stage on the routed change (`make part-change-eco`); then the changed cells counted against the frozen database (`scripts/changed_cells`, 4% at most) |
