@@ -582,3 +582,41 @@ pin inside the partition's window; the return bus's hold into the northern copie
 and 4.0 ps (``u_part_ne``) at FF. The port budgets pass for every group: the closest is ``scan_out[7]`` of
 ``u_part_ne`` (766.9 ps used, +15.2 ps), then the northern copies' ``ft_in_data[48]`` (+53.2 ps); the six chains
 whose latches the third round moved are within their budgets.
+
+Top-route12-eco: the cluster on RTL fe9d3f7
+-------------------------------------------
+
+``make flat-timing`` (four sessions at a time) and ``make port-budgets`` at commit 64af770, on the final netlists
+and SPEF of top-route12-eco and route8r-eco-t2 made again:
+
+==============  ==========================================  ================================================
+session         setup                                       hold
+==============  ==========================================  ================================================
+func, slow      +1.2 ps (``u_reduce.drain_part[0]`` into a  +9.9 ps (inside ``u_part_se``, from an SRAM's
+                dQ FIFO clock gate's enable)                ``rd_out[46]`` into ``u_operand.y_word[238]``)
+func, fast      +228.0 ps                                   -4.4 ps at 28 endpoints (``emb_w_in_valid`` into
+                                                            ``u_part_nw/u_ft_station.out_valid``)
+shift, slow     +624.2 ps                                   +9.9 ps
+shift, fast     +824.7 ps                                   -4.6 ps at 30 endpoints (the same path)
+==============  ==========================================  ================================================
+
+::
+
+  clock window: u_part_ne pin at 222.0 to 253.4 ps, 7.0 and 21.6 ps inside    (slow)
+  clock window: u_part_se pin at 230.2 to 265.1 ps, 15.2 and 9.9 ps inside    (slow)
+  clock window: u_part_ne pin at 148.3 to 168.7 ps, 18.3 and 21.3 ps inside   (fast)
+  clock window: u_part_se pin at 140.6 to 160.4 ps, 10.6 and 29.6 ps inside   (fast)
+  flat_timing: fail
+  port_budgets: pass
+
+Flat timing fails hold at FF in both modes. The misses are the return bus's inputs of the northern copies:
+``emb_w_in_valid`` and ``emb_e_in_valid`` (-4.4 and -4.3 ps), then ``emb_w_in_data[215]``, ``emb_e_in_data[215]`` and
+``emb_w_in_data[161]`` (-3.3 to -2.5 ps). The cluster's round left these pins without a delay cell, since the
+partition's view gave them 25 ps of hold or more: here the discrepancy between the view and flat timing that
+closure row 20 of the design review records (15 to 18 ps) exceeds 29 ps. In the worst path the pin's net runs
+through ``u_part_nw/wire2486`` (77.3 ps) to its register, whose leaf ``clkbuf_leaf_402`` takes 68.2 ps. Every
+other session and the southern copies' clock pins pass: the round's trunk delay cell put them 10.5 ps inside
+the window at FF (0.5 ps before it). The port budgets pass for every group; the closest is ``scan_out[7]`` of
+``u_part_ne`` (754.2 ps used, +27.9 ps), and ``scan_out[0]``, 29.3 ps over before the round, is within its budget.
+This pair is not signed off flat. Flat timing is the project's own check, not one of the command's, so the
+misses stand in the README's known gaps rather than in ``signoff/pending``.

@@ -507,3 +507,36 @@ the command's default parallelism, beside the cluster's and the change's detaile
 Setup +6.4 ps at SS (``u_dot_array.mid_sum[37]`` into ``u_acc_rmw.g_adder[1].u_add.total_q[24]``) and hold +6.4 ps
 at FF (``u_operand.dot_tag[11]`` to ``scan_out[3]``), in func and shift: the figures of route8r-eco-t2's run above,
 to the printed digit.
+
+The cluster on RTL fe9d3f7 after its round (top-route12-eco)
+------------------------------------------------------------
+
+``signoff run signoff/vortex_atb.toml -j 10 --out build/signoff/vx-r12eco`` at commit 64af770 (RTL of fe9d3f7) on
+the cluster after its one ECO round (top-route12-eco, ``runs/vortex_atb_route.rst``), with the partition's views
+and GDS of route8r-eco-t2 made again (route8r-eco-t2-remake) and an empty ``signoff/pending``; 59 minutes (drc
+55 minutes), beside flat timing and the change's round::
+
+  PASS  slack        36 of 36 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  clocks       13 of 13 items passed
+  PASS  crossings    6 of 6 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  gatesim      22 of 22 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  levels       1 of 1 items passed
+  PASS  goals        3 of 3 items passed
+  figures: ... synth_cells=42142 cell_area_um2=6645.4 wire_length_um=3.8627e+05 power_mw=586.99 period_ns=1.111
+    setup_slack_ns=0.001201 hold_slack_ns=5e-05 timed_endpoints=35379 exceptions=10 excepted_endpoints=174
+  SIGNOFF PASS vortex_atb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +1.2 ps at SS (``u_reduce.drain_part[0]`` into the enable of ``u_reduce.g_part[2].u_fifo.g_entry[0]``'s
+clock gate), hold +0.05 ps at FF (``u_spine.upper_valid[1]`` into ``u_reduce.g_part[2].u_fifo.g_entry[3].value[61]``),
+in func and shift; the worst clock slew is 27.3 ps at TT (60 allowed), port skew 40.9 ps on clk_core at SS (55.6
+allowed); IR drop 1.60% (VDD) and 1.68% (VSS), power 587.0 mW. The crossings check passes with the reset entries
+that name the synchronizer flops. Both margins are thin: the round repaired hold in shift and did not repair func
+setup, which read +2.4 ps before it.
+
+Flat timing of this pair does not pass (``runs/flat_timing.rst``, top-route12-eco), so the cluster is signed off by
+the command and not flat.

@@ -417,6 +417,7 @@ proc eco_clock_split {net inst sinks worst} {
   }
 }
 
+set eco_clock_splits 0
 if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
   set limit [expr {$::env(ECO_CLOCK_SLEW_PS)}]
   foreach net [$block getNets] {
@@ -447,6 +448,7 @@ if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
     if {[info exists ::env(ECO_CLOCK_SPLIT_SINKS)] && $::env(ECO_CLOCK_SPLIT_SINKS) ne ""
         && [llength $sinks] > $::env(ECO_CLOCK_SPLIT_SINKS)} {
       eco_clock_split $net $inst $sinks $worst
+      incr eco_clock_splits
       continue
     }
     lassign [$inst getLocation] x0 y0
@@ -460,6 +462,12 @@ if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
       [$net getName] $worst [$inst getName] [expr {$x0 / double($units)}] [expr {$y0 / double($units)}] \
       [llength $sinks] [expr {$x / double($units)}] [expr {$y / double($units)}]]
   }
+}
+# register clock pins on new nets stopped the round's repair_design as the lockup moves did (EST-0104, run
+# change-r8-eco2): the parasitics are set up again
+if {$eco_clock_splits > 0} {
+  eco_parasitics
+  puts "eco: parasitics set up again after $eco_clock_splits split clock leaves"
 }
 
 # port skew: in run route8, 9 of the 872 port registers (u_acc_rmw.bank_we[0], key_a_go and quad_go) sat on
