@@ -873,3 +873,32 @@ Findings of the closure pass
        Forwarding from a copy of the write-back word; Forwarding change:
        new cells placed by their own nets; Forwarding change: padding,
        and the registers' place).
+   * - 22
+     - Flat timing of the cluster on the current RTL (top-route12-eco)
+       misses hold by 4.4 ps at FF in func and 4.6 ps in shift at the
+       northern copies' return-bus inputs (``emb_w_in_valid``,
+       ``emb_e_in_valid`` and a few data bits; 28 and 30 endpoints), while
+       the cluster's sign-off, which times the partition by its view,
+       passes with +0.05 ps. The view gave those pins 25 ps or more, so
+       the round put no delay cell there: the difference of row 20 exceeds
+       29 ps at these pins.
+     - serious
+     - Open. The round's target against the views does not bound flat
+       timing at every pin. A round whose targets come from flat timing's
+       misses, or a larger target at the return bus's inputs, remains.
+     - ``runs/flat_timing.rst`` (Top-route12-eco).
+   * - 23
+     - The forwarding change's timing round on the remade partition routed
+       to 0 markers and was stopped by its check at setup -26.1 ps and
+       hold -32.5 ps (change-r8-eco). The cones step hangs each new
+       register on the clock leaf of the nearest frozen register, and
+       ``clknet_leaf_18_clk_core_regs`` went from 7 registers to 53; the
+       round moved its buffer for its slew (82.5 ps), and the routed leaf
+       then took 78.7 ps at FF against 38.8 ps before.
+     - serious
+     - Open. The ECO stage splits such a leaf into groups of at most 22
+       registers under copies of its buffer (``ECO_CLOCK_SPLIT_SINKS``),
+       and sets the parasitics up again after the split (EST-0104 in
+       change-r8-eco2); the round change-r8-eco3 repaired to +17.2 and
+       +7.2 ps on estimates, and its routed result decides the row.
+     - ``runs/eco.rst`` (The change on the remade partition).

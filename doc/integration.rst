@@ -341,9 +341,10 @@ Until the forwarding change is signed off, a ragged workload stalls the lanes, 9
 Status
 ------
 
-Both levels are signed off on their final databases: the partition of route8r after its two ECO rounds
-(route8r-eco-t2) and the cluster of top-route10 after its three (top-route10-eco3). Their views are written by
-``make part-views-write`` and ``make top-views-write``, and ``make handoff-frozen`` collects them. The forwarding
-change is routed (run change-t8) but not signed off, and its setup reads -61.4 ps before a timing round (README,
-Known gaps), so the views after the change are not hand-off views yet, and ``make handoff`` has not been run on
-them.
+The partition is signed off on its final database (route8r after its two ECO rounds, route8r-eco-t2). The cluster
+on the current RTL (top-route12 after its one ECO round, top-route12-eco) gives SIGNOFF PASS, but flat timing of
+the pair misses hold by 4.4 ps at FF at the northern copies' return-bus inputs, so the cluster is not signed off
+flat and its views are not hand-off views yet (README, Known gaps). Views are written by ``make part-views-write``
+and ``make top-views-write``, and ``make handoff-frozen`` collects them; ``make top-views-write`` and ``make handoff-frozen`` have not been run on top-route12-eco.
+The forwarding change is routed but not signed off (README, Known gaps), so the views after the change are not
+hand-off views yet, and ``make handoff`` has not been run on them.

@@ -59,3 +59,8 @@ vortex_atb top-route9 round in shift with the slow corner alone (stopped in its 
 "atb_part route8r-eco-t2 made again by make part-views on route8r-remake (eco_check as route8r-eco-t2; no sign-off run)",route8r-eco-t2-remake,2b42b05,ECO,6.45,0.0,6.79,,0,,
 "atb_part route8r-eco-t2 made again (route8r-eco-t2-remake): signoff run, SIGNOFF PASS (29 checks)",route8r-eco-t2-remake,b09a7d2,sign-off,6.4,0.0,6.4,,0,,
 "vortex_atb on RTL fe9d3f7, laid out on the partition's final views (make top-final), no ECO (make top-timing in func)",top-route12,b09a7d2,detailed route,2.4,0.0,-0.1,0,15 (iteration cap 5),,
+"vortex_atb top-route12 after its one round in shift (delay cells to 25 ps, block-pin buffers, southern trunk delay cell, lockup moves of chains 0 to 6); eco_check in shift",top-route12-eco,f12703e,ECO,616.37,0.0,12.72,,0,,
+"vortex_atb top-route12-eco: signoff run, SIGNOFF PASS (30 checks); flat timing fails hold at FF (-4.4 ps func, -4.6 ps shift, northern return-bus inputs); port budgets pass",top-route12-eco,64af770,sign-off,1.2,0.0,0.05,,0,,
+"atb_part forwarding change on the remade partition (layout stage; markers and reading as change-t8)",change-r8,b09a7d2,detailed route,-61.42,-1.363,7.27,,0,,
+"atb_part change-r8's timing round: stopped at DRT-1231, restarted route stalled near 6,000 markers; run again with the pin freed, routed to 0 and stopped by its check (leaf 18 moved, 53 registers)",change-r8-eco,f12703e,ECO,-26.09,,-32.48,,0,,
+"atb_part change-r8's timing round with the overloaded leaf split: stopped in repair_design (EST-0104) before the parasitics were set up again",change-r8-eco2,64af770,ECO,,,,,not routed,,

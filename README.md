@@ -9,16 +9,16 @@ streams 16-row query tiles past it. The specification is `doc/plan.rst`, the por
 
 ![atb_part routed, run route8r after its two ECO rounds (route8r-eco-t2), with the Q/dO column at the core's ends and the spine window between banks 0 and 1](runs/atb_part_routed.png)
 
-![vortex_atb routed, run top-route10 after its three ECO rounds (top-route10-eco3), with the four partitions' abstracts](runs/vortex_atb_routed.png)
+![vortex_atb routed, run top-route12 after its ECO round (top-route12-eco), with the four partitions' abstracts](runs/vortex_atb_routed.png)
 
 ## Targets and measured results
 
-The partition is signed off (route8r-eco-t2) and passes the command's release bars (`signoff run --release`). The cluster was signed off as top-route10-eco3 on its RTL before the reset handling changed at commit 3dadb86; it has been routed again since (top-route11) but not taken through its ECO rounds or signed off, so its layout figures below are of the earlier RTL and the cluster is not signed off at this revision. The forwarding change (ECO) is routed (change-t8) but reads -61.4 ps of setup with the flow's extraction and is not signed off, so release 1.0 is not declared. Every figure names the run that made it; the flow runs are listed in
+The partition is signed off (route8r-eco-t2, made again from committed files and signed off again at commit b09a7d2) and passed the command's release bars (`signoff run --release`, commit dad6739). The cluster on the current RTL (top-route12-eco, laid out by `make top-final` and `make top-eco` on the partition's final views) gives SIGNOFF PASS at commit 64af770, but flat timing of the pair misses hold by 4.4 ps at FF at the northern copies' return-bus inputs, so the cluster is not signed off flat, and it has had no release run. The forwarding change (ECO) is not signed off: its layout repeats change-t8, and its timing round had not yet given a routed result that passes its check, so release 1.0 is not declared. Every figure names the run that made it; the flow runs are listed in
 `runs/runs.csv` and described in `runs/`. The partition's RTL is frozen at commit 32070b3, and the top's RTL changed after the freeze at commit 3dadb86 (`runs/rtl_freeze.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 1.111 ns at SS with OCV | partition route8r after its two ECO rounds (route8r-eco-t2) at sign-off: setup +6.4 ps at SS (`u_dot_array.mid_sum[37]` into the accumulator adder `g_adder[1]`), hold +6.4 ps at FF (`u_operand.dot_tag[11]` to `scan_out[3]`), in func and shift; cluster top-route10 after its three ECO rounds in shift (top-route10-eco3) at sign-off: setup +18.8 ps at SS (`u_reduce.drain_part[0]` into a dQ FIFO clock gate's enable), hold +2.6 ps at FF (`u_reduce.g_element[0].u_west.aligned_q[3]` into a dQ FIFO entry's SI), met in func and shift at every corner; flat timing on the final pair (route8r-eco-t2, top-route10-eco3): setup +6.4 ps (inside a copy) and hold +2.6 ps in both modes at both corners, every copy's clock pin inside the partition's window | `runs/signoff.rst`, `runs/vortex_atb_route.rst`, `runs/flat_timing.rst` |
+| clk_core | 1.111 ns at SS with OCV | partition route8r after its two ECO rounds (route8r-eco-t2) at sign-off: setup +6.4 ps at SS (`u_dot_array.mid_sum[37]` into the accumulator adder `g_adder[1]`), hold +6.4 ps at FF (`u_operand.dot_tag[11]` to `scan_out[3]`), in func and shift; cluster top-route12 after its ECO round in shift (top-route12-eco) at sign-off: setup +1.2 ps at SS (`u_reduce.drain_part[0]` into a dQ FIFO clock gate's enable), hold +0.05 ps at FF (`u_spine.upper_valid[1]` into a dQ FIFO entry), met in func and shift at every corner; flat timing on the final pair (route8r-eco-t2, top-route12-eco): setup +1.2 ps, hold -4.4 ps at FF in func and -4.6 ps in shift (28 and 30 endpoints, `emb_w_in_valid` and `emb_e_in_valid` and return-bus data bits into the northern copies), met at SS, every copy's clock pin inside the partition's window (not met) | `runs/signoff.rst`, `runs/vortex_atb_route.rst`, `runs/flat_timing.rst` |
 | throughput (LANES = 8) | at most 163,840 / 8 + 128 = 20,608 cycles a tile | 20,553 cycles (`FIGURE tile_cycles`) | bench run `workload`, RTL cab10f1 |
 | accumulator stalls on the ragged workload | 0 after the ECO | 96 cycles in the frozen design; 0 on the forwarding patch's RTL (`eco/forwarding.patch`), whose layout is routed (change-t8) but not yet signed off | bench run `ragged`, frozen RTL and `make change-check-bench`, both in CI |
 | testbench | every run passes | 11 of 11 runs pass in Verilator (12 of 12 with the forwarding change) | sign-off `bench`, RTL fe9d3f7, in CI before and after the forwarding change |
@@ -27,11 +27,11 @@ The partition is signed off (route8r-eco-t2) and passes the command's release ba
 | four-state reset | no unknown control output after reset | 1,875 samples, none unknown | `make fourstate`, in CI |
 | partition size | 27,000 cells planned (limit file: 54,000) | 52,604 cells after synthesis (7,053 flops) | run route2, `make part-synth` |
 | partition utilization | 52% at the start | 51.9% placed; 54.9% final (accumulator channel 59.4%, lane channel 64.6%) | `make utilization-final` on route8r-eco-t2 |
-| SLVT share | at most 25% of cells | 2.2% of cells (2.3% of area) in the partition, 1.4% (0.9%) in the cluster | `make slvt-share` on the final netlists of route8r-eco-t2 and top-route10-eco3 |
+| SLVT share | at most 25% of cells | 2.2% of cells (2.3% of area) in the partition, 1.3% (0.9%) in the cluster | `make slvt-share` on the final netlists of route8r-eco-t2 and top-route12-eco |
 | cluster outline | aspect about 1.3, channels at most 10 um | 311.36 x 404.64 um, 1.30, channels 4.9 to 8.1 um | run top-floorplan, frozen |
 | partition outline | from 52% utilization | 130.68 x 193.32 um | `runs/outline.rst`, frozen |
-| static IR drop | 1.0% partition, 2.0% top | partition route8r-eco-t2 at sign-off: 0.45% (VDD) and 0.44% (VSS); cluster top-route10-eco3 at sign-off: 1.60% (VDD) and 1.68% (VSS) | `signoff run`, `runs/early_ir.rst` |
-| sign-off | SIGNOFF PASS at both levels, flat timing | partition route8r-eco-t2: SIGNOFF PASS (28 checks pass, among them slack, electrical, clocks, routing, lvs, drc, equiv, gatesim and ir); cluster top-route10-eco3: SIGNOFF PASS (29 checks pass, among them slack, electrical, clocks, routing, lvs, drc, equiv, gatesim, ir and levels); flat timing: pass in both modes at both corners (`make flat-timing`); port budgets: pass (`make port-budgets`, closest `scan_out[7]` of `u_part_ne` at +15.2 ps); release bars: SIGNOFF PASS at both levels (`signoff run --release`, commit dad6739) | `runs/signoff.rst`, `runs/flat_timing.rst` |
+| static IR drop | 1.0% partition, 2.0% top | partition route8r-eco-t2 at sign-off: 0.45% (VDD) and 0.44% (VSS); cluster top-route12-eco at sign-off: 1.60% (VDD) and 1.68% (VSS) | `signoff run`, `runs/early_ir.rst` |
+| sign-off | SIGNOFF PASS at both levels, flat timing | partition route8r-eco-t2 made again: SIGNOFF PASS (29 checks pass, among them slack, electrical, clocks, routing, lvs, drc, equiv, gatesim and ir; commit b09a7d2); cluster top-route12-eco: SIGNOFF PASS (30 checks pass, among them slack, electrical, clocks, crossings, routing, lvs, drc, equiv, gatesim, ir and levels; commit 64af770); flat timing: fails hold at FF in both modes (`make flat-timing`, above); port budgets: pass (`make port-budgets`, closest `scan_out[7]` of `u_part_ne` at +27.9 ps); release bars: SIGNOFF PASS at both levels on the earlier cluster top-route10-eco3 (`signoff run --release`, commit dad6739), none run on top-route12-eco (not met) | `runs/signoff.rst`, `runs/flat_timing.rst` |
 
 ## Status
 
@@ -42,53 +42,62 @@ after its synchronizer, the AHB-Lite bridge ends a data phase that a reset inter
 result compared bit for bit against the reference model, and coverage, mutants, the four-state reset check and
 the reset-order check run in CI. The partition is signed off: route8r after its two ECO rounds
 (route8r-eco-t2) gives SIGNOFF PASS, with setup and hold met by 6.4 ps, and its scan chains shift on its final
-netlist. The cluster, made on the earlier top RTL (top-route10, on route8r's main-route views) and taken through
-three ECO rounds in shift, gave SIGNOFF PASS (top-route10-eco3: setup +18.8 ps, hold +2.6 ps, IR 1.60%/1.68%), and flat timing of that
-pair, the port budgets and the scan flush of both levels passed. The cluster with the reset change is routed
-(top-route11) but has had no ECO round or sign-off run, and `make signoff` from a clean checkout has not been run in one piece (see Known
-gaps). The open items are in `signoff/pending`, and the faults found by the runs
-and their fixes are in `doc/design_review.rst` (Findings of the closure pass).
+netlist; it was made again from committed files on the replaced machine, marker for marker, and signed off
+again at commit b09a7d2. The cluster on the current RTL was laid out by `make top-final` on the partition's final
+views (top-route12) and taken through one ECO round in shift (`make top-eco`): it gives SIGNOFF PASS
+(top-route12-eco: setup +1.2 ps, hold +0.05 ps, IR 1.60%/1.68%), and its port budgets pass, but flat timing of
+the pair misses hold by 4.4 ps at FF at 28 return-bus inputs of the northern copies, so the cluster is not
+signed off flat. `make signoff` from a clean checkout has not been run in one piece (see Known
+gaps). `signoff/pending` is empty, since every check of the command passes at both levels; the open items are
+the known gaps below, and the faults found by the runs and their fixes are in `doc/design_review.rst` (Findings
+of the closure pass).
 
 Known gaps:
 
-- The cluster has not been laid out to sign-off with the reset change of commit 3dadb86, so no sign-off run, flat
-  timing or hand-off stands for the cluster's current RTL, before or after the forwarding change. Its new layout,
-  top-route11, is routed (11 markers at the iteration cap) and reads setup -15.1 ps and hold -2.5 ps in func
-  before any ECO round; its crossings pass with the reset entries that now name the synchronizer flops as the
-  raw resets' only loads. Its RTL had two equal reset registers, which synthesis merged and the RTL has since
-  made one. The machine's work folder was replaced once more; `make
-  part-final` made the partition again from committed files at six threads and repeated route8r's detailed
-  route marker for marker (24,073, 4,507, ..., 268, 16, 6, 6, 0); `make part-views` repeated its two ECO
-  rounds to the printed digit (`runs/atb_part_route.rst`). The cluster's layout on the new RTL was made on the
-  main-route views, as top-route10's was (`runs/vortex_atb_route.rst`).
-
-- The cluster's database comes from top-route10, whose main route was made on route8r's main-route views and stops
-  at iteration 5 with 19 markers, and from three ECO rounds in shift on the views of the partition's first and
-  second rounds (`runs/vortex_atb_route.rst`). `make` from a clean checkout would lay the cluster out again on the
-  final partition views, and that run has not been made. The cluster's three rounds and the partition's second
-  were run one by one with the arguments that the stages give them.
+- Flat timing of top-route12-eco with the partition fails hold at FF: -4.4 ps in func (28 endpoints) and -4.6 ps
+  in shift (30), at `emb_w_in_valid`, `emb_e_in_valid` and a few return-bus data bits into `u_part_nw` and
+  `u_part_ne` (`runs/flat_timing.rst`, top-route12-eco). The cluster's round put no delay cell there, since the
+  partition's views gave those pins 25 ps of hold or more. Every other session, every copy's clock pin window and
+  the port budgets pass. The cluster signs off by the command with thin margins (setup +1.2 ps at SS, hold
+  +0.05 ps at FF), its figures are not yet in `runs/signoff.csv` (written only by a whole run with `--record`),
+  and no release run was made on it. Flat timing is the project's own check, so these misses stand here and not
+  in `signoff/pending`.
+- The scan flush of the cluster (`make scan-flush-top`) was not run on top-route12-eco's netlist: it takes about
+  50 minutes of simulation and was stopped at 20 minutes beside the other runs. It passed on top-route10-eco3.
+- The cluster's database is top-route12-eco: `make top-final` at six threads on the partition's final views, as
+  `make` lays it out from a clean checkout, then the one round of `make top-eco` at eight threads
+  (`runs/vortex_atb_route.rst`). The three rounds that made the earlier cluster, top-route10-eco3, on the RTL
+  before commit 3dadb86 and on the partition's main-route views, are `make top-eco-rounds-route10` in
+  `mk/eco.mk`; neither `make` nor CI runs them, and `make top-eco` ran them up to commit b09a7d2.
 - The cluster's own timing with the partition's views reads hold 15 to 18 ps better at the return bus's inputs than
-  flat timing does (`doc/design_review.rst`, closure row 20); the cause was not isolated, so the cluster's rounds
-  take those pins to 25 ps against the views and flat timing decides them (+3.4 ps at its worst).
+  flat timing does in top-route10-eco3 (`doc/design_review.rst`, closure row 20), and more than 29 ps better at
+  the pins that top-route12-eco misses; the cause was not isolated, so the cluster's round takes those pins to
+  25 ps against the views and flat timing decides them.
 - The cluster's tree step balances the partitions' trunk rows on placement estimates; once routed, the southern row
-  arrived 21 ps early, and an ECO buffer mends it (closure row 18). The tree step itself is unchanged.
+  arrives about 18 ps before the northern one (top-route10: 21 ps), and an ECO buffer mends it (closure row 18).
+  The tree step itself is unchanged.
 - The partition's two ECO rounds were made on route8r, the partition made again from committed files on the
   replaced machine; `make part-eco` now runs both (`mk/eco.mk`). The second round ran by hand with the arguments
   that the stage gives it, and its stamp was then written from its unchanged inputs (`runs/eco.rst`). The stage's
   later steps for the cluster (block-pin buffers, the clock delay cell, the latch moves and their clock leaves) act
   only through variables that the partition's rounds do not set, and the partition's stamp was written again from
-  the edited files without running its rounds; the cluster's three rounds were also run one by one with the
-  arguments that `make top-eco` gives them, and the cluster's stage has no stamp in this build.
+  the edited files without running its rounds. Since then `mk/eco.mk` and `flow/lib/eco.tcl` have changed for the
+  cluster's one round and the change's leaf split, so `make part-views` would run the partition's two rounds
+  again; these changes act only through variables that the partition's rounds do not set.
 - The forwarding change is routed but not signed off, so release 1.0 is not declared. The patch forwards from a
   copy of the write word and keeps the frozen read mux (change-t4), and the cones step now places a new cell or
   register among the cells on its own nets, leaving out nets with more than eight cells (the forwarding selects
   had drawn 154 muxes into one 10 um bin, and the 128 `write_word` registers had gone 55 um east of their
   muxes). On the signed-off partition, run change-t8 then routed to 0 markers in 12 iterations, with no
   global-route overflow, and changes 2.93% of the placed cells (1,418 added, 250 removed, 39 resized; limit 4%,
-  `make part-change-count`). Its setup reads -61.4 ps at SS (hold +7.3 ps) in a session with the flow's
-  extraction, at the accumulator's sum registers, which drive the added forwarding loads directly; a timing round of the ECO stage repaired it to +18.9/+7.2 ps on estimates; that round is now the stage `make part-change-eco`, whose routed result has not been recorded; no sign-off run
+  `make part-change-count`). Its setup reads -61.4 ps at SS (hold +7.3 ps), at the accumulator's sum registers,
+  which drive the added forwarding loads directly. On the remade partition the layout repeated it (change-r8), and
+  the timing round `make part-change-eco` routed to 0 markers but its check stopped it at setup -26.1 ps and hold
+  -32.5 ps (change-r8-eco): the cones step hangs each new register on the clock leaf of the nearest frozen
+  register, and one leaf went from 7 registers to 53. The round now splits such a leaf (change-r8-eco3, repaired
+  to +17.2/+7.2 ps on estimates); its routed result is not recorded here. No sign-off run
   of `atb_part_eco` or `vortex_atb_eco`, no flat timing of the changed pair and no `make handoff` after the change
-  have been made (`runs/eco.rst`, design review closure row 21). Earlier tries: change-t2 and change-t2-all
+have been made (`runs/eco.rst`, design review closure row 21). Earlier tries: change-t2 and change-t2-all
   (forwarding from `bank_wdata`) did not route; change-t5 to change-t7 routed to about 3,100 markers and were
   stopped.
 - The port registers' skew and the gated leaf's clock slew pass by two steps of the ECO stage (a late port
