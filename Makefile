@@ -125,7 +125,7 @@ PART_CORNERS := slow:WC typical:TC fast:BC
 part-views: part-eco
 	for kind in odb gds spef v; do cp $(PART_ECO_FINAL)/6_final.$$kind $(PART)/final.$$kind; done
 	$(STAGE) $(PART)/stamps/views.hash $(PART)/atb_part.lef \
-	  $(PART)/final.odb $(PART)/final.spef flow/lib/abstract.tcl flow/lib/timing_model.tcl $(PART_SDC_FILES) -- \
+	  $(PART)/final.odb $(PART)/final.spef flow/lib/abstract.tcl flow/lib/timing_model.tcl flow/lib/view_derate.tcl $(PART_SDC_FILES) -- \
 	  $(MAKE) --no-print-directory part-views-write
 
 # each view is written beside its final name and moved there, since the top reads them meanwhile
@@ -210,5 +210,5 @@ ci-change-early: part-change-synth change-top-netlist
 	signoff run signoff/atb_part_eco.toml --early $(CHANGE_SYNTH)/synth.v --out build/ci/atb_part_eco.early
 	signoff run signoff/vortex_atb_eco.toml --early $(CHANGE_TOP_NETLIST)/synth.v --out build/ci/vortex_atb_eco.early
 
-ci: ci-signoff ci-change-signoff fourstate reset-order reset-order-selftest part-flow-checks check-floorplan utilization \
+ci: ci-signoff ci-change-signoff fourstate reset-order reset-order-selftest timing-view-selftest part-flow-checks check-floorplan utilization \
   part-timing ci-early ci-change-early

@@ -157,4 +157,5 @@ Timing views
 
 The timing views of the partition for the cluster are written with the Tcl variable ``timing_view`` set to 1.
 The constraints then leave out the tree's source latency, its window in the port delays and the input drivers,
-because the cluster adds its own tree and its own drivers.
+because the cluster adds its own tree and its own drivers. The views' check arcs take the on-chip-variation derates
+that ``write_timing_model`` leaves out (``doc/integration.rst``, Timing views of the partition).

@@ -837,12 +837,21 @@ Findings of the closure pass
      - serious
      - The cluster's second round takes the port-fed endpoints to 25 ps of
        hold against the views (``ECO_HOLD_CELL_TARGET_PS``), and flat
-       timing then passes (+1.9 ps at worst). The cause of the difference
-       was not isolated; the stations' registers sit behind a clock gate,
-       and the views reduce the path inside the partition to one hold arc
-       at the pin. Flat timing stays the deciding check for these pins.
+       timing then passes (+1.9 ps at worst). The cause, found later:
+       ``write_timing_model`` writes each input's setup and hold
+       constraint from nominal delays, so the constraints' derates (0.95
+       early, 1.05 late) never reach it, and the cluster derates a view's
+       delay arcs but not its check arcs. A hold constraint is then short
+       by 5% of the capture clock's insertion inside the partition plus 5%
+       of the input's path. The view writer now adds to each check arc the
+       difference between the input's worst check slack with and without
+       the derates (``flow/lib/view_derate.tcl``); on the partition's tree
+       database that is 24.0 to 28.0 ps of hold at the return bus's data
+       inputs and 27.3 to 27.6 ps at ``ft_in_valid`` at FF. Flat timing
+       stays the deciding check.
      - ``runs/flat_timing.rst`` (The final pair of route8r-eco-t2 and
-       top-route10-eco2).
+       top-route10-eco2; The views' missing derates),
+       ``make timing-view-selftest``.
    * - 21
      - The forwarding change's layout did not route. Its incremental
        global route overflowed by 10,984 and its detailed route stood at
@@ -883,10 +892,13 @@ Findings of the closure pass
        the round put no delay cell there: the difference of row 20 exceeds
        29 ps at these pins.
      - serious
-     - Open. The round's target against the views does not bound flat
-       timing at every pin. A round whose targets come from flat timing's
-       misses, or a larger target at the return bus's inputs, remains.
-     - ``runs/flat_timing.rst`` (Top-route12-eco).
+     - Open. The difference is the views' missing derates of row 20,
+       which the view writer now adds to the views' check arcs. The
+       cluster is to be laid out again on the partition's corrected views,
+       so that its own repair and its round see these pins as flat timing
+       does; that layout has not been made.
+     - ``runs/flat_timing.rst`` (Top-route12-eco; The views' missing
+       derates).
    * - 23
      - The forwarding change's timing round on the remade partition routed
        to 0 markers and was stopped by its check at setup -26.1 ps and

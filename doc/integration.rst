@@ -251,7 +251,17 @@ With ``timing_view`` set, the constraints leave out what the cluster supplies it
 not applied, so the clock has no source latency and the port delays carry no tree window (``cluster_tree.tcl`` is
 not read). The ``BUFx4_ASAP7_75t_L`` drivers of the inputs are left out as well, because ``write_timing_model``
 would count a driver on the clock port into every arc. Clocks, uncertainty, derates and the 15 fF output loads
-stay as in the partition's own timing. No view is written for the shift mode. The cluster's views are written the
+stay as in the partition's own timing. No view is written for the shift mode.
+
+``write_timing_model`` writes each input's setup and hold constraint from nominal delays: the constraints' derates
+(0.95 early, 1.05 late, and 0.90 and 1.10 on the SRAMs) do not reach it, and the level above derates a view's
+delay arcs (clock to output) but not its check arcs. So each session then takes, for every input and data edge,
+the worst setup and hold slack with the derates and again without them, and adds the difference to the view's
+constraint (``flow/lib/view_derate.tcl``). At FF on the partition's tree database that adds 24.0 to 28.0 ps to the
+return bus's data inputs' hold constraints and 37.6 to 38.1 ps to ``core_rst_n``'s. ``make
+timing-view-selftest`` checks the correction on a small block, where the corrected view and flat timing read each
+check slack within 0.5 ps and the uncorrected view differs by up to 4.2 ps. The cluster's own views take the same
+correction. The cluster's views are written the
 same way from ``flow/vortex_atb/timing_model.tcl``, whose constraints leave out the input drivers, which the chip
 adds itself.
 

@@ -35,7 +35,7 @@ part-change-count: part-change-eco
 # the changed partition's views for the cluster, as part-views writes the frozen one's
 part-change-views: part-change-eco
 	$(STAGE) $(CHANGE)/stamps/views.hash $(CHANGE_PART)/atb_part.lef \
-	  $(CHANGE_PART)/final.odb $(CHANGE_PART)/final.spef flow/lib/abstract.tcl flow/lib/timing_model.tcl $(PART_SDC_FILES) -- \
+	  $(CHANGE_PART)/final.odb $(CHANGE_PART)/final.spef flow/lib/abstract.tcl flow/lib/timing_model.tcl flow/lib/view_derate.tcl $(PART_SDC_FILES) -- \
 	  $(MAKE) --no-print-directory part-views-write PART=$(CHANGE_PART)
 
 # the cluster keeps its signed-off layout (its last ECO round's result); only its GDS takes the changed
@@ -44,7 +44,7 @@ CHANGE_TOP ?= $(CHANGE)/vortex_atb
 top-change: part-change-views
 	$(STAGE) $(CHANGE)/stamps/top.hash $(CHANGE_TOP)/vortex_atb.lef \
 	  $(CHANGE_PART)/final.gds $(CHANGE_PART)/atb_part.lef $(foreach view,SS TT FF,$(CHANGE_PART)/atb_part_$(view).lib) \
-	  $(foreach kind,odb def v sdc spef,$(TOP_ECO_FINAL)/6_final.$(kind)) flow/lib/abstract.tcl flow/vortex_atb/timing_model.tcl \
+	  $(foreach kind,odb def v sdc spef,$(TOP_ECO_FINAL)/6_final.$(kind)) flow/lib/abstract.tcl flow/vortex_atb/timing_model.tcl flow/lib/view_derate.tcl \
 	  $(TOP_SDC_FILES) -- \
 	  $(MAKE) --no-print-directory top-change-write
 

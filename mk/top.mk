@@ -90,7 +90,7 @@ top-final-write:
 TOP_CORNERS := slow:WC:SS fast:BC:FF typical:TC:TT
 top-views: top-eco
 	$(STAGE) $(TOP)/stamps/views.hash $(TOP)/vortex_atb.lef \
-	  $(TOP)/final.odb $(TOP)/final.spef flow/lib/abstract.tcl flow/vortex_atb/timing_model.tcl $(TOP_SDC_FILES) \
+	  $(TOP)/final.odb $(TOP)/final.spef flow/lib/abstract.tcl flow/vortex_atb/timing_model.tcl flow/lib/view_derate.tcl $(TOP_SDC_FILES) \
 	  $(PARTITION_DIR)/atb_part_SS.lib $(PARTITION_DIR)/atb_part_TT.lib $(PARTITION_DIR)/atb_part_FF.lib -- \
 	  $(MAKE) --no-print-directory top-views-write
 

@@ -1,4 +1,4 @@
-.PHONY: fourstate fourstate-selftest reset-order reset-order-selftest cases verify-bench verify-coverage \
+.PHONY: fourstate fourstate-selftest reset-order reset-order-selftest timing-view-selftest cases verify-bench verify-coverage \
   verify-mutants
 
 VERIFY := build/verify
@@ -65,3 +65,36 @@ verify-coverage:
 verify-mutants:
 	signoff run signoff/vortex_atb.toml --only mutants -j $(VERIFY_JOBS) --out $(VERIFY)/mut_top
 	signoff run signoff/atb_part.toml --only mutants -j $(VERIFY_JOBS) --out $(VERIFY)/mut_part
+
+# the timing views' derate correction (flow/lib/view_derate.tcl) on the small block in tests/cases/timing_view:
+# with the correction, the level above must read each input's check slack through the view as flat timing of
+# the block does, with the inputs searched together and, with one path listed an endpoint, each alone; without
+# the correction, the same comparison must fail. A missing tool fails every run.
+TIMING_VIEW_CASE := tests/cases/timing_view
+TIMING_VIEW_TEST := $(VERIFY)/timing_view
+TIMING_VIEW_LIBS = $(filter-out %_FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_*.lib*))
+TIMING_VIEW_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef
+timing_view_run = STEP=block CASE=$(TIMING_VIEW_CASE) WORK=$(TIMING_VIEW_TEST)/$(1) CORRECT=$(2) VIEW_DERATE_PATHS=$(3) \
+  LEF_FILES="$(TIMING_VIEW_LEFS)" LIB_FILES="$(TIMING_VIEW_LIBS)" \
+  openroad -no_init -no_splash -exit scripts/timing_view_check.tcl > $(TIMING_VIEW_TEST)/$(1)/block.log 2>&1 \
+  && grep -q '^timing_view_check: block timed' $(TIMING_VIEW_TEST)/$(1)/block.log \
+  && STEP=top CASE=$(TIMING_VIEW_CASE) WORK=$(TIMING_VIEW_TEST)/$(1) LIB_FILES="$(TIMING_VIEW_LIBS)" \
+  sta -no_init -no_splash -exit scripts/timing_view_check.tcl > $(TIMING_VIEW_TEST)/$(1)/top.log 2>&1 \
+  && grep -q '^timing_view_check: PASS' $(TIMING_VIEW_TEST)/$(1)/top.log
+
+timing-view-selftest:
+	rm -rf $(TIMING_VIEW_TEST)
+	mkdir -p $(TIMING_VIEW_TEST)/corrected $(TIMING_VIEW_TEST)/alone $(TIMING_VIEW_TEST)/written
+	test -n "$(TIMING_VIEW_LIBS)" || { echo "FAIL: no FF Liberty under $(FLOW_HOME)"; exit 1; }
+	command -v openroad > /dev/null && command -v sta > /dev/null || { echo "FAIL: openroad or sta missing"; exit 1; }
+	$(call timing_view_run,corrected,1,50) || { cat $(TIMING_VIEW_TEST)/corrected/*.log | grep -v STA-1212; \
+	  echo "FAIL: the corrected view does not agree with flat timing"; exit 1; }
+	grep '^timing_view_check' $(TIMING_VIEW_TEST)/corrected/top.log
+	$(call timing_view_run,alone,1,1) || { cat $(TIMING_VIEW_TEST)/alone/*.log | grep -v STA-1212; \
+	  echo "FAIL: the view corrected with each input searched alone does not agree with flat timing"; exit 1; }
+	grep -q 'searched from their input alone' $(TIMING_VIEW_TEST)/alone/block.log
+	! grep -q ' 0 of them searched from their input alone' $(TIMING_VIEW_TEST)/alone/block.log
+	! { $(call timing_view_run,written,0,50); } || { echo "FAIL: the uncorrected view agrees with flat timing"; exit 1; }
+	grep -q 'differ by more than 0.5 ps' $(TIMING_VIEW_TEST)/written/top.log || { \
+	  cat $(TIMING_VIEW_TEST)/written/*.log | grep -v STA-1212; echo "FAIL: the uncorrected view's run did not end in the comparison"; exit 1; }
+	echo "timing-view-selftest: the corrected view agrees with flat timing, the uncorrected one fails as expected"

@@ -620,3 +620,46 @@ the window at FF (0.5 ps before it). The port budgets pass for every group; the 
 ``u_part_ne`` (754.2 ps used, +27.9 ps), and ``scan_out[0]``, 29.3 ps over before the round, is within its budget.
 This pair is not signed off flat. Flat timing is the project's own check, not one of the command's, so the
 misses stand in the README's known gaps rather than in ``signoff/pending``.
+
+The views' missing derates
+--------------------------
+
+The partition's views read hold at its inputs better than flat timing does (closure rows 20 and 22 of the design
+review). The cause is in ``write_timing_model``: it writes each input's setup and hold constraint from nominal
+delays, with neither the constraints' derates (0.95 early, 1.05 late; 0.90 and 1.10 on the SRAMs) applied to the
+capture clock's insertion inside the block nor to the input's path. At the level above, OpenSTA derates a view's
+delay arcs (clock to output), but not its check arcs. A hold constraint is then short by 5% of the insertion plus
+5% of the path, and a setup constraint by about the same. On a small block (``tests/cases/timing_view``) the
+written view read the check slacks of two of its three inputs 2.3 and 4.2 ps better than flat timing of the
+block; a view written from a session without any derate came out identical to the byte.
+
+The view writer now corrects the check arcs (``flow/lib/view_derate.tcl``, sourced by both levels'
+``timing_model.tcl``). In the session that writes the view, it takes every input's worst setup and hold check
+slack for each data edge, once with the constraints' derates and once with none, and adds the difference to the
+arc's rise or fall constraint. ``make timing-view-selftest`` (in CI) requires the corrected view of the small block
+to read each of its 12 check slacks within 0.5 ps of flat timing, with the inputs searched together and each alone,
+and requires the uncorrected view to fail the same comparison.
+
+On the remade partition's tree database (``4_cts.odb``, parasitics estimated from placement, FF, func), in run
+views-cts at the commit that adds the correction, the offsets were::
+
+  core_rst_n   hold     offsets 37.60 to 38.14
+  ctl_index    hold     offsets 26.86 to 28.33
+  ft_in_data   hold     offsets 23.96 to 28.04
+  ft_in_valid  hold     offsets 27.30 to 27.55
+  opi_data     hold     offsets 22.87 to 28.84
+  opi_kind     hold     offsets 24.57 to 27.19
+  opi_valid    hold     offsets 25.42 to 25.67
+  rso_ready    hold     offsets 25.98 to 26.29
+  scan_in      hold     offsets 22.35 to 25.99
+  ft_in_valid  setup    offsets 21.09 to 21.35     (setup 21 to 31 ps at FF for the other inputs)
+
+These are of the size of the differences that flat timing showed: 15 to 18 ps at the return bus's data inputs on
+top-route10-eco and more than 29 ps at ``ft_in_valid`` on top-route12-eco, whose partition was routed and whose
+leaves were longer than on the tree database. 58 of the session's 2,148 check slacks, taken from the search of
+all inputs together, were compared with a search from each input alone and agreed to 0.01 ps. Writing one view
+took 4.5 minutes there (two passes over the inputs, 1,046 of the 2,148 slacks searched alone).
+
+No cluster has been laid out or timed on corrected views yet: the cluster's databases of top-route12-eco were lost
+with the replaced machine's work folder, and the cluster is to be laid out again on the remade partition's
+corrected views, where its own hold repair and its round see the return bus's inputs as flat timing does.

@@ -1,5 +1,7 @@
 # openroad -exit flow/lib/timing_model.tcl with DB, SDC, LIB_FILES, CORNER, LIB and LIBRARY set, and SPEF
-# for a routed block; one corner a session, so that each view keeps its own clock-to-output
+# for a routed block; one corner a session, so that each view keeps its own clock-to-output; the check arcs
+# then take the on-chip-variation derates that write_timing_model leaves out (flow/lib/view_derate.tcl)
+source [file join [file dirname [info script]] view_derate.tcl]
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
@@ -16,3 +18,4 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   estimate_parasitics -placement
 }
 write_timing_model -library_name $::env(LIBRARY) $::env(LIB)
+view_derate_apply $::env(LIB) [view_derate_offsets $::env(LIB)]

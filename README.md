@@ -69,10 +69,14 @@ Known gaps:
   (`runs/vortex_atb_route.rst`). The three rounds that made the earlier cluster, top-route10-eco3, on the RTL
   before commit 3dadb86 and on the partition's main-route views, are `make top-eco-rounds-route10` in
   `mk/eco.mk`; neither `make` nor CI runs them, and `make top-eco` ran them up to commit b09a7d2.
-- The cluster's own timing with the partition's views reads hold 15 to 18 ps better at the return bus's inputs than
-  flat timing does in top-route10-eco3 (`doc/design_review.rst`, closure row 20), and more than 29 ps better at
-  the pins that top-route12-eco misses; the cause was not isolated, so the cluster's round takes those pins to
-  25 ps against the views and flat timing decides them.
+- The cluster's own timing with the partition's views read hold 15 to 18 ps better at the return bus's inputs than
+  flat timing did in top-route10-eco3 (`doc/design_review.rst`, closure row 20), and more than 29 ps better at
+  the pins that top-route12-eco misses. The cause: `write_timing_model` writes the views' check arcs from nominal
+  delays, without the constraints' derates, and the level above derates only a view's delay arcs. The view writer
+  now adds the missing derates to each check arc (`flow/lib/view_derate.tcl`, `make timing-view-selftest`; 24 to
+  28 ps of hold at the return bus's inputs at FF on the partition's tree database, `runs/flat_timing.rst`, The
+  views' missing derates). top-route12 and top-route12-eco were laid out on the uncorrected views; no cluster has
+  yet been laid out on corrected ones.
 - The cluster's tree step balances the partitions' trunk rows on placement estimates; once routed, the southern row
   arrives about 18 ps before the northern one (top-route10: 21 ps), and an ECO buffer mends it (closure row 18).
   The tree step itself is unchanged.
@@ -124,7 +128,7 @@ when a tool is missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, and at `atb_part_eco` and `vortex_atb_eco` on the copy that the forwarding change's patches make (`make change-copy`, which fails on a hunk that does not apply exactly), the four-state reset check, the reset-order check and its selftest, the partition flow through placement with its checks (constraints in both modes, floorplan, utilization, placed timing), and `signoff run --early` at the four levels; CI lays out no changed partition, so the changed levels' early runs read the netlists of the patched RTL (`make part-change-synth` and `make change-top-netlist`) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, and at `atb_part_eco` and `vortex_atb_eco` on the copy that the forwarding change's patches make (`make change-copy`, which fails on a hunk that does not apply exactly), the four-state reset check, the reset-order check and its selftest, the timing views' derate check, the partition flow through placement with its checks (constraints in both modes, floorplan, utilization, placed timing), and `signoff run --early` at the four levels; CI lays out no changed partition, so the changed levels' early runs read the netlists of the patched RTL (`make part-change-synth` and `make change-top-netlist`) |
 | `make` | both levels from RTL to GDS and their hand-off views (`part-views`, `top-views`) |
 | `make part-final`, `make top-final` | one level to GDS; the stages between are `-synth`, `-floorplan`, `-place`, `-cts`, `-grt` and `-route` |
 | `make part-eco`, `make top-eco` | timing repair and rerouting of the touched nets on the routed database, measured as sign-off measures (the level's constraints read again over the routed tree), in `LEVEL/eco` (and `LEVEL/eco2` for the partition's second round), whose results become the level's `final.*` (`make part-views` copies the partition's there); the partition's rounds also move late port registers and far clock leaf buffers, and both levels put delay cells at port-fed hold endpoints, chosen from a table of each cell's delay at FF and SS (`ECO_HOLD_CELL_DELAYS` in `mk/eco.mk`); the partition's rounds run at eight threads; the cluster's one round is in shift with `scan_en` and `scan_mode` free for the slew repair, puts a buffer at each partition pin that a delay cell drives, takes port-fed endpoints to 25 ps of hold, delays the southern copies' trunk row by one buffer and moves the lockup latches of `u_part_ne`'s chains into their repeater chains, each clocked from the nearest leaf (`mk/eco.mk`; the three rounds that made top-route10-eco3 are `make top-eco-rounds-route10`, which neither `make` nor CI runs); a leaf over the slew limit moves to its registers' centroid, or, in the forwarding change's round, is split under copies of its buffer once it drives more than 22 registers; a round that makes a worst slack worse and leaves it below its repair margin stops (FLW-81), and `make` with it |
@@ -140,6 +144,7 @@ when a tool is missing.
 | `make port-budgets`, `make slvt-share`, `make utilization-final`, `make stall-figure`, `make early-ir`, `make corridor` | the figures that sign-off does not measure (`runs/figures.rst`) |
 | `make figures-selftest`, `make scan-flush-selftest`, `make fourstate-selftest`, `make handoff-selftest` | each of the project's checks on bad inputs, which must fail |
 | `make reset-order` | each reset synchronizer's output traced through the cluster RTL's logic (the partition and SRAMs as black boxes) to the flops, memories, clock-gate enables and black-box inputs that it reaches, which fails unless each is the synchronizer's own flop or a register on its clock that takes the output itself, and lists the output ports that it reaches as gated outputs |
+| `make timing-view-selftest` | the timing views' derate correction on the small block in `tests/cases/timing_view/`: the corrected view must read each input's setup and hold slack within 0.5 ps of flat timing, and the view as `write_timing_model` writes it must fail that comparison |
 | `make reset-order-selftest` | the reset-order check on `tests/cases/reset_order/`, where a synchronizer output into a synchronous reset, a load enable and a clock-gate enable must fail, a registered copy with a gated output port must pass, and a missing Yosys, synchronizer or module must fail |
 | `python3 model/gen_cases.py` | regenerates the testbench vectors in `tests/cases/` from the reference model |
 
