@@ -120,7 +120,7 @@ have been made (`runs/eco.rst`, design review closure row 21). Earlier tries: ch
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts in
-`$FLOW_HOME` with its asap7 platform, OpenROAD, Yosys with the slang reader, Verilator, Icarus Verilog, KLayout
+`$FLOW_HOME` with its asap7 platform, OpenROAD, OpenSTA (`sta`), Yosys with the slang reader, Verilator, Icarus Verilog, KLayout
 with its Python module, and Python 3 with NumPy. `.ci/run` installs what the distribution can supply and stops
 when a tool is missing.
 
