@@ -55,22 +55,28 @@ top-place: top-grid-check
 	  $(ORFS_TOP) DONT_USE_CELLS="$(DONT_USE)" do-place
 
 
+# From the tree step on, the cluster's hold repair also takes the HB delay cells, as the partition's layout does.
+# On the partition's corrected views (flow/lib/view_derate.tcl) the return bus's inputs need about 27 ps more
+# hold at FF; with buffers alone, trial run top-trial-views put 3,870 hold buffers after the tree (top-route12:
+# 1,494), and its global route overflowed by 8,553 on the emb_w_in_data and emb_e_in_data nets
+TOP_HOLD_DONT_USE := $(PART_DONT_USE)
+
 top-cts: top-place
 	$(STAGE) $(TOP)/stamps/cts.hash $(TOP)/4_cts.odb \
 	  $(TOP)/stamps/place.hash $(TOP_CONFIG)@clock $(TOP_SDC_FILES) \
 	  flow/vortex_atb/cts_pre.tcl flow/vortex_atb/cts_post.tcl flow/vortex_atb/scan_restitch.tcl -- \
-	  $(ORFS_TOP) DONT_USE_CELLS="$(DONT_USE)" do-cts
+	  $(ORFS_TOP) DONT_USE_CELLS="$(TOP_HOLD_DONT_USE)" do-cts
 
 # global route alone first: detailed routing starts from a clean global route
 top-grt: top-cts
 	$(STAGE) $(TOP)/stamps/grt.hash $(TOP)/5_1_grt.odb \
 	  $(TOP)/stamps/cts.hash $(TOP_CONFIG)@routing flow/vortex_atb/grt_pre.tcl -- \
-	  $(ORFS_TOP) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
+	  $(ORFS_TOP) DONT_USE_CELLS="$(TOP_HOLD_DONT_USE)" do-5_1_grt
 
 top-route: top-grt
 	$(STAGE) $(TOP)/stamps/route.hash $(TOP)/5_route.odb \
 	  $(TOP)/stamps/grt.hash $(TOP_CONFIG)@routing $(TOP_CONFIG)@detailed -- \
-	  $(ORFS_TOP) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(ORFS_TOP) DONT_USE_CELLS="$(TOP_HOLD_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # the partition's layout is merged into the top's GDS
 top-final: top-route
@@ -80,7 +86,7 @@ top-final: top-route
 	  $(MAKE) --no-print-directory top-final-write
 
 top-final-write:
-	$(ORFS_TOP) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
+	$(ORFS_TOP) DONT_USE_CELLS="$(TOP_HOLD_DONT_USE)" do-finish do-gds
 	cp $(TOP)/6_final.odb $(TOP)/final.odb
 	cp $(TOP)/6_final.gds $(TOP)/final.gds
 	cp $(TOP)/6_final.spef $(TOP)/final.spef

@@ -64,3 +64,6 @@ vortex_atb top-route9 round in shift with the slow corner alone (stopped in its 
 "atb_part forwarding change on the remade partition (layout stage; markers and reading as change-t8)",change-r8,b09a7d2,detailed route,-61.42,-1.363,7.27,,0,,
 "atb_part change-r8's timing round: stopped at DRT-1231, restarted route stalled near 6,000 markers; run again with the pin freed, routed to 0 and stopped by its check (leaf 18 moved, 53 registers)",change-r8-eco,f12703e,ECO,-26.09,,-32.48,,0,,
 "atb_part change-r8's timing round with the overloaded leaf split: stopped in repair_design (EST-0104) before the parasitics were set up again",change-r8-eco2,64af770,ECO,,,,,not routed,,
+"vortex_atb to global route on trial views of the remade partition's tree database with the corrected derates, hold buffers alone (global route stopped on overflow)",top-trial-views,649a0eb,global route,,,,8553,not routed,,
+"vortex_atb as top-trial-views, HB delay cells allowed from the tree step on (make top-timing TOP_TIMING_STAGE=grt, func)",top-trial-views2,649a0eb + HB cells,global route,12.6,0.0,-39.9,0,not routed,,
+"vortex_atb as top-trial-views2, with a second hold pass with buffers alone after the tree (make top-timing TOP_TIMING_STAGE=grt, func)",top-trial-views3,working tree of the next commit,global route,12.6,0.0,7.0,0,not routed,,

@@ -589,3 +589,43 @@ Markers after iterations 0 to 6: 1,427, 652, 624, 12, 6, 6, 0 (67 minutes of det
 23.3 GB at the peak, beside the change's round; 84 minutes for the whole round). The check, in shift::
 
   eco_check: setup 616.58 -> 616.37, hold -26.06 -> 12.72
+
+Trials on the partition's corrected views (top-trial-views)
+-----------------------------------------------------------
+
+The timing views now carry the on-chip-variation derates in their check arcs (``flow/lib/view_derate.tcl``;
+``runs/flat_timing.rst``, The views' missing derates). At FF they add 24.0 to 28.0 ps to the hold constraints of the
+return bus's data inputs and 27.3 to 27.6 ps to ``ft_in_valid``. At SS the setup constraints grow by 35.7 to 41.7 ps
+there. To see what that does to the cluster's own repair before the partition's final database was ready, the
+cluster was laid out to global route in a folder of its own (``make BUILD=build/trial top-grt
+PARTITION_DIR=build/trial/part``, six threads). It used views written by the corrected writer from the remade
+partition's tree database (``4_cts.odb``, parasitics estimated from placement). These views are not the final
+ones, so the figures show the repair's behaviour, not the final layout's timing.
+
+========================  ===========================  ===========================  ===========================
+figure                    top-trial-views              top-trial-views2             top-trial-views3
+========================  ===========================  ===========================  ===========================
+hold cells after the      buffers only (the flow as    HB delay cells allowed from  as views2, then a second
+tree                      before)                      the tree step on             pass with buffers alone
+tree step's hold repair   1,519 endpoints, 3,870       1,521 endpoints, 1,748       1,748 cells, then 10
+                          buffers; hold +14.9 ps       cells; hold -33.7 ps         buffers; hold +13.8 ps
+                                                       (``u_part_nw/ft_in_valid``
+                                                       left, RSZ-0064)
+global route              overflow 8,553 (M2 4,343,    no overflow (22.0% of the    no overflow (22.0%); 181
+                          M3 1,905, M4 1,655) on the   resources); 181 hold         hold buffers
+                          ``emb_w_in_data`` and        buffers, hold -31.6 ps at
+                          ``emb_e_in_data`` nets by    both northern
+                          the west and east edges      ``ft_in_valid`` pins
+                          (GRT-0116)
+timing at global route    not reached                  -39.9 ps hold at FF          setup +12.6 ps at SS, hold
+(``make top-timing``,                                  (``emb_w_in_valid`` into     +7.0 ps at FF, +8.8 ps at
+func)                                                  ``u_part_nw/ft_in_valid``)   SS
+========================  ===========================  ===========================  ===========================
+
+Top-route12 had taken 1,494 hold buffers after the tree on the uncorrected views. With the true hold at the return
+bus's inputs, buffers alone needed 2.6 times as many, packed by the edges where the ``emb_*_in_data`` ports enter.
+The HB delay cells do the same work with about half the cells, as they did in the partition (route4). Where an HB
+cell cannot drive the pin behind it, the repair leaves the endpoint: the northern copies' ``ft_in_valid`` pin
+(20.6 fF) stayed at -35 ps. So from the tree step on, the cluster's flow now takes the partition's list of barred
+cells, which allows the HB cells (``TOP_HOLD_DONT_USE`` in ``mk/top.mk``). Its tree step then runs a second hold
+pass with the delay cells barred (``flow/vortex_atb/cts_post.tcl``).

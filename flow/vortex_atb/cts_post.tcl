@@ -244,6 +244,15 @@ estimate_parasitics -placement
 # timing repair against the built tree, with the port budgets counted from it
 report_clock_latency -clocks [all_clocks] -include_internal_latency -digits 1
 repair_timing_helper
+# The HB delay cells serve the hold repair (TOP_HOLD_DONT_USE in mk/top.mk), but where one cannot drive the
+# pin behind it the repair leaves the endpoint: the northern copies' ft_in_valid (20.6 fF) stayed at -35 ps at FF
+# in trial run top-trial-views2. A second pass with the delay cells barred mends those with buffers.
+set hold_delay_cells [get_lib_cells -quiet */HB*xp67_ASAP7_75t_*]
+if {[llength $hold_delay_cells] > 0 && [sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
+  set_dont_use $hold_delay_cells
+  repair_timing_helper -hold
+  unset_dont_use $hold_delay_cells
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
