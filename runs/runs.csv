@@ -66,4 +66,4 @@ vortex_atb top-route9 round in shift with the slow corner alone (stopped in its 
 "atb_part change-r8's timing round with the overloaded leaf split: stopped in repair_design (EST-0104) before the parasitics were set up again",change-r8-eco2,64af770,ECO,,,,,not routed,,
 "vortex_atb to global route on trial views of the remade partition's tree database with the corrected derates, hold buffers alone (global route stopped on overflow)",top-trial-views,649a0eb,global route,,,,8553,not routed,,
 "vortex_atb as top-trial-views, HB delay cells allowed from the tree step on (make top-timing TOP_TIMING_STAGE=grt, func)",top-trial-views2,649a0eb + HB cells,global route,12.6,0.0,-39.9,0,not routed,,
-"vortex_atb as top-trial-views2, with a second hold pass with buffers alone after the tree (make top-timing TOP_TIMING_STAGE=grt, func)",top-trial-views3,working tree of the next commit,global route,12.6,0.0,7.0,0,not routed,,
+"vortex_atb as top-trial-views2, with a second hold pass with buffers alone after the tree (make top-timing TOP_TIMING_STAGE=grt, func)",top-trial-views3,fbe2ab1,global route,12.6,0.0,7.0,0,not routed,,
