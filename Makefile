@@ -128,19 +128,25 @@ part-views: part-eco
 	  $(PART)/final.odb $(PART)/final.spef flow/lib/abstract.tcl flow/lib/timing_model.tcl flow/lib/view_derate.tcl $(PART_SDC_FILES) -- \
 	  $(MAKE) --no-print-directory part-views-write
 
-# each view is written beside its final name and moved there, since the top reads them meanwhile
+# each view is written beside its final name and moved there, since the top reads them meanwhile; the three
+# corners' sessions run side by side, each on its own
 part-views-write:
+	mkdir -p $(PART)/logs
 	DB=$(PART)/final.odb LEF=$(PART)/views.lef \
 	  openroad -no_init -no_splash -exit flow/lib/abstract.tcl > $(PART)/logs/abstract.log 2>&1
-	set -e; for pair in $(PART_CORNERS); do \
+	set -e; pids=; for pair in $(PART_CORNERS); do \
 	  role=$${pair%:*}; corner=$${pair#*:}; \
 	  libs=$$($(ORFS_PART) CORNER=$$corner -s print-LIB_FILES | sed -n 's/^LIB_FILES: //p'); \
 	  view=$$(echo $$corner | sed 's/WC/SS/;s/TC/TT/;s/BC/FF/'); \
 	  DB=$(PART)/final.odb SPEF=$(PART)/final.spef SDC=$(PART_SDC) LIB_FILES="$$libs" CORNER=$$role \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIB=$(PART)/views_$$view.lib LIBRARY=atb_part_$$view \
-	    openroad -no_init -no_splash -exit flow/lib/timing_model.tcl > $(PART)/logs/timing_model_$$role.log 2>&1 \
-	    || { tail -20 $(PART)/logs/timing_model_$$role.log; exit 1; }; \
-	done
+	    openroad -no_init -no_splash -exit flow/lib/timing_model.tcl > $(PART)/logs/timing_model_$$role.log 2>&1 & \
+	  pids="$$pids $$!:$$role"; \
+	done; \
+	failed=; for entry in $$pids; do \
+	  wait $${entry%%:*} || { tail -20 $(PART)/logs/timing_model_$${entry#*:}.log; failed="$$failed $${entry#*:}"; }; \
+	done; \
+	test -z "$$failed" || { echo "timing views failed:$$failed"; exit 1; }
 	mv $(PART)/views.lef $(PART)/atb_part.lef
 	for view in SS TT FF; do mv $(PART)/views_$$view.lib $(PART)/atb_part_$$view.lib; done
 

@@ -92,7 +92,8 @@ top-final-write:
 	cp $(TOP)/6_final.spef $(TOP)/final.spef
 	cp $(TOP)/6_final.v $(TOP)/final.v
 
-# hand-off views: abstract, one Liberty a corner each in its own session, netlist, parasitics, constraints
+# hand-off views: abstract, one Liberty a corner each in its own session (the three side by side), netlist,
+# parasitics, constraints
 TOP_CORNERS := slow:WC:SS fast:BC:FF typical:TC:TT
 top-views: top-eco
 	$(STAGE) $(TOP)/stamps/views.hash $(TOP)/vortex_atb.lef \
@@ -103,15 +104,19 @@ top-views: top-eco
 top-views-write:
 	DB=$(TOP)/final.odb LEF=$(TOP)/vortex_atb.lef \
 	  openroad -no_init -no_splash -exit flow/lib/abstract.tcl > $(TOP)/logs/abstract.log 2>&1
-	set -e; for entry in $(TOP_CORNERS); do \
+	set -e; pids=; for entry in $(TOP_CORNERS); do \
 	  role=$${entry%%:*}; rest=$${entry#*:}; corner=$${rest%%:*}; tag=$${rest#*:}; \
 	  libs="$$($(ORFS_TOP) CORNER=$$corner -s print-LIB_FILES | sed -n 's/^LIB_FILES: //p') $(PARTITION_DIR)/atb_part_$$tag.lib"; \
 	  sdc_out=; test $$role = slow && sdc_out=$(CURDIR)/$(TOP)/vortex_atb_func.sdc; \
 	  DB=$(TOP)/final.odb SPEF=$(TOP)/final.spef SDC=$(TOP_SDC) LIB_FILES="$$libs" CORNER=$$role \
 	    LIB=$(TOP)/vortex_atb_$$tag.lib SDC_OUT=$$sdc_out \
-	    openroad -no_init -no_splash -exit flow/vortex_atb/timing_model.tcl > $(TOP)/logs/timing_model_$$role.log 2>&1 \
-	    || { tail -20 $(TOP)/logs/timing_model_$$role.log; exit 1; }; \
-	done
+	    openroad -no_init -no_splash -exit flow/vortex_atb/timing_model.tcl > $(TOP)/logs/timing_model_$$role.log 2>&1 & \
+	  pids="$$pids $$!:$$role"; \
+	done; \
+	failed=; for entry in $$pids; do \
+	  wait $${entry%%:*} || { tail -20 $(TOP)/logs/timing_model_$${entry#*:}.log; failed="$$failed $${entry#*:}"; }; \
+	done; \
+	test -z "$$failed" || { echo "timing views failed:$$failed"; exit 1; }
 	test -s $(TOP)/final.v && test -s $(TOP)/final.spef
 	ls -l $(TOP)/vortex_atb.lef $(TOP)/vortex_atb_*.lib $(TOP)/vortex_atb_func.sdc $(TOP)/final.v $(TOP)/final.spef
 
