@@ -425,3 +425,16 @@ cells. ``make part-views`` then ran both ECO rounds at eight threads and repeate
 route8r-eco-t2 to the printed digit (markers 9,800, 1,278, ... and 1,587, 196, 162, 0; ``eco_check: setup -0.06
 -> 6.45, hold -4.09 -> 6.79``), so the remade final database is taken to be route8r-eco-t2's. No sign-off run
 was made on it in this folder.
+
+The machine was replaced a third time, this time with an empty work folder. ``make part-views`` at commit
+8130642 (the flow's six threads, the rounds' eight) made the partition from the committed files once more, on an
+empty ``build/`` linked to a new folder. Up to the global route the log repeats route8r's figures (2 registers
+moved from trunk to leaf nets, 339 buffers in 180 nets, 663 cells of 300 input port chains, worst slack -44.21
+and -5.23, repair at global route to -6.459 and -13.243). The detailed route repeated route8r's markers, 24,073,
+4,507, 3,609, 268, 16, 6, 6 and 0 (4,837 s for the stage, 20.1 GB at the peak), and both ECO rounds repeated
+route8r-eco-t and route8r-eco-t2: 526 cells, markers 9,800, 1,278, ..., 0 and ``eco_check: setup -43.16 ->
+-0.06, hold -25.62 -> -4.09``, then 26 cells, markers 1,587, 196, 162, 0 and ``eco_check: setup -0.06 -> 6.45,
+hold -4.09 -> 6.79`` (4,966 s for both). Stage times: synthesis 144 s, floorplan 30 s, placement 471 s, tree
+414 s, global route 1,126 s, detailed route 4,837 s, finish 194 s. Its views were then written by the corrected
+view writer of commit f7ce0c2, which the checkout had reached by then (``runs/flat_timing.rst``, The views'
+missing derates), the three corners side by side in 238 s.

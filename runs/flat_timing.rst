@@ -660,6 +660,27 @@ leaves were longer than on the tree database. 58 of the session's 2,148 check sl
 all inputs together, were compared with a search from each input alone and agreed to 0.01 ps. Writing one view
 took 4.5 minutes there (two passes over the inputs, 1,046 of the 2,148 slacks searched alone).
 
-No cluster has been laid out or timed on corrected views yet: the cluster's databases of top-route12-eco were lost
+On the remade partition's routed main route (``5_route``, its SPEF), the three views' offsets were, at FF, 21.4 to
+27.6 ps of hold at ``ft_in_data`` and 23.7 to 24.0 ps at ``ft_in_valid``; at SS 33.4 to 43.4 ps and 35.8 to 36.1 ps.
+
+A first check at the cluster: the trial layout top-trial-views3 (``runs/vortex_atb_route.rst``, Trials on the
+partition's corrected views), at global route, timed flat with the partition's tree database (``make
+flat-timing`` on netlists and parasitics estimated from each database, as ``make flat-timing-early
+FLAT_STAGE=grt`` writes them, the partition's from ``4_cts.odb`` by placement as its trial views were), against
+the cluster's own timing with those views, at FF in func:
+
+==================================================  ===================  ===================
+endpoint (first pin in the cluster)                 views                flat timing
+==================================================  ===================  ===================
+``u_part_nw`` ``ft_in_valid`` (``emb_w_in_valid``)  +8.8 ps              +20.5 ps
+``u_part_ne`` ``ft_in_data[122]``                   +8.9 ps              +21.9 ps
+==================================================  ===================  ===================
+
+The corrected views now read these pins 12 to 13 ps worse than flat timing, where the uncorrected ones had read
+them 15 to 29 ps better: the remaining difference lies on the safe side. Its cause was not isolated. One that
+fits is the input's slew: a view's check arc is a single value, written for an ideal edge at the pin, while flat
+timing sees the real edge at the pin and a longer path behind it. Flat timing stays the deciding check.
+
+No cluster has been laid out on the final corrected views yet: the cluster's databases of top-route12-eco were lost
 with the replaced machine's work folder, and the cluster is to be laid out again on the remade partition's
 corrected views, where its own hold repair and its round see the return bus's inputs as flat timing does.
