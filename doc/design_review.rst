@@ -914,3 +914,18 @@ Findings of the closure pass
        change-r8-eco2); the round change-r8-eco3 repaired to +17.2 and
        +7.2 ps on estimates, and its routed result decides the row.
      - ``runs/eco.rst`` (The change on the remade partition).
+   * - 24
+     - On the partition's corrected views the cluster's hold repair after
+       the tree, with buffers alone, put 3,870 hold buffers (top-route12:
+       1,494 on the uncorrected views) by the west and east edges where
+       the ``emb_*_in_data`` ports enter, and the global route overflowed
+       by 8,553 on those nets (trial run top-trial-views).
+     - serious
+     - Fixed in the cluster's flow: from the tree step on its hold repair
+       also takes the HB delay cells, as the partition's does, and where
+       a delay cell cannot drive the pin behind it (the northern copies'
+       ``ft_in_valid``, 20.6 fF) a second pass with buffers alone mends
+       the endpoint. The trial then routed globally without overflow, at
+       setup +12.6 ps and hold +7.0 ps in func (top-trial-views3).
+     - ``runs/vortex_atb_route.rst`` (Trials on the partition's corrected
+       views).

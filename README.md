@@ -13,12 +13,12 @@ streams 16-row query tiles past it. The specification is `doc/plan.rst`, the por
 
 ## Targets and measured results
 
-The partition is signed off (route8r-eco-t2, made again from committed files and signed off again at commit b09a7d2) and passed the command's release bars (`signoff run --release`, commit dad6739). The cluster on the current RTL (top-route12-eco, laid out by `make top-final` and `make top-eco` on the partition's final views) gives SIGNOFF PASS at commit 64af770, but flat timing of the pair misses hold by 4.4 ps at FF at the northern copies' return-bus inputs, so the cluster is not signed off flat, and it has had no release run. The forwarding change (ECO) is not signed off: its layout repeats change-t8, and its timing round had not yet given a routed result that passes its check, so release 1.0 is not declared. Every figure names the run that made it; the flow runs are listed in
+The partition is signed off (route8r-eco-t2, made again from committed files and signed off again at commit b09a7d2, and made a third time in an empty work folder, route8r-remake3, marker for marker) and passed the command's release bars (`signoff run --release`, commit dad6739). The last cluster on the current RTL, top-route12-eco, gave SIGNOFF PASS at commit 64af770, but flat timing of the pair missed hold by 4.4 ps at FF at the northern copies' return-bus inputs. The cause was found since: the partition's timing views left the constraints' derates out of their check arcs, and the view writer now adds them (`runs/flat_timing.rst`, The views' missing derates). No cluster laid out on the corrected views has been routed and signed off yet, so the cluster is not signed off, and it has had no release run. The forwarding change (ECO) is not signed off: its layout repeats change-t8, and its timing round had not yet given a routed result that passes its check, so release 1.0 is not declared. Every figure names the run that made it; the flow runs are listed in
 `runs/runs.csv` and described in `runs/`. The partition's RTL is frozen at commit 32070b3, and the top's RTL changed after the freeze at commit 3dadb86 (`runs/rtl_freeze.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 1.111 ns at SS with OCV | partition route8r after its two ECO rounds (route8r-eco-t2) at sign-off: setup +6.4 ps at SS (`u_dot_array.mid_sum[37]` into the accumulator adder `g_adder[1]`), hold +6.4 ps at FF (`u_operand.dot_tag[11]` to `scan_out[3]`), in func and shift; cluster top-route12 after its ECO round in shift (top-route12-eco) at sign-off: setup +1.2 ps at SS (`u_reduce.drain_part[0]` into a dQ FIFO clock gate's enable), hold +0.05 ps at FF (`u_spine.upper_valid[1]` into a dQ FIFO entry), met in func and shift at every corner; flat timing on the final pair (route8r-eco-t2, top-route12-eco): setup +1.2 ps, hold -4.4 ps at FF in func and -4.6 ps in shift (28 and 30 endpoints, `emb_w_in_valid` and `emb_e_in_valid` and return-bus data bits into the northern copies), met at SS, every copy's clock pin inside the partition's window (not met) | `runs/signoff.rst`, `runs/vortex_atb_route.rst`, `runs/flat_timing.rst` |
+| clk_core | 1.111 ns at SS with OCV | partition route8r after its two ECO rounds (route8r-eco-t2) at sign-off: setup +6.4 ps at SS (`u_dot_array.mid_sum[37]` into the accumulator adder `g_adder[1]`), hold +6.4 ps at FF (`u_operand.dot_tag[11]` to `scan_out[3]`), in func and shift; cluster top-route12 after its ECO round in shift (top-route12-eco, on the uncorrected views) at sign-off: setup +1.2 ps at SS (`u_reduce.drain_part[0]` into a dQ FIFO clock gate's enable), hold +0.05 ps at FF (`u_spine.upper_valid[1]` into a dQ FIFO entry), met in func and shift at every corner; flat timing on the final pair (route8r-eco-t2, top-route12-eco): setup +1.2 ps, hold -4.4 ps at FF in func and -4.6 ps in shift (28 and 30 endpoints, `emb_w_in_valid` and `emb_e_in_valid` and return-bus data bits into the northern copies), met at SS, every copy's clock pin inside the partition's window (not met) | `runs/signoff.rst`, `runs/vortex_atb_route.rst`, `runs/flat_timing.rst` |
 | throughput (LANES = 8) | at most 163,840 / 8 + 128 = 20,608 cycles a tile | 20,553 cycles (`FIGURE tile_cycles`) | bench run `workload`, RTL cab10f1 |
 | accumulator stalls on the ragged workload | 0 after the ECO | 96 cycles in the frozen design; 0 on the forwarding patch's RTL (`eco/forwarding.patch`), whose layout is routed (change-t8) but not yet signed off | bench run `ragged`, frozen RTL and `make change-check-bench`, both in CI |
 | testbench | every run passes | 11 of 11 runs pass in Verilator (12 of 12 with the forwarding change) | sign-off `bench`, RTL fe9d3f7, in CI before and after the forwarding change |
@@ -31,7 +31,7 @@ The partition is signed off (route8r-eco-t2, made again from committed files and
 | cluster outline | aspect about 1.3, channels at most 10 um | 311.36 x 404.64 um, 1.30, channels 4.9 to 8.1 um | run top-floorplan, frozen |
 | partition outline | from 52% utilization | 130.68 x 193.32 um | `runs/outline.rst`, frozen |
 | static IR drop | 1.0% partition, 2.0% top | partition route8r-eco-t2 at sign-off: 0.45% (VDD) and 0.44% (VSS); cluster top-route12-eco at sign-off: 1.60% (VDD) and 1.68% (VSS) | `signoff run`, `runs/early_ir.rst` |
-| sign-off | SIGNOFF PASS at both levels, flat timing | partition route8r-eco-t2 made again: SIGNOFF PASS (29 checks pass, among them slack, electrical, clocks, routing, lvs, drc, equiv, gatesim and ir; commit b09a7d2); cluster top-route12-eco: SIGNOFF PASS (30 checks pass, among them slack, electrical, clocks, crossings, routing, lvs, drc, equiv, gatesim, ir and levels; commit 64af770); flat timing: fails hold at FF in both modes (`make flat-timing`, above); port budgets: pass (`make port-budgets`, closest `scan_out[7]` of `u_part_ne` at +27.9 ps); release bars: SIGNOFF PASS at both levels on the earlier cluster top-route10-eco3 (`signoff run --release`, commit dad6739), none run on top-route12-eco (not met) | `runs/signoff.rst`, `runs/flat_timing.rst` |
+| sign-off | SIGNOFF PASS at both levels, flat timing | partition route8r-eco-t2 made again: SIGNOFF PASS (29 checks pass, among them slack, electrical, clocks, routing, lvs, drc, equiv, gatesim and ir; commit b09a7d2); cluster top-route12-eco (on the uncorrected views; no cluster on the corrected views signed off yet): SIGNOFF PASS (30 checks pass, among them slack, electrical, clocks, crossings, routing, lvs, drc, equiv, gatesim, ir and levels; commit 64af770); flat timing: fails hold at FF in both modes (`make flat-timing`, above); port budgets: pass (`make port-budgets`, closest `scan_out[7]` of `u_part_ne` at +27.9 ps); release bars: SIGNOFF PASS at both levels on the earlier cluster top-route10-eco3 (`signoff run --release`, commit dad6739), none run on top-route12-eco (not met) | `runs/signoff.rst`, `runs/flat_timing.rst` |
 
 ## Status
 
@@ -43,30 +43,38 @@ result compared bit for bit against the reference model, and coverage, mutants, 
 the reset-order check run in CI. The partition is signed off: route8r after its two ECO rounds
 (route8r-eco-t2) gives SIGNOFF PASS, with setup and hold met by 6.4 ps, and its scan chains shift on its final
 netlist; it was made again from committed files on the replaced machine, marker for marker, and signed off
-again at commit b09a7d2. The cluster on the current RTL was laid out by `make top-final` on the partition's final
-views (top-route12) and taken through one ECO round in shift (`make top-eco`): it gives SIGNOFF PASS
-(top-route12-eco: setup +1.2 ps, hold +0.05 ps, IR 1.60%/1.68%), and its port budgets pass, but flat timing of
-the pair misses hold by 4.4 ps at FF at 28 return-bus inputs of the northern copies, so the cluster is not
-signed off flat. `make signoff` from a clean checkout has not been run in one piece (see Known
-gaps). `signoff/pending` is empty, since every check of the command passes at both levels; the open items are
-the known gaps below, and the faults found by the runs and their fixes are in `doc/design_review.rst` (Findings
+again at commit b09a7d2; in a third, empty work folder `make part-views` repeated it once more, route8r and both
+ECO rounds to the printed digit (route8r-remake3, `runs/atb_part_route.rst`). The cluster on the current RTL was
+laid out by `make top-final` on the partition's final views (top-route12) and taken through one ECO round in
+shift (`make top-eco`): it gave SIGNOFF PASS (top-route12-eco: setup +1.2 ps, hold +0.05 ps, IR 1.60%/1.68%), and
+its port budgets passed, but flat timing of the pair missed hold by 4.4 ps at FF at 28 return-bus inputs of the
+northern copies. Its databases were lost with the replaced machine's work folder. The views' part in that miss is
+now mended: `write_timing_model` leaves the derates out of the views' check arcs, and the view writer adds them
+(24 ps of hold at `ft_in_valid` at FF in the final views). On views so corrected the cluster's hold repair needs
+the HB delay cells, which its flow now takes from the tree step on (trial runs top-trial-views to
+top-trial-views3, `runs/vortex_atb_route.rst`). The cluster is being laid out again on the final corrected views
+(`make top-final`, run top-route13); it has no recorded result yet. `make signoff` from a clean checkout has not
+been run in one piece (see Known gaps). `signoff/pending` is empty, since every check of the command passed at
+both levels in their last whole runs (route8r-eco-t2 and top-route12-eco); the open items are the known gaps below, and the faults found by the runs and their fixes are in `doc/design_review.rst` (Findings
 of the closure pass).
 
 Known gaps:
 
-- Flat timing of top-route12-eco with the partition fails hold at FF: -4.4 ps in func (28 endpoints) and -4.6 ps
-  in shift (30), at `emb_w_in_valid`, `emb_e_in_valid` and a few return-bus data bits into `u_part_nw` and
-  `u_part_ne` (`runs/flat_timing.rst`, top-route12-eco). The cluster's round put no delay cell there, since the
-  partition's views gave those pins 25 ps of hold or more. Every other session, every copy's clock pin window and
-  the port budgets pass. The cluster signs off by the command with thin margins (setup +1.2 ps at SS, hold
-  +0.05 ps at FF), its figures are not yet in `runs/signoff.csv` (written only by a whole run with `--record`),
-  and no release run was made on it. Flat timing is the project's own check, so these misses stand here and not
-  in `signoff/pending`.
+- No cluster on the current flow is routed, signed off or timed flat. The last one, top-route12-eco, failed flat
+  timing's hold at FF: -4.4 ps in func (28 endpoints) and -4.6 ps in shift (30), at `emb_w_in_valid`,
+  `emb_e_in_valid` and a few return-bus data bits into `u_part_nw` and `u_part_ne` (`runs/flat_timing.rst`,
+  Top-route12-eco), since the uncorrected views gave those pins 25 ps of hold or more and its round put no delay
+  cell there. It signed off by the command with thin margins (setup +1.2 ps at SS, hold +0.05 ps at FF); its
+  figures are not in `runs/signoff.csv` (written only by a whole run with `--record`), and no release run was made
+  on it. Its databases were lost with the work folder. The cluster on the corrected views (top-route13) was still
+  being laid out at this commit. Its ECO round (`make top-eco`) still takes port-fed endpoints to 25 ps of hold, a
+  target set against the uncorrected views, and has not been run on corrected ones. Flat timing is the project's
+  own check, so these misses stand here and not in `signoff/pending`.
 - The scan flush of the cluster (`make scan-flush-top`) was not run on top-route12-eco's netlist: it takes about
   50 minutes of simulation and was stopped at 20 minutes beside the other runs. It passed on top-route10-eco3.
-- The cluster's database is top-route12-eco: `make top-final` at six threads on the partition's final views, as
-  `make` lays it out from a clean checkout, then the one round of `make top-eco` at eight threads
-  (`runs/vortex_atb_route.rst`). The three rounds that made the earlier cluster, top-route10-eco3, on the RTL
+- The last routed cluster, top-route12-eco, was `make top-final` at six threads on the partition's final views (then
+  uncorrected), then the one round of `make top-eco` at eight threads (`runs/vortex_atb_route.rst`); `make` now
+  lays out a different cluster, on the corrected views and with the HB delay cells in its hold repair. The three rounds that made the earlier cluster, top-route10-eco3, on the RTL
   before commit 3dadb86 and on the partition's main-route views, are `make top-eco-rounds-route10` in
   `mk/eco.mk`; neither `make` nor CI runs them, and `make top-eco` ran them up to commit b09a7d2.
 - The cluster's own timing with the partition's views read hold 15 to 18 ps better at the return bus's inputs than
@@ -75,8 +83,9 @@ Known gaps:
   delays, without the constraints' derates, and the level above derates only a view's delay arcs. The view writer
   now adds the missing derates to each check arc (`flow/lib/view_derate.tcl`, `make timing-view-selftest`; 24 to
   28 ps of hold at the return bus's inputs at FF on the partition's tree database, `runs/flat_timing.rst`, The
-  views' missing derates). top-route12 and top-route12-eco were laid out on the uncorrected views; no cluster has
-  yet been laid out on corrected ones.
+  views' missing derates). top-route12 and top-route12-eco were laid out on the uncorrected views. On the
+  corrected ones, a trial cluster at global route read the return bus's inputs 12 to 13 ps worse than flat timing
+  did (top-trial-views3), on the safe side; the cause of that remainder was not isolated.
 - The cluster's tree step balances the partitions' trunk rows on placement estimates; once routed, the southern row
   arrives about 18 ps before the northern one (top-route10: 21 ps), and an ECO buffer mends it (closure row 18).
   The tree step itself is unchanged.
@@ -85,9 +94,8 @@ Known gaps:
   that the stage gives it, and its stamp was then written from its unchanged inputs (`runs/eco.rst`). The stage's
   later steps for the cluster (block-pin buffers, the clock delay cell, the latch moves and their clock leaves) act
   only through variables that the partition's rounds do not set, and the partition's stamp was written again from
-  the edited files without running its rounds. Since then `mk/eco.mk` and `flow/lib/eco.tcl` have changed for the
-  cluster's one round and the change's leaf split, so `make part-views` would run the partition's two rounds
-  again; these changes act only through variables that the partition's rounds do not set.
+  the edited files without running its rounds. In the third work folder `make part-views` ran both rounds from
+  the committed files, and they repeated route8r-eco-t2 (route8r-remake3).
 - The forwarding change is routed but not signed off, so release 1.0 is not declared. The patch forwards from a
   copy of the write word and keeps the frozen read mux (change-t4), and the cones step now places a new cell or
   register among the cells on its own nets, leaving out nets with more than eight cells (the forwarding selects
