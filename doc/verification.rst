@@ -199,6 +199,17 @@ register that retimes it (``spine_reset`` on ``clk_core``,
 ``bridge_reset`` on ``hclk``) and the gated outputs
 ``op_tready`` and ``res_tvalid``.
 
+Timing views
+============
+
+The partition's timing views carry the constraints' on-chip-variation derates in their check arcs, which
+``write_timing_model`` leaves out (``flow/lib/view_derate.tcl``). ``make timing-view-selftest`` runs in CI on the
+small block in ``tests/cases/timing_view``: its view is written and corrected in OpenROAD, and OpenSTA then times
+the level above with the view. The check fails unless each of the 12 setup and hold slacks of its three inputs
+reads within 0.5 ps of flat timing of the block, both with the inputs searched together and, with one path listed
+an endpoint, each alone. The same comparison on the view as ``write_timing_model`` writes it must fail; it
+differs there by up to 4.2 ps. A missing OpenROAD, OpenSTA or Liberty file fails the check.
+
 Coverage
 ========
 
