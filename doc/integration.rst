@@ -261,7 +261,11 @@ constraint (``flow/lib/view_derate.tcl``). At FF on the partition's tree databas
 return bus's data inputs' hold constraints and 37.6 to 38.1 ps to ``core_rst_n``'s. ``make
 timing-view-selftest`` checks the correction on a small block, where the corrected view and flat timing read each
 check slack within 0.5 ps and the uncorrected view differs by up to 4.2 ps. The cluster's own views take the same
-correction. The cluster's views are written the
+correction, except at ``core_rst_n`` and ``hresetn``: their paths are timed by ``set_max_delay -ignore_clock_latency``
+to the synchronizers' clear pins, which ``write_timing_model`` writes as a plain recovery arc with the clock's
+insertion in it, so no offset makes the arc exact. Those two arcs are left as written, the log of each view says
+so, and the chip should time the two resets by the path delays of ``constraints/vortex_atb/ports.tcl`` rather
+than by the view's arcs. The cluster's views are written the
 same way from ``flow/vortex_atb/timing_model.tcl``, whose constraints leave out the input drivers, which the chip
 adds itself.
 

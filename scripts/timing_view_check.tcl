@@ -4,7 +4,7 @@
 #
 # The check of the timing views' derate correction (flow/lib/view_derate.tcl) on the small block in CASE:
 # STEP=block times the block flat and writes its view, corrected unless CORRECT=0, and the check slack of each
-# input, data edge and check kind into WORK/flat.txt; STEP=top times the level above with the view and fails
+# data input, data edge and check kind into WORK/flat.txt; STEP=top times the level above with the view and fails
 # unless every one of those slacks is read within 0.5 ps. On the uncorrected view it must fail.
 source [file join [file dirname [info script]] .. flow lib view_derate.tcl]
 
@@ -25,6 +25,8 @@ foreach bit {0 1 2} {
     }
   }
 }
+# the clear's release is timed by a path delay that ignores the clock's latency, which a view cannot carry: the
+# correction must leave its arc as written and say so, and the comparison leaves it out
 
 if {$::env(STEP) eq "block"} {
   read_verilog $::env(CASE)/blk.v
@@ -42,7 +44,16 @@ if {$::env(STEP) eq "block"} {
   close $handle
   write_timing_model -library_name tv_blk_view $work/view.lib
   if {![info exists ::env(CORRECT)] || $::env(CORRECT) ne "0"} {
-    view_derate_apply $work/view.lib [view_derate_offsets $work/view.lib]
+    set offsets [view_derate_offsets $work/view.lib]
+    if {![dict exists $offsets {rst_n clk recovery_rising rise}] && ![dict exists $offsets {rst_n clk setup_rising rise}]} {
+      error "timing_view_check: the view has no arc for the clear's release: [dict keys $offsets]"
+    }
+    dict for {key offset} $offsets {
+      if {([lindex $key 0] eq "rst_n") != ($offset eq "left")} {
+        error "timing_view_check: [join $key] takes $offset, but only the clear's arc is to be left as written"
+      }
+    }
+    view_derate_apply $work/view.lib $offsets
   }
   puts "timing_view_check: block timed, view written"
 } elseif {$::env(STEP) eq "top"} {

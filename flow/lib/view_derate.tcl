@@ -14,6 +14,25 @@
 # derates those itself. tests/cases/timing_view holds a small block on which the corrected view and flat timing
 # must agree (make timing-view-selftest).
 
+# a path end that a view's constraint arc stands for: a register's, a clock gate's or a memory's timing check
+proc view_derate_end_ok {pe} {
+  return [$pe is_check]
+}
+
+# whether a path delay (set_max_delay or set_min_delay) times a path from PORT with data edge EDGE for MINMAX to
+# a pin inside the block. write_timing_model writes such an input's arc as the plain check at its end, with the
+# clock's insertion in it even where the path delay ignores the clock's latency, so no offset makes it exact:
+# the arc is left as written, and the log says so.
+proc view_derate_path_delay {port edge minmax clock} {
+  foreach pe [find_timing_paths -${edge}_from $port -to $clock -path_delay $minmax \
+                -group_path_count 100000 -endpoint_path_count 1] {
+    if {[$pe is_path_delay] && [llength [get_ports -quiet [get_full_name [get_property $pe endpoint]]]] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # worst slack of a timing check from PORT with data edge EDGE (rise or fall), for MINMAX (min or max), among the
 # paths captured by CLOCK; "" when no check path starts there
 proc view_derate_worst {port edge minmax clock} {
@@ -24,7 +43,7 @@ proc view_derate_worst {port edge minmax clock} {
     set ends [find_timing_paths -${edge}_from $port -to $clock -path_delay $minmax \
       -group_path_count $count -endpoint_path_count 1 -unique_paths_to_endpoint]
     foreach pe $ends {
-      if {![$pe is_check]} {
+      if {![view_derate_end_ok $pe]} {
         incr other
         continue
       }
@@ -53,7 +72,9 @@ proc view_derate_port_clocks {name} {
   return $found
 }
 
-# the view's constraint arcs, as a list of {pin related_pin timing_type} read from the written file LIB
+# the view's constraint arcs, as a list of {pin related_pin timing_type edges} read from the written file LIB,
+# where edges lists the data edges (rise, fall) whose constraint the arc has: an asynchronous reset's arc has
+# only the edge that releases it
 proc view_derate_arcs {lib} {
   set handle [open $lib]
   set text [read $handle]
@@ -61,16 +82,32 @@ proc view_derate_arcs {lib} {
   set arcs {}
   set pin ""
   set related ""
+  set type ""
+  set edges {}
   foreach line [split $text "\n"] {
     if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
       set pin $name
+    } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+      set related ""
+      set type ""
+      set edges {}
     } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> name]} {
       set related $name
-    } elseif {[regexp {^\s*timing_type\s*:\s*([a-z_]+)\s*;} $line -> type]} {
-      if {[regexp {^(setup|hold|recovery|removal)_(rising|falling)$} $type]} {
-        lappend arcs [list $pin $related $type]
+    } elseif {[regexp {^\s*timing_type\s*:\s*([a-z_]+)\s*;} $line -> name]} {
+      if {[regexp {^(setup|hold|recovery|removal)_(rising|falling)$} $name]} {
+        set type $name
+        lappend arcs [list $pin $related $type {}]
+      } else {
+        set type ""
       }
-      set related ""
+    } elseif {$type ne "" && [regexp {^\s*(rise|fall)_constraint\s*\(} $line -> edge]} {
+      set last [lindex $arcs end]
+      lset arcs end 3 [concat [lindex $last 3] $edge]
+    }
+  }
+  foreach arc $arcs {
+    if {[llength [lindex $arc 3]] == 0} {
+      error "view_derate: the [lindex $arc 2] arc at [lindex $arc 0] has no rise or fall constraint"
     }
   }
   return $arcs
@@ -94,10 +131,10 @@ if {[info exists ::env(VIEW_DERATE_PATHS)]} {
 }
 proc view_derate_pass {arcs} {
   set slacks [dict create]
-  # the inputs of each clock and check kind
+  # the inputs of each clock, check kind and data edge
   set wanted [dict create]
   foreach arc $arcs {
-    lassign $arc pin related type
+    lassign $arc pin related type edges
     set clocks [view_derate_port_clocks $related]
     if {[llength $clocks] != 1} {
       error "view_derate: $pin: related pin $related is the source of [llength $clocks] clocks, not one"
@@ -105,65 +142,68 @@ proc view_derate_pass {arcs} {
     if {[llength [get_ports -quiet $pin]] != 1} {
       error "view_derate: the view's pin $pin is no port of the block"
     }
-    dict lappend wanted [list [get_name [lindex $clocks 0]] [view_derate_minmax $type]] $pin
+    foreach edge $edges {
+      dict lappend wanted [list [get_name [lindex $clocks 0]] [view_derate_minmax $type] $edge] $pin
+    }
   }
   set alone 0
   dict for {group pins} $wanted {
-    lassign $group clock_name minmax
+    lassign $group clock_name minmax edge
     set clock [get_clocks $clock_name]
     set pins [lsort -unique $pins]
     set ports [get_ports $pins]
-    foreach edge {rise fall} {
-      set worst [dict create]
-      set count [dict create]
-      set last [dict create]
-      foreach pe [find_timing_paths -${edge}_from $ports -to $clock -path_delay $minmax \
-                    -group_path_count 100000000 -endpoint_path_count $::view_derate_paths] {
-        if {![$pe is_check]} {
-          continue
-        }
-        set end [get_full_name [get_property $pe endpoint]]
-        set start [get_full_name [get_property $pe startpoint]]
-        set slack [get_property $pe slack]
-        dict incr count $end
-        if {![dict exists $last $end] || $slack > [dict get $last $end]} {
-          dict set last $end $slack
-        }
-        if {![dict exists $worst $start] || $slack < [dict get $worst $start]} {
-          dict set worst $start $slack
-        }
+    set worst [dict create]
+    set count [dict create]
+    set last [dict create]
+    foreach pe [find_timing_paths -${edge}_from $ports -to $clock -path_delay $minmax \
+                  -group_path_count 100000000 -endpoint_path_count $::view_derate_paths] {
+      if {![view_derate_end_ok $pe]} {
+        continue
       }
-      # a path left off a full endpoint's list is no worse than the list's last
-      set floor ""
-      dict for {end n} $count {
-        if {$n >= $::view_derate_paths && ($floor eq "" || [dict get $last $end] < $floor)} {
-          set floor [dict get $last $end]
-        }
+      set end [get_full_name [get_property $pe endpoint]]
+      set start [get_full_name [get_property $pe startpoint]]
+      set slack [get_property $pe slack]
+      dict incr count $end
+      if {![dict exists $last $end] || $slack > [dict get $last $end]} {
+        dict set last $end $slack
       }
-      foreach pin $pins {
-        set exact [dict exists $worst $pin]
-        if {$exact && $floor ne "" && [dict get $worst $pin] > $floor} {
-          set exact 0
-        }
-        if {$exact} {
-          set slack [dict get $worst $pin]
-        } else {
-          set slack [view_derate_worst [get_ports $pin] $edge $minmax $clock]
-          incr alone
-        }
-        if {$slack eq ""} {
+      if {![dict exists $worst $start] || $slack < [dict get $worst $start]} {
+        dict set worst $start $slack
+      }
+    }
+    # a path left off a full endpoint's list is no worse than the list's last
+    set floor ""
+    dict for {end n} $count {
+      if {$n >= $::view_derate_paths && ($floor eq "" || [dict get $last $end] < $floor)} {
+        set floor [dict get $last $end]
+      }
+    }
+    foreach pin $pins {
+      set exact [dict exists $worst $pin]
+      if {$exact && $floor ne "" && [dict get $worst $pin] > $floor} {
+        set exact 0
+      }
+      if {$exact} {
+        set slack [dict get $worst $pin]
+      } else {
+        set slack [view_derate_worst [get_ports $pin] $edge $minmax $clock]
+        incr alone
+      }
+      if {$slack eq ""} {
+        if {![view_derate_path_delay [get_ports $pin] $edge $minmax $clock]} {
           error "view_derate: no $minmax check path from $pin ($edge) captured by $clock_name, though the view has a check arc there"
         }
-        dict set slacks [list $pin $clock_name $minmax $edge] $slack
+        set slack path_delay
       }
+      dict set slacks [list $pin $clock_name $minmax $edge] $slack
     }
   }
   # keyed by the arcs
   set result [dict create]
   foreach arc $arcs {
-    lassign $arc pin related type
+    lassign $arc pin related type edges
     set clock_name [get_name [lindex [view_derate_port_clocks $related] 0]]
-    foreach edge {rise fall} {
+    foreach edge $edges {
       dict set result [list $pin $related $type $edge] \
         [dict get $slacks [list $pin $clock_name [view_derate_minmax $type] $edge]]
     }
@@ -181,12 +221,21 @@ proc view_derate_offsets {lib} {
   set nominal [view_derate_pass $arcs]
   set offsets [dict create]
   dict for {key slack} $derated {
-    dict set offsets $key [expr {[dict get $nominal $key] - $slack}]
+    set other [dict get $nominal $key]
+    if {$slack eq "path_delay" || $other eq "path_delay"} {
+      dict set offsets $key left
+    } else {
+      dict set offsets $key [expr {$other - $slack}]
+    }
   }
   puts "view_derate: [llength $arcs] constraint arcs in $lib"
   # the offsets' range by port or bus and check kind, and the largest of each kind, for the log
   set ranges [dict create]
   dict for {key offset} $offsets {
+    if {$offset eq "left"} {
+      puts "view_derate: [lindex $key 0] [lindex $key 2] ([lindex $key 3]) left as written: a path delay times it"
+      continue
+    }
     regsub {\[[0-9]+\]$} [lindex $key 0] {} bus
     set kind [lindex [split [lindex $key 2] _] 0]
     set group [list $bus $kind]
@@ -203,7 +252,7 @@ proc view_derate_offsets {lib} {
   foreach kind {hold setup} {
     set list {}
     dict for {key offset} $offsets {
-      if {[string match "${kind}_*" [lindex $key 2]]} {
+      if {$offset ne "left" && [string match "${kind}_*" [lindex $key 2]]} {
         lappend list [list $offset $key]
       }
     }
@@ -227,11 +276,16 @@ proc view_derate_apply {lib offsets} {
   set edge ""
   set in_values 0
   set patched 0
+  set left 0
   set largest 0.0
   foreach line [split $text "\n"] {
     if {$in_values} {
       # a table's further rows
-      lappend out [view_derate_shift_line $line $offset]
+      if {$offset eq "left"} {
+        lappend out $line
+      } else {
+        lappend out [view_derate_shift_line $line $offset]
+      }
       if {[regexp {\)\s*;} $line]} {
         set in_values 0
       }
@@ -256,10 +310,16 @@ proc view_derate_apply {lib offsets} {
         error "view_derate: no offset for the $edge constraint of $type at $pin (related $related)"
       }
       set offset [dict get $offsets $key]
-      if {abs($offset) > abs($largest)} {
-        set largest $offset
+      if {$offset eq "left"} {
+        # left as written (view_derate_path_delay)
+        incr left
+        lappend out $line
+      } else {
+        if {abs($offset) > abs($largest)} {
+          set largest $offset
+        }
+        lappend out [view_derate_shift_line $line $offset]
       }
-      lappend out [view_derate_shift_line $line $offset]
       incr patched
       if {![regexp {\)\s*;} $line]} {
         set in_values 1
@@ -278,7 +338,8 @@ proc view_derate_apply {lib offsets} {
   set handle [open $lib w]
   puts -nonewline $handle [join $out "\n"]
   close $handle
-  puts [format "view_derate: %d constraint tables of %s corrected, largest offset %.2f" $patched $lib $largest]
+  puts [format "view_derate: %d constraint tables of %s corrected, %d left as written, largest offset %.2f" \
+    [expr {$patched - $left}] $lib $left $largest]
 }
 
 # every number between the quotes of one values line, plus OFFSET
