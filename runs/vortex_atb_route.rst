@@ -629,3 +629,21 @@ cell cannot drive the pin behind it, the repair leaves the endpoint: the norther
 (20.6 fF) stayed at -35 ps. So from the tree step on, the cluster's flow now takes the partition's list of barred
 cells, which allows the HB cells (``TOP_HOLD_DONT_USE`` in ``mk/top.mk``). Its tree step then runs a second hold
 pass with the delay cells barred (``flow/vortex_atb/cts_post.tcl``).
+
+Top-route13: the cluster on the partition's corrected views
+-----------------------------------------------------------
+
+``make top-final`` at six threads, on the views that ``make part-views`` wrote for route8r-remake3 with the corrected
+writer, with the cluster's flow of commit f7ce0c2 (HB delay cells from the tree step on, and the tree step's
+second hold pass with buffers). It was started once the partition's views were written. At this commit:
+
+=====================================  ============================================
+figure                                 top-route13
+=====================================  ============================================
+placement                              339 s
+tree step                              217 s: 1,192 hold endpoints, 1,232 hold cells, then 2 endpoints and
+                                       6 buffers in the second pass; worst setup +10.9 ps, hold +15.0 ps
+global route                           365 s, no overflow (21.9% of the resources); 178 hold buffers, hold
+                                       +15.0 ps after its repair
+detailed route                         running at this commit
+=====================================  ============================================
