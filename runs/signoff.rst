@@ -540,3 +540,23 @@ setup, which read +2.4 ps before it.
 
 Flat timing of this pair does not pass (``runs/flat_timing.rst``, top-route12-eco), so the cluster is signed off by
 the command and not flat.
+
+The partition made a third time (route8r-remake3)
+-------------------------------------------------
+
+``signoff run signoff/atb_part.toml -j 6 --record --out build/signoff/part-remake3`` at commit f80f1be, on the
+partition that ``make part-views`` made in an empty work folder (route8r-remake3, ``runs/atb_part_route.rst``),
+with an empty ``signoff/pending``; 44 minutes beside the cluster's layout (top-route13)::
+
+  PASS  lvs          7 of 7 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  gatesim      22 of 22 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  figures: ... power_mw=144.52 period_ns=1.111 setup_slack_ns=0.006445 hold_slack_ns=0.00644
+    timed_endpoints=31464 exceptions=4 excepted_endpoints=0
+  SIGNOFF PASS atb_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The same figures as route8r-eco-t2's runs, to the printed digit; ``--record`` wrote the partition's 15 figures to
+``runs/signoff.csv``, which kept its content (the record check is not applicable in a run that writes).
