@@ -544,7 +544,7 @@ the command and not flat.
 The partition made a third time (route8r-remake3)
 -------------------------------------------------
 
-``signoff run signoff/atb_part.toml -j 6 --record --out build/signoff/part-remake3`` at commit f80f1be, on the
+``signoff run signoff/atb_part.toml -j 6 --record --out build/signoff/part-remake3`` at commit f7ce0c2, on the
 partition that ``make part-views`` made in an empty work folder (route8r-remake3, ``runs/atb_part_route.rst``),
 with an empty ``signoff/pending``; 44 minutes beside the cluster's layout (top-route13)::
 
