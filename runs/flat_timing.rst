@@ -681,6 +681,15 @@ them 15 to 29 ps better: the remaining difference lies on the safe side. Its cau
 fits is the input's slew: a view's check arc is a single value, written for an ideal edge at the pin, while flat
 timing sees the real edge at the pin and a longer path behind it. Flat timing stays the deciding check.
 
-No cluster has been laid out on the final corrected views yet: the cluster's databases of top-route12-eco were lost
-with the replaced machine's work folder, and the cluster is to be laid out again on the remade partition's
-corrected views, where its own hold repair and its round see the return bus's inputs as flat timing does.
+The cluster's own view writer was tried on the trial layout top-trial-views3 at global route (its estimated
+parasitics, ``make top-views-write`` in a folder of its own). It first stopped on ``hresetn``, whose only arc
+stands for a path delay (``set_max_delay -ignore_clock_latency`` to its synchronizer's clear pin) and has only the
+release edge. It now leaves the arcs of ``core_rst_n`` and ``hresetn`` as written and says so (``doc/integration.rst``,
+Timing views of the partition). The three views then took 18.6 minutes side by side, with 3,392 of 3,394
+constraint tables corrected (at FF: 23.1 to 28.4 ps of hold at ``emb_w_in_data``, 30.9 to 36.3 ps at
+``op_tdata``). Most of the 3,394 slacks were searched from their input alone there.
+
+No cluster has been routed on the final corrected views yet: the cluster's databases of top-route12-eco were lost
+with the replaced machine's work folder, and the cluster is being laid out again on the remade partition's
+corrected views (top-route13, ``runs/vortex_atb_route.rst``), where its own hold repair and its round see the
+return bus's inputs as flat timing does.
