@@ -896,8 +896,9 @@ Findings of the closure pass
        which the view writer now adds to the views' check arcs. The
        cluster is to be laid out again on the partition's corrected views,
        so that its own repair and its round see these pins as flat timing
-       does; that layout (top-route13) was still in its detailed route,
-       with no recorded result.
+       does. That layout (top-route13) is routed, with hold -9.1 ps at
+       FF at the cluster's own port-fed registers before its round; its
+       round and flat timing remain.
      - ``runs/flat_timing.rst`` (Top-route12-eco; The views' missing
        derates).
    * - 23

@@ -689,7 +689,7 @@ Timing views of the partition). The three views then took 18.6 minutes side by s
 constraint tables corrected (at FF: 23.1 to 28.4 ps of hold at ``emb_w_in_data``, 30.9 to 36.3 ps at
 ``op_tdata``). Most of the 3,394 slacks were searched from their input alone there.
 
-No cluster has been routed on the final corrected views yet: the cluster's databases of top-route12-eco were lost
-with the replaced machine's work folder, and the cluster is being laid out again on the remade partition's
-corrected views (top-route13, ``runs/vortex_atb_route.rst``), where its own hold repair and its round see the
-return bus's inputs as flat timing does.
+The cluster's databases of top-route12-eco were lost with the replaced machine's work folder. The cluster was laid
+out again on the remade partition's corrected views (top-route13, ``runs/vortex_atb_route.rst``), where its own hold
+repair and its round see the return bus's inputs as flat timing does; it is routed, but neither its round nor flat
+timing has been run on it.

@@ -69,3 +69,4 @@ vortex_atb top-route9 round in shift with the slow corner alone (stopped in its 
 "vortex_atb as top-trial-views2, with a second hold pass with buffers alone after the tree (make top-timing TOP_TIMING_STAGE=grt, func)",top-trial-views3,fbe2ab1,global route,12.6,0.0,7.0,0,not routed,,
 "atb_part route8r made a third time from committed files in an empty work folder (markers and both ECO rounds as route8r-eco-t2; eco_check)",route8r-remake3,8130642,ECO,6.45,0.0,6.79,,0,,
 "atb_part route8r-remake3: signoff run, SIGNOFF PASS (28 checks pass)",route8r-remake3,f7ce0c2,sign-off,6.4,0.0,6.4,,0,7667.7,
+"vortex_atb on the partition's corrected views (route8r-remake3), HB delay cells from the tree step on; make top-final, no ECO (make top-timing in func)",top-route13,f7ce0c2,detailed route,26.0,0.0,-9.1,0,21 (iteration cap 5),,

@@ -635,7 +635,7 @@ Top-route13: the cluster on the partition's corrected views
 
 ``make top-final`` at six threads, on the views that ``make part-views`` wrote for route8r-remake3 with the corrected
 writer, with the cluster's flow of commit f7ce0c2 (HB delay cells from the tree step on, and the tree step's
-second hold pass with buffers). It was started once the partition's views were written. At this commit:
+second hold pass with buffers). It was started once the partition's views were written (09:27 to 11:10):
 
 =====================================  ============================================
 figure                                 top-route13
@@ -645,5 +645,18 @@ tree step                              217 s: 1,192 hold endpoints, 1,232 hold c
                                        6 buffers in the second pass; worst setup +10.9 ps, hold +15.0 ps
 global route                           365 s, no overflow (21.9% of the resources); 178 hold buffers, hold
                                        +15.0 ps after its repair
-detailed route                         running at this commit
+detailed route, iterations 0 to 5      14,169 / 1,873 / 1,549 / 86 / 21 / 21 (4,758 s for the stage; top-route12:
+                                       13,552 / 1,904 / 1,682 / 69 / 20 / 15)
+finish                                 340 s
 =====================================  ============================================
+
+``make top-timing TOP_TIMING_STAGE=final`` on its database and SPEF, in func, one corner a session, with the
+corrected views::
+
+  slow: worst slack max 26.0, 0 setup violations; worst slack min -6.2, 1 hold violation
+  fast: worst slack max 226.3; worst slack min -9.1, 26 hold violations
+
+Setup is met with 26.0 ps at SS (top-route12: +2.4 ps). The hold misses, -9.1 ps at FF and -6.2 ps at SS, are
+the cluster's own port-fed registers (``op_tdata[75]`` into ``u_spine.port_data[75]``), the endpoints that the
+cluster's ECO round takes to its target with delay cells. The 21 markers that the capped main route leaves also
+go to that round. Neither the round, nor a sign-off run, nor flat timing has been made on top-route13 yet.

@@ -52,8 +52,9 @@ northern copies. Its databases were lost with the replaced machine's work folder
 now mended: `write_timing_model` leaves the derates out of the views' check arcs, and the view writer adds them
 (24 ps of hold at `ft_in_valid` at FF in the final views). On views so corrected the cluster's hold repair needs
 the HB delay cells, which its flow now takes from the tree step on (trial runs top-trial-views to
-top-trial-views3, `runs/vortex_atb_route.rst`). The cluster is being laid out again on the final corrected views
-(`make top-final`, run top-route13); it has no recorded result yet. `make signoff` from a clean checkout has not
+top-trial-views3, `runs/vortex_atb_route.rst`). On the final corrected views the cluster was laid out again by `make top-final`
+(top-route13): no global-route overflow, 21 markers left at the main route's iteration cap, and in func setup
++26.0 ps at SS and hold -9.1 ps at FF at its own port-fed registers, before any ECO round (`runs/vortex_atb_route.rst`). `make signoff` from a clean checkout has not
 been run in one piece (see Known gaps). `signoff/pending` is empty, since every check of the command passed at
 both levels in their last whole runs (route8r-eco-t2 and top-route12-eco); the open items are the known gaps below, and the faults found by the runs and their fixes are in `doc/design_review.rst` (Findings
 of the closure pass).
@@ -66,8 +67,8 @@ Known gaps:
   Top-route12-eco), since the uncorrected views gave those pins 25 ps of hold or more and its round put no delay
   cell there. It signed off by the command with thin margins (setup +1.2 ps at SS, hold +0.05 ps at FF); its
   figures are not in `runs/signoff.csv` (written only by a whole run with `--record`), and no release run was made
-  on it. Its databases were lost with the work folder. The cluster on the corrected views (top-route13) was still
-  being laid out at this commit. Its ECO round (`make top-eco`) still takes port-fed endpoints to 25 ps of hold, a
+  on it. Its databases were lost with the work folder. The cluster on the corrected views (top-route13) is routed (setup +26.0 ps,
+  hold -9.1 ps in func before a round) but has had no ECO round, sign-off run or flat timing. Its ECO round (`make top-eco`) still takes port-fed endpoints to 25 ps of hold, a
   target set against the uncorrected views, and has not been run on corrected ones. Flat timing is the project's
   own check, so these misses stand here and not in `signoff/pending`.
 - The scan flush of the cluster (`make scan-flush-top`) was not run on top-route12-eco's netlist: it takes about
