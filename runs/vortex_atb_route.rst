@@ -660,3 +660,6 @@ Setup is met with 26.0 ps at SS (top-route12: +2.4 ps). The hold misses, -9.1 ps
 the cluster's own port-fed registers (``op_tdata[75]`` into ``u_spine.port_data[75]``), the endpoints that the
 cluster's ECO round takes to its target with delay cells. The 21 markers that the capped main route leaves also
 go to that round. Neither the round, nor a sign-off run, nor flat timing has been made on top-route13 yet.
+
+Its routed database, as ``make top-picture PICTURE_DB=final.odb`` draws it (partitions as their abstracts; the
+spine's cells in blue): ``runs/vortex_atb_route13.png``.
