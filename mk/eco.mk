@@ -26,14 +26,12 @@ ECO_CONSTRAINTS = $(if $(filter 1,$(ECO_MEASURED)),$(CURDIR)/$(ECO_LEVEL_SDC) $(
 ECO_PART_ARGS = ECO_CLOCK_SLEW_PS=65 ECO_PORT_SKEW_PS=45 ECO_ACCESS_PINS_FILE=$(CURDIR)/flow/atb_part/eco_access_pins.txt
 ECO_HOLD_ARGS = ECO_HOLD_CELLS="HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L" \
   ECO_HOLD_CELL_TARGET_PS=4
-.PHONY: part-eco part-eco-rounds top-eco top-eco-rounds top-eco-rounds-route10 eco-run eco-check eco-finish
+.PHONY: part-eco part-eco-rounds eco-run eco-check eco-finish
 
 # the partition's round runs at eight threads, at which its repair and placement repeat exactly and the
 # access pins of flow/atb_part/eco_access_pins.txt were found
 ECO_PART_CORES ?= 8
 PART_ECO_FINAL = $(PART)/eco2
-# the cluster's ECO round, whose result the cluster signs off
-TOP_ECO_FINAL = $(TOP)/eco
 part-eco: part-final
 	$(STAGE) $(PART)/stamps/eco.hash $(PART_ECO_FINAL)/6_final.gds \
 	  $(PART)/stamps/final.hash flow/lib/eco.tcl flow/lib/eco_check.tcl mk/eco.mk flow/atb_part/eco_access_pins.txt \
@@ -68,71 +66,6 @@ part-eco-rounds:
 	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(PART) ECO_FLOW=part NUM_CORES=$(ECO_PART_CORES) \
 	  ECO_DIR=eco2 ECO_FROM=$(PART)/eco ECO_MARKERS=$(PART)/eco/reports/eco_route_drc.rpt \
 	  ECO_MEASURED=$(ECO_PART_MEASURED) ECO_HOLD_TABLE=$(ECO_PART_HOLD_TABLE) ECO_ROUND_ARGS="$(ECO_PART_ROUND2_ARGS)"
-
-# the top's ECO reads the partition views of PARTITION_DIR, which may be newer than those that the top was
-# laid out with. Its round is in shift, where the tester clock reaches both trees, measured as sign-off
-# measures, with the delay cells from the table and scan_en and scan_mode free for the slew repair. Before it,
-# top-route12 read hold -26.1 ps in shift at SS (u_regfile.core_up into u_bridge.u_core_up_sync.meta, the hclk
-# handshake) and -10.9 ps at FF, and -9.8 ps in func at FF at the return bus's inputs of u_part_nw, whose paths
-# from emb_w_in_data also take their delay cells in this round (flat timing). Top-route9 took four rounds
-# (func twice on the flow's SDC, then shift and func measured); the first two read the flow's written SDC,
-# which keeps the tree step's reference pins, and the shift round read -400.6 ps before the constraints were
-# read over the routed tree
-TOP_SHIFT_SDC := constraints/vortex_atb/shift.sdc
-top-eco: top-final
-	$(STAGE) $(TOP)/stamps/eco.hash $(TOP_ECO_FINAL)/6_final.gds \
-	  $(TOP)/stamps/final.hash flow/lib/eco.tcl flow/lib/eco_check.tcl mk/eco.mk $(TOP_PART_VIEWS) $(PARTITION_DIR)/final.gds \
-	  $(TOP_SDC_FILES) $(FLOW_LIMITS) -- \
-	  $(MAKE) --no-print-directory top-eco-rounds
-
-# One round, from the main route, as top-route12 needed it (runs/vortex_atb_route.rst, Top-route12): the shift
-# round of top-route10 with what that layout's second and third rounds added, since top-route12 has the same
-# floorplan, trunk and scan stitching:
-# - delay cells from the table at port-fed endpoints, to 25 ps of hold against the partition's views, since flat
-#   timing reads 15 to 18 ps less than the cluster's own timing at the return bus's inputs (top-route12 before
-#   the round: hold -9.8 ps at FF in func at u_part_nw's emb_w_in_data inputs in flat timing)
-# - a buffer at each partition pin that a delay cell drives (top-route10's first round left 28 slew and
-#   6 capacitance misses there)
-# - one more BUFx2 in the southern copies' trunk row: their clock pins stand 0.5 ps inside the partition's
-#   window at FF (130.5 ps against 130) and 18 ps ahead of the northern copies (flat timing of top-route12)
-# - the lockup latches of u_part_ne's chains 0 to 6, which stand beside u_part_se behind four buffers each
-#   from u_part_ne's scan_out, move into the middle of their buffer chains and take the nearest leaf of their
-#   tree (top-route10's scan_out ports were 7 to 38.2 ps over the partition's budget with the latches there)
-# It also routes the main route's markers (the main route stops at iteration 5). It runs at eight threads
-ECO_TOP_CORES ?= 8
-TOP_ECO_ROUND_ARGS ?= ECO_HOLD_CELL_TARGET_PS=25 ECO_MACRO_PIN_BUFFER=BUFx2_ASAP7_75t_L ECO_MACRO_PIN_BUFFER_SLOW_PS=40 \
-  ECO_CLOCK_DELAY_PINS=partition_clock_row_0/A ECO_CLOCK_DELAY_CELL=BUFx2_ASAP7_75t_L \
-  ECO_LOCKUP_SPLIT="$(foreach chain,0 1 2 3 4 5 6,scan_lockup_u_part_se_$(chain))"
-top-eco-rounds:
-	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(TOP) ECO_FLOW=top ECO_SDC=$(TOP_SHIFT_SDC) ECO_HOLD_TABLE=1 \
-	  NUM_CORES=$(ECO_TOP_CORES) ECO_FREE_PORTS="scan_en scan_mode" ECO_ROUND_ARGS='$(TOP_ECO_ROUND_ARGS)'
-
-# The three rounds that made top-route10-eco3, the cluster's layout on its RTL before commit 3dadb86; make
-# top-eco ran them up to commit b09a7d2. The new layout does not need them, and neither the build nor CI runs
-# this target. The first round ran at the flow's six threads, the later ones at eight.
-# The second round, from the first, mended what the first left for sign-off and flat timing (top-route10-eco):
-# a buffer at each partition pin that a delay cell drives (28 slew and 6 capacitance misses), delay cells to
-# 25 ps of hold at port-fed endpoints (flat timing read 15 ps less than the cluster's sign-off at
-# u_part_nw/ft_in_data[205]: -6.9 against +8.0 ps at FF), one more BUFx2 in the southern copies' trunk row
-# (their clock pins 6 ps before the partition's window at SS), and the lockup latch of u_part_ne's chain 1
-# moved into the middle of its chain of buffers (scan_out[1] 38.2 ps over its budget)
-TOP_ECO_ROUND2_ARGS ?= ECO_HOLD_CELL_TARGET_PS=25 ECO_MACRO_PIN_BUFFER=BUFx2_ASAP7_75t_L ECO_MACRO_PIN_BUFFER_SLOW_PS=40 \
-  ECO_CLOCK_DELAY_PINS=partition_clock_row_0/A ECO_CLOCK_DELAY_CELL=BUFx2_ASAP7_75t_L ECO_LOCKUP_SPLIT=scan_lockup_u_part_se_1
-# The third round, from the second: the lockup latches of u_part_ne's other chains crossing to u_part_se
-# (0 and 2 to 6) moved as the second round moved chain 1's, since their ports were 7 to 21.5 ps over the
-# budget once scan_out[1] kept its own, and each moved latch took the nearest leaf of its tree (the second
-# round left chain 1's latch on its old leaf 134 um away: 118.8 ps of clock slew at TT)
-TOP_ECO_ROUND3_ARGS ?= ECO_HOLD_CELL_TARGET_PS=25 ECO_MACRO_PIN_BUFFER=BUFx2_ASAP7_75t_L ECO_MACRO_PIN_BUFFER_SLOW_PS=40 \
-  ECO_CLOCK_RECONNECT=scan_lockup_u_part_se_1 ECO_LOCKUP_SPLIT="$(foreach chain,0 2 3 4 5 6,scan_lockup_u_part_se_$(chain))"
-top-eco-rounds-route10:
-	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(TOP) ECO_FLOW=top ECO_SDC=$(TOP_SHIFT_SDC) ECO_HOLD_TABLE=1 \
-	  ECO_FREE_PORTS="scan_en scan_mode" ECO_ROUND_ARGS="ECO_HOLD_CELL_TARGET_PS=10"
-	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(TOP) ECO_FLOW=top ECO_SDC=$(TOP_SHIFT_SDC) ECO_HOLD_TABLE=1 \
-	  ECO_DIR=eco2 ECO_FROM=$(TOP)/eco ECO_MARKERS=$(TOP)/eco/reports/eco_route_drc.rpt NUM_CORES=$(ECO_TOP_CORES) \
-	  ECO_FREE_PORTS="scan_en scan_mode" ECO_ROUND_ARGS="$(TOP_ECO_ROUND2_ARGS)"
-	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(TOP) ECO_FLOW=top ECO_SDC=$(TOP_SHIFT_SDC) ECO_HOLD_TABLE=1 \
-	  ECO_DIR=eco3 ECO_FROM=$(TOP)/eco2 ECO_MARKERS=$(TOP)/eco2/reports/eco_route_drc.rpt NUM_CORES=$(ECO_TOP_CORES) \
-	  ECO_FREE_PORTS="scan_en scan_mode" ECO_ROUND_ARGS='$(TOP_ECO_ROUND3_ARGS)'
 
 ECO_ORFS = $(if $(filter top,$(ECO_FLOW)),$(ORFS_TOP) DONT_USE_CELLS="$(DONT_USE)",$(ORFS_PART_CORNERS)) \
   RESULTS_DIR=$(CURDIR)/$(ECO_LEVEL)/$(ECO_DIR) LOG_DIR=$(CURDIR)/$(ECO_LEVEL)/$(ECO_DIR)/logs \
