@@ -3,8 +3,9 @@
 # from a clean checkout to GDS at both levels, then the command at each level and the project's own
 # scripts; every step runs, and the target fails unless each level gives SIGNOFF PASS and each script passes
 SIGNOFF_OUT := build/signoff
+# early-ir reads the toggle rates that workload-activity writes, so that comes first
 SIGNOFF_SCRIPTS := fourstate reset-order scan-flush-part scan-flush-top flat-timing port-budgets slvt-share \
-  stall-figure early-ir top-clock-report flat-timing-eco
+  stall-figure workload-activity early-ir top-clock-report flat-timing-eco
 # both levels before and after the forwarding change
 SIGNOFF_ALL_LEVELS = $(SIGNOFF_LEVELS) atb_part_eco vortex_atb_eco
 

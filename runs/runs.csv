@@ -70,3 +70,6 @@ vortex_atb top-route9 round in shift with the slow corner alone (stopped in its 
 "atb_part route8r made a third time from committed files in an empty work folder (markers and both ECO rounds as route8r-eco-t2; eco_check)",route8r-remake3,8130642,ECO,6.45,0.0,6.79,,0,,
 "atb_part route8r-remake3: signoff run, SIGNOFF PASS (28 checks pass)",route8r-remake3,f7ce0c2,sign-off,6.4,0.0,6.4,,0,7667.7,
 "vortex_atb on the partition's corrected views (route8r-remake3), HB delay cells from the tree step on; make top-final, no ECO (make top-timing in func)",top-route13,f7ce0c2,detailed route,26.0,0.0,-9.1,0,21 (iteration cap 5),,
+"vortex_atb top-route13's first round in shift (trunk delay cell, lockup moves of chains 0 to 6, hold repair; no port-fed endpoint under 10 ps in shift); its route stopped three times on DRT-1231 and stayed at 1,771 markers; eco_check in shift",top-route13-eco,23e4b8f,ECO,585.95,,14.99,,1771 (iteration cap 64),,
+"atb_part forwarding change on route8r-remake3 (layout stage, repeats change-r8)",change-r8b,22e2fe1,detailed route,-61.42,-1.363,7.27,,0,,
+"atb_part change-r8b's timing round with the overloaded leaf split (as change-r8-eco3): routed to 0, stopped by its check; the split's rerouted parent clock net delays eleven leaves by about 54 ps",change-r8b-eco,22e2fe1,ECO,-93.46,,-43.78,,0,,

@@ -55,8 +55,10 @@ the HB delay cells, which its flow now takes from the tree step on (trial runs t
 top-trial-views3, `runs/vortex_atb_route.rst`). On the final corrected views the cluster was laid out again by `make top-final`
 (top-route13): no global-route overflow, 21 markers left at the main route's iteration cap, and in func setup
 +26.0 ps at SS and hold -9.1 ps at FF at its own port-fed registers, before any ECO round (`runs/vortex_atb_route.rst`). `make signoff` from a clean checkout has not
-been run in one piece (see Known gaps). `signoff/pending` is empty, since every check of the command passed at
-both levels in their last whole runs (route8r-eco-t2 and top-route12-eco); the open items are the known gaps below, and the faults found by the runs and their fixes are in `doc/design_review.rst` (Findings
+been run in one piece (see Known gaps). `signoff/pending` holds a row, under a key without a colon, for each of the project's own
+scripts that fails or has not passed on the current databases, with its figure; the command's checks have no row,
+since each passed at both levels in their last whole runs (route8r-eco-t2 and top-route12-eco). The open items are
+those rows and the known gaps below, and the faults found by the runs and their fixes are in `doc/design_review.rst` (Findings
 of the closure pass).
 
 Known gaps:
@@ -69,8 +71,8 @@ Known gaps:
   figures are not in `runs/signoff.csv` (written only by a whole run with `--record`), and no release run was made
   on it. Its databases were lost with the work folder. The cluster on the corrected views (top-route13) is routed (setup +26.0 ps,
   hold -9.1 ps in func before a round) but has had no ECO round, sign-off run or flat timing. Its ECO round (`make top-eco`) still takes port-fed endpoints to 25 ps of hold, a
-  target set against the uncorrected views, and has not been run on corrected ones. Flat timing is the project's
-  own check, so these misses stand here and not in `signoff/pending`.
+  target set against the uncorrected views, and has not been run on corrected ones. These misses stand in `signoff/pending`
+  under `flat_timing` and `port_budgets`.
 - The scan flush of the cluster (`make scan-flush-top`) was not run on top-route12-eco's netlist: it takes about
   50 minutes of simulation and was stopped at 20 minutes beside the other runs. It passed on top-route10-eco3.
 - The last routed cluster, top-route12-eco, was `make top-final` at six threads on the partition's final views (then
