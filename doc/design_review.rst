@@ -894,11 +894,11 @@ Findings of the closure pass
      - serious
      - Open. The difference is the views' missing derates of row 20,
        which the view writer now adds to the views' check arcs. The
-       cluster is to be laid out again on the partition's corrected views,
-       so that its own repair and its round see these pins as flat timing
-       does. That layout (top-route13) is routed, with hold -9.1 ps at
-       FF at the cluster's own port-fed registers before its round; its
-       round and flat timing remain.
+       cluster was laid out again on the partition's corrected views
+       (top-route13): before its rounds, flat timing reads the return
+       bus's inputs with 20.3 to 21.1 ps of hold at FF. Its two ECO
+       rounds (top-route13-eco2) and their flat timing are in
+       ``runs/flat_timing.rst``.
      - ``runs/flat_timing.rst`` (Top-route12-eco; The views' missing
        derates).
    * - 23
@@ -913,8 +913,14 @@ Findings of the closure pass
      - Open. The ECO stage splits such a leaf into groups of at most 22
        registers under copies of its buffer (``ECO_CLOCK_SPLIT_SINKS``),
        and sets the parasitics up again after the split (EST-0104 in
-       change-r8-eco2); the round change-r8-eco3 repaired to +17.2 and
-       +7.2 ps on estimates, and its routed result decides the row.
+       change-r8-eco2). With the copies on the leaf's input net the round
+       routed to 0 markers at setup -93.5 ps and hold -43.8 ps
+       (change-r8b-eco): that net, routed again among the change's cells,
+       took 2.4 times its wire segments and clocked its eleven leaves
+       54 ps late. The leaf's own buffer now keeps its input and drives
+       only the copies; that round stopped once more on EST-0104 after
+       two port registers left a split leaf (change-r8c-eco), and the
+       stage now sets the parasitics up again there too.
      - ``runs/eco.rst`` (The change on the remade partition).
    * - 24
      - On the partition's corrected views the cluster's hold repair after
@@ -931,3 +937,30 @@ Findings of the closure pass
        setup +12.6 ps and hold +7.0 ps in func (top-trial-views3).
      - ``runs/vortex_atb_route.rst`` (Trials on the partition's corrected
        views).
+   * - 25
+     - The cluster's first ECO round on top-route13 stopped three times
+       on DRT-1231 (a scan-enable pin without an access point) in its
+       detailed route; each restart kept the half-made wires of the
+       attempt before, and the fourth attempt stayed at 1,771 markers
+       from its seventh iteration to its cap of 64 (top-route13-eco).
+     - serious
+     - Fixed for the cluster's second round: the three pins stand in
+       ``flow/vortex_atb/eco_access_pins.txt``, whose cells and
+       neighbours lose their wires before the round's first route, and
+       the round routes the first round's marker nets again; it routed to
+       0 markers with no stop (top-route13-eco2).
+     - ``runs/vortex_atb_route.rst`` (The cluster's first and second ECO
+       rounds on top-route13).
+   * - 26
+     - The cluster's ECO round in shift found no port-fed endpoint under
+       its 10 ps, while in func the cluster's timing read -9.1 ps at FF at
+       ``op_tdata[75]`` into ``u_spine.port_data[75]`` (26 endpoints under
+       0): in shift the ports count from the tester clock's mean arrival
+       over both trees.
+     - serious
+     - Fixed: the cluster's ECO takes a second round in func
+       (``mk/top_eco.mk``), which put 13 HB1 cells at ``u_spine.port_data``
+       and read +10.2 ps of hold and +24.9 ps of setup in func after its
+       route (top-route13-eco2).
+     - ``runs/vortex_atb_route.rst`` (The cluster's second ECO round on
+       top-route13).

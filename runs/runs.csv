@@ -73,3 +73,5 @@ vortex_atb top-route9 round in shift with the slow corner alone (stopped in its 
 "vortex_atb top-route13's first round in shift (trunk delay cell, lockup moves of chains 0 to 6, hold repair; no port-fed endpoint under 10 ps in shift); its route stopped three times on DRT-1231 and stayed at 1,771 markers; eco_check in shift",top-route13-eco,23e4b8f,ECO,585.95,,14.99,,1771 (iteration cap 64),,
 "atb_part forwarding change on route8r-remake3 (layout stage, repeats change-r8)",change-r8b,22e2fe1,detailed route,-61.42,-1.363,7.27,,0,,
 "atb_part change-r8b's timing round with the overloaded leaf split (as change-r8-eco3): routed to 0, stopped by its check; the split's rerouted parent clock net delays eleven leaves by about 54 ps",change-r8b-eco,22e2fe1,ECO,-93.46,,-43.78,,0,,
+"vortex_atb top-route13's second round in func from the first (13 HB1 cells at op_tdata endpoints, hold repair to 10 ps, the first round's 1,771 markers' nets and three listed access pins routed again); eco_check in func",top-route13-eco2,c9ce6e3,ECO,24.90,,10.20,,0,,
+"atb_part change-r8b's timing round with the split leaf's copies driven by the leaf's own buffer: stopped in repair_design (EST-0104) after two port registers left a split leaf",change-r8c-eco,c9ce6e3,ECO,,,,,not routed,,

@@ -365,8 +365,10 @@ if {[llength $eco_moved_cells] > 0} {
 # then took 78.7 ps at FF once its round had moved it, against about 22 ps at the other leaves, and its
 # registers missed hold by up to 31.9 ps. The pins are sorted along the wider side of their box and cut
 # into as few even groups as keep each within the count (the frozen tree's largest leaf drives 22); each
-# group past the first gets a copy of the buffer on the same input net, and each buffer stands at its
-# group's centroid
+# group gets a copy of the buffer at its centroid, and the leaf's own buffer keeps its place and its input
+# and drives only the copies. The copies stood on the leaf's input net in run change-r8b-eco: that net was
+# routed again with the changed nets, came out with 2.4 times its wire segments and 255 ps of slew at its
+# leaf buffers against 98 ps, and clocked its eleven leaves 54 ps late (setup -93.5 ps, hold -43.8 ps)
 proc eco_clock_split {net inst sinks worst} {
   upvar #0 block block units units clock_cells clock_cells clock_nets clock_nets
   set cap $::env(ECO_CLOCK_SPLIT_SINKS)
@@ -381,38 +383,33 @@ proc eco_clock_split {net inst sinks worst} {
   set ys [lsort -integer [lmap point $points {lindex $point 2}]]
   set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
   set points [lsort -integer -index $index $points]
-  set input [[$inst findITerm A] getNet]
-  lappend clock_nets $net $input
+  lappend clock_nets $net
   for {set group 0} {$group < $groups} {incr group} {
     set first [expr {$group * $count / $groups}]
     set last [expr {($group + 1) * $count / $groups - 1}]
     set members [lrange $points $first $last]
-    if {$group == 0} {
-      set buffer $inst
-    } else {
-      set suffix 0
-      while {[$block findInst eco_clock_split_$suffix] ne "NULL"} {
-        incr suffix
-      }
-      set buffer [odb::dbInst_create $block [$inst getMaster] eco_clock_split_$suffix]
-      set leaf [odb::dbNet_create $block eco_clock_split_net_$suffix]
-      $leaf setSigType CLOCK
-      [$buffer findITerm A] connect $input
-      [$buffer findITerm Y] connect $leaf
-      foreach member $members {
-        set iterm [lindex $member 0]
-        $iterm disconnect
-        $iterm connect $leaf
-      }
-      lappend clock_nets $leaf
+    set suffix 0
+    while {[$block findInst eco_clock_split_$suffix] ne "NULL"} {
+      incr suffix
     }
+    set buffer [odb::dbInst_create $block [$inst getMaster] eco_clock_split_$suffix]
+    set leaf [odb::dbNet_create $block eco_clock_split_net_$suffix]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    lappend clock_nets $leaf
     set x [expr {round([tcl::mathop::+ 0 {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
     set y [expr {round([tcl::mathop::+ 0 {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
     $buffer setPlacementStatus PLACED
     $buffer setLocation $x $y
     lappend clock_cells $buffer
-    puts [format "eco: clock leaf %s at %.1f ps: %s drives %d of its %d registers from their centroid %.2f %.2f" \
-      [$net getName] $worst [$buffer getName] [llength $members] $count [expr {$x / double($units)}] \
+    puts [format "eco: clock leaf %s at %.1f ps: %s, driven by %s, drives %d of its %d registers from their centroid %.2f %.2f" \
+      [$net getName] $worst [$buffer getName] [$inst getName] [llength $members] $count [expr {$x / double($units)}] \
       [expr {$y / double($units)}]]
   }
 }
@@ -576,6 +573,12 @@ if {[info exists ::env(ECO_PORT_SKEW_PS)] && $::env(ECO_PORT_SKEW_PS) ne ""} {
       $arrival [$old getName] [$best getName] [expr {$best_distance / double($units)}]]
   }
   puts "eco: $moved port registers moved to another leaf"
+  # a register that leaves a split leaf's new net stopped repair_design as the split had (EST-0104, run
+  # change-r8c-eco, two port registers from eco_clock_split_net_2): the parasitics are set up again
+  if {$moved > 0 && $eco_clock_splits > 0} {
+    eco_parasitics
+    puts "eco: parasitics set up again after $moved port registers moved from split leaves"
+  }
 }
 
 # slew first: a net of 56 loads near the partition's pin block left 41 pins over the 320 ps limit after
