@@ -357,11 +357,11 @@ Status
 
 The partition is signed off on its final database (route8r after its two ECO rounds, route8r-eco-t2, made a third
 time as route8r-remake3), and its views are now written with the derates in their check arcs (Timing views of the
-partition). The last cluster on the current RTL (top-route12 after its one ECO round, top-route12-eco, laid out on
-the uncorrected views) gave SIGNOFF PASS, but flat timing of the pair missed hold by 4.4 ps at FF at the northern
-copies' return-bus inputs; its databases are lost, and the cluster on the corrected views is not yet routed, so
-the cluster is not signed off flat and its views are not hand-off views yet (README, Known gaps). Views are written
-by ``make part-views-write`` and ``make top-views-write``, and ``make handoff-frozen`` collects them; ``make
-top-views-write`` and ``make handoff-frozen`` have not been run on a signed-off cluster.
+partition). The cluster on the current RTL is signed off (top-route13 after its two ECO rounds, top-route13-eco2, laid out on
+the corrected views): SIGNOFF PASS, and flat timing of the pair passes in both modes at both corners, with its
+port budgets and its scan flush. Views are written by ``make part-views-write`` and ``make top-views-write``, and
+``make handoff-frozen`` collects them. The cluster's views were written from top-route13-eco2 (``make top-views``),
+and ``make handoff-frozen`` collected both levels' views into ``build/handoff/`` (65 files, with their manifest);
+no release run has been made on the cluster (README, Known gaps).
 The forwarding change is routed but not signed off (README, Known gaps), so the views after the change are not
 hand-off views yet, and ``make handoff`` has not been run on them.

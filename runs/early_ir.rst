@@ -168,3 +168,17 @@ the runs above name neither, so a top run on them now fails.
 Only the macro power check was seen to fail: ``scripts/ir_early.tcl`` on the top's ``5_1_grt.odb`` with the
 power of ``fakeram_256x64`` given, which the top does not contain (``FAIL: no instance of fakeram_256x64, whose
 power is given``, output in ``build/figures/fix/ir_top.log``). The other new checks were not run on a bad input.
+
+Final databases
+---------------
+
+``make workload-activity`` then ``make early-ir`` on 2026-12-27, with the revised scripts, on the final databases:
+route8r-remake3 (commit 22e2fe1) and top-route13-eco2 (commit b66bcb1)::
+
+  atb_part    VDD: worst drop 3.13 mV (0.45%, limit 1.0%) pass
+              VSS: worst drop 3.07 mV (0.44%, limit 1.0%) pass
+  vortex_atb  VDD: worst drop 9.67 mV (1.38%, limit 2.0%) pass
+              VSS: worst drop 9.93 mV (1.42%, limit 2.0%) pass
+
+The same run on top-route13 before its ECO rounds read the same figures. Sign-off's own IR check on
+top-route13-eco2 reads 1.60% and 1.68% (``runs/signoff.rst``).

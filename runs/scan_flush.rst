@@ -123,11 +123,20 @@ From the si_break and se_low cases::
   scan_flush_tb: chain 5 has 65 mismatches
   scan_flush_tb: FAIL 65 of 523 bits differ, 65 of them unknown
 
+Final netlists
+--------------
+
+On 2026-12-27, on the final netlists (``final.v``) that the other checks of this date read:
+
+- ``make scan-flush-part`` at commit 22e2fe1 on route8r-remake3: ``scan_flush: PASS atb_part, 8 chains``, 59 s of
+  simulation.
+- ``make scan-flush-top`` at commit c9ce6e3 on top-route13-eco2 with route8r-remake3:
+  ``scan_flush_tb: PASS 4509 cycles, 539 bits compared`` and ``scan_flush: PASS vortex_atb, 8 chains``, 1,635 s of
+  simulation.
+
 Not checked
 -----------
 
 The simulation has no delays, so it shows the order of the chains and that they shift, not that shift meets
 hold or that the lockup latches are timed. Those are left to the timing of the shift mode. Only the shift is
-simulated, not capture. Neither level was run on its routed netlist (``6_final.v``), since none existed at the
-time of these runs, and the partition's routed database did not exist either. The top was placed with a
-partition abstract, and the top runs link the partition's ``4_cts.odb`` netlist to it by port name only.
+simulated, not capture. The top runs link the partition's netlist to the top's by port name only.

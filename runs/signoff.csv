@@ -17,17 +17,17 @@ atb_part,wire_length_um,490881
 vortex_atb,bench_acc_stalls,96
 vortex_atb,bench_lanes,8
 vortex_atb,bench_tile_cycles,20553
-vortex_atb,cell_area_um2,6671.2
+vortex_atb,cell_area_um2,6648.19
 vortex_atb,core_area_um2,125240
 vortex_atb,die_area_um2,125989
 vortex_atb,excepted_endpoints,174
 vortex_atb,exceptions,10
-vortex_atb,hold_slack_ns,0.002597
+vortex_atb,hold_slack_ns,0.009472
 vortex_atb,max_delays_ns,1.111
 vortex_atb,period_ns,1.111
-vortex_atb,power_mw,587.063
-vortex_atb,setup_slack_ns,0.018762
-vortex_atb,synth_cells,42212
+vortex_atb,power_mw,586.854
+vortex_atb,setup_slack_ns,0.024901
+vortex_atb,synth_cells,42142
 vortex_atb,tile_cycles_over_plan,73
-vortex_atb,timed_endpoints,35373
-vortex_atb,wire_length_um,386197
+vortex_atb,timed_endpoints,35379
+vortex_atb,wire_length_um,387925

@@ -560,3 +560,30 @@ with an empty ``signoff/pending``; 44 minutes beside the cluster's layout (top-r
 
 The same figures as route8r-eco-t2's runs, to the printed digit; ``--record`` wrote the partition's 15 figures to
 ``runs/signoff.csv``, which kept its content (the record check is not applicable in a run that writes).
+
+The cluster on the corrected views (top-route13-eco2)
+-----------------------------------------------------
+
+``signoff run signoff/vortex_atb.toml -j 8 --record --out build/signoff/vortex_atb-r13``, started at commit c9ce6e3
+with the tree of commit b66bcb1 (the leaf-split edit of ``flow/lib/eco.tcl``, which the cluster's rounds do not
+use, and ``signoff/pending`` without its ``stall_figure`` row), on top-route13 after its two ECO rounds
+(``runs/vortex_atb_route.rst``); 44 minutes beside the forwarding change's round and the flat timing::
+
+  PASS  slack        36 of 36 items passed, 185 s
+  PASS  lvs          7 of 7 items passed, 712 s
+  PASS  clocks       13 of 13 items passed, 868 s
+  PASS  ir           2 of 2 items passed, 1155 s
+  PASS  routing      6 of 6 items passed, 1242 s
+  PASS  gatesim      22 of 22 items passed, 1368 s
+  PASS  mutants      2 of 2 items passed, 2348 s
+  PASS  drc          3 of 3 items passed, 2615 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS vortex_atb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +24.9 ps at SS in func (``scan_lockup_u_part_se_5`` into ``u_part_se/scan_in[5]``), hold +9.5 ps at FF in
+shift and +9.9 ps in func (``op_tdata[64]`` into ``u_spine.port_data[64]``, behind its HB1 cell), met in both modes
+at every corner. The worst clock slew is 30.6 ps at TT (60 allowed), port skew 22.4 ps on clk_core at SS (55.6
+allowed), IR drop 1.60% (VDD) and 1.68% (VSS), power 586.9 mW, 0 router markers and 0 deck markers.
+``--record`` wrote the cluster's 17 figures to ``runs/signoff.csv``. Flat timing of this pair passes in both modes
+at both corners, and the port budgets and the cluster's scan flush pass (``runs/flat_timing.rst``,
+Top-route13-eco2), so the cluster is signed off by the command and flat.

@@ -9,16 +9,16 @@ streams 16-row query tiles past it. The specification is `doc/plan.rst`, the por
 
 ![atb_part routed, run route8r after its two ECO rounds (route8r-eco-t2), with the Q/dO column at the core's ends and the spine window between banks 0 and 1](runs/atb_part_routed.png)
 
-![vortex_atb routed, run top-route12 after its ECO round (top-route12-eco), with the four partitions' abstracts](runs/vortex_atb_routed.png)
+![vortex_atb routed, run top-route13 after its two ECO rounds (top-route13-eco2), with the four partitions' abstracts](runs/vortex_atb_routed.png)
 
 ## Targets and measured results
 
-The partition is signed off (route8r-eco-t2, made again from committed files and signed off again at commit b09a7d2, and made a third time in an empty work folder, route8r-remake3, marker for marker) and passed the command's release bars (`signoff run --release`, commit dad6739). The last cluster on the current RTL, top-route12-eco, gave SIGNOFF PASS at commit 64af770, but flat timing of the pair missed hold by 4.4 ps at FF at the northern copies' return-bus inputs. The cause was found since: the partition's timing views left the constraints' derates out of their check arcs, and the view writer now adds them (`runs/flat_timing.rst`, The views' missing derates). No cluster laid out on the corrected views has been routed and signed off yet, so the cluster is not signed off, and it has had no release run. The forwarding change (ECO) is not signed off: its layout repeats change-t8, and its timing round had not yet given a routed result that passes its check, so release 1.0 is not declared. Every figure names the run that made it; the flow runs are listed in
+The partition is signed off (route8r-eco-t2, made again from committed files and signed off again at commit b09a7d2, and made a third time in an empty work folder, route8r-remake3, marker for marker) and passed the command's release bars (`signoff run --release`, commit dad6739). The cluster, laid out on the partition's corrected timing views and taken through two ECO rounds (top-route13-eco2), gives SIGNOFF PASS at commit b66bcb1, and passes flat timing of the pair in both modes at both corners, its port budgets and its scan flush; it has had no release run. The forwarding change (ECO) is not signed off: its timing round has not yet given a routed result that passes its check, so release 1.0 is not declared, and `make signoff` has not been run in one piece. Every figure names the run that made it; the flow runs are listed in
 `runs/runs.csv` and described in `runs/`. The partition's RTL is frozen at commit 32070b3, and the top's RTL changed after the freeze at commit 3dadb86 (`runs/rtl_freeze.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 1.111 ns at SS with OCV | partition route8r after its two ECO rounds (route8r-eco-t2) at sign-off: setup +6.4 ps at SS (`u_dot_array.mid_sum[37]` into the accumulator adder `g_adder[1]`), hold +6.4 ps at FF (`u_operand.dot_tag[11]` to `scan_out[3]`), in func and shift; cluster top-route12 after its ECO round in shift (top-route12-eco, on the uncorrected views) at sign-off: setup +1.2 ps at SS (`u_reduce.drain_part[0]` into a dQ FIFO clock gate's enable), hold +0.05 ps at FF (`u_spine.upper_valid[1]` into a dQ FIFO entry), met in func and shift at every corner; flat timing on the final pair (route8r-eco-t2, top-route12-eco): setup +1.2 ps, hold -4.4 ps at FF in func and -4.6 ps in shift (28 and 30 endpoints, `emb_w_in_valid` and `emb_e_in_valid` and return-bus data bits into the northern copies), met at SS, every copy's clock pin inside the partition's window (not met) | `runs/signoff.rst`, `runs/vortex_atb_route.rst`, `runs/flat_timing.rst` |
+| clk_core | 1.111 ns at SS with OCV | partition route8r after its two ECO rounds (route8r-eco-t2) at sign-off: setup +6.4 ps at SS (`u_dot_array.mid_sum[37]` into the accumulator adder `g_adder[1]`), hold +6.4 ps at FF (`u_operand.dot_tag[11]` to `scan_out[3]`), in func and shift; cluster top-route13 after its two ECO rounds (top-route13-eco2) at sign-off: setup +24.9 ps at SS (`scan_lockup_u_part_se_5` into `u_part_se/scan_in[5]`), hold +9.5 ps at FF (`op_tdata[64]` into `u_spine.port_data[64]`, in shift), met in func and shift at every corner; flat timing on the final pair (route8r-remake3, top-route13-eco2): setup +6.4 ps, hold +8.0 ps at FF, met in both modes at both corners, every copy's clock pin inside the partition's window | `runs/signoff.rst`, `runs/vortex_atb_route.rst`, `runs/flat_timing.rst` |
 | throughput (LANES = 8) | at most 163,840 / 8 + 128 = 20,608 cycles a tile | 20,553 cycles (`FIGURE tile_cycles`) | bench run `workload`, RTL cab10f1 |
 | accumulator stalls on the ragged workload | 0 after the ECO | 96 cycles in the frozen design; 0 on the forwarding patch's RTL (`eco/forwarding.patch`), whose layout is routed (change-t8) but not yet signed off | bench run `ragged`, frozen RTL and `make change-check-bench`, both in CI |
 | testbench | every run passes | 11 of 11 runs pass in Verilator (12 of 12 with the forwarding change) | sign-off `bench`, RTL fe9d3f7, in CI before and after the forwarding change |
@@ -27,11 +27,11 @@ The partition is signed off (route8r-eco-t2, made again from committed files and
 | four-state reset | no unknown control output after reset | 1,875 samples, none unknown | `make fourstate`, in CI |
 | partition size | 27,000 cells planned (limit file: 54,000) | 52,604 cells after synthesis (7,053 flops) | run route2, `make part-synth` |
 | partition utilization | 52% at the start | 51.9% placed; 54.9% final (accumulator channel 59.4%, lane channel 64.6%) | `make utilization-final` on route8r-eco-t2 |
-| SLVT share | at most 25% of cells | 2.2% of cells (2.3% of area) in the partition, 1.3% (0.9%) in the cluster | `make slvt-share` on the final netlists of route8r-eco-t2 and top-route12-eco |
+| SLVT share | at most 25% of cells | 2.2% of cells (2.3% of area) in the partition, 1.4% (0.9%) in the cluster | `make slvt-share` on the final netlists of route8r-remake3 and top-route13-eco2 |
 | cluster outline | aspect about 1.3, channels at most 10 um | 311.36 x 404.64 um, 1.30, channels 4.9 to 8.1 um | run top-floorplan, frozen |
 | partition outline | from 52% utilization | 130.68 x 193.32 um | `runs/outline.rst`, frozen |
-| static IR drop | 1.0% partition, 2.0% top | partition route8r-eco-t2 at sign-off: 0.45% (VDD) and 0.44% (VSS); cluster top-route12-eco at sign-off: 1.60% (VDD) and 1.68% (VSS) | `signoff run`, `runs/early_ir.rst` |
-| sign-off | SIGNOFF PASS at both levels, flat timing | partition route8r-eco-t2 made again: SIGNOFF PASS (29 checks pass, among them slack, electrical, clocks, routing, lvs, drc, equiv, gatesim and ir; commit b09a7d2); cluster top-route12-eco (on the uncorrected views; no cluster on the corrected views signed off yet): SIGNOFF PASS (30 checks pass, among them slack, electrical, clocks, crossings, routing, lvs, drc, equiv, gatesim, ir and levels; commit 64af770); flat timing: fails hold at FF in both modes (`make flat-timing`, above); port budgets: pass (`make port-budgets`, closest `scan_out[7]` of `u_part_ne` at +27.9 ps); release bars: SIGNOFF PASS at both levels on the earlier cluster top-route10-eco3 (`signoff run --release`, commit dad6739), none run on top-route12-eco (not met) | `runs/signoff.rst`, `runs/flat_timing.rst` |
+| static IR drop | 1.0% partition, 2.0% top | partition route8r-eco-t2 at sign-off: 0.45% (VDD) and 0.44% (VSS); cluster top-route13-eco2 at sign-off: 1.60% (VDD) and 1.68% (VSS) | `signoff run`, `runs/early_ir.rst` |
+| sign-off | SIGNOFF PASS at both levels, flat timing | partition route8r-eco-t2 made again: SIGNOFF PASS (29 checks pass, among them slack, electrical, clocks, routing, lvs, drc, equiv, gatesim and ir; commit b09a7d2); cluster top-route13-eco2: SIGNOFF PASS (29 checks pass, among them slack, electrical, clocks, crossings, routing, lvs, drc, equiv, gatesim, mutants, ir and levels; commit b66bcb1); flat timing: passes in both modes at both corners (`make flat-timing`); port budgets: pass (`make port-budgets`, closest `scan_in[4]` of `u_part_se` at +29.6 ps); scan flush of the cluster: pass (`make scan-flush-top`, 8 chains, 539 bits); release bars: SIGNOFF PASS at both levels on the earlier cluster top-route10-eco3 (`signoff run --release`, commit dad6739), none run on top-route13-eco2 (not met) | `runs/signoff.rst`, `runs/flat_timing.rst` |
 
 ## Status
 
@@ -44,42 +44,32 @@ the reset-order check run in CI. The partition is signed off: route8r after its 
 (route8r-eco-t2) gives SIGNOFF PASS, with setup and hold met by 6.4 ps, and its scan chains shift on its final
 netlist; it was made again from committed files on the replaced machine, marker for marker, and signed off
 again at commit b09a7d2; in a third, empty work folder `make part-views` repeated it once more, route8r and both
-ECO rounds to the printed digit (route8r-remake3, `runs/atb_part_route.rst`). The cluster on the current RTL was
-laid out by `make top-final` on the partition's final views (top-route12) and taken through one ECO round in
-shift (`make top-eco`): it gave SIGNOFF PASS (top-route12-eco: setup +1.2 ps, hold +0.05 ps, IR 1.60%/1.68%), and
-its port budgets passed, but flat timing of the pair missed hold by 4.4 ps at FF at 28 return-bus inputs of the
-northern copies. Its databases were lost with the replaced machine's work folder. The views' part in that miss is
-now mended: `write_timing_model` leaves the derates out of the views' check arcs, and the view writer adds them
-(24 ps of hold at `ft_in_valid` at FF in the final views). On views so corrected the cluster's hold repair needs
-the HB delay cells, which its flow now takes from the tree step on (trial runs top-trial-views to
-top-trial-views3, `runs/vortex_atb_route.rst`). On the final corrected views the cluster was laid out again by `make top-final`
-(top-route13): no global-route overflow, 21 markers left at the main route's iteration cap, and in func setup
-+26.0 ps at SS and hold -9.1 ps at FF at its own port-fed registers, before any ECO round (`runs/vortex_atb_route.rst`). `make signoff` from a clean checkout has not
+ECO rounds to the printed digit (route8r-remake3, `runs/atb_part_route.rst`). The cluster on the current RTL is signed off: laid out by `make top-final` on the partition's final views, whose check arcs carry the constraints' derates (top-route13), and taken through the two rounds of `make top-eco`, one in shift and one in func (top-route13-eco2, `runs/vortex_atb_route.rst`), it gives SIGNOFF PASS (setup +24.9 ps, hold +9.5 ps, IR 1.60%/1.68%), and flat timing of the pair passes in both modes at both corners (setup +6.4 ps, hold +8.0 ps, `runs/flat_timing.rst`), with its port budgets and its scan flush. `make signoff` from a clean checkout has not
 been run in one piece (see Known gaps). `signoff/pending` holds a row, under a key without a colon, for each of the project's own
 scripts that fails or has not passed on the current databases, with its figure; the command's checks have no row,
-since each passed at both levels in their last whole runs (route8r-eco-t2 and top-route12-eco). The open items are
+since each passed at both levels in their last whole runs (route8r-remake3 and top-route13-eco2). The open items are
 those rows and the known gaps below, and the faults found by the runs and their fixes are in `doc/design_review.rst` (Findings
 of the closure pass).
 
 Known gaps:
 
-- No cluster on the current flow is routed, signed off or timed flat. The last one, top-route12-eco, failed flat
-  timing's hold at FF: -4.4 ps in func (28 endpoints) and -4.6 ps in shift (30), at `emb_w_in_valid`,
-  `emb_e_in_valid` and a few return-bus data bits into `u_part_nw` and `u_part_ne` (`runs/flat_timing.rst`,
-  Top-route12-eco), since the uncorrected views gave those pins 25 ps of hold or more and its round put no delay
-  cell there. It signed off by the command with thin margins (setup +1.2 ps at SS, hold +0.05 ps at FF); its
-  figures are not in `runs/signoff.csv` (written only by a whole run with `--record`), and no release run was made
-  on it. Its databases were lost with the work folder. The cluster on the corrected views (top-route13) is routed (setup +26.0 ps,
-  hold -9.1 ps in func before a round) but has had no ECO round, sign-off run or flat timing. Its ECO round (`make top-eco`) still takes port-fed endpoints to 25 ps of hold, a
-  target set against the uncorrected views, and has not been run on corrected ones. These misses stand in `signoff/pending`
-  under `flat_timing` and `port_budgets`.
-- The scan flush of the cluster (`make scan-flush-top`) was not run on top-route12-eco's netlist: it takes about
-  50 minutes of simulation and was stopped at 20 minutes beside the other runs. It passed on top-route10-eco3.
-- The last routed cluster, top-route12-eco, was `make top-final` at six threads on the partition's final views (then
-  uncorrected), then the one round of `make top-eco` at eight threads (`runs/vortex_atb_route.rst`); `make` now
-  lays out a different cluster, on the corrected views and with the HB delay cells in its hold repair. The three rounds that made the earlier cluster, top-route10-eco3, on the RTL
-  before commit 3dadb86 and on the partition's main-route views, are `make top-eco-rounds-route10` in
-  `mk/eco.mk`; neither `make` nor CI runs them, and `make top-eco` ran them up to commit b09a7d2.
+- The signed-off cluster, top-route13-eco2, was `make top-final` at six threads (commit f7ce0c2), then the first
+  round of `make top-eco` (shift, at commit 23e4b8f, eight threads), then the second round by hand with the
+  arguments that the stage now gives it (`make top-eco-round2`, func, commit c9ce6e3), once the first round's result
+  had shown what it left: its detailed route stopped three times on DRT-1231 and stayed at 1,771 markers, and in
+  shift it found none of the func port-fed hold misses (design review closure rows 25 and 26). `make top-eco` now
+  runs both rounds (`mk/top_eco.mk`), and its stamp was written from the edited files without running them again;
+  the later edits of `flow/lib/eco.tcl` (the leaf split and the port moves after it) act only through
+  `ECO_CLOCK_SPLIT_SINKS`, which neither level's rounds set, and the partition's stamp was written again the same
+  way. No release run has been made on top-route13-eco2. The three rounds that made the earlier cluster,
+  top-route10-eco3, on the RTL before commit 3dadb86 and on the partition's main-route views, are
+  `make top-eco-rounds-route10` in `mk/top_eco.mk`; neither `make` nor CI runs them, and `make top-eco` ran them up
+  to commit b09a7d2.
+- The cluster's constraints count the ports' delays from the register nearest the registers' mean clock arrival.
+  The cluster's own timing, with the partitions as views, picks it among the cluster's registers, and flat timing
+  among both levels': on top-route13 before its rounds, `op_tdata[75]` read -9.1 ps of hold at FF in the first and
+  +2.7 ps in the second. The rounds met the cluster's
+  own reading (+9.5 ps at sign-off).
 - The cluster's own timing with the partition's views read hold 15 to 18 ps better at the return bus's inputs than
   flat timing did in top-route10-eco3 (`doc/design_review.rst`, closure row 20), and more than 29 ps better at
   the pins that top-route12-eco misses. The cause: `write_timing_model` writes the views' check arcs from nominal
@@ -88,7 +78,8 @@ Known gaps:
   28 ps of hold at the return bus's inputs at FF on the partition's tree database, `runs/flat_timing.rst`, The
   views' missing derates). top-route12 and top-route12-eco were laid out on the uncorrected views. On the
   corrected ones, a trial cluster at global route read the return bus's inputs 12 to 13 ps worse than flat timing
-  did (top-trial-views3), on the safe side; the cause of that remainder was not isolated.
+  did (top-trial-views3), on the safe side; the cause of that remainder was not isolated. Flat timing of the
+  signed-off cluster reads those inputs with 21.2 and 22.0 ps of hold at FF (top-route13-eco2).
 - The cluster's tree step balances the partitions' trunk rows on placement estimates; once routed, the southern row
   arrives about 18 ps before the northern one (top-route10: 21 ps), and an ECO buffer mends it (closure row 18).
   The tree step itself is unchanged.
@@ -142,7 +133,7 @@ when a tool is missing.
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, and at `atb_part_eco` and `vortex_atb_eco` on the copy that the forwarding change's patches make (`make change-copy`, which fails on a hunk that does not apply exactly), the four-state reset check, the reset-order check and its selftest, the timing views' derate check, the partition flow through placement with its checks (constraints in both modes, floorplan, utilization, placed timing), and `signoff run --early` at the four levels; CI lays out no changed partition, so the changed levels' early runs read the netlists of the patched RTL (`make part-change-synth` and `make change-top-netlist`) |
 | `make` | both levels from RTL to GDS and their hand-off views (`part-views`, `top-views`) |
 | `make part-final`, `make top-final` | one level to GDS; the stages between are `-synth`, `-floorplan`, `-place`, `-cts`, `-grt` and `-route` |
-| `make part-eco`, `make top-eco` | timing repair and rerouting of the touched nets on the routed database, measured as sign-off measures (the level's constraints read again over the routed tree), in `LEVEL/eco` (and `LEVEL/eco2` for the partition's second round), whose results become the level's `final.*` (`make part-views` copies the partition's there); the partition's rounds also move late port registers and far clock leaf buffers, and both levels put delay cells at port-fed hold endpoints, chosen from a table of each cell's delay at FF and SS (`ECO_HOLD_CELL_DELAYS` in `mk/eco.mk`); the partition's rounds run at eight threads; the cluster's one round is in shift with `scan_en` and `scan_mode` free for the slew repair, puts a buffer at each partition pin that a delay cell drives, takes port-fed endpoints to 25 ps of hold, delays the southern copies' trunk row by one buffer and moves the lockup latches of `u_part_ne`'s chains into their repeater chains, each clocked from the nearest leaf (`mk/eco.mk`; the three rounds that made top-route10-eco3 are `make top-eco-rounds-route10`, which neither `make` nor CI runs); a leaf over the slew limit moves to its registers' centroid, or, in the forwarding change's round, is split under copies of its buffer once it drives more than 22 registers; a round that makes a worst slack worse and leaves it below its repair margin stops (FLW-81), and `make` with it |
+| `make part-eco`, `make top-eco` | timing repair and rerouting of the touched nets on the routed database, measured as sign-off measures (the level's constraints read again over the routed tree), in `LEVEL/eco` (and `LEVEL/eco2` for each level's second round), whose results become the level's `final.*` (`make part-views` copies the partition's there); the partition's rounds also move late port registers and far clock leaf buffers, and both levels put delay cells at port-fed hold endpoints, chosen from a table of each cell's delay at FF and SS (`ECO_HOLD_CELL_DELAYS` in `mk/eco.mk`); the partition's rounds run at eight threads; the cluster's two rounds are one in shift with `scan_en` and `scan_mode` free for the slew repair, which delays the southern copies' trunk row by one buffer and moves the lockup latches of `u_part_ne`'s chains into their repeater chains, each clocked from the nearest leaf, then one in func that routes the first round's marker nets again; both take port-fed endpoints to 10 ps of hold and put a buffer at each partition pin that a delay cell drives (`mk/top_eco.mk`; the three rounds that made top-route10-eco3 are `make top-eco-rounds-route10`, which neither `make` nor CI runs); a leaf over the slew limit moves to its registers' centroid, or, in the forwarding change's round, is split under copies of its buffer, which its own buffer then drives, once it drives more than 22 registers; a round that makes a worst slack worse and leaves it below its repair margin stops (FLW-81), and `make` with it |
 | `make top-grid-check` | the cluster's supply grid alone against the cut spacing rules of the flow's KLayout deck, before placement |
 | `make change-copy`, `make change-check-bench` | the forwarding change's patches applied to a copy of `rtl/` and `tb/` in `build/change/`, and its bench |
 | `make part-change` | the forwarding change as a layout ECO on the partition's signed-off database (`mk/change_layout.mk`): the patched RTL synthesized, the changed registers' fan-in cones copied in, the new cells placed among the locked ones and their timing repaired, the touched nets routed, then a timing round of the ECO stage on the routed change (`make part-change-eco`); then the changed cells counted against the frozen database (`scripts/changed_cells`, 4% at most) |
