@@ -920,7 +920,11 @@ Findings of the closure pass
        54 ps late. The leaf's own buffer now keeps its input and drives
        only the copies; that round stopped once more on EST-0104 after
        two port registers left a split leaf (change-r8c-eco), and the
-       stage now sets the parasitics up again there too.
+       stage now sets the parasitics up again there too. That round
+       routed to 0 markers at setup -14.7 ps and hold +5.8 ps
+       (change-r8c-eco2), and its check stopped it, since hold stands
+       under the layout's +7.3 ps and the margin; a second round on it
+       remains.
      - ``runs/eco.rst`` (The change on the remade partition).
    * - 24
      - On the partition's corrected views the cluster's hold repair after

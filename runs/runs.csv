@@ -76,3 +76,4 @@ vortex_atb top-route9 round in shift with the slow corner alone (stopped in its 
 "vortex_atb top-route13's second round in func from the first (13 HB1 cells at op_tdata endpoints, hold repair to 10 ps, the first round's 1,771 markers' nets and three listed access pins routed again); eco_check in func",top-route13-eco2,c9ce6e3,ECO,24.90,,10.20,,0,,
 "atb_part change-r8b's timing round with the split leaf's copies driven by the leaf's own buffer: stopped in repair_design (EST-0104) after two port registers left a split leaf",change-r8c-eco,c9ce6e3,ECO,,,,,not routed,,
 "vortex_atb top-route13-eco2: signoff run, SIGNOFF PASS (29 checks); flat timing passes in both modes at both corners (setup +6.4 ps, hold +8.0 ps); port budgets and scan flush pass",top-route13-eco2,b66bcb1,sign-off,24.9,0.0,9.5,,0,,
+"atb_part change-r8b's timing round with the split leaf's copies driven by the leaf's own buffer and the parasitics set up again after the port moves: routed to 0, stopped by its check on hold (worse than the layout's and under the margin)",change-r8c-eco2,b66bcb1,ECO,-14.73,,5.80,,0,,

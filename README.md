@@ -100,8 +100,12 @@ Known gaps:
   which drive the added forwarding loads directly. On the remade partition the layout repeated it (change-r8), and
   the timing round `make part-change-eco` routed to 0 markers but its check stopped it at setup -26.1 ps and hold
   -32.5 ps (change-r8-eco): the cones step hangs each new register on the clock leaf of the nearest frozen
-  register, and one leaf went from 7 registers to 53. The round now splits such a leaf (change-r8-eco3, repaired
-  to +17.2/+7.2 ps on estimates); its routed result is not recorded here. No sign-off run
+  register, and one leaf went from 7 registers to 53. The round now splits such a leaf under copies of its buffer,
+  which the leaf's own buffer drives: on the partition's third remake (route8r-remake3) the layout repeated
+  change-r8 (change-r8b), and the round routed to 0 markers at setup -14.7 ps and hold +5.8 ps (change-r8c-eco2),
+  where it had read -93.5 and -43.8 ps with the copies on the leaf's input net (change-r8b-eco); its check stopped
+  it, since hold fell under the layout's +7.3 ps and the margin of 8 ps. A second round on setup has not been run,
+  so the changed partition has no final database and its cells are not counted. No sign-off run
   of `atb_part_eco` or `vortex_atb_eco`, no flat timing of the changed pair and no `make handoff` after the change
 have been made (`runs/eco.rst`, design review closure row 21). Earlier tries: change-t2 and change-t2-all
   (forwarding from `bank_wdata`) did not route; change-t5 to change-t7 routed to about 3,100 markers and were
