@@ -53,6 +53,7 @@ of the closure pass).
 
 Known gaps:
 
+- `make signoff` has not been run in one piece from a clean checkout. It rebuilds both levels (on this machine about 3.5 hours for the partition, and about 5 for the cluster with its two ECO rounds, of which the first took 2.3), the forwarding change and the command's four runs; its forwarding change stops today at the timing round's check (below), so it would fail there.
 - The signed-off cluster, top-route13-eco2, was `make top-final` at six threads (commit f7ce0c2), then the first
   round of `make top-eco` (shift, at commit 23e4b8f, eight threads), then the second round by hand with the
   arguments that the stage now gives it (`make top-eco-round2`, func, commit c9ce6e3), once the first round's result
