@@ -1,11 +1,11 @@
 # the forwarding change after its layout: its timing round, the changed cells' count, the partition's
 # views, the cluster with the changed partition, and flat timing of that cluster
-.PHONY: part-change part-change-eco part-change-count part-change-views top-change top-change-write flat-timing-eco
+.PHONY: part-change part-change-eco part-change-eco-rounds part-change-eco-round2 part-change-count part-change-views top-change top-change-write flat-timing-eco
 
 part-change: part-change-count
 
-# the timing round on the routed change, as the partition's ECO rounds measure, whose result becomes the
-# changed partition's final.*. change-t8's setup read -61.4 ps at the accumulator's sum registers, which
+# two timing rounds on the routed change, as the partition's ECO rounds measure, whose second result becomes
+# the changed partition's final.*. The first: change-t8's setup read -61.4 ps at the accumulator's sum registers, which
 # drive the added forwarding loads directly. The round repairs on placement estimates, since global-route
 # estimates stopped its repair_design on a net of the change (RSZ-0074), with the partition's 30 ps of
 # setup margin. Its own list of pins without an access point (flow/atb_part/change_access_pins.txt) takes the
@@ -14,14 +14,33 @@ part-change: part-change-count
 # 53 registers on one leaf, and the moved leaf missed hold by 31.9 ps in run change-r8-eco
 CHANGE_ECO_ARGS ?= SETUP_SLACK_MARGIN=30 ECO_HOLD_CELL_TARGET_PS=10 ECO_CLOCK_SPLIT_SINKS=22 \
   ECO_ACCESS_PINS_FILE=$(CURDIR)/flow/atb_part/change_access_pins.txt
+# A second round from the first's routed result (change-r8c-eco2: setup -14.73 ps, hold +5.80 ps, 0 markers),
+# as the partition's own second round: placement estimates, the nets with a marker of the first round's route,
+# and hold repaired to 10 ps, since the first round's repair to 8 ps routed to +5.80. The first round's
+# repair read +22.67 ps where its route read -14.73 ps, on nets whose extraction an SLVT swap had taken off and
+# whose routed wire was up to twice the estimate, so the estimate of the nets that this round changes takes
+# 1.5 times the signal wire (flow/lib/eco.tcl, ECO_SIGNAL_WIRE_SCALE) and setup is repaired to 20 ps. The
+# first round is not judged alone: the stage's check judges the second round's result against the slack before
+# the first (-61.42 ps setup, +7.27 ps hold). Run change-r8c-eco2-r2: 0 markers, setup +3.21 ps, hold +7.83 ps
+CHANGE_ECO_ROUND2_ARGS ?= SETUP_SLACK_MARGIN=20 HOLD_SLACK_MARGIN=10 ECO_HOLD_CELL_TARGET_PS=10 ECO_SIGNAL_WIRE_SCALE=1.5 \
+  ECO_ACCESS_PINS_FILE=$(CURDIR)/flow/atb_part/change_access_pins.txt
 part-change-eco: part-change-route
-	$(STAGE) $(CHANGE)/stamps/eco.hash $(CHANGE_PART)/eco/6_final.gds \
+	$(STAGE) $(CHANGE)/stamps/eco.hash $(CHANGE_PART)/eco2/6_final.gds \
 	  $(CHANGE)/stamps/layout.hash flow/lib/eco.tcl flow/lib/eco_check.tcl mk/eco.mk mk/change_eco.mk \
 	  flow/atb_part/change_access_pins.txt $(PART_SDC_FILES) $(FLOW_LIMITS) -- \
-	  $(MAKE) --no-print-directory eco-run ECO_LEVEL=$(CHANGE_PART) ECO_FLOW=part ECO_FROM=$(CHANGE_PART) \
-	    ECO_MARKERS=$(CHANGE_PART)/reports/change_route_drc.rpt NUM_CORES=$(CHANGE_CORES) ECO_MEASURED=1 \
-	    ECO_HOLD_TABLE=1 ECO_ROUND_ARGS="$(CHANGE_ECO_ARGS)"
-	for kind in odb def gds spef v; do cp $(CHANGE_PART)/eco/6_final.$$kind $(CHANGE_PART)/final.$$kind; done
+	  $(MAKE) --no-print-directory part-change-eco-rounds
+
+part-change-eco-rounds:
+	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(CHANGE_PART) ECO_FLOW=part ECO_FROM=$(CHANGE_PART) \
+	  ECO_MARKERS=$(CHANGE_PART)/reports/change_route_drc.rpt NUM_CORES=$(CHANGE_CORES) ECO_MEASURED=1 \
+	  ECO_HOLD_TABLE=1 ECO_CHECK=0 ECO_ROUND_ARGS="$(CHANGE_ECO_ARGS)"
+	$(MAKE) --no-print-directory part-change-eco-round2
+	for kind in odb def gds spef v; do cp $(CHANGE_PART)/eco2/6_final.$$kind $(CHANGE_PART)/final.$$kind; done
+
+part-change-eco-round2:
+	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(CHANGE_PART) ECO_FLOW=part ECO_DIR=eco2 ECO_FROM=$(CHANGE_PART)/eco \
+	  ECO_MARKERS=$(CHANGE_PART)/eco/reports/eco_route_drc.rpt NUM_CORES=$(CHANGE_CORES) ECO_MEASURED=1 \
+	  ECO_HOLD_TABLE=1 ECO_CHECK_FROM=$(CHANGE_PART)/eco/logs/eco.log ECO_ROUND_ARGS="$(CHANGE_ECO_ROUND2_ARGS)"
 
 # the changed cells' share, and the list of those that sign-off's frozen check passes by, which its
 # configuration includes from signoff/

@@ -87,11 +87,14 @@ eco-run:
 
 # the routed result against the slack that the round started from
 eco-check:
-	$(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_check.tcl RUN_LOG_NAME_STEM=eco_check run
+	$(ECO_ORFS) ECO_CHECK_FROM=$(if $(ECO_CHECK_FROM),$(CURDIR)/$(ECO_CHECK_FROM)) RUN_SCRIPT=$(CURDIR)/flow/lib/eco_check.tcl RUN_LOG_NAME_STEM=eco_check run
 	grep -q '^eco_check: done' $(ECO_LEVEL)/$(ECO_DIR)/logs/eco_check.log
 
-# the steps after the round's route, on its 6_1_fill.odb
+# the steps after the round's route, on its 6_1_fill.odb. ECO_CHECK=0 leaves a first round of a stage
+# unjudged, whose second round then judges both against the first's start (ECO_CHECK_FROM, an eco.log)
+ECO_CHECK ?= 1
+ECO_CHECK_FROM ?=
 eco-finish:
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
-	$(MAKE) --no-print-directory eco-check ECO_LEVEL=$(ECO_LEVEL) ECO_FLOW=$(ECO_FLOW) ECO_DIR=$(ECO_DIR)
+	$(if $(filter 1,$(ECO_CHECK)),$(MAKE) --no-print-directory eco-check ECO_LEVEL=$(ECO_LEVEL) ECO_FLOW=$(ECO_FLOW) ECO_DIR=$(ECO_DIR),echo "eco-finish: $(ECO_LEVEL)/$(ECO_DIR) is judged with the stage's next round")
 	for kind in odb gds spef v; do cp $(ECO_LEVEL)/$(ECO_DIR)/6_final.$$kind $(ECO_LEVEL)/final.$$kind; done

@@ -19,6 +19,13 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
 model = ["build/change/tb/models/fakeram7_128x64.v"]
 
+# the change removes the sequencer's hazard window, so the partition never stalls and synthesis ties the
+# stall status low (specification, Forwarding change); the port stays for the cluster's stall counters
+[[allow]]
+what = "constant_output"
+names = ["sts_stall"]
+reason = "the forwarding design never stalls, so sts_stall is held low by design, as the specification's Forwarding change section says"
+
 # the ragged workload must show no accumulator stall
 [[goal]]
 figure = "bench_acc_stalls"
@@ -82,9 +89,8 @@ synth = "build/change/synth/synth.v"
 odb = "build/change/atb_part/final.odb"
 gds = "build/change/atb_part/final.gds"
 
-# The start is the signed-off partition, which the change begins from. Removed cells, resized ones
-# that moved, and the fill around new ones stand under except, in atb_part_eco_except.toml, which
-# make part-change-count writes.
+# The start is the signed-off partition, which the change begins from. Removed cells and resized ones
+# that moved stand under except, in atb_part_eco_except.toml, which make part-change-count writes.
 [frozen]
 start = "build/flow/atb_part/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
@@ -111,9 +117,10 @@ stage = "layout"
 reason = "scan flops replace the plain ones and are stitched into eight chains after placement"
 
 # registers that synthesis merged with an equal one, or moved into a table's read; sign-off's rtl check
-# found no partner for them in run route6 (points.txt of its rtl folder)
+# found no partner for them in run route6 (points.txt of its rtl folder). The sequencer's history registers
+# of the frozen list are gone with its hazard window
 [[retimed]]
-registers = ["u_seq.history_word", "u_seq.history_bank", "u_seq.history_valid", "u_operand.g_bank*.addr",
+registers = ["u_operand.g_bank*.addr",
   "u_operand.g_bank*.ce", "u_acc_rmw.pre_valid", "u_acc_rmw.level2_valid", "u_acc_rmw.level3_valid",
   "u_acc_rmw.key_info", "u_dot_array.tag_q", "u_dot_array.add_3*.valid_align_q", "u_silu.small_pass",
   "u_silu.live", "u_silu.dsl_slope_q", "u_store.row_addr", "top_next_tag"]

@@ -31,9 +31,27 @@ proc eco_report {label} {
 # routed result -39.5 ps, on paths from u_dot_array.mid_sum into the accumulator adders whose long wires (130
 # to 174 ps at SS) lost their extraction when another cell on the same nets changed; the global route's estimate of the whole
 # first-round result read -35.7 ps of setup where its extraction read -36.2 ps
+#
+# ECO_SIGNAL_WIRE_SCALE multiplies the placement estimate's signal wire resistance and capacitance, which reach
+# only the nets that the repair changes. In the forwarding change's first round (change-r8c-eco2) the repair
+# read +22.67 ps of setup at u_acc_rmw.g_adder[1].u_add.total_q[26] on placement estimates and the routed
+# result -14.73 ps, with only three cells of the path swapped to SLVT: each swap takes the extracted wire off
+# its nets, and the sum register's output net read 7.9 fF estimated against 13.9 fF extracted. Across the 514
+# nets of the adders' registers the extracted wire capacitance was 1.34 times the estimate (median 1.20), and
+# 1.42 to 1.50 on nets over 5 fF of estimated wire. At 1.5 the second round read +20.64 ps on its estimates and
+# +3.21 ps routed (change-r8c-eco2-r2)
 remove_fillers
 global_route -start_incremental
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(ECO_SIGNAL_WIRE_SCALE)] && $::env(ECO_SIGNAL_WIRE_SCALE) ne ""} {
+  set scale $::env(ECO_SIGNAL_WIRE_SCALE)
+  set scene [sta::cmd_scene]
+  # per metre in SI units, set again per micron in the command's units
+  set resistance [sta::resistance_sta_ui [expr {[est::wire_signal_resistance $scene] * 1e-6 * $scale}]]
+  set capacitance [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance $scene] * 1e-6 * $scale}]]
+  set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+  puts "eco: signal wire estimate scaled by $scale: $resistance per um, $capacitance per um"
+}
 # estimates first, then the extracted parasitics over them at each corner
 proc eco_parasitics {} {
   if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "global_routing"} {

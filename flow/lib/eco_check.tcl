@@ -1,5 +1,7 @@
 # the routed ECO result against the slack that the round started from (eco.log), both with the
-# flow's extracted parasitics: a round that makes the worst setup or hold slack worse stops here
+# flow's extracted parasitics: a round that makes the worst setup or hold slack worse stops here.
+# ECO_CHECK_FROM names another round's eco.log to start from, so that a stage of two rounds is judged
+# as a whole against the slack before its first
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
@@ -17,12 +19,17 @@ if {[info exists ::env(ECO_CONSTRAINTS)] && $::env(ECO_CONSTRAINTS) ne ""} {
 set after_setup [sta::worst_slack_cmd max]
 set after_hold [sta::worst_slack_cmd min]
 
-set handle [open $::env(LOG_DIR)/eco.log]
+set from_log $::env(LOG_DIR)/eco.log
+if {[info exists ::env(ECO_CHECK_FROM)] && $::env(ECO_CHECK_FROM) ne ""} {
+  set from_log $::env(ECO_CHECK_FROM)
+}
+set handle [open $from_log]
 set text [read $handle]
 close $handle
 if {![regexp {eco: before\s+worst slack max (\S+)\s+worst slack min (\S+)} $text -> before_setup before_hold]} {
-  utl::error FLW 80 "no slack before the round in $::env(LOG_DIR)/eco.log"
+  utl::error FLW 80 "no slack before the round in $from_log"
 }
+puts "eco_check: slack before from $from_log"
 set after_setup [format %.2f [sta::time_sta_ui $after_setup]]
 set after_hold [format %.2f [sta::time_sta_ui $after_hold]]
 puts "eco_check: setup $before_setup -> $after_setup, hold $before_hold -> $after_hold"
