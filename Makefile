@@ -216,5 +216,5 @@ ci-change-early: part-change-synth change-top-netlist
 	signoff run signoff/atb_part_eco.toml --early $(CHANGE_SYNTH)/synth.v --out build/ci/atb_part_eco.early
 	signoff run signoff/vortex_atb_eco.toml --early $(CHANGE_TOP_NETLIST)/synth.v --out build/ci/vortex_atb_eco.early
 
-ci: ci-signoff ci-change-signoff fourstate reset-order reset-order-selftest timing-view-selftest part-flow-checks check-floorplan utilization \
+ci: ci-signoff ci-change-signoff fourstate reset-order reset-order-selftest timing-view-selftest bench-selftest part-flow-checks check-floorplan utilization \
   part-timing ci-early ci-change-early

@@ -1669,6 +1669,46 @@ module vortex_atb_tb;
              capture_error, capture_faults);
   endtask
 
+`ifdef BENCH_FAULTS
+  // fault injection
+  // the hook forces a net inside the bridge, which the sign-off bench rules and the netlists do not
+  // allow, so it is built only with BENCH_FAULTS defined (make bench-selftest) and armed by +fault=NAME.
+  // bridge_refuse_after_reset holds core_up_sync low from a capture transfer sampled in the first three
+  // hclk edges after hresetn rises until its ERROR begins, so the bridge refuses it as with the core
+  // down. the hresetn sweep's first accesses are spared, because their own check would fail first
+  string fault_name;
+
+  initial begin : fault_hook
+    #(DRIVE_SKEW);
+    if ($value$plusargs("fault=%s", fault_name)) begin
+      if (fault_name != "bridge_refuse_after_reset") begin
+        report_error({"unknown fault ", fault_name});
+      end else begin
+        report_note({"fault ", fault_name, " armed"});
+        forever begin
+          @(posedge hresetn);
+          for (int e = 1; e <= 3; e++) begin
+            @(posedge hclk);
+            if (manager_own_reset && ahb_sel === 1'b1 && ahb_trans[1] === 1'b1 && ahb_ready === 1'b1) begin
+              report_note($sformatf("fault %s: transfer sampled at hclk edge %0d after hresetn rose is refused",
+                                    fault_name, e));
+              #(DRIVE_SKEW);
+              force dut.u_bridge.core_up_sync = 1'b0;
+              repeat (16) begin
+                @(posedge hclk);
+                if (ahb_resp === 1'b1)
+                  break;
+              end
+              release dut.u_bridge.core_up_sync;
+              break;
+            end
+          end
+        end
+      end
+    end
+  end
+`endif
+
   // Transfers in their data phase when hresetn falls. INV_N holds a random value and the bridge's
   // read data holds ID. OKAY is for a write that a later read finds and for a read that returns
   // INV_N; a transfer that the bridge does not complete ends with a two-cycle ERROR, and a write
