@@ -1,11 +1,11 @@
 # the forwarding change after its layout: its timing round, the changed cells' count, the partition's
 # views, the cluster with the changed partition, and flat timing of that cluster
-.PHONY: part-change part-change-eco part-change-eco-rounds part-change-eco-round2 part-change-count part-change-views top-change top-change-write flat-timing-eco
+.PHONY: part-change part-change-eco part-change-eco-rounds part-change-eco-round2 part-change-eco-round3 part-change-count part-change-views top-change top-change-write flat-timing-eco
 
 part-change: part-change-count
 
-# two timing rounds on the routed change, as the partition's ECO rounds measure, whose second result becomes
-# the changed partition's final.*. The first: change-t8's setup read -61.4 ps at the accumulator's sum registers, which
+# timing rounds on the routed change, as the partition's ECO rounds measure, whose last result becomes the
+# changed partition's final.*. The first: change-t8's setup read -61.4 ps at the accumulator's sum registers, which
 # drive the added forwarding loads directly. The round repairs on placement estimates, since global-route
 # estimates stopped its repair_design on a net of the change (RSZ-0074), with the partition's 30 ps of
 # setup margin. Its own list of pins without an access point (flow/atb_part/change_access_pins.txt) takes the
@@ -24,8 +24,17 @@ CHANGE_ECO_ARGS ?= SETUP_SLACK_MARGIN=30 ECO_HOLD_CELL_TARGET_PS=10 ECO_CLOCK_SP
 # the first (-61.42 ps setup, +7.27 ps hold). Run change-r8c-eco2-r2: 0 markers, setup +3.21 ps, hold +7.83 ps
 CHANGE_ECO_ROUND2_ARGS ?= SETUP_SLACK_MARGIN=20 HOLD_SLACK_MARGIN=10 ECO_HOLD_CELL_TARGET_PS=10 ECO_SIGNAL_WIRE_SCALE=1.5 \
   ECO_ACCESS_PINS_FILE=$(CURDIR)/flow/atb_part/change_access_pins.txt
+# A third round for the one pin that sign-off's slew check found over its limit after the second, the scan
+# enable of u_acc_rmw.g_bank[3].u_data_icg (0.324 ns at SS, 0.32 allowed): repair_design leaves the net of a
+# port under case analysis, so scan_en is freed for its slew repair as in the cluster's shift round. The round
+# reads the level's constraints without the flow's fanout limit, which sign-off does not judge: with it, the
+# freed scan_en tree's 137 nets over 32 loads took 281 buffers and 139 resized cells (the first start of run
+# change-r8c-eco2-r3, stopped before its route), which would have taken the change over its 4%. Setup is not
+# repaired again
+CHANGE_ECO_ROUND3_ARGS ?= SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=10 ECO_HOLD_CELL_TARGET_PS=10 ECO_SIGNAL_WIRE_SCALE=1.5 \
+  ECO_ACCESS_PINS_FILE=$(CURDIR)/flow/atb_part/change_access_pins.txt
 part-change-eco: part-change-route
-	$(STAGE) $(CHANGE)/stamps/eco.hash $(CHANGE_PART)/eco2/6_final.gds \
+	$(STAGE) $(CHANGE)/stamps/eco.hash $(CHANGE_PART)/eco3/6_final.gds \
 	  $(CHANGE)/stamps/layout.hash flow/lib/eco.tcl flow/lib/eco_check.tcl mk/eco.mk mk/change_eco.mk \
 	  flow/atb_part/change_access_pins.txt $(PART_SDC_FILES) $(FLOW_LIMITS) -- \
 	  $(MAKE) --no-print-directory part-change-eco-rounds
@@ -35,12 +44,19 @@ part-change-eco-rounds:
 	  ECO_MARKERS=$(CHANGE_PART)/reports/change_route_drc.rpt NUM_CORES=$(CHANGE_CORES) ECO_MEASURED=1 \
 	  ECO_HOLD_TABLE=1 ECO_CHECK=0 ECO_ROUND_ARGS="$(CHANGE_ECO_ARGS)"
 	$(MAKE) --no-print-directory part-change-eco-round2
-	for kind in odb def gds spef v; do cp $(CHANGE_PART)/eco2/6_final.$$kind $(CHANGE_PART)/final.$$kind; done
+	$(MAKE) --no-print-directory part-change-eco-round3
+	for kind in odb def gds spef v; do cp $(CHANGE_PART)/eco3/6_final.$$kind $(CHANGE_PART)/final.$$kind; done
 
 part-change-eco-round2:
 	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(CHANGE_PART) ECO_FLOW=part ECO_DIR=eco2 ECO_FROM=$(CHANGE_PART)/eco \
 	  ECO_MARKERS=$(CHANGE_PART)/eco/reports/eco_route_drc.rpt NUM_CORES=$(CHANGE_CORES) ECO_MEASURED=1 \
 	  ECO_HOLD_TABLE=1 ECO_CHECK_FROM=$(CHANGE_PART)/eco/logs/eco.log ECO_ROUND_ARGS="$(CHANGE_ECO_ROUND2_ARGS)"
+
+part-change-eco-round3:
+	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(CHANGE_PART) ECO_FLOW=part ECO_DIR=eco3 ECO_FROM=$(CHANGE_PART)/eco2 \
+	  ECO_MARKERS=$(CHANGE_PART)/eco2/reports/eco_route_drc.rpt NUM_CORES=$(CHANGE_CORES) ECO_MEASURED=1 ECO_FREE_PORTS=scan_en \
+	  ECO_CONSTRAINTS=$(CURDIR)/$(PART_SDC) \
+	  ECO_HOLD_TABLE=1 ECO_CHECK_FROM=$(CHANGE_PART)/eco/logs/eco.log ECO_ROUND_ARGS="$(CHANGE_ECO_ROUND3_ARGS)"
 
 # the changed cells' share, and the list of those that sign-off's frozen check passes by, which its
 # configuration includes from signoff/

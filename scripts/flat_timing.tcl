@@ -590,6 +590,20 @@ foreach name $part_names {
           set constant 1
         }
       }
+      # a pin that a tie cell holds (sts_stall of the forwarding change's partition) is constant when every
+      # pin outside on its net simulates to 0 or 1
+      set outside [outside_pins $name $port_name $direction]
+      if {!$constant && [llength $outside] > 0} {
+        set constant 1
+        foreach pin $outside {
+          if {[sta::pin_sim_logic_value $pin] ni {0 1}} {
+            set constant 0
+          }
+        }
+        if {$constant} {
+          puts "boundary: $name/$port_name held at [sta::pin_sim_logic_value [lindex $outside 0]]"
+        }
+      }
       if {!$constant} {
         lappend untimed_pins $name/$port_name
         continue
