@@ -1,6 +1,6 @@
 # the forwarding change after its layout: its timing round, the changed cells' count, the partition's
 # views, the cluster with the changed partition, and flat timing of that cluster
-.PHONY: part-change part-change-eco part-change-eco-rounds part-change-eco-round2 part-change-eco-round3 part-change-count part-change-views top-change top-change-write flat-timing-eco
+.PHONY: part-change part-change-eco part-change-eco-rounds part-change-eco-round2 part-change-eco-round3 part-change-eco-round4 part-change-count part-change-views top-change top-change-write flat-timing-eco
 
 part-change: part-change-count
 
@@ -33,10 +33,16 @@ CHANGE_ECO_ROUND2_ARGS ?= SETUP_SLACK_MARGIN=20 HOLD_SLACK_MARGIN=10 ECO_HOLD_CE
 # repaired again
 CHANGE_ECO_ROUND3_ARGS ?= SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=10 ECO_HOLD_CELL_TARGET_PS=10 ECO_SIGNAL_WIRE_SCALE=1.5 \
   ECO_ACCESS_PINS_FILE=$(CURDIR)/flow/atb_part/change_access_pins.txt
+# A fourth round for the cluster: the changed cluster's sign-off found three of its operand broadcast's INVx1
+# cells over the slew limit at SS (0.355 ns at the one into opi_data[185]), whose partition pins the change had
+# loaded with 3.7 to 8.2 fF more. Those inputs get a buffer at the pin (flow/atb_part/change_pin_buffers.txt).
+# Run change-r8c-eco2-r4: 0 markers, setup +3.18 ps, hold +7.74 ps against the layout's -61.42 and +7.27 ps
+CHANGE_ECO_ROUND4_ARGS ?= SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=10 ECO_HOLD_CELL_TARGET_PS=10 ECO_SIGNAL_WIRE_SCALE=1.5 \
+  ECO_ACCESS_PINS_FILE=$(CURDIR)/flow/atb_part/change_access_pins.txt ECO_PIN_BUFFERS_FILE=$(CURDIR)/flow/atb_part/change_pin_buffers.txt
 part-change-eco: part-change-route
-	$(STAGE) $(CHANGE)/stamps/eco.hash $(CHANGE_PART)/eco3/6_final.gds \
+	$(STAGE) $(CHANGE)/stamps/eco.hash $(CHANGE_PART)/eco4/6_final.gds \
 	  $(CHANGE)/stamps/layout.hash flow/lib/eco.tcl flow/lib/eco_check.tcl mk/eco.mk mk/change_eco.mk \
-	  flow/atb_part/change_access_pins.txt $(PART_SDC_FILES) $(FLOW_LIMITS) -- \
+	  flow/atb_part/change_access_pins.txt flow/atb_part/change_pin_buffers.txt $(PART_SDC_FILES) $(FLOW_LIMITS) -- \
 	  $(MAKE) --no-print-directory part-change-eco-rounds
 
 part-change-eco-rounds:
@@ -45,7 +51,8 @@ part-change-eco-rounds:
 	  ECO_HOLD_TABLE=1 ECO_CHECK=0 ECO_ROUND_ARGS="$(CHANGE_ECO_ARGS)"
 	$(MAKE) --no-print-directory part-change-eco-round2
 	$(MAKE) --no-print-directory part-change-eco-round3
-	for kind in odb def gds spef v; do cp $(CHANGE_PART)/eco3/6_final.$$kind $(CHANGE_PART)/final.$$kind; done
+	$(MAKE) --no-print-directory part-change-eco-round4
+	for kind in odb def gds spef v; do cp $(CHANGE_PART)/eco4/6_final.$$kind $(CHANGE_PART)/final.$$kind; done
 
 part-change-eco-round2:
 	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(CHANGE_PART) ECO_FLOW=part ECO_DIR=eco2 ECO_FROM=$(CHANGE_PART)/eco \
@@ -57,6 +64,12 @@ part-change-eco-round3:
 	  ECO_MARKERS=$(CHANGE_PART)/eco2/reports/eco_route_drc.rpt NUM_CORES=$(CHANGE_CORES) ECO_MEASURED=1 ECO_FREE_PORTS=scan_en \
 	  ECO_CONSTRAINTS=$(CURDIR)/$(PART_SDC) \
 	  ECO_HOLD_TABLE=1 ECO_CHECK_FROM=$(CHANGE_PART)/eco/logs/eco.log ECO_ROUND_ARGS="$(CHANGE_ECO_ROUND3_ARGS)"
+
+part-change-eco-round4:
+	$(MAKE) --no-print-directory eco-run ECO_LEVEL=$(CHANGE_PART) ECO_FLOW=part ECO_DIR=eco4 ECO_FROM=$(CHANGE_PART)/eco3 \
+	  ECO_MARKERS=$(CHANGE_PART)/eco3/reports/eco_route_drc.rpt NUM_CORES=$(CHANGE_CORES) ECO_MEASURED=1 \
+	  ECO_CONSTRAINTS=$(CURDIR)/$(PART_SDC) \
+	  ECO_HOLD_TABLE=1 ECO_CHECK_FROM=$(CHANGE_PART)/eco/logs/eco.log ECO_ROUND_ARGS="$(CHANGE_ECO_ROUND4_ARGS)"
 
 # the changed cells' share, and the list of those that sign-off's frozen check passes by, which its
 # configuration includes from signoff/

@@ -163,6 +163,31 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_buffers input ports buffered at their registers"
 
+# an input whose pin the level above drives from a small cell gets a buffer at the pin where a change has
+# loaded it with a long wire (ECO_PIN_BUFFERS_FILE, a port name a line): the forwarding change's layout put
+# opi_data[185]'s hold cell 70 um from its pin, and the frozen cluster's INVx1 then reached 0.355 ns of slew
+# at SS against 0.32
+set pin_buffers 0
+if {[info exists ::env(ECO_PIN_BUFFERS_FILE)] && $::env(ECO_PIN_BUFFERS_FILE) ne ""} {
+  set handle [open $::env(ECO_PIN_BUFFERS_FILE)]
+  set names [regexp -all -inline {\S+} [regsub -all -line {#.*$} [read $handle] {}]]
+  close $handle
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+      error "eco: $name in $::env(ECO_PIN_BUFFERS_FILE) is no input port"
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found} {
+      error "eco: port $name has no pin shape"
+    }
+    insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [get_nets [[$bterm getNet] getName]] \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] -buffer_name eco_pin_buffer_$pin_buffers
+    incr pin_buffers
+  }
+  puts "eco: $pin_buffers input ports buffered at their pins"
+}
+
 # the clock steps below move or reconnect cells of the tree; their nets are rerouted with the changed ones
 set clock_cells {}
 set clock_nets {}
