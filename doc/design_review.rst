@@ -875,9 +875,11 @@ Findings of the closure pass
        cells (the selects had drawn 154 muxes into one bin, and the
        ``write_word`` registers had gone 55 um east of their loads): the
        global route has no overflow, and change-t8 routed to 0 markers
-       with 2.93% of the cells changed. Its setup reads -61.4 ps with the
-       flow's extraction, so a timing round and the sign-off runs of both
-       changed levels remain.
+       with 2.93% of the cells changed. Its setup read -61.4 ps with the
+       flow's extraction; four timing rounds (rows 27 and 29) took it to
+       +3.18 ps of setup and +7.74 ps of hold (change-r8c-eco2-r4), and
+       the changed partition gives SIGNOFF PASS. The changed cluster's run
+       is open on its levels check.
      - ``runs/eco.rst`` (Forwarding change on the signed-off partition;
        Forwarding from a copy of the write-back word; Forwarding change:
        new cells placed by their own nets; Forwarding change: padding,
@@ -968,3 +970,50 @@ Findings of the closure pass
        route (top-route13-eco2).
      - ``runs/vortex_atb_route.rst`` (The cluster's second ECO round on
        top-route13).
+   * - 27
+     - The forwarding change's first timing round repaired setup to
+       +22.67 ps on its estimates and routed to -14.73 ps
+       (change-r8c-eco2). Each SLVT swap takes the extracted wire off its
+       cell's nets, and the placement estimate that replaces it is short
+       on the change's long nets: the ``sum[13]`` register's output net
+       read 7.9 fF estimated against 13.9 fF extracted.
+     - serious
+     - Fixed for the change: a second round estimates the nets that it
+       changes with 1.5 times the signal wire (``ECO_SIGNAL_WIRE_SCALE``),
+       and the stage is judged as a whole against the layout's slack. It
+       routed to +3.21 ps of setup and +7.83 ps of hold
+       (change-r8c-eco2-r2). A third round frees ``scan_en`` for the slew
+       repair of an ICG's scan enable (0.324 ns at SS), without the flow's
+       fanout limit, which would have rebuilt the scan-enable tree.
+     - ``runs/eco.rst`` (The second round; The third round; The fourth
+       round).
+   * - 28
+     - The changed partition drives ``sts_stall`` from a tie cell, since the
+       forwarding design never stalls. Three checks failed on it: the
+       changed partition's structure check (a constant output), the
+       changed cluster's crossings search (the view gives the pin no clock
+       arc, so the stall counters read it as an asynchronous input), and
+       the flat timing's boundary table (a pin without a timed path).
+     - minor
+     - Fixed in the checks' inputs: an ``[[allow]]`` entry for the constant
+       output and a ``static`` crossing, each with its reason, and the flat
+       timing counts a pin as tied when every pin outside on its net
+       simulates to a constant. The frozen pair has no such pin.
+     - ``signoff/atb_part_eco.toml``, ``signoff/vortex_atb_eco.toml``,
+       ``make flat-timing-eco``.
+   * - 29
+     - The changed partition's views read 64 of its 948 pins more than
+       1 fF above the frozen views, since the change's layout and rounds
+       rerouted nets beside its cells and put a new hold cell 70 um from
+       the ``opi_data[185]`` pin (3.25 to 11.44 fF). The frozen cluster's
+       INVx1 drivers of three such pins reached 0.355 ns of slew at SS,
+       against 0.32 ns.
+     - serious
+     - Fixed: a fourth round buffers at the pin the three inputs that
+       grew by more than 3 fF (``opi_data[185]``, ``[221]`` and ``[206]``),
+       and routed to +3.18 ps of setup and +7.74 ps of hold
+       (change-r8c-eco2-r4). The change's flow does not compare pin
+       capacitance with the frozen views itself; the changed cluster's
+       sign-off run is what finds it.
+     - ``runs/eco.rst`` (The fourth round), the changed cluster's
+       sign-off.

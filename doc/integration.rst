@@ -356,12 +356,14 @@ Status
 ------
 
 The partition is signed off on its final database (route8r after its two ECO rounds, route8r-eco-t2, made a third
-time as route8r-remake3), and its views are now written with the derates in their check arcs (Timing views of the
-partition). The cluster on the current RTL is signed off (top-route13 after its two ECO rounds, top-route13-eco2, laid out on
-the corrected views): SIGNOFF PASS, and flat timing of the pair passes in both modes at both corners, with its
-port budgets and its scan flush. Views are written by ``make part-views-write`` and ``make top-views-write``, and
-``make handoff-frozen`` collects them. The cluster's views were written from top-route13-eco2 (``make top-views``),
-and ``make handoff-frozen`` collected both levels' views into ``build/handoff/`` (65 files, with their manifest);
-no release run has been made on the cluster (README, Known gaps).
-The forwarding change is routed but not signed off (README, Known gaps), so the views after the change are not
-hand-off views yet, and ``make handoff`` has not been run on them.
+time as route8r-remake3), and its views are written with the derates in their check arcs (Timing views of the
+partition). The cluster on the current RTL is signed off (top-route13 after its two ECO rounds, top-route13-eco2, laid
+out on the corrected views): SIGNOFF PASS, and flat timing of the pair passes in both modes at both corners, with
+its port budgets and its scan flush. Both levels pass the sign-off command's release bars on these databases.
+Views are written by ``make part-views-write`` and ``make top-views-write``. The forwarding change keeps the
+cluster's layout and changes the partition only (change-r8c-eco2-r4); its views and the cluster's views with the
+changed partition are written by ``make part-change-views`` and ``make top-change``, and ``make handoff`` collects
+both levels before and after the change into ``build/handoff/``. The changed views differ from the frozen ones in
+pin capacitance: 61 of the 948 pins read more than 1 fF above the frozen views at SS, the most ``core_rst_n``
+(1.88 to 8.23 fF), ``ft_in_data[76]`` (14.76 to 20.96 fF) and ``ft_in_valid`` (24.20 to 29.42 fF), and the cluster's
+own sign-off with the changed views meets its slew limits. The changed partition is signed off; the cluster with it passed every check of its sign-off run but the levels check, whose configuration did not name the changed partition's run, so the views after the change are not yet hand-off views (README, Known gaps).

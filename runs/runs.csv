@@ -77,3 +77,8 @@ vortex_atb top-route9 round in shift with the slow corner alone (stopped in its 
 "atb_part change-r8b's timing round with the split leaf's copies driven by the leaf's own buffer: stopped in repair_design (EST-0104) after two port registers left a split leaf",change-r8c-eco,c9ce6e3,ECO,,,,,not routed,,
 "vortex_atb top-route13-eco2: signoff run, SIGNOFF PASS (29 checks); flat timing passes in both modes at both corners (setup +6.4 ps, hold +8.0 ps); port budgets and scan flush pass",top-route13-eco2,b66bcb1,sign-off,24.9,0.0,9.5,,0,,
 "atb_part change-r8b's timing round with the split leaf's copies driven by the leaf's own buffer and the parasitics set up again after the port moves: routed to 0, stopped by its check on hold (worse than the layout's and under the margin)",change-r8c-eco2,b66bcb1,ECO,-14.73,,5.80,,0,,
+"atb_part change-r8c-eco2's second round (placement estimates with the signal wire at 1.5 times, setup to 20 ps, hold to 10 ps), judged with the first against the layout's slack: routed to 0, 3.33% of cells changed",change-r8c-eco2-r2,437d301,ECO,3.21,,7.83,,0,,
+"atb_part change-r8c-eco2-r2's third round: scan_en freed for the slew repair of one ICG's scan enable, no setup repair, the level's constraints without the flow's fanout limit; routed to 0, 3.34% of cells changed",change-r8c-eco2-r3,c72e9b6,ECO,3.18,,7.84,,0,,
+"atb_part change-r8c-eco2-r3's fourth round: a buffer at the pin of opi_data[185], [221] and [206], whose pin capacitance the change had raised by 3.7 to 8.2 fF; routed to 0, 3.35% of cells changed",change-r8c-eco2-r4,0c0a2d9,ECO,3.18,,7.74,,0,,
+"atb_part and vortex_atb release bars on route8r-remake3 and top-route13-eco2: SIGNOFF PASS at both levels (29 and 30 checks)",top-route13-eco2,a4333e2,release,24.9,0.0,9.5,,0,,
+"atb_part_eco: signoff run on change-r8c-eco2-r4, SIGNOFF PASS (29 checks), 3.28% of cells changed by the command's count",change-r8c-eco2-r4,0c0a2d9,sign-off,3.2,0.0,7.0,,0,,

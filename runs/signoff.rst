@@ -587,3 +587,78 @@ allowed), IR drop 1.60% (VDD) and 1.68% (VSS), power 586.9 mW, 0 router markers 
 ``--record`` wrote the cluster's 17 figures to ``runs/signoff.csv``. Flat timing of this pair passes in both modes
 at both corners, and the port budgets and the cluster's scan flush pass (``runs/flat_timing.rst``,
 Top-route13-eco2), so the cluster is signed off by the command and flat.
+
+Release bars on the final frozen pair (route8r-remake3 and top-route13-eco2)
+----------------------------------------------------------------------------
+
+``signoff run signoff/vortex_atb.toml --release -j 6 --out build/release/vortex_atb`` at commit a4333e2 (the
+working tree also held the ECO stage's edits of commit 437d301, which neither frozen level reads, and the bench
+fault hook of commit 8ffdf2d, which a build without ``BENCH_FAULTS`` leaves out), on top-route13-eco2 with the partition views of route8r-remake3 (55 minutes, its drc 56 minutes of it, beside the
+forwarding change's second round), and ``signoff run signoff/atb_part.toml --release -j 4 --out
+build/release/atb_part`` on route8r-remake3 (41 minutes, beside the changed partition's sign-off run)::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS vortex_atb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS atb_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures equal those of the whole runs (cluster setup +24.9 ps, hold +9.5 ps, power 586.85 mW; partition
+setup +6.4 ps, hold +6.4 ps, power 144.52 mW), and the record check compared them with ``runs/signoff.csv``. The
+command's version was 1.6d. A first start of the cluster's run with ``--record`` as well was refused, since a
+release compares its figures with the record and does not write it.
+
+The forwarding change signed off (change-r8c-eco2-r4)
+-----------------------------------------------------
+
+``signoff run signoff/atb_part_eco.toml -j 6 --record`` at commit 0c0a2d9, on the changed partition after its
+four timing rounds (``runs/eco.rst``), 35 minutes::
+
+  PASS  frozen       6 of 6 items passed, 199 s
+        note: placement: frozen.except allows 287 changes
+  PASS  electrical   13 of 13 items passed, 394 s
+  PASS  slack        36 of 36 items passed, 397 s
+  PASS  ir           2 of 2 items passed, 1939 s
+  PASS  rtl          6 of 6 items passed, 1948 s
+  PASS  drc          3 of 3 items passed, 1967 s
+  PASS  mutants      12 of 12 items passed, 2114 s
+  SIGNOFF PASS atb_part_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +3.2 ps at SS and hold +7.0 ps, power 145.19 mW (144.52 mW frozen), IR drop 0.45%, clock slew 32.2 ps, and
+0 accumulator stalls on the ragged workload. The command counts 1,503 cells added, 250 removed and 197 resized, 3.28%
+of its 59,537 placed cells (limit 4%; ``make part-change-count`` reads 3.35% of the frozen database's 58,284),
+and 37 moved cells, all under ``frozen.except``. Mutants: 26 of 30 (86.7%), 19 of 20 in control (95%).
+
+The runs before it on the way:
+
+- on the second round's result, the first start stopped at once on the missing patched bench (``make
+  change-copy`` had not run); the second failed structure on ``sts_stall``, which the change ties low, rtl on
+  three retimed registers that the change removes, and frozen on its ``FILLER_*`` entry, which matches no change;
+  the third (with an ``[[allow]]`` entry, the shorter retimed list and no fill entry) failed electrical alone, at
+  one ICG's scan enable (0.324 ns at SS), which the third round mended;
+- on the third round's result: SIGNOFF PASS, 29 checks (setup +3.2 ps, hold +7.5 ps);
+- the changed cluster's run on the second round's result was ended by the machine's out-of-memory killer after
+  its frozen check, with four other runs beside it; its crossings check had failed on ``sts_stall``, which a
+  ``static`` entry now lists. Its run on the third round's result failed electrical at three of the cluster's
+  INVx1 cells (0.355 ns at SS) into partition pins whose capacitance the change had raised, and was stopped
+  there; the fourth round mended them.
+
+``signoff run signoff/vortex_atb_eco.toml -j 5 --record`` at commit 0c0a2d9, on the signed-off cluster with the
+changed partition's views and GDS (``make top-change``), 66 minutes beside the partition's run and flat timing::
+
+  PASS  frozen       6 of 6 items passed, 157 s
+  PASS  crossings    7 of 7 items passed, 452 s
+        note: listed with a reason, and not verified: other/core_rst_n, static/u_part_ne.sts_stall
+  PASS  electrical   13 of 13 items passed, 484 s
+  PASS  slack        36 of 36 items passed, 490 s
+  PASS  mutants      2 of 2 items passed, 3427 s
+  PASS  drc          3 of 3 items passed, 3959 s
+  FAIL  levels       0 of 1 items passed, 0 s
+        fail atb_part: no run of its own has judged this GDS; see 'signoff help levels'
+  SIGNOFF FAIL vortex_atb_eco (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+Setup +25.0 ps, hold +9.5 ps. The partition's own run is ``atb_part_eco``, under another name than the block's, and
+the configuration's ``[[macro]]`` did not name its report, so the check found no run for the changed GDS. The
+power figure of this run, 8.78 mW against 586.9 mW for the frozen cluster, holds none of the copies' power, which
+the top takes from that run; its figures were taken out of ``runs/signoff.csv``. With ``report`` set in the
+``[[macro]]`` entry, ``signoff run --only levels`` passes; a whole run with it was started and had not finished
+when these records were written, so the item stands in ``signoff/pending``.
